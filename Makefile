@@ -1,0 +1,79 @@
+# ==============================================================================
+# Makefile : Nosean-TFE build, from RTL to placement
+# ==============================================================================
+
+NUM_BANKS ?= 16
+DESIGN    := nosean_tfe
+LEVEL_DIR := build/$(DESIGN)
+ORFS_WORK := $(abspath build/orfs)
+VARIANT   := banks$(NUM_BANKS)
+RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
+# DFFHQx4 has no scan twin, and yosys maps every flop to it otherwise.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       PROJECT_DIR=$(CURDIR) \
+       WORK_HOME=$(ORFS_WORK) \
+       FLOW_VARIANT=$(VARIANT) \
+       NUM_BANKS=$(NUM_BANKS) \
+       DONT_USE_CELLS="$(DONT_USE)"
+
+export TMPDIR ?= /tmp
+
+.PHONY: synth floorplan place cts route finish views signoff model sim test \
+        counts check-floorplan early clean
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+synth:
+	@test -n "$(wildcard rtl/*.sv)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	$(ORFS) synth
+	mkdir -p $(LEVEL_DIR)
+	cp $(RESULTS)/1_2_yosys.v $(LEVEL_DIR)/synth.v
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(VARIANT)/synth_stat.txt $(LEVEL_DIR)/synth_stat.txt
+
+floorplan: synth
+	$(ORFS) floorplan
+	cp $(RESULTS)/2_floorplan.odb $(LEVEL_DIR)/floorplan.odb
+
+place: floorplan
+	$(ORFS) place
+	cp $(RESULTS)/3_place.odb $(LEVEL_DIR)/placed.odb
+	cp $(RESULTS)/3_place.sdc $(LEVEL_DIR)/placed.sdc
+
+cts route finish views signoff:
+	@echo "$@: this stage is not in the flow yet; the flow ends at placement"
+	@exit 1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+counts: synth
+	openroad -exit -no_splash -threads 4 scripts/count_cells.tcl
+
+check-floorplan:
+	openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+early:
+	signoff run signoff/$(DESIGN).toml --early $(LEVEL_DIR)/placed.odb
+
+# ------------------------------------------------------------------------------
+# Models and testbench
+# ------------------------------------------------------------------------------
+
+model:
+	model/run_models.sh
+
+sim:
+	tb/run.sh
+
+test: sim
+
+clean:
+	rm -rf $(ORFS_WORK) $(LEVEL_DIR)

@@ -1,0 +1,207 @@
+========================
+Nosean-TFE Design Review
+========================
+
+.. sectnum::
+   :suffix: .
+
+Reviews
+=======
+
+The plan of Nosean-TFE was reviewed twice before design work. Each review was
+made from the requirements and the plan alone and worked concrete cases
+through them by reading and arithmetic. Nothing was run. The first review
+gave findings R1 to R13 and the second gave C1 to C6. Every case held for the
+plan, and each fix is now a rule of the Nosean-TFE Specification. Section
+numbers in the table refer to that document.
+
+Findings
+========
+
+The findings are listed in the following table with the failing case, its
+severity, the fix and the test or run that covers it. A test marked planned
+does not exist yet. The findings of the protocol models follow the review
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Connections 0 and 2 are backlogged and acknowledged in alternate
+       cycles. The acknowledge side reads A0 in every cycle, the pick may
+       take only odd connections, and egress stays at zero.
+     - high
+     - The scheduler reads no acknowledgment macro. The connection table in
+       flops gives it una, window and rewind generation (4.6, rule 2).
+     - workload with four even connections acknowledged in every cycle
+       (planned)
+   * - R2
+     - Connection 7 issues the last word of segment k on lane 0, then
+       ``eg0_ready`` falls for 300 cycles. Segments k+1 to k+3 leave on
+       lanes 1 to 3 first, and the receiver's duplicate acknowledgments
+       cause a false rewind.
+     - high
+     - A connection with anything in a lane queues its next segment only in
+       that lane's slot (4.6, rule 4).
+     - backpressure, with sequence order checked for each connection on all
+       four streams (planned)
+   * - R3
+     - With the mask held until the last word issued, each lane idles three
+       cycles per 91-word segment, which gives 3.87 beats per cycle with
+       four connections.
+     - medium
+     - The mask is released when the S write lands, and the next segment
+       waits in the lane slot (4.6, rule 4). Four beats per cycle are
+       specified for four backlogged connections.
+     - workload, ``egress_beats_per_cycle`` with exactly four connections
+       (planned)
+   * - R4
+     - Receivers with window shifts 7 and 9 share one global shift, which
+       oversends to one or throttles the other.
+     - medium
+     - Each event carries its connection's shift in bits 51:48 (2).
+     - window_shift, two connections checked against their own windows
+       (planned)
+   * - R5
+     - Page p+1 is freed while connection c is in P2. Connection c passes
+       the tail compare, waits in a lane slot behind 200 cycles of
+       backpressure, and sends overwritten data without abort.
+     - high
+     - A sticky ``dropped`` flag is tested in P2, at slot load and at every
+       issue, and a cut segment ends with ``egN_abort`` (4.6, rule 6).
+     - lap_drop, with a connection in P1, P2 and a lane slot when its page
+       is freed under backpressure (planned)
+   * - R6
+     - P1 reads S[c] open, a ring write closes c a cycle later, and P2
+       writes S[c] open again. The acknowledge side fails the same way.
+     - high
+     - Configuration writes enter the pick pipeline as a P0 slot and the
+       acknowledge pipeline as a K0 event (4.6, rule 10).
+     - config_race, close and open racing a pick and an acknowledgment
+       (planned)
+   * - R7
+     - A 2 ns core reset clears the acknowledge toggle while the ring's
+       request toggle stays set, so the core serves the request twice.
+     - high
+     - Each half of the crossing stays in reset until it has seen the other
+       clear its toggle, extended by C3 (3.3).
+     - resets, pulses of 1 to 3 ns of each reset alone in mid-request and
+       an access in the first cycle after each reset ends (planned)
+   * - R8
+     - A ring reset between the header and the data beat of a two-beat
+       request leaves every later request misframed.
+     - high
+     - One 64-bit beat for each request (2).
+     - resets, a ring reset while a request passes the node and a request
+       in the first cycle after it (planned)
+   * - R9
+     - After a timeout rewind to word 191, the original acknowledgment of
+       word 282 moves una past next. The window distance reads 4,005 words
+       and the connection stalls for good.
+     - medium
+     - ``max_word`` in S. The pick moves next up to una, drops the
+       connection when una is beyond ``max_word``, and an acknowledgment
+       beyond the head is dropped and counted (4.6, rule 3).
+     - late_ack, late and out-of-range acknowledgments after a timeout
+       (planned)
+   * - R10
+     - Channels of 6 um hold two banks' read, write and address registers
+       and the slice at 61 to 182% of their sites. Read pins at the bottom
+       of each bank leave 429 derated M6 tracks for 512 lane-bus wires.
+     - high
+     - Write data from one register for each half of the row, 8 um
+       channels and a 10 um spine, banks at R180 and MX with read pins
+       toward the egress, lane buses over the read-data band and in the
+       north strip (6.2).
+     - channel utilization and global-route congestion at the first
+       placement (planned)
+   * - R11
+     - At 12 banks a 50 um south strip, the 84 um row and a 30 um north
+       strip miss the core height by 16 um.
+     - medium
+     - South strip sized to the state macros (40 um), north strip taking
+       the rest (at least 20 um), pin pitch from the edge length, an odd
+       bank in its own channel (6.2 to 6.4).
+     - floorplan script run at the bank count that trial synthesis sets
+       (planned)
+   * - R12
+     - The early macro clock has no upper bound. A stock tree spreads the
+       SRAM clocks over 165 ps, beyond what the read register's hold
+       allows at SS.
+     - medium
+     - The macro clock pins hang on a branch held 60 to 130 ps ahead of
+       their registers at SS and FF (7.1).
+     - clock script report of each macro's offset at SS and FF after the
+       tree (planned)
+   * - R13
+     - The logic area is smaller than its own registers, 13,600 flops
+       taking 3,966 um2 of the 6,600 um2 estimate.
+     - medium
+     - The estimate is rebuilt from flop counts, and the outline is
+       recomputed from the trial synthesis area (4.1, 6.1).
+     - trial synthesis run record of cells, flops and area by unit
+       (planned)
+   * - C1
+     - Connection A is lapped and ``count[10]`` becomes 0. A late
+       acknowledgment then moves A's una to page 12 and takes the count to
+       -1. Page 10 refilled and held by B and C reads 1, is freed while C
+       holds it, and C stalls until it is lapped.
+     - high
+     - K2 tests ``dropped``, including a drop in the same cycle, and
+       discards the event without touching una or any page count
+       (4.6, rule 7).
+     - lap_drop, a late acknowledgment of a lapped connection (planned)
+   * - C2
+     - The reset is asserted asynchronously into synchronous-reset logic.
+       Some ``rr_out_data`` flops clear while ``rr_out_valid`` still
+       samples 1, and the next node executes a write with altered bits.
+       RTL simulation and timing both miss it.
+     - high
+     - Two plain flops follow the reset synchronizer's asynchronous pair,
+       and every synchronous reset comes from the last one, so assertion is
+       a timed path (3.2).
+     - resets, and the reset assertion paths timed in both modes (planned)
+   * - C3
+     - After one access both toggles are 1, a core reset alone clears only
+       the core toggle, and the core half waits for ever. With the other
+       parity a 2 ns core reset makes the toggles match, and a write that
+       never happened is answered OK.
+     - high
+     - Each half sends its reset state across as a level. While the other
+       half is or was in reset, a half clears its toggle and ends the
+       request with ERROR, and both restart only when both are clear (3.3).
+     - resets, each reset alone after an odd and an even number of
+       accesses, with pulses of 1 to 3 ns (planned)
+   * - C4
+     - Lane 0 stalls with 71 words of connection 5 left. The writer laps
+       connection 5, software reopens it, which clears ``dropped``, and
+       the lane sends the old words without abort under the new
+       connection.
+     - high
+     - An open is held until no lane slot, segment, issued read or FIFO
+       entry belongs to the connection (4.6, rule 11).
+     - config_race, a reopen while the old segment is stalled (planned)
+   * - C5
+     - A rewind queues a segment from page 10 behind a stalled lane. A late
+       acknowledgment moves una to page 20 and page 10 is freed, and the
+       lane reads the overwritten words without abort.
+     - medium
+     - Every issue compares its word with the current tail and ends the
+       segment with ``egN_abort`` on a freed page, without dropping the
+       connection (4.6, rule 8).
+     - late_ack, a late acknowledgment while a retransmission waits in a
+       stalled lane (planned)
+   * - C6
+     - Four timeouts between two picks step ``rewind_gen`` round to
+       ``rewind_seen``, and the next pick does not restart at una.
+     - medium
+     - ``rewind_seen`` is mirrored in the table, and ``rewind_gen`` steps
+       only when the two are equal, so pending rewinds merge (4.6, rule 3).
+     - rewind, four and five timeouts between picks with the lane stalled
+       (planned)

@@ -1,0 +1,830 @@
+========================
+Nosean-TFE Specification
+========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Nosean-TFE is the multicast-to-TCP fanout engine of the market-data
+distribution switch. It appends one normalized feed to a 64 KB message ring
+and sends the whole feed to up to 256 TCP connections, each at its own pace,
+over four egress streams toward the switch's TCP transmit engines. An
+acknowledge processor follows the acknowledgments and window of every
+connection, and reclamation frees each ring page that no connection still
+holds. Configuration arrives over a daisy-chained register ring.
+
+The block is one flat ASAP7 design at 1.0 GHz with about 48,000 cells and
+20 SRAM macros. The switch carries eight instances, one for each normalized
+feed. The outline is therefore fixed at RTL freeze and never grows. The top
+module and the sign-off level are both named ``nosean_tfe``.
+
+The ring is striped across ``NUM_BANKS`` single-port banks of 256 x 128 bits
+(4 KB each). The planned count is 16. Trial synthesis sets it between 12 and
+20, at the count whose cell total comes nearest 48,000, with egress
+unchanged. The connection count (256) and the lane count (4) are fixed.
+
+The block accepts one ingress beat and one acknowledgment in every cycle. It
+delivers four egress beats per cycle when four connections with data and
+open windows spread their reads across the banks. Every bank reaches the
+egress port six cycles after a granted read issue when no other request
+contends for it.
+
+Interfaces
+==========
+
+The ports are grouped by interface in the following table. Every stream is
+valid/ready, and a beat moves at a ``clk`` edge where both are high. The
+Nosean-TFE Interface document gives every port, format and register, and the
+outcome wherever two requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 8 10 12
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Budget
+   * - Ingress
+     - ``in_valid``, ``in_ready``, ``in_data[127:0]``, ``in_last``
+     - 131
+     - west
+     - 400 ps
+   * - Acknowledgments
+     - ``ack_valid``, ``ack_ready``, ``ack_data[63:0]``
+     - 66
+     - south
+     - 450 ps
+   * - Egress lane N (0 to 3)
+     - ``egN_valid``, ``egN_ready``, ``egN_data[127:0]``, ``egN_conn[7:0]``,
+       ``egN_seq[31:0]``, ``egN_len[10:0]``, ``egN_last``, ``egN_abort``
+     - 4 x 183
+     - north
+     - 500 ps
+   * - Register ring
+     - ``rr_clk``, ``rr_rst_n``, ``rr_in_valid``, ``rr_in_data[63:0]``,
+       ``rr_out_valid``, ``rr_out_data[63:0]``
+     - 131
+     - west
+     - 4 ns
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - south centre
+     - none
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 36
+     - east
+     - 4 ns in ``shift``
+
+Ingress messages are whole 16-byte beats, because the normalizer pads each
+record to a beat. ``in_last`` marks the last beat of a message. Ingress never
+stalls outside reset. A connection that falls a whole ring behind the writer
+is dropped instead.
+
+An acknowledgment event is one 64-bit beat holding a type, the connection,
+its window shift, the receiver's 16-bit window and the acknowledgment number.
+The shift travels with each event because every receiver negotiates its own
+window scale.
+
+Each egress beat carries its connection, the sequence number of its first
+byte and the length of its segment. A segment is a run of whole 16-byte words
+of at most the configured maximum segment size (91 words or 1,456 bytes at
+reset). A segment cut short by a drop ends with ``egN_last`` and
+``egN_abort`` together, and the transmit engine discards it.
+
+The register ring carries one 64-bit beat for each request, so a reset can
+lose a request but never split one. The node whose hop count reaches zero
+serves the request and forwards the answer.
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+The block has the two clocks in the following table.
+
+==========  ===========================  =========  ======================================
+Clock       ``func``                     ``shift``  Domain
+==========  ===========================  =========  ======================================
+``clk``     1.0 ns                       10 ns      everything except the ring node
+``rr_clk``  10 ns, asynchronous to clk   10 ns      ring node and its half of the crossing
+==========  ===========================  =========  ======================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. The mode
+``func`` holds ``scan_en`` and ``scan_mode`` at 0, and ``shift`` holds both
+at 1. The block has no divided or generated clock, and every port is timed
+against the clock of its own interface.
+
+Reset scheme
+------------
+
+Each reset port is asserted asynchronously and passes through
+``tfe_reset_sync`` in its own domain. The synchronizer is a pair of flops with
+asynchronous clear and synchronous release, followed by two plain flops. Every
+synchronous reset of the domain is driven from the last flop. Assertion is
+then a timed register-to-register path like release, and every flop of the
+domain enters reset on the same edge, so no transfer leaves the block with
+part of its bits cleared. A pulse shorter than a clock period is still caught
+by the asynchronous pair.
+
+The logic of a domain enters reset at the second edge of its clock after the
+reset port falls, so its flops take their reset values from the third edge
+on, and it leaves reset at the fourth edge after the port rises. In
+``shift`` mode ``scan_mode`` bypasses the synchronizer, so the reset follows
+the port. Every register outside the synchronizer has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+A reset of one domain alone has the effects in the following table. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - Core (``rst_n``)
+     - ``in_ready``, ``ack_ready`` and every ``egN_valid`` are low. All
+       connections are closed, the head, the tail, the page counts and the
+       counters are cleared, and the configuration registers return to their
+       reset values. The ring node answers every request for a core register
+       with status ERROR.
+   * - Ring (``rr_rst_n``)
+     - ``rr_out_valid`` is low and ``rr_in_valid`` is ignored. The core keeps
+       its configuration and its traffic.
+
+Register ring crossing
+----------------------
+
+A request crosses from ``rr_clk`` to ``clk`` by a request toggle and returns
+by an acknowledge toggle, each through ``tfe_sync``. Each half of the crossing
+also sends its own reset state to the other half as a level through
+``tfe_sync``. While the other half is in reset, or has been since the last
+restart, a half clears its toggle and ends any open request with status
+ERROR. Both halves restart only when both are out of reset and both toggles
+are clear. A handshake cut by a reset of either side therefore ends with
+ERROR or is lost, and it never completes twice or completes without being
+served. No minimum reset pulse width is needed.
+
+Units and pipeline
+==================
+
+Units
+-----
+
+The RTL is one module per file. The SRAM macros, clock gates and
+synchronizers sit behind the wrappers ``tfe_bank``, ``tfe_state_ram``,
+``tfe_clkgate``, ``tfe_sync`` and ``tfe_reset_sync``. The units are listed in
+the following table with their flops and cells estimated at ``NUM_BANKS`` =
+16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 42 10 10
+
+   * - Unit
+     - Module
+     - Function
+     - Flops
+     - Cells
+   * - Ingress writer
+     - ``tfe_ingress``
+     - accepts beats, one write register for each half of the bank row,
+       head, guard page
+     - 420
+     - 900
+   * - Ring bank
+     - ``tfe_bank`` (x16)
+     - wraps ``fakeram_256x128``, address register, read register gated by
+       the grant
+     - 2,210
+     - 2,500
+   * - Bank crossbar
+     - ``tfe_xbar_arb``, ``tfe_xbar_slice`` (x8)
+     - arbitration for each bank, AND-OR collection onto four lane buses
+     - 620
+     - 7,000
+   * - Transmit scheduler
+     - ``tfe_sched``
+     - eligibility, pick, window and ring checks, segment hand-off, send
+       state write
+     - 1,100
+     - 4,500
+   * - Connection table
+     - ``tfe_conn_table``
+     - 256 x 31 flops of ``una_word``, ``wnd_words``, ``rewind_gen``,
+       ``rewind_seen`` and ``dropped``
+     - 7,940
+     - 16,000
+   * - Egress lane
+     - ``tfe_lane`` (x4)
+     - word issue, credits, lane binding, 7-entry output FIFO with
+       registered head
+     - 5,370
+     - 9,000
+   * - Acknowledge processor
+     - ``tfe_ack``
+     - events, una and window update, duplicate count, rewind
+     - 300
+     - 2,300
+   * - Reclamation
+     - ``tfe_reclaim``
+     - page counts, tail, lap drops from the page tags
+     - 1,200
+     - 6,000
+   * - Connection state
+     - ``tfe_state_ram`` (x4)
+     - wraps ``fakeregfile_128x64``
+     - 0
+     - 100
+   * - Register ring
+     - ``tfe_rr_node``, ``tfe_regs``
+     - ring protocol, crossing, configuration and counters
+     - 500
+     - 2,000
+   * - Wrappers
+     - ``tfe_clkgate``, ``tfe_sync``, ``tfe_reset_sync``
+     - clock gate, synchronizer, reset synchronizer
+     - 0
+     - 300
+   * - Total
+     -
+     -
+     - 19,660
+     - 50,600
+
+The cell count is an estimate until trial synthesis, and the bank count
+moves it most.
+
+Ring addressing
+---------------
+
+Ring word ``w`` lies in bank ``w mod NUM_BANKS``, row ``w div NUM_BANKS`` and
+page ``w div 32``. A page is 512 bytes. The ring holds ``RING_WORDS`` = 256 x
+``NUM_BANKS`` words and ``NUM_PAGES`` = 8 x ``NUM_BANKS`` pages. Pointers are
+ring word indices that wrap at ``RING_WORDS`` by compare and subtract, because
+``RING_WORDS`` is not a power of two at 12 or 20 banks. The distance from
+``b`` to ``a`` is ``a - b``, plus ``RING_WORDS`` when that is negative. For a
+bank count other than 16 the lane maps a word to bank and row once per
+segment with a pipelined constant divider and then counts in mixed radix. The
+latency from a slot load to the first issue is the same at every bank count.
+
+Field widths
+------------
+
+The field widths follow from the largest legal sizes, as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Field
+     - Bits
+     - Reason
+   * - Ring word pointer (head, ``next_word``, ``max_word``, ``una_word``)
+     - 13
+     - ``RING_WORDS`` is at most 5,120 at 20 banks
+   * - Page index (tail, page tag)
+     - 8
+     - ``NUM_PAGES`` is at most 160
+   * - Bank, row
+     - 5, 8
+     - at most 20 banks of 256 rows
+   * - Page count
+     - 9
+     - 0 to 256 holders
+   * - Connection
+     - 8
+     - 256 connections
+   * - Window in words (``wnd_words``)
+     - 13
+     - the window is clamped to the ring, at most 5,120 words
+   * - Segment length in words (``mss_words``)
+     - 7
+     - 91 words at reset, at most 127
+   * - Segment length in bytes (``egN_len``)
+     - 11
+     - 127 words are 2,032 bytes
+   * - Sequence and acknowledgment numbers
+     - 32
+     - TCP byte numbers
+   * - Window shift
+     - 4
+     - TCP window scale of 0 to 14
+   * - ``dup_count``
+     - 2
+     - saturates at the third duplicate
+   * - ``rewind_gen``, ``rewind_seen``
+     - 2
+     - they differ by at most one, because pending rewinds merge
+   * - Lane
+     - 2
+     - four lanes
+
+Egress read path
+----------------
+
+The egress read path sets the fixed latency. Its stages are given in the
+following table. A word issued in cycle 0 is presented on ``egN_*`` in cycle
+5 and is taken at the edge that ends that cycle, so issue to egress beat is
+six cycles for every bank without contention.
+
+=====  ================================================  ===================================
+Cycle  Stage                                             Place
+=====  ================================================  ===================================
+0      lane issues a word read, the arbiter grants       south centre
+1      bank address register                             the bank's channel
+2      SRAM read (218 ps clock to output, typical view)  bank
+3      bank read register, clock-gated by the grant      the bank's channel
+4      lane collection register, AND-OR across the row   north centre
+5      egress output register, the FIFO head             north strip below the pins
+=====  ================================================  ===================================
+
+Pick and acknowledge pipelines
+------------------------------
+
+The scheduler owns the send state S and reads nothing of the acknowledgment
+state A. The acknowledge processor owns A. Both read the connection table,
+whose flops give each reader its own port. The stages of both pipelines are
+given in the following table.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+P0     choose an eligible connection by round robin
+P1     read S and the connection table
+P2     check the next word against window limit, head and tail, size the
+       segment, hand it to a lane slot, write S
+K0     register the event, or a configuration or drop event in its slot
+K1     read A, with a bypass from K2 and K3
+K2     detect duplicates, advance una, window and page, bump the rewind
+       generation, write A and the connection table
+K3     the A write lands, source of the K1 bypass
+=====  ===================================================================
+
+A connection is eligible when it is open, not dropped, not masked and not
+blocked. A blocked connection is one that P2 found stopped by its window or
+by the head. With a single eligible connection, P0 picks it in the cycle
+after it becomes eligible.
+
+Hazards and rules
+-----------------
+
+The following rules fix the hazards of the two pipelines, the lanes and
+reclamation.
+
+1. The tail loop runs in one cycle. It goes from the registered count of the
+   tail page through its zero detect and the tail advance to the tail compare
+   of the next pick, which sits beside the window compare. The count of the
+   next page is prefetched into a register, so no page multiplexer lies on
+   the loop. No pick reads a freed page.
+
+2. Each state macro and each field of the connection table has one writer.
+   The scheduler writes S and the ``rewind_seen`` mirror in the table. The
+   acknowledge processor writes A and every other table field.
+   Acknowledgments therefore never shut out a pick.
+
+3. A rewind increments ``rewind_gen`` only when it equals ``rewind_seen``.
+   A rewind that arrives while another is pending merges with it, so the
+   2-bit generation never wraps onto an older value. The next pick that
+   finds ``rewind_gen`` and ``rewind_seen`` different restarts at
+   ``una_word`` and copies the generation into ``rewind_seen``. When una is
+   ahead of ``next_word`` (a late acknowledgment after a rewind), the pick
+   moves ``next_word`` up to una. When una is beyond ``max_word`` (an
+   acknowledgment of data never sent), the pick drops the connection and
+   counts a protocol error. The drop enters the acknowledge pipeline as a K0
+   event.
+
+4. A connection is masked from P0 only until its S write lands. While any of
+   its words or beats are in a lane, its next segment may go only to that
+   lane's next-segment slot. Its segments therefore leave in the order they
+   were picked, and a lane with a queued segment never idles between
+   segments.
+
+5. On a bank the writer wins over the lanes, and the lanes rotate priority.
+   A loser retries in the next cycle, and the latency counts from the
+   granted issue.
+
+6. The writer keeps one guard page. On entering page p it frees page p+1 if
+   that page is still held, and the page tags in the table give the
+   connections it drops in that cycle. Each sets its sticky ``dropped`` flag,
+   which only an open clears. The flag is tested in P2, when a lane slot is
+   loaded, at every lane issue and in K2. A lane that finds it set closes the
+   segment with ``egN_abort``, or discards it when none of its words was
+   issued. Reads already issued finish at least 26 cycles before the writer
+   reaches the freed page, because the writer needs 32 cycles to fill page p.
+
+7. K2 tests ``dropped``, including a drop made in the same cycle, and tests
+   whether the connection is open. An event for a dropped or closed
+   connection is discarded without changing una, the window or any page
+   count, and ``ACK_DISCARDED`` counts it. A connection holds exactly one
+   page count, the count of its una page, while it is open and not dropped.
+   A lap drop, a protocol-error drop and a close each release that count
+   once.
+
+8. At every issue the lane also compares the word with the current tail. When
+   the word's page has been freed, the lane closes the segment with
+   ``egN_abort`` as in rule 6 but leaves the connection live. This covers a
+   retransmission queued behind a stalled lane whose pages a late
+   acknowledgment has since released.
+
+9. A lane issues only against a credit, and the output FIFO covers the issue
+   to FIFO latency, so ``egN_ready`` low never loses a beat (section 4.7).
+
+10. A register-ring write to S enters the pick pipeline as a P0 slot, and a
+    write to A or the table enters the acknowledge pipeline as a K0 event
+    under its bypass. No pipeline writes back a value that it read before
+    the configuration change. ``ack_ready`` is low in the cycle in which
+    such an event takes the K0 slot.
+
+11. An open, with its clearing of ``dropped``, is held until no lane slot,
+    current segment, issued read or output FIFO entry belongs to that
+    connection. A segment of the old connection can then never run on under
+    the new one.
+
+12. P2 sets ``blocked`` for a connection that the window or the head stops.
+    A K2 update of the connection clears it, and any head advance clears
+    every flag. A clear in the same cycle wins over a set, and P2 sets no
+    flag for a connection whose table entry K2 wrote while the connection
+    was in P1 or P2. An acknowledgment that opens a window is therefore
+    always followed by a pick.
+
+Four egress beats per cycle need at least four connections with data and
+open windows, one for each lane, because rule 4 binds a busy connection to
+its lane.
+
+Output FIFO depth
+-----------------
+
+The lane issues a word only while its FIFO entries and its reads in flight
+number fewer than seven. A credit comes back in the cycle after its beat
+leaves, so that ``egN_ready`` stays off the issue path. At full rate the
+lane then counts the five words issued in the last five cycles, the word in
+the FIFO head and the word whose credit is still on its way. The depth of 7
+is the smallest that lets a lane issue a word in every cycle while
+``egN_ready`` stays high. When ``egN_ready`` falls, every word in flight
+still finds an entry.
+
+Memories
+========
+
+The block holds the memories in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 14 22
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - Ring bank
+     - ``fakeram_256x128``, 1RW
+     - 16 (12 to 20)
+     - 16.72 x 84.0
+     - 256 words of 16 bytes
+   * - Send state
+     - ``fakeregfile_128x64``, 1R1W
+     - 2 (S0 even, S1 odd connections)
+     - 8.36 x 33.6
+     - 64 bits per connection
+   * - Acknowledgment state
+     - ``fakeregfile_128x64``, 1R1W
+     - 2 (A0 even, A1 odd connections)
+     - 8.36 x 33.6
+     - 64 bits per connection
+
+The fields of the two state words are given in the following table.
+
+=================  ======  =================  ======
+Send state S       Bits    Ack state A        Bits
+=================  ======  =================  ======
+``next_seq``       32      ``una_seq``        32
+``next_word``      13      ``una_word``       13
+``max_word``       13      ``wnd_words``      13
+``rewind_seen``    2       ``dup_count``      2
+``state``          2       ``rewind_gen``     2
+spare              2       spare              2
+=================  ======  =================  ======
+
+The connection table mirrors ``una_word``, ``wnd_words`` and ``rewind_gen``
+of A and ``rewind_seen`` of S, and it holds the ``dropped`` flag. The upper 8
+bits of ``una_word`` in the table are the connection's page tag. Reclamation
+keeps the page count of every page in flops, ``NUM_PAGES`` counts of 9 bits.
+
+The kit's behavioural model of ``fakeregfile_128x64`` has other ports than
+its LEF and Liberty views. The project writes its own model with the real
+ports (``rclk``, ``wclk``, ``ren_in``, ``wen_in``, ``raddr_in``,
+``waddr_in``, ``wdata_in``, ``wmask_in``, ``rdata_out``), with the read
+registered on ``rclk``. The kit's ``fakeram_256x128`` model is used as a
+plain single-port RAM.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle whose core holds the synthesized cell area and
+the macro area at 52% utilization. The core fills the outline, with no
+margin, because the block has no power ring and its pins sit on the edge. It is recomputed from the measured area of
+the trial synthesis and frozen at RTL freeze. It never grows afterwards, and
+the frozen figure joins the specification's limits.
+
+The planned figure is derived in the following table at ``NUM_BANKS`` = 16.
+
+===================================================  ==============
+Item                                                 Area (um2)
+===================================================  ==============
+Ring banks, 16 x 16.72 x 84.0                        22,472
+State macros, 4 x 8.36 x 33.6                        1,124
+Logic at synthesis, estimated from 19,660 flops      8,900
+Total at synthesis                                   32,496
+Core at 52%                                          62,490
+===================================================  ==============
+
+A 2:1 core of 62,490 um2 is about 354 x 177 um. The floorplan rounds it to
+the row height (0.27 um) and to three M7 pitches (0.192 um). The swap to scan
+flops after synthesis adds about 0.073 um2 for each flop, about 1,400 um2, so
+placement starts near 54%.
+
+Bank row
+--------
+
+For 12 to 16 banks the banks stand in one row across the middle of the core,
+in mirrored pairs. The left bank of a pair is placed at R180 and the right
+bank at MX. Both pin edges then face a shared channel, and every bank has its
+read-data pins in the upper 37 um of the row (toward the egress) and its
+address and control pins at the bottom (toward the arbiter). Pairs abut back
+to back. An odd bank count gives the last bank a channel of its own. Half the
+pairs stand on each side of a central spine.
+
+Each channel holds its two banks' address and read registers and the
+crossbar slice. The sixteen 128-bit read buses never leave their channels.
+The write data comes from one register for each half of the row. Only the
+four 128-bit lane buses run along the row, on M6 over the banks' read-data
+band and in the north strip, and they meet at the spine.
+
+The channel width follows from its contents, given in the following table
+after the scan swap.
+
+=================================================  =====  ==========
+Channel contents                                   Count  Area (um2)
+=================================================  =====  ==========
+Read registers with lane tags, two banks           262    96
+Address and control registers, two banks           20     7
+AND-OR cells of the slice (4 lanes x 128 bits)     512    90
+Repeaters, clock gates and decode                  300    30
+Total                                                     223
+=================================================  =====  ==========
+
+An 8 um channel along the 84 um bank leaves 6 um for cells after a 1 um
+keep-out at each macro edge for the M4 pin access of the 267 pins of each
+bank. Its 504 um2 are then about 44% full, which leaves room for the buffers
+that placement adds.
+
+The spine is 10 um wide. It holds the 512 OR gates that join the west and
+east halves of the lane buses with their repeaters (about 100 um2), and it
+carries the clock trunk, the resets and the sideband of the four lanes from
+the issue logic to the north strip (about 230 wires). Its 10 um offer about
+200 M5 tracks and about 100 unreserved M7 tracks.
+
+The row width is 41.44 um for each pair (two banks and a channel) plus the
+spine, 341.5 um at 16 banks. This fits the 354 um core with about 6 um at
+each end. At 18 banks the row would need 383 um against a core of about
+370 um, so a single row fits at 52% only up to 16 banks. If trial synthesis
+sets ``NUM_BANKS`` above 16, the banks go into two rows along the north and
+south edges with wide pair channels that hold the logic, and that floorplan
+is reviewed before placement.
+
+Strips
+------
+
+The south strip is 40 um high, a state macro (33.6 um) with a 1 um keep-out
+and about 4 um of rows between it and the bank row. It holds the scheduler,
+the connection table, the acknowledge processor, reclamation, the arbiter and
+the lane issue logic at the centre. The state macros stand beside them with
+their pin edges facing the logic, S0 and S1 to the west at MY and A0 and A1
+to the east at R0. The ingress writer and the ring node sit at the west end
+of the south strip, next to their pins. The control units come to about
+6,600 um2 after the scan swap, so the strip (about 12,700 um2 outside the
+macros and their keep-outs) is near 52% full.
+
+The north strip takes the rest of the height, about 53 um at 16 banks, and
+never less than 20 um. It holds the lane collection registers and the four
+output FIFOs under their pins, lane 0 to lane 3 from west to east. Their
+5,600 flops with the FIFO multiplexers come to about 3,100 um2. At 12 banks
+the macros take 17,977 um2 and the logic about 8,400 um2, so the core is near
+318 x 159 um and the north strip near 35 um. A 20 um strip along a 318 um
+edge would still be under 50% full.
+
+Pins
+----
+
+The egress lanes put 732 pins on the north edge, 183 for each lane. They are
+placed on M5, whose tracks have a 0.048 um pitch, over the edge less 2 um at
+each corner. The pin pitch is the largest whole number of M5 tracks that
+fits, 9 tracks or 0.432 um on the 350 um usable at 16 banks. The pins then
+span 316 um, and each lane's group spans 79 um above its FIFO. At 12 banks
+the same rule gives 8 tracks or 0.384 um. The floorplan script computes the
+pitch from the edge length by this rule.
+
+The register ring and ingress (262 pins) are spread along the west edge on
+M4, the register ring at the south end next to the ring node and ingress
+above it. The acknowledgment pins are placed on the south edge on M5 at a
+pitch of four tracks, ending just west of the centre, where the core clock
+and ``rst_n`` enter. The scan pins are placed on the east edge within 20 um
+of its middle. The order within each side is given in the Nosean-TFE
+Integration Notes, section 3.
+
+Layers and reserved tracks
+--------------------------
+
+Signals route on M2 to M7. M8 and M9 carry only power. The chip top reserves
+every third M7 track for the feed buses that cross all eight engines. These
+are the tracks of index 0 mod 3 on the block's M7 grid (offset 0.016 um,
+pitch 0.064 um), at x = 0.016 + 0.192k um from the block origin. Each is
+modelled as an M7 routing obstruction of the wire width over the full height
+of the block, from the floorplan on. M7 thus keeps two thirds of its
+capacity, and no block metal or via landing lies on those tracks.
+
+Clock, power and test
+=====================
+
+Clock trees
+-----------
+
+The ``clk`` tree is built from the south centre, with the clock gates from
+the RTL. The 20 macro clock pins are taken off the register tree before clock
+tree synthesis and hung on a branch that the project's clock script builds.
+The branch holds every macro 60 to 130 ps ahead of its registers at both SS
+and FF. ``rr_clk`` has its own small tree at the west end. Skew at the port
+registers stays within 30 ps.
+
+The macro clock window is derived in the following table. The macro views
+are typical only, the same at both corners, so the figures are estimates. The
+macro output is derated 10% early and late, which gives 196 ps and 240 ps
+from the 218 ps of the view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Bound
+     - Check
+     - Result
+   * - Lower, 60 ps
+     - hold at the macro inputs at FF. The macro captures its address and
+       write data at its own edge, which is the early amount ahead of the
+       launching register. The 50 ps macro hold and 8 ps hold uncertainty
+       need 58 ps with no credit for the register's clock to output.
+     - met without buffer chains
+   * - Upper, 130 ps
+     - hold at the read register at SS. The macro output may change 196 ps
+       after the macro clock, which is 66 ps after the register's own edge
+       at the upper bound. That leaves 58 ps after the 8 ps uncertainty for
+       the read register's hold and the variation of the two clock paths.
+     - met without buffer chains
+   * - Setup at the read register
+     - the output settles 240 ps after the macro clock and at most 180 ps
+       after the register edge.
+     - about 820 ps left for wire, setup and uncertainty
+   * - Setup at the macro inputs
+     - the address register launches 60 to 130 ps after the macro's edge.
+     - at least 790 ps after the 50 ps macro setup and 30 ps uncertainty
+
+Power grid
+----------
+
+The grid has M1 and M2 followpin rails, M5 vertical and M6 horizontal straps,
+and M8 horizontal and M9 vertical straps. M6 straps are sparse over the bank
+row to leave tracks for the lane buses. M7 has no straps, and the via stacks
+from M6 to M8 avoid the reserved M7 tracks. The M9 straps are the block's
+supply pins.
+
+Static drop stays within 3% of 0.63 V, which is 18.9 mV, on each rail at SS.
+The analysis takes 3 mW for each bank and 1.5 mW for each state macro at full
+rate, 54 mW for the 20 macros, and the logic at the activity of the workload
+run (estimated at 40 mW). The rail current is then about 150 mA. Drops at the
+block and at the chip top add, so the 18.9 mV is shared out as given in the
+following table.
+
+============================================  ========  ======
+Share                                         Drop      Share
+============================================  ========  ======
+Block, from its M9 pins to the cells          12.6 mV   2%
+Chip top, from the bumps to the M9 pins       6.3 mV    1%
+Total on each rail                            18.9 mV   3%
+============================================  ========  ======
+
+Test
+----
+
+Scan is full. Plain flops are swapped for ``SDFH`` flops after synthesis.
+Placement stitches 16 chains in the ``clk`` domain (about 1,230 flops each)
+and one in the ``rr_clk`` domain. No chain ends on the first stage of a
+synchronizer. Clock gates take ``scan_en`` as their test enable, and
+``scan_mode`` bypasses the reset synchronizers. The scan ports exist in the
+RTL from the first synthesis, with ``scan_out`` tied low until the chains are
+stitched.
+
+Budgets
+=======
+
+The timing budgets at SS with 5% derate and 30 ps uncertainty are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Budget
+   * - Tail loop, register to register
+     - 600 ps, placed within 30 um
+   * - SRAM clock to read register (macro derated 10%)
+     - 240 ps, then 100 ps of wire and setup
+   * - AND-OR collection from the row's end to the spine and the
+       collection register (about 180 um)
+     - 600 ps
+   * - Egress output register to pin
+     - 500 ps output delay, register beside the pin
+   * - Ingress and acknowledgment ports to the first register
+     - 600 ps and 550 ps after the input delay, no logic before the
+       register
+   * - Register ring ports
+     - 4 ns of the 10 ns ``rr_clk`` period
+
+Over the read-data band of the row (its upper 37 um), M6 offers about 570
+tracks after its sparse straps, and the north strip about 300 more, for the
+512 lane-bus wires. The 128 write-data wires run over the middle band and the
+address and control wires over the bottom band.
+
+SLVT cells are at most 28% of all cells, for the switch's leakage budget.
+LVT is the primary flavour, and SLVT is used only where timing repair needs
+it.
+
+Protocol models
+===============
+
+The ordering and replay rules of connections, pages and segments are a main
+job of the block, so they are model-checked in Murphi before the scheduler,
+acknowledge and reclamation RTL is written. The models are in ``model/`` and
+``make model`` runs them outside CI.
+
+The message model covers ingress writes, picks, segments, acknowledgments,
+duplicate acknowledgments, timeouts, page frees, lap drops, open and close,
+and a message that a state does not expect is an error. The pipeline model
+follows the pick and acknowledge pipelines cycle by cycle with S, A, the
+connection table, the page counts and the lane slots, and it has only the
+stalls and bypasses that section 4 states. Both run at the smallest size at
+which requests collide and check ownership (no read of a freed page, counts
+equal to holders), data, order within each connection and deadlock.
+
+The models leave out the data width, the bank crossbar and its arbitration,
+the egress backpressure as a timed signal, the register ring and its
+crossing, and the resets. What each model leaves out beyond this, and its
+size, is stated in the model. Their findings are listed in the Nosean-TFE
+Design Review.
+
+Sign-off
+========
+
+The sign-off level is ``nosean_tfe``, configured in
+``signoff/nosean_tfe.toml``, which includes the locked
+``signoff/nosean_tfe.limits.toml``. The modes are ``func`` and ``shift``, and
+the clocks are ``clk`` and ``rr_clk``.
+
+The testbench prints the figures in the following table.
+
+===============================  ============  =========
+Figure                           Run           Target
+===============================  ============  =========
+``egress_beats_per_cycle``       workload      3.9 min
+``ingress_beats_per_cycle``      workload      0.999 min
+``acks_per_cycle``               workload      0.999 min
+``bank_latency_cycles``          bank_latency  6 max
+===============================  ============  =========
+
+The workload run measures its figures over its steady window with four
+backlogged connections, ingress offered in every cycle and an acknowledgment
+in every cycle, and it gives the activity for power. Issue is not visible at
+the ports, so the bank latency run measures from the acknowledgment that
+opens a blocked connection's window to its first egress beat, less the fixed
+depth that the Nosean-TFE Interface states (section 9). It takes every bank
+in turn and prints the worst.
+
+The project's own scripts measure utilization, pin sides, macro orientation,
+keep-outs, scan chains, routing layers, the reserved M7 tracks, the SLVT
+share, the cell count against the estimate, scan shift through every chain,
+the four-state reset simulation and the route length and slack of the
+crossbar path to the farthest bank.

@@ -1,0 +1,79 @@
+# ==============================================================================
+# config.mk : ORFS design settings of nosean_tfe
+# ==============================================================================
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export NUM_BANKS   ?= 16
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = nosean_tfe
+export DESIGN_NICKNAME  = nosean_tfe
+export NUM_CORES        = 8
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = NUM_BANKS $(NUM_BANKS)
+export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+
+# Synthesis maps at the slow corner. LVT comes first, so flops, clock
+# buffers and the bulk of the logic are LVT, and repair may pick SLVT.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Units stay apart in the netlist, so cells and flops count by unit.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ------------------------------------------------------------------------------
+# Macros and corners
+# ------------------------------------------------------------------------------
+
+MACRO_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+             $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+             $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The core holds the synthesized cells and the macros at 52%, in a 2:1
+# rectangle that fills the die.
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 0
+
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Rows stop 1 um short of every macro edge, which is also the keep-out.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Logic fills only about a quarter of the space beside the macros, so the
+# target density is kept low enough to let the units spread to their pins.
+export PLACE_DENSITY         = 0.50
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

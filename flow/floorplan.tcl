@@ -1,0 +1,189 @@
+# ==============================================================================
+# floorplan.tcl : bank row, state macros and reserved M7 tracks
+# ==============================================================================
+
+namespace eval ::floorplan {
+    variable block [ord::get_db_block]
+
+    # Strips, channels and spine in um
+    variable south_strip   40.0
+    variable north_minimum 20.0
+    variable channel        8.0
+    variable spine         10.0
+    variable state_offset  40.0
+    variable state_pitch   20.0
+    variable state_lift     2.0
+}
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+proc ::floorplan::um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc ::floorplan::instances_of {master_name} {
+    variable block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Instances sorted by the first number in their hierarchical name, which is
+# the bank or state index of the generate loop.
+proc ::floorplan::by_index {instances} {
+    set keyed {}
+    foreach inst $instances {
+        set index 0
+        regexp {(\d+)} [$inst getName] -> index
+        lappend keyed [list $index [$inst getName] $inst]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+        lappend sorted [lindex $entry 2]
+    }
+    return $sorted
+}
+
+proc ::floorplan::place {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-40s %-5s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+}
+
+# ------------------------------------------------------------------------------
+# Core outline
+# ------------------------------------------------------------------------------
+
+set core [$::floorplan::block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
+
+# ------------------------------------------------------------------------------
+# Bank row
+# ------------------------------------------------------------------------------
+
+set banks [::floorplan::by_index [::floorplan::instances_of fakeram_256x128]]
+set bank_count [llength $banks]
+if {$bank_count < 12 || $bank_count > 16} {
+    error "floorplan: $bank_count banks; a single row holds 12 to 16, more need the two-row floorplan"
+}
+
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
+# A pair is two banks around their channel. An odd bank count leaves the last
+# bank alone with a channel of its own.
+set units {}
+for {set b 0} {$b + 1 < $bank_count} {incr b 2} {
+    lappend units [list [lindex $banks $b] [lindex $banks [expr {$b + 1}]]]
+}
+if {$bank_count % 2} {
+    lappend units [list [lindex $banks end]]
+}
+
+set pair_width   [expr {2 * $bank_width + $::floorplan::channel}]
+set single_width [expr {$bank_width + $::floorplan::channel}]
+set row_width $::floorplan::spine
+foreach unit $units {
+    set row_width [expr {$row_width + ([llength $unit] == 2 ? $pair_width : $single_width)}]
+}
+if {$row_width > $core_width} {
+    error [format "floorplan: bank row %.2f um is wider than the core %.2f um" $row_width $core_width]
+}
+
+set row_y [expr {$core_y0 + $::floorplan::south_strip}]
+set north_strip [expr {$core_y1 - $row_y - $bank_height}]
+if {$north_strip < $::floorplan::north_minimum} {
+    error [format "floorplan: north strip %.2f um is under %.1f um" $north_strip $::floorplan::north_minimum]
+}
+puts [format "floorplan: row %.2f um, south strip %.2f um, north strip %.2f um" \
+    $row_width $::floorplan::south_strip $north_strip]
+
+# The left bank of a pair is turned R180 and the right one mirrored MX, so
+# both pin edges face the channel and every read-data pin is at the top of
+# the row, toward the egress.
+set west_units [expr {([llength $units] + 1) / 2}]
+set x [expr {$core_x0 + ($core_width - $row_width) / 2.0}]
+set index 0
+foreach unit $units {
+    if {$index == $west_units} {
+        set x [expr {$x + $::floorplan::spine}]
+    }
+    if {[llength $unit] == 2} {
+        ::floorplan::place [lindex $unit 0] $x $row_y R180
+        set x [expr {$x + $bank_width + $::floorplan::channel}]
+        ::floorplan::place [lindex $unit 1] $x $row_y MX
+        set x [expr {$x + $bank_width}]
+    } else {
+        set x [expr {$x + $::floorplan::channel}]
+        ::floorplan::place [lindex $unit 0] $x $row_y MX
+        set x [expr {$x + $bank_width}]
+    }
+    incr index
+}
+
+# ------------------------------------------------------------------------------
+# State macros
+# ------------------------------------------------------------------------------
+
+# The send state stands west of the centre turned MY and the acknowledge
+# state east of it at R0, so both pin edges face the control logic between.
+set states [::floorplan::by_index [::floorplan::instances_of fakeregfile_128x64]]
+if {[llength $states] != 4} {
+    error "floorplan: [llength $states] state macros, expected 4"
+}
+set state_width [ord::dbu_to_microns [[[lindex $states 0] getMaster] getWidth]]
+set middle  [expr {($core_x0 + $core_x1) / 2.0}]
+set state_y [expr {$core_y0 + $::floorplan::state_lift}]
+
+# The state index orders them send S0 and S1, then acknowledge A0 and A1.
+set send_state [lrange $states 0 1]
+set ack_state  [lrange $states 2 3]
+
+set offset $::floorplan::state_offset
+foreach inst $send_state {
+    ::floorplan::place $inst [expr {$middle - $offset - $state_width}] $state_y MY
+    set offset [expr {$offset + $::floorplan::state_pitch}]
+}
+set offset $::floorplan::state_offset
+foreach inst $ack_state {
+    ::floorplan::place $inst [expr {$middle + $offset}] $state_y R0
+    set offset [expr {$offset + $::floorplan::state_pitch}]
+}
+
+# ------------------------------------------------------------------------------
+# Reserved M7 tracks
+# ------------------------------------------------------------------------------
+
+# The chip top owns every third M7 track (index 0 mod 3) over the whole block
+# for its feed buses, so each one is an obstruction from the floorplan on.
+set tech     [ord::get_db_tech]
+set m7       [$tech findLayer M7]
+set m7_grid  [$::floorplan::block findTrackGrid $m7]
+set m7_half  [expr {[$m7 getWidth] / 2}]
+set die      [$::floorplan::block getDieArea]
+set reserved 0
+set track_index 0
+foreach track_x [$m7_grid getGridX] {
+    if {$track_index % 3 == 0} {
+        odb::dbObstruction_create $::floorplan::block $m7 \
+            [expr {$track_x - $m7_half}] [$die yMin] \
+            [expr {$track_x + $m7_half}] [$die yMax]
+        incr reserved
+    }
+    incr track_index
+}
+puts "floorplan: $reserved of $track_index M7 tracks reserved for the chip top"

@@ -1,0 +1,495 @@
+// ============================================================================
+// tfe_lane.sv : egress lane, word issue and output FIFO
+// ============================================================================
+module tfe_lane #(
+  parameter int NUM_BANKS = 16
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  output logic         slot_free,
+  input  logic         slot_load,
+  input  logic [7:0]   slot_conn,
+  input  logic [12:0]  slot_word,
+  input  logic [6:0]   slot_words,
+  input  logic [31:0]  slot_seq,
+
+  input  logic [7:0]   query_conn,
+  output logic         query_hit,
+
+  output logic [7:0]   cur_conn,
+  input  logic         cur_dropped,
+  output logic [7:0]   slot_conn_q,
+  input  logic         slot_dropped,
+
+  input  logic [12:0]  tail_word,
+  input  logic [12:0]  head,
+
+  output logic         req_valid,
+  output logic [4:0]   req_bank,
+  output logic [7:0]   req_row,
+  input  logic         grant,
+
+  input  logic [127:0] lane_data,
+
+  output logic         eg_valid,
+  input  logic         eg_ready,
+  output logic [127:0] eg_data,
+  output logic [7:0]   eg_conn,
+  output logic [31:0]  eg_seq,
+  output logic [10:0]  eg_len,
+  output logic         eg_last,
+  output logic         eg_abort,
+
+  output logic         seg_done
+);
+
+  localparam int FIFO_DEPTH   = 7;
+  localparam int BUFFER_DEPTH = FIFO_DEPTH - 1;
+  localparam int READ_DEPTH   = 4;
+  localparam int HIGH_STEP    = 16 * NUM_BANKS;
+
+  // ==========================================================================
+  // Next-segment slot
+  // ==========================================================================
+  logic        slot_valid;
+  logic [1:0]  slot_age;
+  logic        slot_ready;
+  logic        slot_take;
+  logic [12:0] slot_word_q;
+  logic [6:0]  slot_words_q;
+  logic [31:0] slot_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 1'b0;
+      slot_age   <= 2'd0;
+    end else if (slot_load) begin
+      slot_valid <= 1'b1;
+      slot_age   <= 2'd0;
+    end else if (slot_take) begin
+      slot_valid <= 1'b0;
+    end else if (slot_valid & ~slot_age[1]) begin
+      slot_age   <= slot_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_conn_q  <= slot_conn;
+      slot_word_q  <= slot_word;
+      slot_words_q <= slot_words;
+      slot_seq_q   <= slot_seq;
+    end
+  end
+
+  assign slot_free  = ~slot_valid;
+  assign slot_ready = slot_valid & slot_age[1];
+
+  // ==========================================================================
+  // Bank divider
+  // ==========================================================================
+  // Two radix-16 steps give row = word div NUM_BANKS and bank = word mod
+  // NUM_BANKS. Both stages run at every bank count, so the slot is ready two
+  // cycles after its load whatever the divisor.
+  logic [15:0]       high_reached;
+  logic [15:0]       high_digit;
+  logic [3:0]        high_quotient;
+  logic [12:0]       high_rest;
+  logic [3:0]        divide_high;
+  logic [8:0]        divide_rest;
+  logic [15:0]       low_reached;
+  logic [15:0]       low_digit;
+  logic [3:0]        low_quotient;
+  logic [8:0]        low_rest;
+  logic [4:0]        slot_bank;
+  logic [7:0]        slot_row;
+
+  // High digit
+  assign high_reached[0] = 1'b1;
+
+  for (genvar step = 1; step < 16; step++) begin : g_high
+    assign high_reached[step] = slot_word_q >= 13'(step * HIGH_STEP);
+  end
+
+  for (genvar step = 0; step < 16; step++) begin : g_high_digit
+    if (step == 15) begin : g_top
+      assign high_digit[step] = high_reached[step];
+    end else begin : g_mid
+      assign high_digit[step] = high_reached[step] & ~high_reached[step + 1];
+    end
+  end
+
+  always_comb begin
+    high_quotient = 4'd0;
+    high_rest     = 13'd0;
+    for (int step = 0; step < 16; step++) begin
+      high_quotient = high_quotient | ({4{high_digit[step]}} & 4'(step));
+      high_rest     = high_rest | ({13{high_digit[step]}} & (slot_word_q - 13'(step * HIGH_STEP)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    divide_high <= high_quotient;
+    divide_rest <= high_rest[8:0];
+  end
+
+  // Low digit
+  assign low_reached[0] = 1'b1;
+
+  for (genvar step = 1; step < 16; step++) begin : g_low
+    assign low_reached[step] = divide_rest >= 9'(step * NUM_BANKS);
+  end
+
+  for (genvar step = 0; step < 16; step++) begin : g_low_digit
+    if (step == 15) begin : g_top
+      assign low_digit[step] = low_reached[step];
+    end else begin : g_mid
+      assign low_digit[step] = low_reached[step] & ~low_reached[step + 1];
+    end
+  end
+
+  always_comb begin
+    low_quotient = 4'd0;
+    low_rest     = 9'd0;
+    for (int step = 0; step < 16; step++) begin
+      low_quotient = low_quotient | ({4{low_digit[step]}} & 4'(step));
+      low_rest     = low_rest | ({9{low_digit[step]}} & (divide_rest - 9'(step * NUM_BANKS)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_row  <= {divide_high, low_quotient};
+    slot_bank <= low_rest[4:0];
+  end
+
+  // ==========================================================================
+  // Ring window copies
+  // ==========================================================================
+  // Tail and head are one cycle old here. A freed page is not rewritten
+  // until the writer has filled the whole page before it, so the late view
+  // is safe.
+  logic [12:0] tail_q;
+  logic [12:0] head_q;
+
+  always_ff @(posedge clk) begin
+    tail_q <= tail_word;
+    head_q <= head;
+  end
+
+  // ==========================================================================
+  // Current segment
+  // ==========================================================================
+  logic        cur_valid;
+  logic [4:0]  cur_bank;
+  logic [7:0]  cur_row;
+  logic [12:0] cur_word;
+  logic [31:0] cur_seq;
+  logic [6:0]  cur_left;
+  logic [10:0] cur_len;
+  logic        cur_started;
+  logic        cur_dropped_q;
+  logic        cur_freed_q;
+  logic        bank_last;
+  logic [4:0]  next_bank;
+  logic [7:0]  next_row;
+  logic [12:0] next_word;
+  logic [2:0]  credit_used;
+  logic        credit_ok;
+  logic        kill;
+  logic        silent;
+  logic        read_issue;
+  logic        abort_issue;
+  logic        item_issue;
+  logic        cur_end;
+  logic        pop;
+
+  assign bank_last = cur_bank == 5'(NUM_BANKS - 1);
+  assign next_bank = bank_last ? 5'd0 : cur_bank + 5'd1;
+  assign next_row  = bank_last ? cur_row + 8'd1 : cur_row;
+  assign next_word = (bank_last & (cur_row == 8'd255)) ? 13'd0 : cur_word + 13'd1;
+
+  // Issue decision
+  assign credit_ok   = credit_used != 3'(FIFO_DEPTH);
+  assign kill        = cur_dropped_q | cur_freed_q;
+  assign silent      = cur_valid & cur_dropped_q & ~cur_started;
+  assign req_valid   = cur_valid & ~kill & credit_ok;
+  assign read_issue  = req_valid & grant;
+  assign abort_issue = cur_valid & kill & ~silent & credit_ok;
+  assign item_issue  = read_issue | abort_issue;
+  assign cur_end     = (read_issue & (cur_left == 7'd1)) | abort_issue | silent;
+  assign slot_take   = slot_ready & (~cur_valid | cur_end);
+
+  assign req_bank = cur_bank;
+  assign req_row  = cur_row;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_valid <= 1'b0;
+    else if (slot_take)
+      cur_valid <= 1'b1;
+    else if (cur_end)
+      cur_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      cur_conn    <= slot_conn_q;
+      cur_bank    <= slot_bank;
+      cur_row     <= slot_row;
+      cur_word    <= slot_word_q;
+      cur_seq     <= slot_seq_q;
+      cur_left    <= slot_words_q;
+      cur_len     <= {slot_words_q, 4'd0};
+      cur_started <= 1'b0;
+    end else if (read_issue) begin
+      cur_bank    <= next_bank;
+      cur_row     <= next_row;
+      cur_word    <= next_word;
+      cur_seq     <= cur_seq + 32'd16;
+      cur_left    <= cur_left - 7'd1;
+      cur_started <= 1'b1;
+    end
+  end
+
+  // Drop and freed-page tests
+  // A word is still held while it lies in [tail, head) around the ring.
+  logic [2:0]  held;
+  logic [12:0] test_word [3];
+
+  assign test_word[0] = cur_word;
+  assign test_word[1] = next_word;
+  assign test_word[2] = slot_word_q;
+
+  for (genvar index = 0; index < 3; index++) begin : g_held
+    logic above_tail;
+    logic below_head;
+
+    assign above_tail  = test_word[index] >= tail_q;
+    assign below_head  = test_word[index] < head_q;
+    assign held[index] = (tail_q > head_q) ? (above_tail | below_head) : (above_tail & below_head);
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      cur_dropped_q <= slot_dropped;
+      cur_freed_q   <= ~held[2];
+    end else begin
+      cur_dropped_q <= cur_dropped;
+      cur_freed_q   <= read_issue ? ~held[1] : ~held[0];
+    end
+  end
+
+  // Credits
+  always_ff @(posedge clk) begin
+    if (rst)
+      credit_used <= 3'd0;
+    else
+      credit_used <= credit_used + 3'(item_issue) - 3'(pop);
+  end
+
+  // ==========================================================================
+  // Read pipeline
+  // ==========================================================================
+  logic        read_valid [1:READ_DEPTH];
+  logic [7:0]  read_conn  [1:READ_DEPTH];
+  logic [31:0] read_seq   [1:READ_DEPTH];
+  logic [10:0] read_len   [1:READ_DEPTH];
+  logic        read_last  [1:READ_DEPTH];
+  logic        read_abort [1:READ_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 1; stage <= READ_DEPTH; stage++) begin
+        read_valid[stage] <= 1'b0;
+      end
+    end else begin
+      read_valid[1] <= item_issue;
+      for (int stage = 2; stage <= READ_DEPTH; stage++) begin
+        read_valid[stage] <= read_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_conn[1]  <= cur_conn;
+    read_seq[1]   <= cur_seq;
+    read_len[1]   <= cur_len;
+    read_last[1]  <= abort_issue | (cur_left == 7'd1);
+    read_abort[1] <= abort_issue;
+    for (int stage = 2; stage <= READ_DEPTH; stage++) begin
+      read_conn[stage]  <= read_conn[stage - 1];
+      read_seq[stage]   <= read_seq[stage - 1];
+      read_len[stage]   <= read_len[stage - 1];
+      read_last[stage]  <= read_last[stage - 1];
+      read_abort[stage] <= read_abort[stage - 1];
+    end
+  end
+
+  // Collection register
+  // An abort issues no read, so no bank drives this lane in its slot and the
+  // abort beat collects zero data.
+  logic         collect_clock;
+  logic [127:0] collect_data;
+
+  tfe_clkgate u_collect_gate (
+    .CLK  (clk),
+    .ENA  (read_valid[READ_DEPTH - 1]),
+    .SE   (scan_en),
+    .GCLK (collect_clock)
+  );
+
+  always_ff @(posedge collect_clock) begin
+    collect_data <= lane_data;
+  end
+
+  // ==========================================================================
+  // Output FIFO
+  // ==========================================================================
+  logic         buffer_valid [BUFFER_DEPTH];
+  logic [127:0] buffer_data  [BUFFER_DEPTH];
+  logic [7:0]   buffer_conn  [BUFFER_DEPTH];
+  logic [31:0]  buffer_seq   [BUFFER_DEPTH];
+  logic [10:0]  buffer_len   [BUFFER_DEPTH];
+  logic         buffer_last  [BUFFER_DEPTH];
+  logic         buffer_abort [BUFFER_DEPTH];
+  logic [2:0]   buffer_write;
+  logic [2:0]   buffer_read;
+  logic         buffer_filled;
+  logic         head_open;
+  logic         head_from_buffer;
+  logic         head_from_read;
+  logic         buffer_push;
+
+  assign pop              = eg_valid & eg_ready;
+  assign buffer_filled    = buffer_valid[buffer_read];
+  assign head_open        = ~eg_valid | eg_ready;
+  assign head_from_buffer = head_open & buffer_filled;
+  assign head_from_read   = head_open & ~buffer_filled & read_valid[READ_DEPTH];
+  assign buffer_push      = read_valid[READ_DEPTH] & ~head_from_read;
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_write <= 3'd0;
+      buffer_read  <= 3'd0;
+    end else begin
+      if (buffer_push)
+        buffer_write <= (buffer_write == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_write + 3'd1;
+      if (head_from_buffer)
+        buffer_read <= (buffer_read == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_read + 3'd1;
+    end
+  end
+
+  // Entries
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+    logic         entry_write;
+    logic         entry_clock;
+    logic [127:0] entry_data;
+    logic [7:0]   entry_conn;
+    logic [31:0]  entry_seq;
+    logic [10:0]  entry_len;
+    logic         entry_last;
+    logic         entry_abort;
+
+    assign entry_write = buffer_push & (buffer_write == 3'(entry));
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        buffer_valid[entry] <= 1'b0;
+      else if (entry_write)
+        buffer_valid[entry] <= 1'b1;
+      else if (head_from_buffer & (buffer_read == 3'(entry)))
+        buffer_valid[entry] <= 1'b0;
+    end
+
+    tfe_clkgate u_entry_gate (
+      .CLK  (clk),
+      .ENA  (entry_write),
+      .SE   (scan_en),
+      .GCLK (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data  <= collect_data;
+      entry_conn  <= read_conn[READ_DEPTH];
+      entry_seq   <= read_seq[READ_DEPTH];
+      entry_len   <= read_len[READ_DEPTH];
+      entry_last  <= read_last[READ_DEPTH];
+      entry_abort <= read_abort[READ_DEPTH];
+    end
+
+    assign buffer_data[entry]  = entry_data;
+    assign buffer_conn[entry]  = entry_conn;
+    assign buffer_seq[entry]   = entry_seq;
+    assign buffer_len[entry]   = entry_len;
+    assign buffer_last[entry]  = entry_last;
+    assign buffer_abort[entry] = entry_abort;
+  end
+
+  // Registered head
+  always_ff @(posedge clk) begin
+    if (rst)
+      eg_valid <= 1'b0;
+    else if (head_open)
+      eg_valid <= buffer_filled | read_valid[READ_DEPTH];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eg_conn  <= 8'd0;
+      eg_seq   <= 32'd0;
+      eg_len   <= 11'd0;
+      eg_last  <= 1'b0;
+      eg_abort <= 1'b0;
+    end else if (head_from_buffer) begin
+      eg_conn  <= buffer_conn[buffer_read];
+      eg_seq   <= buffer_seq[buffer_read];
+      eg_len   <= buffer_len[buffer_read];
+      eg_last  <= buffer_last[buffer_read];
+      eg_abort <= buffer_abort[buffer_read];
+    end else if (head_from_read) begin
+      eg_conn  <= read_conn[READ_DEPTH];
+      eg_seq   <= read_seq[READ_DEPTH];
+      eg_len   <= read_len[READ_DEPTH];
+      eg_last  <= read_last[READ_DEPTH];
+      eg_abort <= read_abort[READ_DEPTH];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_buffer)
+      eg_data <= buffer_data[buffer_read];
+    else if (head_from_read)
+      eg_data <= collect_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      seg_done <= 1'b0;
+    else
+      seg_done <= pop & eg_last;
+  end
+
+  // ==========================================================================
+  // Connection query
+  // ==========================================================================
+  logic [READ_DEPTH:1]     read_hit;
+  logic [BUFFER_DEPTH-1:0] buffer_hit;
+
+  for (genvar stage = 1; stage <= READ_DEPTH; stage++) begin : g_read_hit
+    assign read_hit[stage] = read_valid[stage] & (read_conn[stage] == query_conn);
+  end
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer_hit
+    assign buffer_hit[entry] = buffer_valid[entry] & (buffer_conn[entry] == query_conn);
+  end
+
+  assign query_hit = (cur_valid & (cur_conn == query_conn))
+                   | (slot_valid & (slot_conn_q == query_conn))
+                   | |read_hit
+                   | |buffer_hit
+                   | (eg_valid & (eg_conn == query_conn));
+
+endmodule

@@ -1,0 +1,57 @@
+# ==============================================================================
+# nosean_tfe.toml : sign-off configuration of the block
+# ==============================================================================
+
+include = "signoff/nosean_tfe.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/nosean_tfe/synth/nosean_tfe.v"
+odb   = "build/nosean_tfe/final/nosean_tfe.odb"
+gds   = "build/nosean_tfe/final/nosean_tfe.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of the register file has other ports than its LEF and Liberty.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by placement, after synthesis"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,1393 @@
+// ============================================================================
+// tfe_tb.sv : self-checking top-level testbench of Nosean-TFE
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tfe_tb;
+  import tfe_ref_pkg::*;
+
+  // Depth from the accepting edge of an acknowledgment to the lane's first
+  // read issue, as the specification states it.
+  localparam int     ACK_TO_ISSUE_CYCLES = 4;
+  localparam int     BANK_LATENCY_LIMIT  = 6;
+  localparam longint WATCHDOG_CYCLES     = 40000;
+  localparam real    RR_HALF_PERIOD      = 5.0;
+
+  // ==========================================================================
+  // Run options, clocks and resets
+  // ==========================================================================
+
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         rr_phase_ns;
+
+  logic clk;
+  logic rr_clk;
+  logic rst_n;
+  logic rr_rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    rr_phase_ns = 1.3 + 0.7 * (seed % 11);
+  end
+
+  initial begin
+    clk = 0;
+    #0.001;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    rr_clk = 0;
+    #(1.3 + 0.7 * (seed % 11));
+    forever #(RR_HALF_PERIOD) rr_clk = ~rr_clk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic         in_last;
+  logic         ack_valid;
+  logic         ack_ready;
+  logic [63:0]  ack_data;
+  logic         eg_valid [NUM_LANES];
+  logic         eg_ready [NUM_LANES];
+  logic [127:0] eg_data  [NUM_LANES];
+  logic [7:0]   eg_conn  [NUM_LANES];
+  logic [31:0]  eg_seq   [NUM_LANES];
+  logic [10:0]  eg_len   [NUM_LANES];
+  logic         eg_last  [NUM_LANES];
+  logic         eg_abort [NUM_LANES];
+  logic         rr_in_valid;
+  logic [63:0]  rr_in_data;
+  logic         rr_out_valid;
+  logic [63:0]  rr_out_data;
+  logic [16:0]  scan_out;
+
+  nosean_tfe dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_data      (in_data),
+    .in_last      (in_last),
+    .ack_valid    (ack_valid),
+    .ack_ready    (ack_ready),
+    .ack_data     (ack_data),
+    .eg0_valid    (eg_valid[0]),
+    .eg0_ready    (eg_ready[0]),
+    .eg0_data     (eg_data[0]),
+    .eg0_conn     (eg_conn[0]),
+    .eg0_seq      (eg_seq[0]),
+    .eg0_len      (eg_len[0]),
+    .eg0_last     (eg_last[0]),
+    .eg0_abort    (eg_abort[0]),
+    .eg1_valid    (eg_valid[1]),
+    .eg1_ready    (eg_ready[1]),
+    .eg1_data     (eg_data[1]),
+    .eg1_conn     (eg_conn[1]),
+    .eg1_seq      (eg_seq[1]),
+    .eg1_len      (eg_len[1]),
+    .eg1_last     (eg_last[1]),
+    .eg1_abort    (eg_abort[1]),
+    .eg2_valid    (eg_valid[2]),
+    .eg2_ready    (eg_ready[2]),
+    .eg2_data     (eg_data[2]),
+    .eg2_conn     (eg_conn[2]),
+    .eg2_seq      (eg_seq[2]),
+    .eg2_len      (eg_len[2]),
+    .eg2_last     (eg_last[2]),
+    .eg2_abort    (eg_abort[2]),
+    .eg3_valid    (eg_valid[3]),
+    .eg3_ready    (eg_ready[3]),
+    .eg3_data     (eg_data[3]),
+    .eg3_conn     (eg_conn[3]),
+    .eg3_seq      (eg_seq[3]),
+    .eg3_len      (eg_len[3]),
+    .eg3_last     (eg_last[3]),
+    .eg3_abort    (eg_abort[3]),
+    .rr_clk       (rr_clk),
+    .rr_rst_n     (rr_rst_n),
+    .rr_in_valid  (rr_in_valid),
+    .rr_in_data   (rr_in_data),
+    .rr_out_valid (rr_out_valid),
+    .rr_out_data  (rr_out_data),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (17'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  tfe_ref_model model;
+  int           num_banks;
+  longint       cycle;
+  int           errors;
+  bit           finished;
+
+  // ingress driver
+  bit           ingress_on;
+  int           ingress_pct;
+  int           ingress_quota;
+  int           message_length;
+  int           message_left;
+  bit           ingress_have;
+  longint       ingress_beats;
+
+  // acknowledgment driver
+  logic [63:0]  ack_queue[$];
+  bit           ack_have;
+  bit           auto_ack_on;
+  int           auto_conns[$];
+  int           auto_shift;
+  int           auto_field;
+  longint       acks_accepted;
+  longint       last_ack_cycle;
+
+  // egress
+  int           ready_pct   [NUM_LANES];
+  bit           eg_hold     [NUM_LANES];
+  logic [180:0] eg_saved    [NUM_LANES];
+  longint       data_beats;
+  longint       segment_cycle [NUM_CONNS];
+  int           segment_word  [NUM_CONNS];
+
+  // resets
+  bit           core_reset_event;
+  longint       core_reset_cycle;
+  int           core_low;
+  int           rr_low;
+  int           core_resets_applied;
+
+  function void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns cycle %0d [%s]: %s", $realtime, cycle, test_name, text);
+  endfunction
+
+  function void drain_model_errors();
+    if (model == null)
+      return;
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+  endfunction
+
+  always @(negedge rst_n)
+    if (model != null && !core_reset_event) begin
+      core_reset_event = 1;
+      core_reset_cycle = cycle;
+    end
+
+  // ==========================================================================
+  // Core clock cycle: monitors, scoreboard and drivers
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    logic [180:0] payload;
+    tfe_conn      conn;
+    int           best;
+    int           most;
+
+    cycle++;
+    if (model != null && !finished) begin
+      model.now = cycle;
+
+      // ports in reset
+      core_low = rst_n ? 0 : core_low + 1;
+      if (core_low > 6 && in_ready)
+        fail("in_ready high while rst_n is held low");
+      if (!in_ready) begin
+        if (ack_ready)
+          fail("ack_ready high while in_ready shows the core in reset");
+        foreach (eg_valid[l])
+          if (eg_valid[l])
+            fail($sformatf("eg%0d_valid high while in_ready shows the core in reset", l));
+      end
+      if (core_reset_event && (!in_ready || cycle > core_reset_cycle + 12)) begin
+        if (in_ready)
+          fail("core reset pulse never dropped in_ready");
+        model.core_reset(cycle);
+        core_reset_event = 0;
+        core_resets_applied++;
+        foreach (eg_hold[l])
+          eg_hold[l] = 0;
+      end
+
+      // ingress
+      if (in_valid && in_ready) begin
+        model.ingress(in_last, cycle, core_reset_event);
+        ingress_beats++;
+        ingress_have = 0;
+        if (ingress_quota > 0)
+          ingress_quota--;
+        if (message_left > 0)
+          message_left--;
+      end
+      if (!ingress_have && ingress_on && ingress_quota != 0 && $urandom_range(99) < ingress_pct) begin
+        if (message_left == 0)
+          message_left = (message_length > 0) ? message_length : $urandom_range(1, 8);
+        in_data      <= model.next_data();
+        in_last      <= (message_left == 1);
+        ingress_have  = 1;
+      end
+      in_valid <= ingress_have;
+
+      // egress
+      foreach (eg_valid[l]) begin
+        payload = {eg_data[l], eg_conn[l], eg_seq[l], eg_len[l], eg_last[l], eg_abort[l]};
+        if (eg_valid[l] && eg_ready[l]) begin
+          conn = model.owner(int'(eg_conn[l]), eg_seq[l]);
+          if (!model.lanes[l].in_segment) begin
+            segment_cycle[eg_conn[l]] = cycle;
+            segment_word[eg_conn[l]]  = (conn != null) ? conn.word_of(eg_seq[l]) : -1;
+          end
+          model.beat(l, eg_data[l], int'(eg_conn[l]), eg_seq[l], int'(eg_len[l]), eg_last[l], eg_abort[l], cycle);
+          if (!eg_abort[l])
+            data_beats++;
+        end
+        if (eg_hold[l] && in_ready && !core_reset_event) begin
+          if (!eg_valid[l])
+            fail($sformatf("eg%0d_valid fell before eg%0d_ready", l, l));
+          else if (payload != eg_saved[l])
+            fail($sformatf("eg%0d payload changed while stalled", l));
+        end
+        eg_hold[l]  = eg_valid[l] && !eg_ready[l];
+        eg_saved[l] = payload;
+        eg_ready[l] <= ($urandom_range(99) < ready_pct[l]);
+      end
+
+      // acknowledgments
+      if (ack_valid && ack_ready) begin
+        model.ack(ack_data, cycle);
+        acks_accepted++;
+        last_ack_cycle = cycle;
+        ack_have       = 0;
+      end
+      if (!ack_have) begin
+        if (ack_queue.size() > 0) begin
+          ack_data <= ack_queue.pop_front();
+          ack_have  = 1;
+        end
+        else if (auto_ack_on) begin
+          best = -1;
+          most = 0;
+          foreach (auto_conns[i]) begin
+            conn = model.conns[auto_conns[i]];
+            if (model.live(conn) && conn.delivered - conn.ack_sent > most) begin
+              best = auto_conns[i];
+              most = conn.delivered - conn.ack_sent;
+            end
+          end
+          if (best >= 0) begin
+            conn          = model.conns[best];
+            ack_data     <= ack_event(EVENT_ACK, best, auto_shift, auto_field, conn.seq_of(conn.delivered));
+            conn.ack_sent = conn.delivered;
+            ack_have      = 1;
+          end
+        end
+      end
+      ack_valid <= ack_have;
+
+      drain_model_errors();
+      if (cycle > WATCHDOG_CYCLES) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+        finish_bench();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register ring master
+  // ==========================================================================
+
+  bit          rr_busy;
+  bit          rr_waiting;
+  bit          rr_got;
+  logic [63:0] rr_answer;
+  realtime     rr_answer_time;
+
+  always @(posedge rr_clk) begin
+    rr_low = rr_rst_n ? 0 : rr_low + 1;
+    if (rr_low > 3 && rr_out_valid)
+      fail("rr_out_valid high while rr_rst_n is held low");
+    if (rr_out_valid) begin
+      if (rr_waiting && !rr_got) begin
+        rr_got         = 1;
+        rr_answer      = rr_out_data;
+        rr_answer_time = $realtime;
+      end
+      else
+        fail($sformatf("register ring beat %016h with no request outstanding", rr_out_data));
+    end
+  end
+
+  // One beat on rr_in, at once or after the next rr_clk edge. Returns the
+  // answer and its delay in rr_clk cycles from the edge that took the beat.
+  task automatic rr_request(input logic [63:0] beat, input int timeout, input bit at_once, output bit answered,
+                            output logic [63:0] answer, output int delay);
+    realtime sent;
+    while (rr_busy)
+      @(posedge rr_clk);
+    rr_busy = 1;
+    if (!at_once)
+      @(posedge rr_clk);
+    rr_got      = 0;
+    rr_waiting  = 1;
+    rr_in_valid <= 1'b1;
+    rr_in_data  <= beat;
+    @(posedge rr_clk);
+    sent = $realtime;
+    rr_in_valid <= 1'b0;
+    rr_in_data  <= {$urandom, $urandom};
+    for (int i = 0; i < timeout; i++) begin
+      @(negedge rr_clk);
+      if (rr_got)
+        break;
+      @(posedge rr_clk);
+    end
+    answered   = rr_got;
+    answer     = rr_answer;
+    delay      = int'((rr_answer_time - sent) / (2.0 * RR_HALF_PERIOD) + 0.01);
+    rr_waiting = 0;
+    rr_busy    = 0;
+  endtask
+
+  task automatic reg_access(input bit [1:0] op, input bit [21:0] address, input logic [31:0] data, input bit at_once,
+                            output bit answered, output bit [1:0] status, output logic [31:0] value);
+    logic [63:0] answer;
+    int          delay;
+    rr_request(rr_beat(op, 0, RR_PENDING, address, data), 200, at_once, answered, answer, delay);
+    status = answer[55:54];
+    value  = answer[31:0];
+    if (answered && (answer[63:62] != op || answer[61:56] != 0 || answer[53:32] != address || status == RR_PENDING))
+      fail($sformatf("register ring answer %016h does not match request op %0d address %06h", answer, op, address));
+  endtask
+
+  task automatic reg_write(input bit [21:0] address, input logic [31:0] data);
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    reg_access(RR_WRITE, address, data, 0, answered, status, value);
+    if (!answered || status != RR_OK)
+      fail($sformatf("write %06h = %08h: answered %0b status %0d", address, data, answered, status));
+  endtask
+
+  task automatic reg_read(input bit [21:0] address, output logic [31:0] value);
+    bit       answered;
+    bit [1:0] status;
+    reg_access(RR_READ, address, 32'd0, 0, answered, status, value);
+    if (!answered || status != RR_OK)
+      fail($sformatf("read %06h: answered %0b status %0d", address, answered, status));
+  endtask
+
+  task automatic check_reg(input bit [21:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                           input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s reads %08h, expected %08h (mask %08h)", name, value, expected, mask));
+  endtask
+
+  task automatic check_counters();
+    check_reg(REG_ACK_IGNORED,     model.ack_ignored,     '1, "ACK_IGNORED");
+    check_reg(REG_ACK_BEYOND_HEAD, model.ack_beyond_head, '1, "ACK_BEYOND_HEAD");
+    check_reg(REG_ACK_DISCARDED,   model.ack_discarded,   '1, "ACK_DISCARDED");
+    check_reg(REG_LAP_DROPS,       model.lap_drops,       '1, "LAP_DROPS");
+    check_reg(REG_PROTOCOL_ERRORS, model.protocol_errors, '1, "PROTOCOL_ERRORS");
+  endtask
+
+  task automatic check_status(input int id);
+    check_reg(REG_CONN_STATUS + 22'(id), model.status_word(id), 32'hC3FF_FFFF, $sformatf("CONN_STATUS[%0d]", id));
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic set_ready(input int pct);
+    foreach (ready_pct[l])
+      ready_pct[l] = pct;
+  endtask
+
+  // Exactly count beats in messages of length beats
+  task automatic send_beats(input int count, input int length);
+    message_length = length;
+    ingress_quota  = count;
+    ingress_pct    = 100;
+    ingress_on     = 1;
+    while (ingress_quota != 0 || ingress_have)
+      @(posedge clk);
+    ingress_on    = 0;
+    ingress_quota = -1;
+  endtask
+
+  task automatic run_ingress(input int pct, input int length);
+    message_length = length;
+    ingress_quota  = -1;
+    ingress_pct    = pct;
+    ingress_on     = 1;
+  endtask
+
+  task automatic stop_ingress();
+    ingress_on = 0;
+    while (ingress_have)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_acks();
+    while (ack_queue.size() > 0 || ack_have)
+      @(posedge clk);
+  endtask
+
+  task automatic conn_open(input int id, input logic [31:0] iss, input int window, output tfe_conn conn);
+    reg_write(REG_OPEN_SEQ, iss);
+    model.open_seq = iss;
+    reg_write(REG_OPEN_WND, 32'(window));
+    model.open_wnd = window;
+    conn = model.open(id, cycle);
+    reg_write(REG_CONN_CMD, 32'h100 | 32'(id));
+    conn.answer_cycle = cycle;
+  endtask
+
+  // Open with ingress idle, then one message of four beats that it starts on
+  task automatic conn_open_here(input int id, input logic [31:0] iss, input int window, output tfe_conn conn);
+    conn_open(id, iss, window, conn);
+    send_beats(4, 4);
+  endtask
+
+  task automatic conn_close(input int id);
+    reg_write(REG_CONN_CMD, 32'(id));
+    model.close(id, cycle);
+  endtask
+
+  task automatic set_mss(input int words);
+    model.set_mss(words);
+    reg_write(REG_CTRL, 32'(words));
+  endtask
+
+  function bit lanes_idle();
+    foreach (eg_valid[l])
+      if (eg_valid[l] || model.lanes[l].in_segment)
+        return 0;
+    return 1;
+  endfunction
+
+  // Every live connection listed has sent all it may, and the lanes are empty
+  task automatic wait_drained(input int ids[$], input int timeout, input string what);
+    int left;
+    int quiet;
+    quiet = 0;
+    for (int i = 0; i < timeout; i++) begin
+      @(posedge clk);
+      left = 0;
+      foreach (ids[k])
+        if (model.conns[ids[k]] != null)
+          left += model.backlog(model.conns[ids[k]]);
+      quiet = (left == 0 && lanes_idle() && !ack_have) ? quiet + 1 : 0;
+      if (quiet >= 40)
+        return;
+    end
+    foreach (ids[k])
+      if (model.conns[ids[k]] != null && model.backlog(model.conns[ids[k]]) != 0)
+        fail($sformatf("%s: connection %0d still has %0d words to send (delivered %0d, una %0d, limit %0d)", what,
+                       ids[k], model.backlog(model.conns[ids[k]]), model.conns[ids[k]].delivered,
+                       model.conns[ids[k]].una, model.conns[ids[k]].limit));
+    if (!lanes_idle())
+      fail($sformatf("%s: lanes not idle", what));
+  endtask
+
+  task automatic core_reset_pulse(input real width);
+    auto_ack_on = 0;
+    ack_queue.delete();
+    @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 0;
+    #(width);
+    rst_n = 1;
+    for (int i = 0; i < 40 && (core_reset_event || !in_ready); i++)
+      @(posedge clk);
+    if (core_reset_event || !in_ready)
+      fail("core did not leave reset");
+    wait_cycles(4);
+  endtask
+
+  task automatic clean_start();
+    stop_ingress();
+    core_reset_pulse(20.0);
+    set_ready(100);
+    auto_conns.delete();
+    auto_shift = 0;
+    auto_field = 16'hFFFF;
+  endtask
+
+  function void print_conn(tfe_conn conn);
+    $display("  conn %0d: base %0d una %0d limit %0d delivered %0d segments %0d aborts %0d restarts %0d dropped %0b %s",
+             conn.id, conn.base_abs, conn.una, conn.limit, conn.delivered, conn.segments, conn.aborts, conn.restarts,
+             conn.dropped, conn.drop_reason);
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // Four even connections, so every acknowledgment hits the same parity of
+  // the state macros while all four lanes stream.
+  task automatic test_workload();
+    int          ids[$];
+    tfe_conn     conns[4];
+    longint      start_cycle;
+    longint      start_beats;
+    longint      start_ingress;
+    longint      start_acks;
+    longint      span;
+    real         egress_rate;
+    real         ingress_rate;
+    real         ack_rate;
+    logic [31:0] iss[4];
+
+    ids = '{0, 2, 4, 6};
+    iss = '{32'h0000_0000, 32'h2000_0010, 32'h7FFF_F000, 32'hFFFF_F800};
+    set_ready(100);
+    foreach (ids[i])
+      conn_open_here(ids[i], iss[i], 0, conns[i]);
+
+    // backlog, then windows
+    run_ingress(100, 0);
+    wait_cycles(1500);
+    foreach (ids[i])
+      ack_queue.push_back(ack_event(EVENT_ACK, ids[i], 0, 16'hFFFF, conns[i].seq_of(0)));
+    auto_conns = ids;
+    auto_shift = 0;
+    auto_field = 16'hFFFF;
+    auto_ack_on = 1;
+    wait_cycles(600);
+
+    // steady window
+    start_cycle   = cycle;
+    start_beats   = data_beats;
+    start_ingress = ingress_beats;
+    start_acks    = acks_accepted;
+    wait_cycles(6000);
+    span          = cycle - start_cycle;
+    egress_rate   = real'(data_beats - start_beats) / real'(span);
+    ingress_rate  = real'(ingress_beats - start_ingress) / real'(span);
+    ack_rate      = real'(acks_accepted - start_acks) / real'(span);
+    $display("FIGURE egress_beats_per_cycle %0.4f", egress_rate);
+    $display("FIGURE ingress_beats_per_cycle %0.4f", ingress_rate);
+    $display("FIGURE acks_per_cycle %0.4f", ack_rate);
+    $display("FIGURE cycles %0d", span);
+    $display("steady window: %0d cycles, %0.1f ns to %0.1f ns", span, start_cycle * period_ns, cycle * period_ns);
+    if (egress_rate < 3.9)
+      fail($sformatf("egress %0.4f beats per cycle, goal 3.9", egress_rate));
+    if (ingress_rate < 0.999)
+      fail($sformatf("ingress %0.4f beats per cycle, goal 0.999", ingress_rate));
+    if (ack_rate < 0.999)
+      fail($sformatf("acknowledgments %0.4f per cycle, goal 0.999", ack_rate));
+
+    // drain and settle
+    stop_ingress();
+    wait_drained(ids, 6000, "workload drain");
+    auto_ack_on = 0;
+    wait_cycles(50);
+    foreach (conns[i]) begin
+      print_conn(conns[i]);
+      if (conns[i].dropped || conns[i].aborts != 0 || conns[i].restarts != 0)
+        fail($sformatf("connection %0d dropped, aborted or rewound in the workload", ids[i]));
+      check_status(ids[i]);
+    end
+    check_counters();
+    check_reg(REG_HEAD, model.head_words() % model.ring_words, 32'h1FFF, "HEAD");
+  endtask
+
+  // ==========================================================================
+  // Run: bank latency
+  // ==========================================================================
+
+  task automatic test_bank_latency();
+    tfe_conn conn;
+    int      latency[int];
+    int      worst;
+    int      best;
+    int      bank;
+    int      measured;
+    int      beats_seen;
+    int      steps;
+
+    set_ready(100);
+    conn_open_here(1, 32'h0001_0000, 0, conn);
+    steps = 2 * num_banks;
+    send_beats(steps + 12, 4);
+    wait_cycles(60);
+    worst = 0;
+    best  = 1000;
+    for (int word = 0; word < steps; word++) begin
+      beats_seen = conn.beats;
+      ack_queue.push_back(ack_event(EVENT_ACK, 1, 0, 16, conn.seq_of(word)));
+      for (int i = 0; i < 300 && conn.beats == beats_seen; i++)
+        @(posedge clk);
+      if (conn.beats == beats_seen) begin
+        fail($sformatf("no beat for word %0d after its window opened", word));
+        break;
+      end
+      if (segment_word[1] != word)
+        fail($sformatf("bank latency step sent word %0d, expected %0d", segment_word[1], word));
+      bank     = model.ring_word(conn.base_abs + word) % num_banks;
+      measured = int'(segment_cycle[1] - last_ack_cycle) - ACK_TO_ISSUE_CYCLES;
+      $display("bank %2d word %4d: acknowledgment to beat %0d cycles, issue to beat %0d", bank,
+               model.ring_word(conn.base_abs + word), measured + ACK_TO_ISSUE_CYCLES, measured);
+      if (latency.exists(bank) && latency[bank] != measured)
+        fail($sformatf("bank %0d latency %0d, earlier %0d: not fixed", bank, measured, latency[bank]));
+      latency[bank] = measured;
+      if (measured > worst)
+        worst = measured;
+      if (measured < best)
+        best = measured;
+      wait_cycles(30);
+    end
+    if (latency.num() != num_banks)
+      fail($sformatf("measured %0d of %0d banks", latency.num(), num_banks));
+    $display("bank latency: best %0d, worst %0d cycles over %0d banks", best, worst, latency.num());
+    $display("FIGURE bank_latency_cycles %0d", worst);
+    if (worst > BANK_LATENCY_LIMIT)
+      fail($sformatf("bank latency %0d cycles, limit %0d", worst, BANK_LATENCY_LIMIT));
+    if (best != worst)
+      fail($sformatf("bank latency varies from %0d to %0d cycles without contention", best, worst));
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic start_traffic(input int ids[$], input logic [31:0] iss_base);
+    tfe_conn conn;
+    foreach (ids[i])
+      conn_open_here(ids[i], iss_base + 32'(i) * 32'h0100_0000, 4095, conn);
+    auto_conns  = ids;
+    auto_ack_on = 1;
+    run_ingress(100, 0);
+  endtask
+
+  // A write in flight when one reset pulses: answered at most once, and an
+  // answer of ERROR means the write did not happen after the reset.
+  task automatic core_pulse_in_request(input real width, input int id);
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    tfe_conn     conn;
+
+    reg_write(REG_OPEN_SEQ, 32'h5000_0000 + 32'(id));
+    reg_write(REG_OPEN_WND, 32'd4095);
+    model.open_seq = 32'h5000_0000 + 32'(id);
+    model.open_wnd = 4095;
+    conn = model.open(id, cycle);
+    fork
+      reg_access(RR_WRITE, REG_CONN_CMD, 32'h100 | 32'(id), 0, answered, status, value);
+      begin
+        @(posedge rr_clk);
+        @(posedge rr_clk);
+        #(2.3);
+        rst_n = 0;
+        #(width);
+        rst_n = 1;
+      end
+    join
+    wait_cycles(20);
+    if (!answered)
+      fail($sformatf("request cut by a %0.1f ns core reset got no answer", width));
+    reg_read(REG_CONN_STATUS + 22'(id), value);
+    $display("core reset pulse %0.1f ns in a request: status %0d, connection %0s", width, status,
+             value[31] ? "open" : "closed");
+    if (status == RR_ERROR && value[31])
+      fail($sformatf("open of %0d answered ERROR but took effect", id));
+    if (value[31]) begin
+      conn = model.open(id, cycle);
+      conn.relaxed_start = 1;
+      conn.start_low     = model.epoch_base;
+    end
+    else if (model.conns[id] != null)
+      model.close(id, cycle);
+  endtask
+
+  task automatic ring_pulse_in_request(input real width, input int id);
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    tfe_conn     conn;
+
+    reg_write(REG_OPEN_SEQ, 32'h6000_0000 + 32'(id));
+    reg_write(REG_OPEN_WND, 32'd4095);
+    model.open_seq = 32'h6000_0000 + 32'(id);
+    model.open_wnd = 4095;
+    conn = model.open(id, cycle);
+    fork
+      reg_access(RR_WRITE, REG_CONN_CMD, 32'h100 | 32'(id), 0, answered, status, value);
+      begin
+        @(posedge rr_clk);
+        @(posedge rr_clk);
+        #(1.7);
+        rr_rst_n = 0;
+        #(width);
+        rr_rst_n = 1;
+      end
+    join
+    conn.answer_cycle = cycle;
+    wait_cycles(100);
+    reg_read(REG_CONN_STATUS + 22'(id), value);
+    $display("ring reset pulse %0.1f ns in a request: answered %0b status %0d, connection %0s", width, answered,
+             status, value[31] ? "open" : "closed");
+    if (answered && status == RR_OK && !value[31])
+      fail($sformatf("open of %0d answered OK but did not take effect", id));
+    if (answered && status != RR_OK && value[31])
+      fail($sformatf("open of %0d answered %0d but took effect", id, status));
+    if (!value[31]) begin
+      if (conn.beats != 0)
+        fail($sformatf("connection %0d reads closed but sent %0d beats", id, conn.beats));
+      model.close(id, cycle);
+    end
+    else
+      conn.relaxed_start = 1;
+  endtask
+
+  // A write of CTRL in the first rr_clk cycle after a reset ends takes
+  // effect exactly when it is answered OK.
+  task automatic first_cycle_write(input logic [31:0] old_value, input logic [31:0] new_value, input bit ring,
+                                   input string what);
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    reg_access(RR_WRITE, REG_CTRL, new_value, 1, answered, status, value);
+    wait_cycles(10);
+    reg_read(REG_CTRL, value);
+    $display("%s: first-cycle write answered %0b status %0d, CTRL reads %0d", what, answered, status, value[6:0]);
+    if (!ring && !answered)
+      fail($sformatf("%s: first-cycle request got no answer", what));
+    if (answered && status == RR_OK && value[6:0] != new_value[6:0])
+      fail($sformatf("%s: write answered OK but CTRL reads %0d", what, value[6:0]));
+    if ((!answered || status != RR_OK) && value[6:0] != old_value[6:0])
+      fail($sformatf("%s: write not completed but CTRL reads %0d", what, value[6:0]));
+    if (answered && status == RR_OK)
+      model.set_mss(int'(new_value[6:0]));
+  endtask
+
+  task automatic test_resets();
+    int          ids[$];
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    logic [63:0] answer;
+    int          delay;
+    longint      beats_before;
+    tfe_conn     conn;
+
+    ids = '{1, 3};
+    set_ready(80);
+    start_traffic(ids, 32'h1000_0000);
+    wait_cycles(700);
+
+    // core reset alone, mid-traffic, ingress and an acknowledgment offered throughout
+    auto_ack_on = 0;
+    ack_queue.push_back(ack_event(EVENT_ACK, 3, 0, 16'hFFFF, model.conns[3].seq_of(model.conns[3].delivered)));
+    @(posedge clk);
+    #(0.41 * period_ns);
+    rst_n = 0;
+    wait_cycles(60);
+    reg_access(RR_READ, REG_HEAD, 32'd0, 0, answered, status, value);
+    if (!answered || status != RR_ERROR)
+      fail($sformatf("core register read in core reset: answered %0b status %0d, expected ERROR", answered, status));
+    fork
+      first_cycle_write(32'd91, 32'd50, 0, "core reset end");
+      begin
+        #(0.2);
+        rst_n = 1;
+      end
+    join
+    wait_cycles(200);
+    stop_ingress();
+    wait_cycles(30);
+    check_reg(REG_HEAD, model.head_words() % model.ring_words, 32'h1FFF, "HEAD after core reset");
+    check_reg(REG_OPEN_SEQ, 32'd0, '1, "OPEN_SEQ after core reset");
+    check_counters();
+    check_reg(REG_CONN_STATUS + 22'd1, 32'd0, 32'hC000_0000, "CONN_STATUS[1] after core reset");
+    if (core_resets_applied != 2)
+      fail($sformatf("%0d core resets seen at in_ready, expected 2", core_resets_applied));
+
+    // ring reset alone, mid-traffic and mid-request
+    set_mss(60);
+    start_traffic(ids, 32'h2000_0000);
+    wait_cycles(400);
+    fork
+      reg_access(RR_READ, REG_CONN_STATUS + 22'd1, 32'd0, 0, answered, status, value);
+      begin
+        @(posedge rr_clk);
+        @(posedge rr_clk);
+        #(1.1);
+        rr_rst_n = 0;
+      end
+    join
+    $display("ring reset in a read: answered %0b status %0d", answered, status);
+    if (answered && status != RR_OK)
+      fail($sformatf("read cut by a ring reset answered with status %0d", status));
+    beats_before = data_beats;
+    reg_access(RR_READ, REG_ID, 32'd0, 0, answered, status, value);
+    if (answered)
+      fail("request answered while the ring is held in reset");
+    wait_cycles(200);
+    if (data_beats - beats_before < 200)
+      fail($sformatf("egress moved only %0d beats while the ring was in reset", data_beats - beats_before));
+    fork
+      first_cycle_write(32'd60, 32'd70, 1, "ring reset end");
+      begin
+        #(0.2);
+        rr_rst_n = 1;
+      end
+    join
+    if (model.mss_words == 60)
+      check_reg(REG_CTRL, 32'd60, 32'h7F, "CTRL kept through a ring reset");
+    model.settle_mss();
+    check_reg(REG_OPEN_SEQ, 32'h2100_0000, '1, "OPEN_SEQ kept through a ring reset");
+    check_reg(REG_ID, {16'h7FE0, 8'(num_banks), 8'h01}, '1, "ID after a ring reset");
+
+    // short pulses in mid-request, then an access in the first cycle after each
+    for (int width = 1; width <= 3; width++) begin
+      core_pulse_in_request(real'(width), 20 + width);
+      fork
+        first_cycle_write(32'd91, 32'(10 + width), 0, $sformatf("%0d ns core pulse end", width));
+        begin
+          #(0.3);
+          rst_n = 0;
+          #(real'(width));
+          rst_n = 1;
+        end
+      join
+      wait_cycles(20);
+      ring_pulse_in_request(real'(width), 30 + width);
+      fork
+        first_cycle_write(32'(model.mss_words), 32'(40 + width), 1, $sformatf("%0d ns ring pulse end", width));
+        begin
+          #(0.3);
+          rr_rst_n = 0;
+          #(real'(width));
+          rr_rst_n = 1;
+        end
+      join
+      wait_cycles(20);
+    end
+
+    // ring reset while a request passes the node
+    rr_request(rr_beat(RR_READ, 1, RR_PENDING, 22'h00ABC, 32'h1234_5678), 20, 0, answered, answer, delay);
+    if (!answered || answer != rr_beat(RR_READ, 0, RR_PENDING, 22'h00ABC, 32'h1234_5678) || delay != 1)
+      fail($sformatf("pass-through beat: answered %0b beat %016h after %0d cycles", answered, answer, delay));
+    rr_request(rr_beat(RR_WRITE, 0, RR_OK, 22'h00123, 32'hCAFE_0001), 20, 0, answered, answer, delay);
+    if (!answered || answer != rr_beat(RR_WRITE, 0, RR_OK, 22'h00123, 32'hCAFE_0001) || delay != 1)
+      fail($sformatf("served beat pass-through: answered %0b beat %016h after %0d cycles", answered, answer, delay));
+    fork
+      rr_request(rr_beat(RR_WRITE, 1, RR_PENDING, 22'h00456, 32'hBEEF_0002), 20, 0, answered, answer, delay);
+      begin
+        @(posedge rr_clk);
+        @(posedge rr_clk);
+        #(0.9);
+        rr_rst_n = 0;
+      end
+    join
+    if (answered && answer != rr_beat(RR_WRITE, 0, RR_PENDING, 22'h00456, 32'hBEEF_0002))
+      fail($sformatf("beat cut by a ring reset came out as %016h", answer));
+    wait_cycles(30);
+    fork
+      begin
+        reg_access(RR_READ, REG_ID, 32'd0, 1, answered, status, value);
+        if (answered && (status != RR_OK || value != {16'h7FE0, 8'(num_banks), 8'h01}))
+          fail($sformatf("first request after a ring reset: status %0d value %08h", status, value));
+      end
+      begin
+        #(0.2);
+        rr_rst_n = 1;
+      end
+    join
+    check_reg(REG_ID, {16'h7FE0, 8'(num_banks), 8'h01}, '1, "ID after a cut pass-through");
+
+    // traffic still consistent
+    stop_ingress();
+    set_mss(91);
+    model.settle_mss();
+    wait_cycles(50);
+    ids = '{1, 3, 21, 22, 23, 31, 32, 33};
+    foreach (ids[i])
+      if (model.conns[ids[i]] != null)
+        model.close(ids[i], cycle);
+    core_reset_pulse(5.0);
+    set_ready(90);
+    ids = '{5, 7};
+    start_traffic(ids, 32'h3000_0000);
+    wait_cycles(500);
+    stop_ingress();
+    wait_drained(ids, 3000, "after resets");
+    auto_ack_on = 0;
+    wait_cycles(20);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: order and windows (R2, R4)
+  // ==========================================================================
+
+  task automatic test_order();
+    int      ids[$];
+    tfe_conn conn;
+    tfe_conn a;
+    tfe_conn b;
+
+    // long backpressure on single lanes and groups of lanes
+    ids = '{8, 9, 10, 11, 12, 13, 14, 15};
+    set_ready(70);
+    foreach (ids[i])
+      conn_open_here(ids[i], 32'h0800_0000 * (i + 1), 4095, conn);
+    auto_conns  = ids;
+    auto_ack_on = 1;
+    run_ingress(100, 0);
+    wait_cycles(1200);
+    ready_pct[0] = 0;
+    wait_cycles(400);
+    ready_pct[0] = 70;
+    ready_pct[1] = 0;
+    ready_pct[2] = 0;
+    ready_pct[3] = 0;
+    wait_cycles(300);
+    set_ready(40);
+    wait_cycles(800);
+    ready_pct[2] = 0;
+    wait_cycles(300);
+    stop_ingress();
+    set_ready(100);
+    wait_drained(ids, 4000, "backpressure drain");
+    auto_ack_on = 0;
+    wait_cycles(20);
+    foreach (ids[i]) begin
+      conn = model.conns[ids[i]];
+      if (conn.dropped || conn.aborts != 0 || conn.restarts != 0)
+        fail($sformatf("connection %0d dropped, aborted or rewound under backpressure", ids[i]));
+      check_status(ids[i]);
+    end
+    check_counters();
+
+    // two window shifts
+    clean_start();
+    conn_open_here(20, 32'h4000_0000, 0, a);
+    conn_open_here(21, 32'h4100_0000, 0, b);
+    send_beats(200, 0);
+    ack_queue.push_back(ack_event(EVENT_ACK, 20, 7, 3, a.seq_of(0)));
+    ack_queue.push_back(ack_event(EVENT_ACK, 21, 9, 3, b.seq_of(0)));
+    wait_cycles(400);
+    if (a.delivered != 24 || b.delivered != 96)
+      fail($sformatf("windows of shift 7 and 9: sent %0d and %0d words, expected 24 and 96", a.delivered,
+                     b.delivered));
+    ack_queue.push_back(ack_event(EVENT_ACK, 20, 7, 1, a.seq_of(10)));
+    ack_queue.push_back(ack_event(EVENT_ACK, 21, 9, 1, b.seq_of(96)));
+    wait_cycles(400);
+    if (a.delivered != 24 || b.delivered != 128)
+      fail($sformatf("window updates: sent %0d and %0d words, expected 24 and 128", a.delivered, b.delivered));
+    check_status(20);
+    check_status(21);
+    ack_queue.push_back(ack_event(EVENT_ACK, 21, 15, 16'hFFFF, b.seq_of(128)));
+    wait_cycles(400);
+    if (b.wnd != model.ring_words || model.backlog(b) != 0)
+      fail($sformatf("clamped window: window %0d, %0d words left", b.wnd, model.backlog(b)));
+    check_status(21);
+    print_conn(a);
+    print_conn(b);
+  endtask
+
+  // ==========================================================================
+  // Run: lap drops (R5, C1)
+  // ==========================================================================
+
+  task automatic test_lap();
+    int          ids[$];
+    int          live_ids[$];
+    tfe_conn     conn;
+    tfe_conn     a;
+    tfe_conn     b;
+    tfe_conn     c;
+    int          dropped_count;
+    logic [31:0] value;
+
+    // connections lapped while picked, in P1 or P2, in a slot or mid-segment
+    live_ids = '{30, 31};
+    set_ready(100);
+    foreach (live_ids[i])
+      conn_open_here(live_ids[i], 32'h3000_0000 + 32'(i) * 32'h0100_0000, 4095, conn);
+    ids = '{16, 17, 18, 19, 20, 21, 22, 23};
+    foreach (ids[i]) begin
+      conn_open(ids[i], 32'h1600_0000 + 32'(i) * 32'h0100_0000, 4095, conn);
+      send_beats(40 + 4 * i, 4);
+    end
+    auto_conns  = live_ids;
+    auto_ack_on = 1;
+    set_ready(60);
+    run_ingress(100, 0);
+    for (int i = 0; i < 8000; i++) begin
+      @(posedge clk);
+      ready_pct[3] = ((i / 150) % 2 == 1) ? 0 : 60;
+      dropped_count = 0;
+      foreach (ids[k])
+        dropped_count += model.conns[ids[k]].dropped;
+      if (dropped_count == ids.size())
+        break;
+    end
+    wait_cycles(300);
+    stop_ingress();
+    set_ready(100);
+    wait_drained(live_ids, 3000, "lap drain");
+    auto_ack_on = 0;
+    wait_cycles(30);
+    foreach (ids[i]) begin
+      print_conn(model.conns[ids[i]]);
+      if (!model.conns[ids[i]].dropped)
+        fail($sformatf("connection %0d was not lapped", ids[i]));
+      check_status(ids[i]);
+    end
+    foreach (live_ids[i])
+      if (model.conns[live_ids[i]].dropped)
+        fail($sformatf("live connection %0d dropped", live_ids[i]));
+    check_counters();
+
+    // late acknowledgment of a dropped connection, then two holders of its page
+    clean_start();
+    conn_open_here(41, 32'h4100_0000, 4095, conn);
+    conn_open_here(40, 32'h4000_0000, 4095, a);
+    auto_conns  = '{41};
+    auto_ack_on = 1;
+    set_ready(80);
+    send_beats(model.ring_words - 8, 4);
+    wait_cycles(60);
+    if (!a.dropped)
+      fail("connection 40 not lapped when the writer entered the last page");
+    ack_queue.push_back(ack_event(EVENT_ACK, 40, 0, 16'hFFFF, a.seq_of(70)));
+    wait_acks();
+    wait_cycles(20);
+    conn_open_here(42, 32'h4200_0000, 4095, b);
+    conn_open_here(43, 32'h4300_0000, 4095, c);
+    auto_conns = '{41, 42};
+    send_beats(300, 0);
+    wait_cycles(300);
+    if (c.base_abs >= 0 && model.epoch_page(c.base_abs) % model.num_pages != 0)
+      fail($sformatf("connection 43 started outside page 0 (word %0d)", model.ring_word(c.base_abs)));
+    if (b.una < 64)
+      fail($sformatf("connection 42 did not move past page 0 (una %0d)", b.una));
+    check_reg(REG_TAIL, model.tail_page % model.num_pages, 32'hFF, "TAIL while connection 43 holds page 0");
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 43, 0, 0, 32'd0));
+    for (int i = 0; i < 600 && c.restarts == 0; i++)
+      @(posedge clk);
+    if (c.restarts == 0)
+      fail("connection 43 did not retransmit from its page after a timeout");
+    set_ready(100);
+    wait_drained('{41, 42, 43}, 3000, "late acknowledgment drain");
+    auto_ack_on = 0;
+    wait_cycles(30);
+    print_conn(a);
+    print_conn(b);
+    print_conn(c);
+    check_counters();
+    check_status(43);
+  endtask
+
+  // ==========================================================================
+  // Run: configuration races (R6, C4)
+  // ==========================================================================
+
+  task automatic test_config();
+    int          ids[$];
+    tfe_conn     conn;
+    tfe_conn     old;
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+
+    // register map corners
+    check_reg(REG_ID, {16'h7FE0, 8'(num_banks), 8'h01}, '1, "ID");
+    check_reg(REG_CTRL, 32'd91, 32'h7F, "CTRL at reset");
+    reg_access(RR_READ, 22'h000FF, 32'd0, 0, answered, status, value);
+    if (!answered || status != RR_BAD_ADDRESS)
+      fail($sformatf("read of 0xFF: answered %0b status %0d, expected BAD_ADDRESS", answered, status));
+    reg_access(2'd3, REG_ID, 32'd0, 0, answered, status, value);
+    if (!answered || status != RR_ERROR)
+      fail($sformatf("reserved operation: answered %0b status %0d, expected ERROR", answered, status));
+
+    // close and reopen racing picks and acknowledgments
+    ids = '{50, 51};
+    set_ready(90);
+    foreach (ids[i])
+      conn_open_here(ids[i], 32'h5000_0000 + 32'(i) * 32'h0100_0000, 4095, conn);
+    auto_conns  = ids;
+    auto_ack_on = 1;
+    run_ingress(100, 0);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(150 + 37 * round);
+      conn_close(50);
+      wait_cycles(13 * round);
+      check_reg(REG_CONN_STATUS + 22'd50, 32'd0, 32'h8000_0000, "CONN_STATUS[50] after close");
+      conn_open(50, 32'h5800_0000 + 32'(round) * 32'h0010_0000, 4095, conn);
+      conn.relaxed_start = 1;
+      wait_cycles(100);
+      conn_open(51, 32'h5900_0000 + 32'(round) * 32'h0010_0000, 4095, conn);
+      conn.relaxed_start = 1;
+    end
+
+    // segment size changes in mid-traffic
+    set_mss(8);
+    wait_cycles(300);
+    model.settle_mss();
+    wait_cycles(300);
+    set_mss(0);
+    check_reg(REG_CTRL, 32'd0, 32'h7F, "CTRL written 0");
+    wait_cycles(300);
+    model.settle_mss();
+    wait_cycles(200);
+    set_mss(91);
+    wait_cycles(200);
+    stop_ingress();
+    set_ready(100);
+    wait_drained(ids, 4000, "close and open drain");
+    auto_ack_on = 0;
+    wait_cycles(30);
+    foreach (ids[i]) begin
+      print_conn(model.conns[ids[i]]);
+      check_status(ids[i]);
+    end
+
+    // reopen after a drop while the old segment is stalled in its lane
+    clean_start();
+    conn_open_here(60, 32'h6000_0000, 0, old);
+    send_beats(400, 0);
+    ack_queue.push_back(ack_event(EVENT_ACK, 60, 0, 16'hFFFF, old.seq_of(0)));
+    for (int i = 0; i < 300 && old.beats < 3; i++)
+      @(posedge clk);
+    set_ready(0);
+    run_ingress(100, 0);
+    for (int i = 0; i < 6000 && !old.dropped; i++)
+      @(posedge clk);
+    if (!old.dropped)
+      fail("connection 60 was not lapped");
+    wait_cycles(50);
+    conn_open(60, 32'h6100_0000, 4095, conn);
+    conn.relaxed_start = 1;
+    wait_cycles(200);
+    set_ready(100);
+    wait_cycles(600);
+    stop_ingress();
+    print_conn(old);
+    print_conn(conn);
+    if (old.aborts == 0)
+      fail("old segment of connection 60 did not end with an abort");
+    if (conn.delivered == 0)
+      fail("reopened connection 60 sent nothing");
+    wait_drained('{60}, 3000, "reopen drain");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: rewinds and late acknowledgments (R9, C5, C6)
+  // ==========================================================================
+
+  task automatic test_rewind();
+    tfe_conn     conn;
+    tfe_conn     d;
+    tfe_conn     x;
+    int          target;
+    logic [31:0] value;
+
+    set_ready(100);
+
+    // third duplicate
+    conn_open_here(5, 32'hFFFF_FF80, 0, conn);
+    send_beats(300, 0);
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(0)));
+    wait_cycles(200);
+    if (conn.delivered != 64)
+      fail($sformatf("window of 64 words sent %0d", conn.delivered));
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(0)));
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(0)));
+    wait_cycles(300);
+    if (conn.restarts != 1)
+      fail($sformatf("third duplicate: %0d retransmissions, expected 1", conn.restarts));
+
+    // timeout
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(20)));
+    wait_cycles(200);
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 5, 0, 0, 32'd0));
+    wait_cycles(300);
+    if (conn.restarts != 2)
+      fail($sformatf("timeout: %0d retransmissions, expected 2", conn.restarts));
+
+    // late acknowledgment overtaking a retransmission
+    set_mss(8);
+    model.settle_mss();
+    set_ready(0);
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 5, 0, 0, 32'd0));
+    wait_cycles(100);
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(70)));
+    wait_cycles(50);
+    set_ready(100);
+    wait_drained('{5}, 1500, "late acknowledgment");
+    print_conn(conn);
+    check_status(5);
+
+    // out of range: beyond the head, behind una, and never sent
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(model.head_words() + 1000)));
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(conn.una - 3)));
+    ack_queue.push_back(ack_event(EVENT_OTHER, 5, 0, 1024, conn.seq_of(conn.una + 1)));
+    wait_cycles(100);
+    check_status(5);
+    check_counters();
+    ack_queue.push_back(ack_event(EVENT_ACK, 5, 0, 1024, conn.seq_of(conn.max_end + 40)));
+    wait_cycles(200);
+    if (!conn.dropped)
+      fail("acknowledgment of unsent data did not drop the model's connection");
+    check_status(5);
+    check_counters();
+
+    // four timeouts while the connection cannot be picked
+    conn_open_here(6, 32'h0600_0000, 4095, d);
+    send_beats(300, 0);
+    wait_cycles(40);
+    set_ready(0);
+    wait_cycles(200);
+    for (int i = 0; i < 4; i++) begin
+      ack_queue.push_back(ack_event(EVENT_TIMEOUT, 6, 0, 0, 32'd0));
+      wait_cycles(10);
+    end
+    wait_cycles(100);
+    set_ready(100);
+    for (int i = 0; i < 1500 && d.restarts == 0; i++)
+      @(posedge clk);
+    if (d.restarts == 0)
+      fail("four timeouts between picks gave no retransmission from una");
+    wait_drained('{6}, 2000, "four timeouts");
+    print_conn(d);
+
+    // late acknowledgment passing a queued retransmission whose pages are then rewritten
+    clean_start();
+    conn_open_here(7, 32'h0700_0000, 4095, x);
+    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, x.seq_of(0)));
+    run_ingress(100, 4);
+    for (int i = 0; i < 1000 && x.delivered < 340; i++)
+      @(posedge clk);
+    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, x.seq_of(330)));
+    target = model.ring_words + 8 * PAGE_WORDS;
+    while (model.head_words() < target - 8)
+      @(posedge clk);
+    stop_ingress();
+    wait_cycles(100);
+    if (x.dropped)
+      fail("connection 7 dropped before its retransmission");
+    set_ready(0);
+    wait_cycles(20);
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 7, 0, 0, 32'd0));
+    wait_cycles(80);
+    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, x.seq_of(650)));
+    wait_cycles(30);
+    send_beats(3 * PAGE_WORDS, 4);
+    wait_cycles(30);
+    set_ready(100);
+    wait_cycles(400);
+    print_conn(x);
+    if (x.dropped)
+      fail("connection 7 dropped by a late acknowledgment");
+    if (x.restarts == 0 && x.aborts == 0)
+      fail("retransmission after the timeout neither started nor aborted");
+    check_status(7);
+    wait_drained('{7}, 2000, "queued retransmission");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic finish_bench();
+    finished = 1;
+    drain_model_errors();
+    if (model != null)
+      $display("summary: %0d cycles, %0d ingress beats, %0d egress beats (%0d aborts), %0d acknowledgments, %0d errors",
+               cycle, ingress_beats, model.egress_beats, model.abort_beats, acks_accepted, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    logic [31:0] id;
+
+    rst_n         = 0;
+    rr_rst_n      = 0;
+    in_valid      = 0;
+    in_data       = '0;
+    in_last       = 0;
+    ack_valid     = 0;
+    ack_data      = '0;
+    rr_in_valid   = 0;
+    rr_in_data    = '0;
+    ingress_quota = -1;
+    auto_shift    = 0;
+    auto_field    = 16'hFFFF;
+    foreach (eg_ready[l]) begin
+      eg_ready[l]  = 1;
+      ready_pct[l] = 100;
+    end
+    #(20.3);
+    rr_rst_n = 1;
+    #(5.4);
+    rst_n = 1;
+    #(200.0);
+
+    reg_read(REG_ID, id);
+    num_banks = int'(id[15:8]);
+    if (id[31:16] != 16'h7FE0 || id[7:0] != 8'h01 || num_banks < 12 || num_banks > 20) begin
+      fail($sformatf("ID reads %08h", id));
+      num_banks = 16;
+    end
+    model = new(num_banks, seed ^ 32'h7FE0_0000);
+    $display("test %s, seed %0d, period %0.3f ns, %0d banks", test_name, seed, period_ns, num_banks);
+
+    case (test_name)
+      "workload":     test_workload();
+      "bank_latency": test_bank_latency();
+      "resets":       test_resets();
+      "order":        test_order();
+      "lap":          test_lap();
+      "config":       test_config();
+      "rewind":       test_rewind();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_bench();
+  end
+
+  initial begin
+    #(200_000.0);
+    fail("watchdog: simulated time limit reached");
+    finish_bench();
+  end
+
+endmodule
