@@ -136,15 +136,15 @@ The port budgets that the block is signed off to are given in the following
 table. The top must deliver inputs and take outputs within the remainder of
 each period.
 
-=================  ==================  ==========================
-Interface          Clock               Input and output delay
-=================  ==================  ==========================
-Ingress            ``clk``             400 ps
-Acknowledgments    ``clk``             450 ps
-Egress             ``clk``             500 ps
-Register ring      ``rr_clk``          4 ns
-Scan in ``shift``  ``clk``, ``rr_clk``  4 ns
-=================  ==================  ==========================
+=================  =====================  ==========================
+Interface          Clock                  Input and output delay
+=================  =====================  ==========================
+Ingress            ``clk``                400 ps
+Acknowledgments    ``clk``                450 ps
+Egress             ``clk``                500 ps
+Register ring      ``rr_clk``             4 ns
+Scan in ``shift``  ``clk``, ``rr_clk``    4 ns
+=================  =====================  ==========================
 
 ``rst_n`` and ``rr_rst_n`` are asserted asynchronously and need no minimum
 pulse width. Each is released inside the block, so the top needs no reset
