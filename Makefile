@@ -4,10 +4,17 @@
 
 NUM_BANKS ?= 16
 DESIGN    := nosean_tfe
-LEVEL_DIR := build/$(DESIGN)
-ORFS_WORK := $(abspath build/orfs)
+BUILD     ?= build
+LEVEL_DIR := $(BUILD)/$(DESIGN)
+ORFS_WORK := $(abspath $(BUILD)/orfs)
 VARIANT   := banks$(NUM_BANKS)
 RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(VARIANT)
+REPORTS   := $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(VARIANT)
+
+# A gate netlist given here replaces synthesis, so that the floorplan and
+# placement scripts can be run before the RTL elaborates. Its statistics
+# are expected beside it as synth_stat.txt.
+NETLIST ?=
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 # DFFHQx4 has no scan twin, and yosys maps every flop to it otherwise.
@@ -19,7 +26,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        WORK_HOME=$(ORFS_WORK) \
        FLOW_VARIANT=$(VARIANT) \
        NUM_BANKS=$(NUM_BANKS) \
-       DONT_USE_CELLS="$(DONT_USE)"
+       DONT_USE_CELLS="$(DONT_USE)" \
+       $(if $(NETLIST),SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+         CACHED_REPORTS=$(abspath $(dir $(NETLIST))synth_stat.txt))
 
 export TMPDIR ?= /tmp
 
@@ -31,11 +40,11 @@ export TMPDIR ?= /tmp
 # ------------------------------------------------------------------------------
 
 synth:
-	@test -n "$(wildcard rtl/*.sv)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@test -n "$(NETLIST)$(wildcard rtl/nosean_tfe.sv)" || { echo "synth: no top nosean_tfe in rtl/"; exit 1; }
 	$(ORFS) synth
 	mkdir -p $(LEVEL_DIR)
 	cp $(RESULTS)/1_2_yosys.v $(LEVEL_DIR)/synth.v
-	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(VARIANT)/synth_stat.txt $(LEVEL_DIR)/synth_stat.txt
+	cp $(REPORTS)/synth_stat.txt $(LEVEL_DIR)/synth_stat.txt
 
 floorplan: synth
 	$(ORFS) floorplan

@@ -52,11 +52,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # ------------------------------------------------------------------------------
 
 # The core holds the synthesized cells and the macros at 52%, in a 2:1
-# rectangle that fills the die.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 0
+# rectangle that fills the die. outline.tcl derives it, since the stock
+# utilization leaves the macros out.
+export OUTLINE_UTILIZATION = 52
+export OUTLINE_ASPECT      = 2
 
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -70,11 +70,22 @@ proc ::scan::swap_flops {} {
     set block [ord::get_db_block]
     set enable [port_net scan_en]
     set swapped 0
+
+    # swapMaster refuses a master with more pins, so each flop is replaced by
+    # a new instance of the same name on the same nets.
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {![dict exists $twins $master_name]} continue
-        $inst swapMaster [$db findMaster [dict get $twins $master_name]]
-        connect $inst SE $enable
+        set name [$inst getName]
+        set nets [lmap pin {CLK D QN} {[$inst findITerm $pin] getNet}]
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] $name]
+        foreach pin {CLK D QN} net $nets {
+            if {$net ne "NULL"} {
+                [$twin findITerm $pin] connect $net
+            }
+        }
+        [$twin findITerm SE] connect $enable
         incr swapped
     }
 

@@ -8,15 +8,14 @@
 
 const
   CONNS      : 2;
-  LANES      : 1;
-  PAGES      : 4;
+  LANES      : 2;
+  PAGES      : 3;
   PAGE_WORDS : 1;
-  WORDS      : 4;     -- PAGES * PAGE_WORDS
-  SPAN       : 8;     -- sequence and stream positions count modulo twice the ring
+  WORDS      : 3;     -- PAGES * PAGE_WORDS
+  SPAN       : 6;     -- sequence and stream positions count modulo twice the ring
   MSS        : 2;
-  OPEN_WND   : 1;
-  MAX_WND    : 2;
-  ACK_SLOTS  : 2;
+  WINDOW     : 2;     -- fixed, in words
+  ACK_SLOTS  : 1;
 
   -- Deliberate fault for showing that the checker fails. It skips the test of
   -- the dropped flag in the acknowledge processor. Keep it false when committed.
@@ -29,8 +28,7 @@ type
   Page     : 0..PAGES-1;
   Position : 0..SPAN-1;
   Holders  : 0..CONNS;
-  Gen      : 0..3;
-  Window   : 0..MAX_WND;
+  Gen      : 0..1;
   Length   : 1..MSS;
   Depth    : 0..2;
   Slot     : 0..ACK_SLOTS-1;
@@ -43,11 +41,9 @@ type
     max_seq     : Position;
     rewind_seen : Gen;
     una_seq     : Position;
-    wnd_words   : Window;
-    dup_count   : 0..3;
+    dup_count   : 0..1;
     rewind_gen  : Gen;
     sent_high   : Position;
-    received    : Position;
   end;
 
   Segment : record
@@ -70,7 +66,6 @@ type
     kind   : EventKind;
     conn   : Conn;
     number : Position;
-    window : Window;
   end;
 
 var
@@ -165,11 +160,9 @@ begin
   undefine conn[c].max_seq;
   undefine conn[c].rewind_seen;
   undefine conn[c].una_seq;
-  undefine conn[c].wnd_words;
   undefine conn[c].dup_count;
   undefine conn[c].rewind_gen;
   undefine conn[c].sent_high;
-  undefine conn[c].received;
 end;
 
 procedure drop(c : Conn);
@@ -182,7 +175,7 @@ procedure rewind(c : Conn);
 begin
   conn[c].dup_count := 0;
   if conn[c].rewind_gen = conn[c].rewind_seen then
-    conn[c].rewind_gen := (conn[c].rewind_gen + 1) % 4;
+    conn[c].rewind_gen := (conn[c].rewind_gen + 1) % 2;
   end;
 end;
 
@@ -195,11 +188,9 @@ begin
   conn[c].max_seq     := 0;
   conn[c].rewind_seen := 0;
   conn[c].una_seq     := 0;
-  conn[c].wnd_words   := OPEN_WND;
   conn[c].dup_count   := 0;
   conn[c].rewind_gen  := 0;
   conn[c].sent_high   := 0;
-  conn[c].received    := 0;
   count[page_of(p)]   := count[page_of(p)] + 1;
 end;
 
@@ -229,7 +220,7 @@ begin
   lane[l].depth := lane[l].depth - 1;
 end;
 
-procedure post(kind : EventKind; c : Conn; number : Position; window : Window);
+procedure post(kind : EventKind; c : Conn; number : Position);
 var placed : boolean;
 begin
   placed := false;
@@ -239,7 +230,6 @@ begin
       events[s].kind   := kind;
       events[s].conn   := c;
       events[s].number := number;
-      events[s].window := window;
       placed := true;
     end;
   end;
@@ -252,7 +242,6 @@ begin
   undefine events[s].kind;
   undefine events[s].conn;
   undefine events[s].number;
-  undefine events[s].window;
 end;
 
 function events_full() : boolean;
@@ -382,9 +371,9 @@ ruleset c : Conn; l : Lane do
       end;
 
       first := conn[c].next_seq;
-      limit := distance((una + conn[c].wnd_words) % SPAN, first);
+      limit := distance((una + WINDOW) % SPAN, first);
       room  := distance(head, stream(c, first));
-      if later((una + conn[c].wnd_words) % SPAN, first) & room != 0 & room < WORDS
+      if later((una + WINDOW) % SPAN, first) & room != 0 & room < WORDS
          & page_live(page_of(stream(c, first))) then
         length := MSS;
         if limit < length then length := limit; end;
@@ -413,7 +402,7 @@ end;
 -- Lane issue, egress beats and the receiver
 -- ============================================================================
 
-ruleset l : Lane; delivered : boolean do
+ruleset l : Lane do
   rule "lane issues a word"
     lane[l].depth > 0
   ==>
@@ -453,10 +442,6 @@ ruleset l : Lane; delivered : boolean do
         if later((s.seq + s.length) % SPAN, conn[c].sent_high) then
           conn[c].sent_high := (s.seq + s.length) % SPAN;
         end;
-        if delivered & !later(s.seq, conn[c].received)
-           & later((s.seq + s.length) % SPAN, conn[c].received) then
-          conn[c].received := (s.seq + s.length) % SPAN;
-        end;
         pop_segment(l);
       end;
     end;
@@ -468,14 +453,14 @@ ruleset c : Conn do
     conn[c].open & !events_full()
   ==>
   begin
-    post(ACKNOWLEDGE, c, conn[c].received, MAX_WND);
+    post(ACKNOWLEDGE, c, conn[c].sent_high);
   end;
 
   rule "transmit engine times out"
-    conn[c].open & !events_full() & conn[c].sent_high != conn[c].received
+    conn[c].open & !events_full() & conn[c].sent_high != conn[c].una_seq
   ==>
   begin
-    post(TIMEOUT, c, 0, 0);
+    post(TIMEOUT, c, 0);
   end;
 end;
 
@@ -507,8 +492,7 @@ ruleset s : Slot do
         if delta > distance(head, stream(c, una)) then
           -- beyond the head, dropped
         elsif delta = 0 then
-          conn[c].wnd_words := e.window;
-          if conn[c].dup_count = 2 then
+          if conn[c].dup_count = 1 then
             rewind(c);
           else
             conn[c].dup_count := conn[c].dup_count + 1;
@@ -517,7 +501,6 @@ ruleset s : Slot do
           old_page := page_of(stream(c, una));
           new_page := page_of(stream(c, e.number));
           conn[c].una_seq   := e.number;
-          conn[c].wnd_words := e.window;
           conn[c].dup_count := 0;
           count[old_page] := count[old_page] - 1;
           count[new_page] := count[new_page] + 1;

@@ -78,10 +78,10 @@ module tfe_bank (
   // Read register
   // ==========================================================================
   tfe_clkgate u_read_gate (
-    .CLK  (clk),
-    .ENA  (read_array),
-    .SE   (scan_en),
-    .GCLK (read_clock)
+    .clk         (clk),
+    .enable      (read_array),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
   );
 
   always_ff @(posedge read_clock) begin

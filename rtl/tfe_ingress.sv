@@ -65,10 +65,10 @@ module tfe_ingress #(
   // Beat register and bank request
   // ==========================================================================
   tfe_clkgate u_beat_gate (
-    .CLK  (clk),
-    .ENA  (in_valid),
-    .SE   (scan_en),
-    .GCLK (beat_clock)
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
@@ -118,17 +118,17 @@ module tfe_ingress #(
   // Both halves hold the same word. Each drives the write data of the banks
   // on its own side of the spine, so the two must not be merged.
   tfe_clkgate u_left_gate (
-    .CLK  (clk),
-    .ENA  (wr_valid),
-    .SE   (scan_en),
-    .GCLK (left_clock)
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (left_clock)
   );
 
   tfe_clkgate u_right_gate (
-    .CLK  (clk),
-    .ENA  (wr_valid),
-    .SE   (scan_en),
-    .GCLK (right_clock)
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (right_clock)
   );
 
   always_ff @(posedge left_clock) begin

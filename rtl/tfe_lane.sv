@@ -334,10 +334,10 @@ module tfe_lane #(
   logic [127:0] collect_data;
 
   tfe_clkgate u_collect_gate (
-    .CLK  (clk),
-    .ENA  (read_valid[READ_DEPTH - 1]),
-    .SE   (scan_en),
-    .GCLK (collect_clock)
+    .clk         (clk),
+    .enable      (read_valid[READ_DEPTH - 1]),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clock)
   );
 
   always_ff @(posedge collect_clock) begin
@@ -405,10 +405,10 @@ module tfe_lane #(
     end
 
     tfe_clkgate u_entry_gate (
-      .CLK  (clk),
-      .ENA  (entry_write),
-      .SE   (scan_en),
-      .GCLK (entry_clock)
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin

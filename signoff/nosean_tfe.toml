@@ -55,3 +55,11 @@ reason = "scan flops are swapped in and chains stitched by placement, after synt
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Simulation models
+# ------------------------------------------------------------------------------
+
+# The kit ships a model of the RVT clock gate only.
+[sim]
+models = ["model/ICGx1_ASAP7_75t_L.v"]

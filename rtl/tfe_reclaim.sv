@@ -1,0 +1,137 @@
+// ============================================================================
+// tfe_reclaim.sv : page counts, tail page and lap drops
+// ============================================================================
+module tfe_reclaim #(
+  parameter int NUM_BANKS = 16
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [12:0] head,
+  input  logic        page_enter,
+  input  logic [7:0]  page_enter_page,
+
+  input  logic        count_inc,
+  input  logic [7:0]  count_inc_page,
+  input  logic        count_dec,
+  input  logic [7:0]  count_dec_page,
+  input  logic        hold,
+  input  logic [7:0]  hold_page,
+
+  output logic [7:0]  tail,
+  output logic [12:0] tail_word,
+  output logic        lap_drop,
+  output logic [7:0]  lap_page
+);
+
+  localparam int NUM_PAGES = 8 * NUM_BANKS;
+
+  logic [8:0] count      [NUM_PAGES];
+  logic [8:0] count_next [NUM_PAGES];
+  logic [7:0] tail_plus1;
+  logic [7:0] tail_plus2;
+  logic [8:0] tail_count;
+  logic [8:0] follow_count;
+  logic [8:0] tail_count_next;
+  logic [8:0] follow_count_next;
+  logic [8:0] after_count_next;
+  logic [7:0] guard_page;
+  logic       advance;
+
+  function automatic logic [7:0] page_step(input logic [7:0] page);
+    page_step = (page == 8'(NUM_PAGES - 1)) ? 8'd0 : page + 8'd1;
+  endfunction
+
+  // Count update of one page
+  function automatic logic [8:0] page_update(
+    input logic [8:0] value,
+    input logic [7:0] page,
+    input logic       clear,
+    input logic [7:0] clear_page,
+    input logic       inc,
+    input logic [7:0] inc_page,
+    input logic       dec,
+    input logic [7:0] dec_page
+  );
+    logic up;
+    logic down;
+    up   = inc & (inc_page == page);
+    down = dec & (dec_page == page);
+    if (clear & (clear_page == page))
+      page_update = 9'd0;
+    else
+      page_update = value + 9'(up) - 9'(down);
+  endfunction
+
+  // ==========================================================================
+  // Page counts
+  // ==========================================================================
+  for (genvar page = 0; page < NUM_PAGES; page++) begin : g_page
+    assign count_next[page] = page_update(count[page], 8'(page), lap_drop, lap_page,
+                                          count_inc, count_inc_page, count_dec, count_dec_page);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        count[page] <= 9'd0;
+      else
+        count[page] <= count_next[page];
+    end
+  end
+
+  // ==========================================================================
+  // Tail loop
+  // ==========================================================================
+  // The counts of the tail page and the one after it are kept in registers
+  // with this cycle's updates applied, so the loop holds only the zero test,
+  // the head compare and the pointer step. The count two pages ahead is
+  // fetched from the array into the follower on each advance.
+  // An open on its way to its first count holds its start page.
+  assign advance = (tail_count == 9'd0) & (tail != head[12:5]) & ~(hold & (tail == hold_page));
+
+  assign tail_count_next   = page_update(tail_count, tail, lap_drop, lap_page,
+                                         count_inc, count_inc_page, count_dec, count_dec_page);
+  assign follow_count_next = page_update(follow_count, tail_plus1, lap_drop, lap_page,
+                                         count_inc, count_inc_page, count_dec, count_dec_page);
+  assign after_count_next  = page_update(count[tail_plus2], tail_plus2, lap_drop, lap_page,
+                                         count_inc, count_inc_page, count_dec, count_dec_page);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail         <= 8'd0;
+      tail_plus1   <= 8'd1;
+      tail_plus2   <= 8'd2;
+      tail_count   <= 9'd0;
+      follow_count <= 9'd0;
+    end else if (advance) begin
+      tail         <= tail_plus1;
+      tail_plus1   <= tail_plus2;
+      tail_plus2   <= page_step(tail_plus2);
+      tail_count   <= follow_count_next;
+      follow_count <= after_count_next;
+    end else begin
+      tail_count   <= tail_count_next;
+      follow_count <= follow_count_next;
+    end
+  end
+
+  assign tail_word = {tail, 5'd0};
+
+  // ==========================================================================
+  // Guard page
+  // ==========================================================================
+  // Entering page p frees page p+1 if the tail still holds it. A tail count
+  // of zero means the tail is already leaving that page.
+  assign guard_page = page_step(page_enter_page);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lap_drop <= 1'b0;
+    else
+      lap_drop <= page_enter & (tail == guard_page) & (tail_count != 9'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    lap_page <= guard_page;
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+// ============================================================================
+// tfe_reset_sync.sv : reset synchronizer, asynchronous assert
+// ============================================================================
+module tfe_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst
+);
+
+  logic release_meta;
+  logic release_sync;
+  logic release_delay;
+  logic release_final;
+
+  // ==========================================================================
+  // Synchronizer pair
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      release_meta <= 1'b0;
+      release_sync <= 1'b0;
+    end else begin
+      release_meta <= 1'b1;
+      release_sync <= release_meta;
+    end
+  end
+
+  // ==========================================================================
+  // Timed stages
+  // ==========================================================================
+  // The pair switches asynchronously on assertion. These two flops make the
+  // reset that the domain sees change only on a clock edge, so its assertion
+  // is timed like its release.
+  always_ff @(posedge clk) begin
+    release_delay <= release_sync;
+    release_final <= release_delay;
+  end
+
+  assign rst = scan_mode ? ~rst_n_in : ~release_final;
+
+endmodule

@@ -1,0 +1,193 @@
+// ============================================================================
+// tfe_rr_node.sv : register ring node and ring half of crossing
+// ============================================================================
+module tfe_rr_node (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        rr_in_valid,
+  input  logic [63:0] rr_in_data,
+  output logic        rr_out_valid,
+  output logic [63:0] rr_out_data,
+
+  output logic        req_toggle,
+  output logic [21:0] req_address,
+  output logic        req_write,
+  output logic [31:0] req_data,
+  output logic        ring_down,
+  output logic        ring_up,
+
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_data,
+  input  logic [1:0]  ack_status,
+  input  logic        core_down
+);
+
+  localparam logic [1:0] OP_NONE      = 2'd0;
+  localparam logic [1:0] OP_READ      = 2'd1;
+  localparam logic [1:0] OP_WRITE     = 2'd2;
+  localparam logic [1:0] OP_RESERVED  = 2'd3;
+
+  localparam logic [1:0] STATUS_NONE  = 2'd0;
+  localparam logic [1:0] STATUS_OK    = 2'd1;
+  localparam logic [1:0] STATUS_ERROR = 2'd2;
+
+  logic        ack_synced;
+  logic        core_down_synced;
+
+  logic [1:0]  in_op;
+  logic [5:0]  in_hop;
+  logic [1:0]  in_status;
+  logic [5:0]  next_hop;
+  logic        serve_here;
+  logic        busy;
+  logic        accept;
+  logic [63:0] passed_beat;
+
+  logic        waiting;
+  logic        answer_ready;
+  logic [1:0]  answer_status;
+  logic [31:0] answer_data;
+  logic [63:0] answer_beat;
+
+  // ==========================================================================
+  // Crossing synchronizers
+  // ==========================================================================
+  tfe_sync #(
+    .WIDTH (2)
+  ) u_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   ({ack_toggle, core_down}),
+    .q   ({ack_synced, core_down_synced})
+  );
+
+  // ==========================================================================
+  // Link state
+  // ==========================================================================
+  // Down, wait (both flags low) and up. The node leaves down only once the
+  // core has shown it is down too and has cleared its toggle, so neither
+  // side can miss a short reset of the other.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_down <= 1'b1;
+      ring_up   <= 1'b0;
+    end else if (ring_down) begin
+      ring_down <= ~(core_down_synced & ~ack_synced);
+    end else if (!ring_up) begin
+      ring_up   <= ~core_down_synced;
+    end else if (core_down_synced) begin
+      ring_down <= 1'b1;
+      ring_up   <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Beat decode
+  // ==========================================================================
+  assign in_op      = rr_in_data[63:62];
+  assign in_hop     = rr_in_data[61:56];
+  assign in_status  = rr_in_data[55:54];
+  assign next_hop   = (in_hop == 6'd0) ? 6'd0 : in_hop - 6'd1;
+  assign serve_here = rr_in_valid
+                    & (in_op != OP_NONE)
+                    & (in_status == STATUS_NONE)
+                    & (in_hop == 6'd0);
+  assign busy       = waiting | answer_ready;
+
+  // A request is taken only when the toggles agree. A core reset clears the
+  // acknowledge toggle before the node sees core_down, and a request started
+  // then would complete at once.
+  assign accept = serve_here
+                & ring_up
+                & ~busy
+                & (in_op != OP_RESERVED)
+                & (ack_synced == req_toggle);
+
+  always_comb begin
+    passed_beat        = rr_in_data;
+    passed_beat[61:56] = next_hop;
+    if (serve_here) begin
+      passed_beat[55:54] = STATUS_ERROR;
+    end
+  end
+
+  assign answer_beat = {req_write ? OP_WRITE : OP_READ,
+                        6'd0,
+                        answer_status,
+                        req_address,
+                        answer_data};
+
+  // ==========================================================================
+  // Request to core
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_toggle  <= 1'b0;
+      req_address <= 22'd0;
+      req_write   <= 1'b0;
+      req_data    <= 32'd0;
+    end else if (!ring_up || core_down_synced) begin
+      req_toggle  <= 1'b0;
+    end else if (accept) begin
+      req_toggle  <= ~req_toggle;
+      req_address <= rr_in_data[53:32];
+      req_write   <= (in_op == OP_WRITE);
+      req_data    <= rr_in_data[31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Answer from core
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting       <= 1'b0;
+      answer_ready  <= 1'b0;
+      answer_status <= STATUS_NONE;
+      answer_data   <= 32'd0;
+    end else begin
+      if (accept) begin
+        waiting <= 1'b1;
+      end else if (waiting && !ring_up) begin
+        waiting       <= 1'b0;
+        answer_ready  <= 1'b1;
+        answer_status <= STATUS_ERROR;
+        answer_data   <= req_data;
+      end else if (waiting && ack_synced == req_toggle) begin
+        waiting       <= 1'b0;
+        answer_ready  <= 1'b1;
+        answer_status <= ack_status;
+        if (!req_write && ack_status == STATUS_OK)
+          answer_data <= ack_data;
+        else
+          answer_data <= req_data;
+      end
+
+      if (answer_ready && !(rr_in_valid && !accept)) begin
+        answer_ready <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ring output
+  // ==========================================================================
+  // Passing beats and refused requests go first. A finished answer waits in
+  // its register for the first free cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rr_out_valid <= 1'b0;
+      rr_out_data  <= 64'd0;
+    end else if (rr_in_valid && !accept) begin
+      rr_out_valid <= 1'b1;
+      rr_out_data  <= passed_beat;
+    end else if (answer_ready) begin
+      rr_out_valid <= 1'b1;
+      rr_out_data  <= answer_beat;
+    end else begin
+      rr_out_valid <= 1'b0;
+    end
+  end
+
+endmodule
