@@ -346,12 +346,17 @@ module tfe_tb;
     rr_busy = 1;
     if (!at_once)
       @(posedge rr_clk);
+    // Drive 1 ns after the edge. Verilator resumes a task after an edge in
+    // the same step as the design's registers, so a change made at the edge
+    // itself can reach them a cycle early.
+    #1;
     rr_got      = 0;
     rr_waiting  = 1;
     rr_in_valid <= 1'b1;
     rr_in_data  <= beat;
     @(posedge rr_clk);
     sent = $realtime;
+    #1;
     rr_in_valid <= 1'b0;
     rr_in_data  <= {$urandom, $urandom};
     for (int i = 0; i < timeout; i++) begin
