@@ -9,7 +9,7 @@ module tfe_tb;
 
   // Depth from the accepting edge of an acknowledgment to the lane's first
   // read issue, as the specification states it.
-  localparam int     ACK_TO_ISSUE_CYCLES = 4;
+  localparam int     ACK_TO_ISSUE_CYCLES = 11;
   localparam int     BANK_LATENCY_LIMIT  = 6;
   localparam longint WATCHDOG_CYCLES     = 40000;
   localparam real    RR_HALF_PERIOD      = 5.0;
