@@ -43,6 +43,8 @@ export ADDITIONAL_LEFS += $(MACRO_LEFS)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)

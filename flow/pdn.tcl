@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 4.184 -pitch 10.8 -offset 5.257
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.0   -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
         lappend banks $inst
     }
 }
-set row_y0 [tcl::mathfunc::min {*}[lmap inst $banks {[[$inst getBBox] yMin]}]]
-set row_y1 [tcl::mathfunc::max {*}[lmap inst $banks {[[$inst getBBox] yMax]}]]
+set row_y0 [tcl::mathfunc::min {*}[lmap inst $banks {expr {[[$inst getBBox] yMin]}}]]
+set row_y1 [tcl::mathfunc::max {*}[lmap inst $banks {expr {[[$inst getBBox] yMax]}}]]
 set m6_pitch [ord::microns_to_dbu 21.6]
 
 proc via_layers {box} {

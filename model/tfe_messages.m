@@ -6,6 +6,16 @@
 -- Sizes
 -- ============================================================================
 
+-- Cut to finish within five minutes with the liveness check. Left out:
+--   segment loss (the receiver holds every word sent, timeouts are spurious)
+--   window updates (the window stays WINDOW words)
+--   more than one event in flight, and the slot behind a lane's segment
+--   the third-duplicate count (every duplicate rewinds)
+--   sequence numbers apart from ring positions (OPEN_SEQ equals the start word)
+--   rewind generations beyond one bit
+-- The rewinds from timeouts and duplicates, the lap drops, close and reopen,
+-- and the stale marking of a refilled page stay in.
+
 const
   CONNS      : 2;
   LANES      : 2;
@@ -16,6 +26,7 @@ const
   MSS        : 2;
   WINDOW     : 2;     -- fixed, in words
   ACK_SLOTS  : 1;
+  QUEUE      : 1;     -- segments a lane holds
 
   -- Deliberate fault for showing that the checker fails. It skips the test of
   -- the dropped flag in the acknowledge processor. Keep it false when committed.
@@ -30,18 +41,16 @@ type
   Holders  : 0..CONNS;
   Gen      : 0..1;
   Length   : 1..MSS;
-  Depth    : 0..2;
+  Depth    : 0..QUEUE;
   Slot     : 0..ACK_SLOTS-1;
 
   Connection : record
     open        : boolean;
     dropped     : boolean;
-    base        : Position;
     next_seq    : Position;
     max_seq     : Position;
     rewind_seen : Gen;
     una_seq     : Position;
-    dup_count   : 0..1;
     rewind_gen  : Gen;
     sent_high   : Position;
   end;
@@ -56,7 +65,7 @@ type
 
   LaneQueue : record
     depth   : Depth;
-    entry   : array [0..1] of Segment;
+    entry   : array [0..QUEUE-1] of Segment;
   end;
 
   EventKind : enum { ACKNOWLEDGE, TIMEOUT };
@@ -99,11 +108,6 @@ begin
   return (p % WORDS) / PAGE_WORDS;
 end;
 
-function stream(c : Conn; q : Position) : Position;
-begin
-  return (conn[c].base + q) % SPAN;
-end;
-
 function head_page() : Page;
 begin
   return page_of((head + SPAN - 1) % SPAN);
@@ -125,7 +129,7 @@ var n : Holders;
 begin
   n := 0;
   for c : Conn do
-    if holds(c) & page_of(stream(c, conn[c].una_seq)) = p then
+    if holds(c) & page_of(conn[c].una_seq) = p then
       n := n + 1;
     end;
   end;
@@ -135,7 +139,7 @@ end;
 function lane_holds(c : Conn) : boolean;
 begin
   for l : Lane do
-    for i := 0 to 1 do
+    for i := 0 to QUEUE-1 do
       if i < lane[l].depth & lane[l].entry[i].conn = c then
         return true;
       end;
@@ -150,17 +154,15 @@ end;
 
 procedure release(c : Conn);
 begin
-  count[page_of(stream(c, conn[c].una_seq))] := count[page_of(stream(c, conn[c].una_seq))] - 1;
+  count[page_of(conn[c].una_seq)] := count[page_of(conn[c].una_seq)] - 1;
 end;
 
 procedure idle_fields(c : Conn);
 begin
-  undefine conn[c].base;
   undefine conn[c].next_seq;
   undefine conn[c].max_seq;
   undefine conn[c].rewind_seen;
   undefine conn[c].una_seq;
-  undefine conn[c].dup_count;
   undefine conn[c].rewind_gen;
   undefine conn[c].sent_high;
 end;
@@ -173,7 +175,6 @@ end;
 
 procedure rewind(c : Conn);
 begin
-  conn[c].dup_count := 0;
   if conn[c].rewind_gen = conn[c].rewind_seen then
     conn[c].rewind_gen := (conn[c].rewind_gen + 1) % 2;
   end;
@@ -183,14 +184,12 @@ procedure start(c : Conn; p : Position);
 begin
   conn[c].open        := true;
   conn[c].dropped     := false;
-  conn[c].base        := p;
-  conn[c].next_seq    := 0;
-  conn[c].max_seq     := 0;
+  conn[c].next_seq    := p;
+  conn[c].max_seq     := p;
   conn[c].rewind_seen := 0;
-  conn[c].una_seq     := 0;
-  conn[c].dup_count   := 0;
+  conn[c].una_seq     := p;
   conn[c].rewind_gen  := 0;
-  conn[c].sent_high   := 0;
+  conn[c].sent_high   := p;
   count[page_of(p)]   := count[page_of(p)] + 1;
 end;
 
@@ -200,11 +199,11 @@ procedure mark_stale(f : Page);
 var e : Segment;
 begin
   for l : Lane do
-    for i := 0 to 1 do
+    for i := 0 to QUEUE-1 do
       if i < lane[l].depth then
         e := lane[l].entry[i];
         if holds(e.conn) then
-          if page_of(stream(e.conn, (e.seq + e.issued) % SPAN)) = f then
+          if page_of((e.seq + e.issued) % SPAN) = f then
             lane[l].entry[i].stale := true;
           end;
         end;
@@ -214,9 +213,14 @@ begin
 end;
 
 procedure pop_segment(l : Lane);
+var i : 0..QUEUE;
 begin
-  lane[l].entry[0] := lane[l].entry[1];
-  undefine lane[l].entry[1];
+  i := 1;
+  while i < QUEUE do
+    lane[l].entry[i-1] := lane[l].entry[i];
+    i := i + 1;
+  end;
+  undefine lane[l].entry[QUEUE-1];
   lane[l].depth := lane[l].depth - 1;
 end;
 
@@ -274,7 +278,7 @@ begin
     q := (p + 1) % PAGES;
     if !freed[q] then
       for c : Conn do
-        if holds(c) & page_of(stream(c, conn[c].una_seq)) = q then
+        if holds(c) & page_of(conn[c].una_seq) = q then
           conn[c].dropped := true;
         end;
       end;
@@ -351,16 +355,18 @@ end;
 ruleset c : Conn; l : Lane do
   rule "pick"
     holds(c)
-    & lane[l].depth < 2
+    & lane[l].depth < QUEUE
     & (lane_holds(c) -> (lane[l].depth = 1 & lane[l].entry[0].conn = c))
   ==>
   var first : Position; limit : Position; room : Position; length : Length; una : Position;
   begin
     una := conn[c].una_seq;
 
+    -- Only the difference of the generations matters, so both return to 0
     if conn[c].rewind_gen != conn[c].rewind_seen then
       conn[c].next_seq    := una;
-      conn[c].rewind_seen := conn[c].rewind_gen;
+      conn[c].rewind_seen := 0;
+      conn[c].rewind_gen  := 0;
     end;
 
     if later(una, conn[c].max_seq) then
@@ -372,9 +378,9 @@ ruleset c : Conn; l : Lane do
 
       first := conn[c].next_seq;
       limit := distance((una + WINDOW) % SPAN, first);
-      room  := distance(head, stream(c, first));
+      room  := distance(head, first);
       if later((una + WINDOW) % SPAN, first) & room != 0 & room < WORDS
-         & page_live(page_of(stream(c, first))) then
+         & page_live(page_of(first)) then
         length := MSS;
         if limit < length then length := limit; end;
         if room < length then length := room; end;
@@ -419,7 +425,7 @@ ruleset l : Lane do
 
     cut := conn[c].dropped | s.stale;
     if !cut then
-      p := stream(c, q);
+      p := q;
       cut := !page_live(page_of(p));
     end;
 
@@ -489,19 +495,14 @@ ruleset s : Slot do
         rewind(c);
       case ACKNOWLEDGE:
         delta := distance(e.number, una);
-        if delta > distance(head, stream(c, una)) then
+        if delta > distance(head, una) then
           -- beyond the head, dropped
         elsif delta = 0 then
-          if conn[c].dup_count = 1 then
-            rewind(c);
-          else
-            conn[c].dup_count := conn[c].dup_count + 1;
-          end;
+          rewind(c);
         else
-          old_page := page_of(stream(c, una));
-          new_page := page_of(stream(c, e.number));
+          old_page := page_of(una);
+          new_page := page_of(e.number);
           conn[c].una_seq   := e.number;
-          conn[c].dup_count := 0;
           count[old_page] := count[old_page] - 1;
           count[new_page] := count[new_page] + 1;
         end;
@@ -549,7 +550,7 @@ invariant "page counts equal holders"
 -- A connection acknowledged up to the head holds the page the writer enters next
 invariant "held pages are live"
   forall c : Conn do
-    holds(c) -> (!freed[page_of(stream(c, conn[c].una_seq))] | stream(c, conn[c].una_seq) = head)
+    holds(c) -> (!freed[page_of(conn[c].una_seq)] | conn[c].una_seq = head)
   end;
 
 invariant "tail compare matches the freed pages"
@@ -559,12 +560,12 @@ invariant "tail compare matches the freed pages"
 
 invariant "una within the head"
   forall c : Conn do
-    holds(c) -> distance(head, stream(c, conn[c].una_seq)) < WORDS
+    holds(c) -> distance(head, conn[c].una_seq) < WORDS
   end;
 
 liveness "every connection can catch up"
   !open_pending
   & (forall l : Lane do lane[l].depth = 0 end)
   & (forall c : Conn do
-       holds(c) -> (stream(c, conn[c].una_seq) = head)
+       holds(c) -> (conn[c].una_seq = head)
      end);

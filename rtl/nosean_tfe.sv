@@ -378,6 +378,8 @@ module nosean_tfe #(
   logic         load_live;
   logic [7:0]   status_conn;
   logic [31:0]  status_word;
+  logic [31:0]  table_status;
+  logic         lap_count;
   logic         lap_drop;
   logic [7:0]   lap_page;
   logic [7:0]   tail;
@@ -406,6 +408,7 @@ module nosean_tfe #(
     .head_moved      (head_moved),
     .lap_drop        (lap_drop),
     .lap_page        (lap_page),
+    .lap_count       (lap_count),
     .pick_conn       (pick_conn),
     .pick_open       (pick_open),
     .pick_dropped    (pick_dropped),
@@ -420,7 +423,7 @@ module nosean_tfe #(
     .ack_rewind_gen  (table_rewind_gen),
     .ack_rewind_seen (table_rewind_seen),
     .status_conn     (status_conn),
-    .status_word     (status_word),
+    .status_word     (table_status),
     .eligible        (eligible),
     .dropped         (dropped)
   );
@@ -456,6 +459,8 @@ module nosean_tfe #(
   logic [31:0]  cmd_open_seq;
   logic [12:0]  cmd_open_wnd;
   logic         open_pending;
+  logic         open_answered;
+  logic [12:0]  open_wnd;
   logic         probe_request;
   logic [7:0]   probe_conn;
   logic         probe_clear;
@@ -536,6 +541,7 @@ module nosean_tfe #(
     .cmd_open_seq          (cmd_open_seq),
     .cmd_open_wnd          (cmd_open_wnd),
     .open_pending          (open_pending),
+    .open_answered         (open_answered),
     .msg_start             (msg_start),
     .msg_start_word        (msg_start_word),
     .probe_request         (probe_request),
@@ -545,6 +551,7 @@ module nosean_tfe #(
     .open_conn             (open_conn),
     .open_seq              (open_seq),
     .open_word             (open_word),
+    .open_wnd              (open_wnd),
     .drop_valid            (drop_valid),
     .drop_conn             (drop_conn),
     .head                  (head),
@@ -594,6 +601,10 @@ module nosean_tfe #(
   logic [1:0]  ack_status;
   logic        core_down;
 
+  // An answered open reads as open while it waits for its message start.
+  assign status_word = (open_answered & (open_conn == status_conn)) ? {1'b1, 18'd0, open_wnd} << 13 | {19'd0, head}
+                                                                    : table_status;
+
   tfe_rr_node u_rr_node (
     .clk          (rr_clk),
     .rst          (rr_rst),
@@ -641,7 +652,7 @@ module nosean_tfe #(
     .count_ack_ignored     (count_ack_ignored),
     .count_ack_beyond_head (count_ack_beyond_head),
     .count_ack_discarded   (count_ack_discarded),
-    .count_lap_drop        (lap_drop),
+    .count_lap_drop        (lap_count),
     .count_protocol_error  (count_protocol_error),
     .count_message_in      (msg_start),
     .count_segment_out     (seg_done),

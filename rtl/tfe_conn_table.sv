@@ -119,7 +119,7 @@ module tfe_conn_table (
     if (rst)
       lap_left <= '0;
     else
-      lap_left <= (lap_left & (lap_left - 256'd1)) | (lap_hit & open & ~dropped & ~({256{wr_valid}} & write_mask));
+      lap_left <= (lap_left & (lap_left - 256'd1)) | (lap_hit & open & ~dropped & ~write_mask);
   end
 
   always_ff @(posedge clk) begin

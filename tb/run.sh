@@ -25,7 +25,7 @@ if [ $? -ne 0 ]; then
 fi
 
 # Runs
-# A run listed in tb/pending is a known miss: it still runs and is reported,
+# A run listed in signoff/pending is a known miss: it still runs and is reported,
 # but does not fail the script.
 passed=0
 failed=0
@@ -38,8 +38,8 @@ for run in workload bank_latency resets order lap config rewind; do
     echo "PASS $run"
   else
     failed=$((failed + 1))
-    if grep -q "^nosean_tfe:bench:run/test=$run[[:space:]]" tb/pending 2>/dev/null; then
-      echo "FAIL $run, listed in tb/pending ($work/$run.log)"
+    if grep -q "^nosean_tfe:bench:run/test=$run[[:space:]]" signoff/pending 2>/dev/null; then
+      echo "FAIL $run, listed in signoff/pending ($work/$run.log)"
     else
       unlisted=$((unlisted + 1))
       echo "FAIL $run ($work/$run.log)"

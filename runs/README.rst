@@ -1,0 +1,39 @@
+====================
+Nosean-TFE Run Table
+====================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+Every run that decided something is listed in the following table, failed
+runs included. A dash means that the stage did not produce the figure. Each
+run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 8 8 8 8 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R001
+     - cb9da8f+
+     - synthesis, 16 banks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,456
+
+The commit cb9da8f+ means that commit with the control-unit fixes that were
+in the working tree when the run started, which landed in the next commit.

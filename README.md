@@ -1,0 +1,74 @@
+# Nosean-TFE
+
+Nosean-TFE is the multicast-to-TCP fanout engine of a market-data switch. It
+appends one normalized feed to a 64 KB message ring striped across sixteen
+256 x 128 SRAM banks, and sends the whole feed to up to 256 TCP connections,
+each at its own pace, over four 128-bit egress streams. An acknowledge
+processor follows each connection's acknowledgments and window, and
+reclamation frees every ring page that no connection still holds. It is one
+flat ASAP7 block at 1.0 GHz with 20 SRAM macros, instantiated eight times at
+the chip top.
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, the review table is `doc/design_review.rst` and the
+notes for the chip top are in `doc/integration.rst`.
+
+**The block is not signed off.** The RTL is not frozen and the layout has not
+been built past synthesis. No layout picture exists yet, because no floorplan
+of the real netlist has been written.
+
+## Targets
+
+The following table gives each target of the specification against its
+measured figure, with the commit and run that gave it. Figures from the bench
+come from `make test` on the stated commit.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Egress beats per cycle, four backlogged connections | at least 3.9 | 4.00 | bench run workload, 6509896 | met |
+| Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, 6509896 | met |
+| Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 6509896 | met |
+| Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 6509896 | met |
+| Review and reset cases | all bench runs pass | 5 of 7 runs fail | make test, 6509896 | open |
+| Core clock | 1.0 GHz at SS | not timed | no placement yet | open |
+| Register ring and scan shift | 100 MHz | not timed | no placement yet | open |
+| Outline | 2:1 at 52% start utilization | not built | none | open |
+| Static IR drop | at most 3% per rail | not built | none | open |
+| SLVT share | at most 28% of cells | not measured | none | open |
+| Cell count | about 48,000 | 141,107 at 16 banks | run R001 | open |
+| Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
+| DRC, LVS, hand-off views | clean, delivered | not built | none | open |
+
+The open items with their figures are listed in `signoff/pending`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS signs the block off. It also needs OpenROAD-flow-scripts
+with the asap7 platform at `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog and `rumur` (for `make model`, outside CI).
+
+## Use
+
+The test command is `make test`. It builds the self-checking testbench with
+Verilator and runs every run. A run listed in `signoff/pending` is reported as a
+known miss and does not fail the command.
+
+| Command | What it does |
+|---|---|
+| `make test` | testbench runs on the RTL |
+| `make model` | protocol models with rumur |
+| `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
+| `signoff run signoff/nosean_tfe.toml --only lock,design,bench` | sign-off of the RTL and bench |
+
+`build/` holds every result and is rebuilt from the committed files.
+Nosean-TFE is one flat level, so flat timing across a hierarchy does not
+apply to it.
+
+## Status
+
+What is closed and what is open is given by the table above. The main open
+work is the failing bench runs (reset, backpressure drain, lap, configuration
+and rewind cases), the floorplan and placement of the real netlist, the clock
+trees, routing and the full sign-off run, and the cell count against the
+estimate. The runs are recorded in `runs/`.
