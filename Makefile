@@ -32,8 +32,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan place cts route finish views signoff model sim test \
-        counts check-floorplan early clean
+.PHONY: synth floorplan place cts route finish views signoff model sim test elaborate \
+        counts check-floorplan check-floorplan-selftest early clean
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -63,11 +63,25 @@ cts route finish views signoff:
 # Checks
 # ------------------------------------------------------------------------------
 
-counts: synth
-	openroad -exit -no_splash -threads 4 scripts/count_cells.tcl
+counts:
+	SYNTH_NETLIST=$(LEVEL_DIR)/synth.v FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 4 scripts/count_cells.tcl
+
+CHECK_DB ?= $(LEVEL_DIR)/placed.odb
 
 check-floorplan:
-	openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) SYNTH_STAT=$(LEVEL_DIR)/synth_stat.txt \
+	    openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan with one bank turned.
+check-floorplan-selftest:
+	GOOD_DB=$(LEVEL_DIR)/floorplan.odb BAD_DB=$(LEVEL_DIR)/bad_floorplan.odb \
+	    openroad -exit -no_splash tests/cases/make_bad_floorplan.tcl
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(LEVEL_DIR)/bad_floorplan.odb; then \
+	    echo "check-floorplan-selftest: the turned bank passed"; exit 1; \
+	else \
+	    echo "check-floorplan-selftest: the turned bank was caught"; \
+	fi
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(LEVEL_DIR)/placed.odb
@@ -82,7 +96,10 @@ model:
 sim:
 	tb/run.sh
 
-test: sim
+elaborate:
+	scripts/elaborate.sh
+
+test: elaborate sim
 
 clean:
 	rm -rf $(ORFS_WORK) $(LEVEL_DIR)

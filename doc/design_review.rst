@@ -19,9 +19,12 @@ Findings
 ========
 
 The findings are listed in the following table with the failing case, its
-severity, the fix and the test or run that covers it. A test marked planned
-does not exist yet. The findings of the protocol models follow the review
-rows.
+severity, the fix and the test or run that covers it. The bench runs named
+in the last column exist. At the time of writing, workload and bank_latency
+pass and the other runs fail with the first errors listed among the open
+items of the sign-off configuration, so a case whose run fails is not yet
+shown to hold. A layout case marked planned has no run yet. The findings of
+the protocol models follow the review rows.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +52,7 @@ rows.
      - high
      - A connection with anything in a lane queues its next segment only in
        that lane's slot (4.6, rule 4).
-     - backpressure, with sequence order checked for each connection on all
+     - order, with sequence order checked for each connection on all
        four streams (planned)
    * - R3
      - With the mask held until the last word issued, each lane idles three
@@ -66,7 +69,7 @@ rows.
        oversends to one or throttles the other.
      - medium
      - Each event carries its connection's shift in bits 51:48 (2).
-     - window_shift, two connections checked against their own windows
+     - order, two connections checked against their own windows
        (planned)
    * - R5
      - Page p+1 is freed while connection c is in P2. Connection c passes
@@ -75,7 +78,7 @@ rows.
      - high
      - A sticky ``dropped`` flag is tested in P2, at slot load and at every
        issue, and a cut segment ends with ``egN_abort`` (4.6, rule 6).
-     - lap_drop, with a connection in P1, P2 and a lane slot when its page
+     - lap, with a connection in P1, P2 and a lane slot when its page
        is freed under backpressure (planned)
    * - R6
      - P1 reads S[c] open, a ring write closes c a cycle later, and P2
@@ -83,7 +86,7 @@ rows.
      - high
      - Configuration writes enter the pick pipeline as a P0 slot and the
        acknowledge pipeline as a K0 event (4.6, rule 10).
-     - config_race, close and open racing a pick and an acknowledgment
+     - config, close and open racing a pick and an acknowledgment
        (planned)
    * - R7
      - A 2 ns core reset clears the acknowledge toggle while the ring's
@@ -108,7 +111,7 @@ rows.
      - ``max_word`` in S. The pick moves next up to una, drops the
        connection when una is beyond ``max_word``, and an acknowledgment
        beyond the head is dropped and counted (4.6, rule 3).
-     - late_ack, late and out-of-range acknowledgments after a timeout
+     - rewind, late and out-of-range acknowledgments after a timeout
        (planned)
    * - R10
      - Channels of 6 um hold two banks' read, write and address registers
@@ -156,7 +159,7 @@ rows.
      - K2 tests ``dropped``, including a drop in the same cycle, and
        discards the event without touching una or any page count
        (4.6, rule 7).
-     - lap_drop, a late acknowledgment of a lapped connection (planned)
+     - lap, a late acknowledgment of a lapped connection (planned)
    * - C2
      - The reset is asserted asynchronously into synchronous-reset logic.
        Some ``rr_out_data`` flops clear while ``rr_out_valid`` still
@@ -186,7 +189,7 @@ rows.
      - high
      - An open is held until no lane slot, segment, issued read or FIFO
        entry belongs to the connection (4.6, rule 11).
-     - config_race, a reopen while the old segment is stalled (planned)
+     - config, a reopen while the old segment is stalled (planned)
    * - C5
      - A rewind queues a segment from page 10 behind a stalled lane. A late
        acknowledgment moves una to page 20 and page 10 is freed, and the
@@ -195,7 +198,7 @@ rows.
      - Every issue compares its word with the current tail and ends the
        segment with ``egN_abort`` on a freed page, without dropping the
        connection (4.6, rule 8).
-     - late_ack, a late acknowledgment while a retransmission waits in a
+     - rewind, a late acknowledgment while a retransmission waits in a
        stalled lane (planned)
    * - C6
      - Four timeouts between two picks step ``rewind_gen`` round to
@@ -205,3 +208,37 @@ rows.
        only when the two are equal, so pending rewinds merge (4.6, rule 3).
      - rewind, four and five timeouts between picks with the lane stalled
        (planned)
+   * - F2
+     - After a timeout a rewound segment also carries words never sent. A
+       late acknowledgment frees its first page, the segment is aborted
+       without a drop, and the next segment leaves with a hole.
+     - medium
+     - P2 ends a segment that starts below ``max_word`` at ``max_word``.
+     - message model (passes with the rule, fails without it), rewind
+       (planned case)
+   * - F3
+     - An acknowledgment of a closed connection's old life moves the new
+       life's una over data queued but never sent.
+     - medium
+     - Software chooses ``OPEN_SEQ`` so that every old acknowledgment
+       number lies beyond the new head, where it is dropped and counted.
+     - config (planned case)
+   * - F4
+     - A rewound segment waits in a stalled lane, a late acknowledgment
+       frees its pages, the writer refills one, and the page compare at
+       issue passes again on overwritten data.
+     - high
+     - When the tail frees a page, each lane marks a segment whose current
+       word or slot lies in it as stale, and a stale segment ends with
+       ``egN_abort`` at its next issue. The RTL does not have this rule yet.
+     - message model (passes with the rule, fails without it), rewind
+       (planned case)
+   * - F5
+     - A pick's S write lands while a register-ring write to S for the same
+       connection is in P0. The mask clears, a new pick reads S in P1
+       before the ring write lands, and the ring write is lost.
+     - high
+     - Only the last S write of a connection in flight releases its mask,
+       and a ring write to S sets the mask too. The RTL does not have this
+       rule yet.
+     - pipeline model (fails with the fault planted), config (planned case)

@@ -790,11 +790,23 @@ stalls and bypasses that section 4 states. Both run at the smallest size at
 which requests collide and check ownership (no read of a freed page, counts
 equal to holders), data, order within each connection and deadlock.
 
-The models leave out the data width, the bank crossbar and its arbitration,
-the egress backpressure as a timed signal, the register ring and its
-crossing, and the resets. What each model leaves out beyond this, and its
-size, is stated in the model. Their findings are listed in the Nosean-TFE
-Design Review.
+The message model runs with 2 connections, 2 lanes, 3 pages of one word,
+positions modulo 6 and a segment size of 2 words. To finish within five
+minutes it has no segment loss, a fixed window of 2 words, one event in
+flight, one segment for each lane and no next-segment slot, a rewind on every
+duplicate acknowledgment, sequence numbers equal to ring positions and 1-bit
+rewind generations. Lane binding with a queued segment and the slot-load test
+of ``dropped`` are therefore not checked by it.
+
+The pipeline model follows P0 to P2 and K0 to K3 with the mask and the K2
+bypass. It leaves out the P1 table read and the P2 window, head and tail
+checks, duplicates, rewinds, lanes and drops, and it checks safety only,
+since its liveness proof of the mask did not finish in five minutes.
+
+Both models leave out the data width, the bank crossbar, timed egress
+backpressure, the register ring and the resets. Each carries a fault that
+``model/run_models.sh --bug`` switches on, and each model fails with it.
+Their findings are listed in the Nosean-TFE Design Review.
 
 Sign-off
 ========
