@@ -62,6 +62,12 @@ known miss and does not fail the command.
 | `signoff run signoff/nosean_tfe.toml --only lock,design,bench` | sign-off of the RTL and bench |
 
 `build/` holds every result and is rebuilt from the committed files.
+
+CI (`.ci/run`) runs the test command and `signoff run --only
+lock,design,bench`. It does not yet run mutants, the flow through global
+placement, `signoff run --early` or the floorplan-target check, because the
+bench does not pass every run and the flow has not placed the real netlist.
+These are open items.
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
 
