@@ -64,6 +64,7 @@ export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pdn_edits.tcl
 
 # Rows stop 1 um short of every macro edge, which is also the keep-out.
 export MACRO_ROWS_HALO_X = 1

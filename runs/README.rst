@@ -34,6 +34,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 40,456
+   * - R002
+     - 33361563+
+     - floorplan, 16 banks
+     - -1,168
+     - -200,735
+     - -
+     - -
+     - -
+     - 78,765 core
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -1,0 +1,114 @@
+# ==============================================================================
+# pdn_edits.tcl : sparse M6 over the bank row and M6 to M8 stacks
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Sparse M6 over the bank row
+# ------------------------------------------------------------------------------
+
+# Over the banks the lane buses need M6, so only one strap pair in four is
+# kept there, with the M5 vias that land on the removed straps.
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set m6     [$tech findLayer M6]
+set banks  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend banks $inst
+    }
+}
+set row_y0 [tcl::mathfunc::min {*}[lmap inst $banks {expr {[[$inst getBBox] yMin]}}]]
+set row_y1 [tcl::mathfunc::max {*}[lmap inst $banks {expr {[[$inst getBBox] yMax]}}]]
+set m6_pitch [ord::microns_to_dbu 21.6]
+
+proc via_layers {box} {
+    if {[set via [$box getTechVia]] ne "NULL"} {
+        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    if {[set via [$box getBlockVia]] ne "NULL"} {
+        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    return {}
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach wire [$net getSWires] {
+        set dropped {}
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$centre < $row_y0 || $centre > $row_y1} continue
+            if {($centre - $row_y0) % $m6_pitch < [ord::microns_to_dbu 5.4]} continue
+            lappend dropped [list [$box yMin] [$box yMax]]
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+        foreach box [$wire getWires] {
+            if {![$box isVia] || "M6" ni [via_layers $box]} continue
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach span $dropped {
+                if {$centre >= [lindex $span 0] && $centre <= [lindex $span 1]} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed M6 straps removed over the bank row"
+
+# ------------------------------------------------------------------------------
+# M6 to M8 via stacks
+# ------------------------------------------------------------------------------
+
+# Each M8 strap lies over M6 straps of its own net. They are joined by
+# single-cut stacks on the free M7 tracks only, so no power metal lands on
+# a reserved track.
+set via67   [$tech findVia VIA67]
+set via78   [$tech findVia VIA78]
+set m7      [$tech findLayer M7]
+set m8      [$tech findLayer M8]
+set m7_grid [$block findTrackGrid $m7]
+set free_tracks {}
+set track_index 0
+foreach track_x [$m7_grid getGridX] {
+    if {$track_index % 3 == 1} {
+        lappend free_tracks $track_x
+    }
+    incr track_index
+}
+set stack_step 28
+
+set stacks 0
+foreach net_name {VDD VSS} {
+    set net  [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set lower {}
+    set upper {}
+    foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        if {[$box getTechLayer] eq $m6} { lappend lower $box }
+        if {[$box getTechLayer] eq $m8} { lappend upper $box }
+    }
+    foreach strap $upper {
+        foreach rail $lower {
+            set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+            if {$y <= [$strap yMin] || $y >= [$strap yMax]} continue
+            set x0 [expr {max([$rail xMin], [$strap xMin])}]
+            set x1 [expr {min([$rail xMax], [$strap xMax])}]
+            for {set i 0} {$i < [llength $free_tracks]} {incr i $stack_step} {
+                set x [lindex $free_tracks $i]
+                if {$x < $x0 + 200 || $x > $x1 - 200} continue
+                odb::dbSBox_create $wire $via67 $x $y STRIPE
+                odb::dbSBox_create $wire $via78 $x $y STRIPE
+                incr stacks
+            }
+        }
+    }
+}
+puts "pdn: $stacks M6 to M8 via stacks on free M7 tracks"
+if {$stacks == 0} {
+    error "pdn: no M6 to M8 via stacks; the upper grid is not connected"
+}

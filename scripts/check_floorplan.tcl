@@ -1,0 +1,293 @@
+# ==============================================================================
+# check_floorplan.tcl : floorplan targets on a floorplan or placed database
+# ==============================================================================
+
+# Run by make check-floorplan with CHECK_DB and SYNTH_STAT in the environment.
+# Every miss is printed and the exit status is 1 on any miss.
+
+set misses 0
+
+proc judge {name passed detail} {
+    global misses
+    puts [format "%-4s %-22s %s" [expr {$passed ? "ok" : "MISS"}] $name $detail]
+    if {!$passed} {
+        incr misses
+    }
+}
+
+foreach name {CHECK_DB SYNTH_STAT} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "MISS $name not given or not found"
+        exit 1
+    }
+}
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+# ------------------------------------------------------------------------------
+# Outline and starting utilization
+# ------------------------------------------------------------------------------
+
+set core   [$block getCoreArea]
+set width  [um [$core dx]]
+set height [um [$core dy]]
+set aspect [expr {$width / $height}]
+judge aspect [expr {abs($aspect - 2.0) <= 0.005}] [format "core %.3f x %.3f um, %.4f:1" $width $height $aspect]
+
+# The starting figure is the synthesized area, macros included, over the core.
+set synth_area ""
+set stat [open $::env(SYNTH_STAT)]
+foreach line [split [read $stat] "\n"] {
+    regexp {Chip area for (?:top )?module '\\nosean_tfe': ([0-9.]+)} $line -> synth_area
+}
+close $stat
+if {$synth_area eq ""} {
+    judge utilization 0 "no top area in $::env(SYNTH_STAT)"
+} else {
+    set start [expr {100.0 * $synth_area / ($width * $height)}]
+    judge utilization [expr {abs($start - 52.0) <= 0.5}] [format "%.2f%% at start, target 52%% within 0.5" $start]
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set banks  {}
+set states {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128    { lappend banks [list [[$inst getBBox] xMin] $inst] }
+        fakeregfile_128x64 { lappend states [list [[$inst getBBox] xMin] $inst] }
+    }
+}
+set banks  [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+set states [lmap entry [lsort -integer -index 0 $states] {lindex $entry 1}]
+judge bank_count [expr {[llength $banks] >= 12 && [llength $banks] <= 16}] "[llength $banks] banks in one row"
+judge state_count [expr {[llength $states] == 4}] "[llength $states] state macros"
+
+# Pairs from west to east are R180 then MX, and an odd last bank is MX.
+set wrong {}
+set index 0
+foreach inst $banks {
+    set expected [expr {($index % 2 == 0 && $index + 1 < [llength $banks]) ? "R180" : "MX"}]
+    if {[$inst getOrient] ne $expected} {
+        lappend wrong "[$inst getName] [$inst getOrient] for $expected"
+    }
+    incr index
+}
+set row_y [lsort -unique [lmap inst $banks {expr {[[$inst getBBox] yMin]}}]]
+judge bank_orientation [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [join $wrong ", "] : "pairs R180 and MX"}]
+judge bank_row [expr {[llength $row_y] == 1}] "[llength $row_y] row heights"
+
+set wrong {}
+foreach inst $states expected {MY MY R0 R0} {
+    if {[$inst getOrient] ne $expected} {
+        lappend wrong "[$inst getName] [$inst getOrient] for $expected"
+    }
+}
+judge state_orientation [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [join $wrong ", "] : "MY west, R0 east"}]
+
+set loose {}
+foreach inst [concat $banks $states] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend loose [$inst getName]
+    }
+}
+judge macro_fixed [expr {[llength $loose] == 0}] "[llength $loose] macros not fixed"
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# No row and no standard cell comes within 1 um of a macro.
+set halo [ord::microns_to_dbu 1.0]
+set zones {}
+foreach inst [concat $banks $states] {
+    set box [$inst getBBox]
+    lappend zones [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc inside_zone {zones x0 y0 x1 y1} {
+    foreach zone $zones {
+        lassign $zone zx0 zy0 zx1 zy1
+        if {$x0 < $zx1 && $x1 > $zx0 && $y0 < $zy1 && $y1 > $zy0} {
+            return 1
+        }
+    }
+    return 0
+}
+set rows_in 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    incr rows_in [inside_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cells_in 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    incr cells_in [inside_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+judge keepout_rows [expr {$rows_in == 0}] "$rows_in rows within 1 um of a macro"
+judge keepout_cells [expr {$cells_in == 0}] "$cells_in cells within 1 um of a macro"
+
+# ------------------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set sides {
+    {^eg[0-3]_}       north
+    {^(in|rr)_}       west
+    {^(ack_|clk$|rst_n$)} south
+    {^scan_}          east
+}
+set wrong {}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set expected ""
+    foreach {pattern side} $sides {
+        if {[regexp $pattern $name]} {
+            set expected $side
+            break
+        }
+    }
+    set side "none"
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box yMax] == [$die yMax]} { set side north }
+            if {[$box yMin] == [$die yMin]} { set side south }
+            if {[$box xMin] == [$die xMin]} { set side west }
+            if {[$box xMax] == [$die xMax]} { set side east }
+        }
+    }
+    if {$expected eq "" || $side ne $expected} {
+        lappend wrong "$name $side"
+    }
+    incr checked
+}
+judge pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] of $checked ports misplaced [lrange $wrong 0 4]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+# Signals stay on M1 to M7, and M8 and M9 carry only the supplies.
+set top_signal [$tech findLayer M7]
+set max_layer  [$block getMaxRoutingLayer]
+judge signal_layers [expr {$max_layer > 0 && $max_layer <= [$top_signal getRoutingLevel]}] \
+    "highest signal routing level $max_layer, M7 is [$top_signal getRoutingLevel]"
+
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                lappend high [$bterm getName]
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                lappend high [$net getName]
+            }
+        }
+    }
+}
+judge power_only_m8_m9 [expr {[llength $high] == 0}] "[llength $high] signal shapes above M7"
+
+set supply_pins 0
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M9"} {
+                incr supply_pins
+            }
+        }
+    }
+}
+judge supply_pins [expr {$supply_pins > 0}] "$supply_pins supply pin shapes on M9"
+
+# ------------------------------------------------------------------------------
+# Reserved M7 tracks
+# ------------------------------------------------------------------------------
+
+# Every third M7 track from index 0 is an obstruction over the die height, and
+# no grid metal lies on one.
+set m7 [$tech findLayer M7]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7} continue
+    if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        dict set reserved [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+}
+set tracks [[$block findTrackGrid $m7] getGridX]
+set uncovered 0
+set extra 0
+set index 0
+foreach track_x $tracks {
+    set covered [dict exists $reserved $track_x]
+    if {$index % 3 == 0 && !$covered} { incr uncovered }
+    if {$index % 3 != 0 && $covered}  { incr extra }
+    incr index
+}
+judge reserved_m7 [expr {$uncovered == 0 && $extra == 0 && [llength $tracks] > 0}] \
+    "[dict size $reserved] obstructions on [llength $tracks] tracks, $uncovered reserved tracks open, $extra free tracks taken"
+
+set half   [expr {[$m7 getWidth] / 2}]
+set first  [lindex $tracks 0]
+set pitch  [expr {[lindex $tracks 1] - $first}]
+set trespass 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                if {"M7" ni $layers} continue
+            } elseif {[$box getTechLayer] ne $m7} {
+                continue
+            }
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            set nearest [expr {int(round(double($centre - $first) / $pitch))}]
+            foreach track [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
+                set track_x [expr {$first + $track * $pitch}]
+                if {$track % 3 == 0 && abs($centre - $track_x) < [$box getDX] / 2 + $half} {
+                    incr trespass
+                    break
+                }
+            }
+        }
+    }
+}
+judge grid_off_reserved [expr {$trespass == 0}] "$trespass grid shapes on reserved M7 tracks"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$misses} {
+    puts "check_floorplan: $misses misses"
+    exit 1
+}
+puts "check_floorplan: all targets met"
