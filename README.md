@@ -14,8 +14,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 notes for the chip top are in `doc/integration.rst`.
 
 **The block is not signed off.** The RTL is not frozen and the layout has not
-been built past synthesis. No layout picture exists yet, because no floorplan
-of the real netlist has been written.
+been built past the floorplan. No layout picture has been committed yet.
 
 ## Targets
 
@@ -30,11 +29,11 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 6509896 | met |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 6509896 | met |
 | Review and reset cases | all bench runs pass | 5 of 7 runs fail | make test, 6509896 | open |
-| Core clock | 1.0 GHz at SS | not timed | no placement yet | open |
+| Core clock | 1.0 GHz at SS | WNS -1,168 ps at floorplan repair | run R002 | open |
 | Register ring and scan shift | 100 MHz | not timed | no placement yet | open |
-| Outline | 2:1 at 52% start utilization | not built | none | open |
+| Outline | 2:1 at 52% start utilization | 396.9 x 198.45 um, 51.36% by the check | run R002 | open |
 | Static IR drop | at most 3% per rail | not built | none | open |
-| SLVT share | at most 28% of cells | not measured | none | open |
+| SLVT share | at most 28% of cells | 29.3% at synthesis | run R001 | open |
 | Cell count | about 48,000 | 141,107 at 16 banks | run R001 | open |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
