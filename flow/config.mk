@@ -30,6 +30,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# The platform's adder map gives ripple chains of FAx1 and HAxp5, which
+# held the worst path of the first placement (run R003). With the map
+# empty, ABC builds the adders for speed.
+export ADDER_MAP_FILE =
+
 # ------------------------------------------------------------------------------
 # Macros and corners
 # ------------------------------------------------------------------------------
@@ -61,6 +66,11 @@ export OUTLINE_ASPECT      = 2
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+
+# The placement stage erases FOOTPRINT_TCL as a floorplan variable and then
+# runs its own pin placer, which moved the egress pins to the south edge in
+# run R003. Keeping every variable leaves the pins of pins.tcl in place.
+export KEEP_VARS           = 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
