@@ -75,12 +75,15 @@ module nosean_tfe #(
   // Resets
   // ==========================================================================
   logic rst;
+  logic rst_ahead;
   logic rr_rst;
+  logic rr_rst_ahead;
 
   tfe_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
+    .rst_ahead (rst_ahead),
     .rst       (rst)
   );
 
@@ -88,6 +91,7 @@ module nosean_tfe #(
     .clk       (rr_clk),
     .rst_n_in  (rr_rst_n),
     .scan_mode (scan_mode),
+    .rst_ahead (rr_rst_ahead),
     .rst       (rr_rst)
   );
 
@@ -111,6 +115,7 @@ module nosean_tfe #(
   ) u_ingress (
     .clk             (clk),
     .rst             (rst),
+    .rst_ahead       (rst_ahead),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
@@ -242,6 +247,7 @@ module nosean_tfe #(
     ) u_lane (
       .clk          (clk),
       .rst          (rst),
+      .rst_ahead    (rst_ahead),
       .scan_en      (scan_en),
       .slot_free    (slot_free[lane]),
       .slot_load    (slot_load[lane]),
@@ -608,6 +614,7 @@ module nosean_tfe #(
   tfe_rr_node u_rr_node (
     .clk          (rr_clk),
     .rst          (rr_rst),
+    .rst_ahead    (rr_rst_ahead),
     .rr_in_valid  (rr_in_valid),
     .rr_in_data   (rr_in_data),
     .rr_out_valid (rr_out_valid),

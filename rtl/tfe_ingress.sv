@@ -6,6 +6,7 @@ module tfe_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ahead,
   input  logic         scan_en,
 
   input  logic         in_valid,
@@ -41,8 +42,12 @@ module tfe_ingress #(
   logic         right_clock;
   logic         row_written;
 
-  assign in_ready = ~rst;
-  assign accept   = in_valid & ~rst;
+  // Ready is a flop that falls on the edge at which the writer enters reset
+  always_ff @(posedge clk) begin
+    in_ready <= ~rst_ahead;
+  end
+
+  assign accept = in_valid & in_ready;
 
   // ==========================================================================
   // Write pointer

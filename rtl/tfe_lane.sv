@@ -6,6 +6,7 @@ module tfe_lane #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ahead,
   input  logic         scan_en,
 
   output logic         slot_free,
@@ -213,7 +214,7 @@ module tfe_lane #(
   // Issue decision
   assign credit_ok   = credit_used != 3'(FIFO_DEPTH);
   assign kill        = cur_dropped_q | cur_freed_q;
-  assign silent      = cur_valid & cur_dropped_q & ~cur_started;
+  assign silent      = cur_valid & kill & ~cur_started;
   assign req_valid   = cur_valid & ~kill & credit_ok;
   assign read_issue  = req_valid & grant;
   assign abort_issue = cur_valid & kill & ~silent & credit_ok;
@@ -254,9 +255,17 @@ module tfe_lane #(
   end
 
   // Drop and freed-page tests
-  // A word is still held while it lies in [tail, head) around the ring.
+  // A word is still held while it lies in [tail, head) around the ring. The
+  // tail leaving a page is also taken as a free event, because the writer
+  // can refill that page while a segment waits, and the held test would then
+  // pass on new data. Both results are sticky until the next segment.
   logic [2:0]  held;
   logic [12:0] test_word [3];
+  logic        free_event;
+  logic [7:0]  free_page;
+  logic        cur_free_hit;
+  logic        slot_free_hit;
+  logic        slot_stale;
 
   assign test_word[0] = cur_word;
   assign test_word[1] = next_word;
@@ -272,12 +281,33 @@ module tfe_lane #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst)
+      free_event <= 1'b0;
+    else
+      free_event <= tail_word[12:5] != tail_q[12:5];
+  end
+
+  always_ff @(posedge clk) begin
+    free_page <= tail_q[12:5];
+  end
+
+  assign cur_free_hit  = free_event & (cur_word[12:5] == free_page);
+  assign slot_free_hit = free_event & (slot_word_q[12:5] == free_page);
+
+  always_ff @(posedge clk) begin
+    if (slot_load)
+      slot_stale <= 1'b0;
+    else
+      slot_stale <= slot_stale | slot_free_hit | ~held[2];
+  end
+
+  always_ff @(posedge clk) begin
     if (slot_take) begin
       cur_dropped_q <= slot_dropped;
-      cur_freed_q   <= ~held[2];
+      cur_freed_q   <= slot_stale | slot_free_hit | ~held[2];
     end else begin
       cur_dropped_q <= cur_dropped;
-      cur_freed_q   <= read_issue ? ~held[1] : ~held[0];
+      cur_freed_q   <= cur_freed_q | cur_free_hit | (read_issue ? ~held[1] : ~held[0]);
     end
   end
 
@@ -361,10 +391,12 @@ module tfe_lane #(
   logic         head_from_buffer;
   logic         head_from_read;
   logic         buffer_push;
+  logic         head_valid;
+  logic         port_open;
 
-  assign pop              = eg_valid & eg_ready;
+  assign pop              = head_valid & port_open & eg_ready;
   assign buffer_filled    = buffer_valid[buffer_read];
-  assign head_open        = ~eg_valid | eg_ready;
+  assign head_open        = ~head_valid | pop;
   assign head_from_buffer = head_open & buffer_filled;
   assign head_from_read   = head_open & ~buffer_filled & read_valid[READ_DEPTH];
   assign buffer_push      = read_valid[READ_DEPTH] & ~head_from_read;
@@ -431,10 +463,18 @@ module tfe_lane #(
   // Registered head
   always_ff @(posedge clk) begin
     if (rst)
-      eg_valid <= 1'b0;
+      head_valid <= 1'b0;
     else if (head_open)
-      eg_valid <= buffer_filled | read_valid[READ_DEPTH];
+      head_valid <= buffer_filled | read_valid[READ_DEPTH];
   end
+
+  // The port closes on the edge at which the lane enters reset, so no beat is
+  // offered while the lane is in reset.
+  always_ff @(posedge clk) begin
+    port_open <= ~rst_ahead;
+  end
+
+  assign eg_valid = head_valid & port_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,6 +530,6 @@ module tfe_lane #(
                    | (slot_valid & (slot_conn_q == query_conn))
                    | |read_hit
                    | |buffer_hit
-                   | (eg_valid & (eg_conn == query_conn));
+                   | (head_valid & (eg_conn == query_conn));
 
 endmodule

@@ -99,6 +99,8 @@ module tfe_regs #(
   logic [31:0]             open_seq;
   logic [12:0]             open_wnd;
 
+  logic                    command_free;
+
   logic                    readable;
   logic                    writable;
   logic [31:0]             read_data;
@@ -186,7 +188,7 @@ module tfe_regs #(
             service <= SERVICE_IDLE;
         end
         default: begin
-          if (cmd_ready)
+          if (command_free)
             service <= SERVICE_IDLE;
         end
       endcase
@@ -252,7 +254,7 @@ module tfe_regs #(
               | ({32{select_open_wnd}}    & {19'd0, open_wnd})
               | ({32{select_head}}        & {19'd0, head})
               | ({32{select_tail}}        & {24'd0, tail_page})
-              | ({32{select_pending}}     & {31'd0, open_pending})
+              | ({32{select_pending}}     & {31'd0, open_pending | (cmd_valid & cmd_open)})
               | ({32{select_conn_status}} & conn_status);
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       read_data = read_data | ({32{select_counter[i]}} & counter[i]);
@@ -277,7 +279,7 @@ module tfe_regs #(
         ack_data   <= write ? 32'd0 : read_data;
         ack_status <= (write ? writable : readable) ? STATUS_OK : STATUS_BAD_ADDRESS;
       end
-    end else if (service == SERVICE_COMMAND && cmd_ready) begin
+    end else if (service == SERVICE_COMMAND && command_free) begin
       ack_toggle <= request_toggle;
       ack_data   <= 32'd0;
       ack_status <= STATUS_OK;
@@ -308,16 +310,18 @@ module tfe_regs #(
   // ==========================================================================
   // Connection command
   // ==========================================================================
-  // The command is withdrawn if the ring side goes down before the control
-  // core takes it, so an unanswered command has no effect.
+  // A command is handed over and answered in the same cycle, once no earlier
+  // command or open is still waiting. The open values are captured then, and
+  // a handed-over command is never withdrawn, because it has been answered.
+  // A command cut by a ring or core reset before that has no effect.
+  assign command_free = ~cmd_valid & ~open_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid <= 1'b0;
       cmd_open  <= 1'b0;
       cmd_conn  <= 8'd0;
-    end else if (core_down) begin
-      cmd_valid <= 1'b0;
-    end else if (service == SERVICE_ANSWER && write && select_conn_cmd) begin
+    end else if (service == SERVICE_COMMAND && command_free && !core_down) begin
       cmd_valid <= 1'b1;
       cmd_open  <= write_data[8];
       cmd_conn  <= write_data[7:0];
@@ -326,8 +330,12 @@ module tfe_regs #(
     end
   end
 
-  assign cmd_open_seq = open_seq;
-  assign cmd_open_wnd = open_wnd;
+  always_ff @(posedge clk) begin
+    if (service == SERVICE_COMMAND && command_free) begin
+      cmd_open_seq <= open_seq;
+      cmd_open_wnd <= open_wnd;
+    end
+  end
 
   // ==========================================================================
   // Counters

@@ -5,6 +5,7 @@ module tfe_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
+  output logic rst_ahead,
   output logic rst
 );
 
@@ -37,6 +38,9 @@ module tfe_reset_sync (
     release_final <= release_delay;
   end
 
-  assign rst = scan_mode ? ~rst_n_in : ~release_final;
+  // Port handshake flops load rst_ahead, so a port closes on the same edge
+  // as the domain enters reset without the reset tree on the port path.
+  assign rst_ahead = scan_mode ? ~rst_n_in : ~release_delay;
+  assign rst       = scan_mode ? ~rst_n_in : ~release_final;
 
 endmodule

@@ -4,6 +4,7 @@
 module tfe_rr_node (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ahead,
 
   input  logic        rr_in_valid,
   input  logic [63:0] rr_in_data,
@@ -44,6 +45,7 @@ module tfe_rr_node (
   logic        accept;
   logic [63:0] passed_beat;
 
+  logic        staged;
   logic        waiting;
   logic        answer_ready;
   logic [1:0]  answer_status;
@@ -93,7 +95,7 @@ module tfe_rr_node (
                     & (in_op != OP_NONE)
                     & (in_status == STATUS_NONE)
                     & (in_hop == 6'd0);
-  assign busy       = waiting | answer_ready;
+  assign busy       = staged | waiting | answer_ready;
 
   // A request is taken only when the toggles agree. A core reset clears the
   // acknowledge toggle before the node sees core_down, and a request started
@@ -121,20 +123,35 @@ module tfe_rr_node (
   // ==========================================================================
   // Request to core
   // ==========================================================================
+  // A taken request waits one cycle before its toggle goes to the core. A
+  // ring reset that began before the request arrived shows on rst_ahead by
+  // then, and the request is dropped without any effect.
+  always_ff @(posedge clk) begin
+    if (rst)
+      staged <= 1'b0;
+    else
+      staged <= accept;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_toggle  <= 1'b0;
       req_address <= 22'd0;
       req_write   <= 1'b0;
       req_data    <= 32'd0;
-    end else if (!ring_up || core_down_synced) begin
-      req_toggle  <= 1'b0;
     end else if (accept) begin
-      req_toggle  <= ~req_toggle;
       req_address <= rr_in_data[53:32];
       req_write   <= (in_op == OP_WRITE);
       req_data    <= rr_in_data[31:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_toggle <= 1'b0;
+    else if (!ring_up || core_down_synced)
+      req_toggle <= 1'b0;
+    else if (staged && !rst_ahead)
+      req_toggle <= ~req_toggle;
   end
 
   // ==========================================================================
@@ -149,12 +166,14 @@ module tfe_rr_node (
     end else begin
       if (accept) begin
         waiting <= 1'b1;
+      end else if (staged && rst_ahead) begin
+        waiting <= 1'b0;
       end else if (waiting && !ring_up) begin
         waiting       <= 1'b0;
         answer_ready  <= 1'b1;
         answer_status <= STATUS_ERROR;
         answer_data   <= req_data;
-      end else if (waiting && ack_synced == req_toggle) begin
+      end else if (waiting && !staged && ack_synced == req_toggle) begin
         waiting       <= 1'b0;
         answer_ready  <= 1'b1;
         answer_status <= ack_status;
