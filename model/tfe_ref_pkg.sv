@@ -123,6 +123,10 @@ package tfe_ref_pkg;
     int          beats;
     int          ack_sent;
 
+    // an incarnation replaced by a reopen holds its pages until the command
+    // is answered, because the close takes effect only when it is served
+    bit          holding;
+
     // drop
     bit          dropped;
     longint      drop_cycle;
@@ -154,6 +158,7 @@ package tfe_ref_pkg;
       this.aborts         = 0;
       this.beats          = 0;
       this.ack_sent       = 0;
+      this.holding        = 0;
       this.dropped        = 0;
       this.drop_cycle     = -1;
       this.drop_reason    = "";
@@ -308,12 +313,16 @@ package tfe_ref_pkg;
     endfunction
 
     function void retire(tfe_conn conn, longint cycle, string reason);
+      retire_now(conn, cycle, reason);
+      retired.push_back(conn);
+    endfunction
+
+    function void retire_now(tfe_conn conn, longint cycle, string reason);
       if (!conn.dropped) begin
         conn.dropped     = 1;
         conn.drop_cycle  = cycle;
         conn.drop_reason = reason;
       end
-      retired.push_back(conn);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -398,6 +407,9 @@ package tfe_ref_pkg;
       foreach (conns[c])
         if (live(conns[c]) && epoch_page(una_abs(conns[c])) < oldest)
           oldest = epoch_page(una_abs(conns[c]));
+      foreach (retired[i])
+        if (retired[i].holding && epoch_page(una_abs(retired[i])) < oldest)
+          oldest = epoch_page(una_abs(retired[i]));
       for (int page = tail_page; page < oldest; page++)
         if (!page_free_cycle.exists(page))
           page_free_cycle[page] = cycle + (page - tail_page);
@@ -427,13 +439,26 @@ package tfe_ref_pkg;
 
     function tfe_conn open(int id, longint cycle);
       tfe_conn conn;
-      if (conns[id] != null)
+      if (live(conns[id]) && conns[id].base_abs >= 0) begin
+        conns[id].holding = 1;
+        retired.push_back(conns[id]);
+      end
+      else if (conns[id] != null)
         retire(conns[id], cycle, "reopened");
       incarnations++;
       conn = new(id, incarnations, open_seq, open_wnd, next_abs, cycle);
       conns[id] = conn;
       update_tail(cycle);
       return conn;
+    endfunction
+
+    function void release_holds(int id, longint cycle);
+      foreach (retired[i])
+        if (retired[i].id == id && retired[i].holding) begin
+          retired[i].holding = 0;
+          retire_now(retired[i], cycle, "reopened");
+        end
+      update_tail(cycle);
     endfunction
 
     function void close(int id, longint cycle);

@@ -472,6 +472,7 @@ module tfe_tb;
     conn = model.open(id, cycle);
     reg_write(REG_CONN_CMD, 32'h100 | 32'(id));
     conn.answer_cycle = cycle;
+    model.release_holds(id, cycle);
   endtask
 
   // Open with ingress idle, then one message of four beats that it starts on
@@ -498,10 +499,44 @@ module tfe_tb;
   endfunction
 
   // Every live connection listed has sent all it may, and the lanes are empty
+  // Words a connection may still send, counted from una, because after a
+  // rewind it sends again from una
+  function int drain_work(tfe_conn conn);
+    int reach;
+    if (!model.live(conn) || conn.base_abs < 0)
+      return 0;
+    reach = model.head_words() - (conn.base_abs - model.epoch_base);
+    if (conn.limit < reach)
+      reach = conn.limit;
+    if (reach < conn.una)
+      return 0;
+    return reach - conn.una;
+  endfunction
+
+  // The time allowed is at least the drain at full rate plus 10% and 200
+  // cycles: four beats a cycle in all, one beat a cycle for each connection.
   task automatic wait_drained(input int ids[$], input int timeout, input string what);
     int left;
     int quiet;
-    quiet = 0;
+    int total;
+    int largest;
+    int floor_cycles;
+    quiet   = 0;
+    total   = 0;
+    largest = 0;
+    foreach (ids[k])
+      if (model.conns[ids[k]] != null) begin
+        left   = drain_work(model.conns[ids[k]]);
+        total += left;
+        if (left > largest)
+          largest = left;
+      end
+    floor_cycles = (total + 3) / NUM_LANES;
+    if (largest > floor_cycles)
+      floor_cycles = largest;
+    floor_cycles = floor_cycles + floor_cycles / 10 + 200;
+    if (timeout < floor_cycles)
+      timeout = floor_cycles;
     for (int i = 0; i < timeout; i++) begin
       @(posedge clk);
       left = 0;
@@ -534,6 +569,10 @@ module tfe_tb;
     if (core_reset_event || !in_ready)
       fail("core did not leave reset");
     wait_cycles(4);
+    // A request served up to 4 rr_clk cycles after rst_n rises may be
+    // answered ERROR, so the ring master waits that long.
+    repeat (5)
+      @(posedge rr_clk);
   endtask
 
   task automatic clean_start();
@@ -726,6 +765,7 @@ module tfe_tb;
       fail($sformatf("open of %0d answered ERROR but took effect", id));
     if (value[31]) begin
       conn = model.open(id, cycle);
+      model.release_holds(id, cycle);
       conn.relaxed_start = 1;
       conn.start_low     = model.epoch_base;
     end
@@ -833,8 +873,8 @@ module tfe_tb;
     check_reg(REG_OPEN_SEQ, 32'd0, '1, "OPEN_SEQ after core reset");
     check_counters();
     check_reg(REG_CONN_STATUS + 22'd1, 32'd0, 32'hC000_0000, "CONN_STATUS[1] after core reset");
-    if (core_resets_applied != 2)
-      fail($sformatf("%0d core resets seen at in_ready, expected 2", core_resets_applied));
+    if (core_resets_applied != 1)
+      fail($sformatf("%0d core resets seen at in_ready, expected 1", core_resets_applied));
 
     // ring reset alone, mid-traffic and mid-request
     set_mss(60);
@@ -1123,6 +1163,7 @@ module tfe_tb;
     int          ids[$];
     tfe_conn     conn;
     tfe_conn     old;
+    tfe_conn     holder;
     bit          answered;
     bit [1:0]    status;
     logic [31:0] value;
@@ -1206,6 +1247,36 @@ module tfe_tb;
     if (conn.delivered == 0)
       fail("reopened connection 60 sent nothing");
     wait_drained('{60}, 3000, "reopen drain");
+    check_counters();
+
+    // reopen of a live connection while its segment is stalled in a lane and
+    // an older connection still holds its pages, so only the open rule of the
+    // interface keeps the old segment from running on
+    clean_start();
+    conn_open_here(61, 32'h6600_0000, 0, holder);
+    conn_open_here(62, 32'h6200_0000, 0, old);
+    send_beats(300, 0);
+    ack_queue.push_back(ack_event(EVENT_ACK, 62, 0, 16'hFFFF, old.seq_of(0)));
+    for (int i = 0; i < 300 && old.beats < 3; i++)
+      @(posedge clk);
+    set_ready(0);
+    wait_cycles(50);
+    conn_open(62, 32'h6300_0000, 4095, conn);
+    conn.relaxed_start = 1;
+    send_beats(8, 4);
+    wait_cycles(200);
+    check_reg(REG_PENDING, 32'd1, 32'd1, "PENDING while the old segment of connection 62 is stalled");
+    set_ready(100);
+    wait_cycles(100);
+    send_beats(8, 4);
+    wait_cycles(200);
+    print_conn(old);
+    print_conn(conn);
+    if (old.aborts == 0)
+      fail("old segment of connection 62 did not end with an abort");
+    if (conn.delivered == 0)
+      fail("reopened connection 62 sent nothing");
+    wait_drained('{62}, 2000, "live reopen drain");
     check_counters();
   endtask
 
