@@ -20,11 +20,11 @@ Findings
 
 The findings are listed in the following table with the failing case, its
 severity, the fix and the test or run that covers it. The bench runs named
-in the last column exist. At the time of writing, workload and bank_latency
-pass and the other runs fail with the first errors listed among the open
-items of the sign-off configuration, so a case whose run fails is not yet
-shown to hold. A layout case marked planned has no run yet. The findings of
-the protocol models follow the review rows.
+in the last column exist. At the time of writing every run passes except
+rewind, whose first error is listed among the open items of the sign-off
+configuration, so a case covered only by rewind is not yet shown to hold. A layout case marked planned has no run yet. The findings of
+the protocol models follow the review rows, and rows E1 to E3 come from the
+bench runs on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,9 @@ the protocol models follow the review rows.
      - high
      - An open is held until no lane slot, segment, issued read or FIFO
        entry belongs to the connection (4.6, rule 11).
-     - config, a reopen while the old segment is stalled (planned)
+     - config, a reopen after a lap while the old segment is stalled, and a
+       reopen of a live connection whose pages an older connection holds,
+       which fails when the open does not wait for the lanes
    * - C5
      - A rewind queues a segment from page 10 behind a stalled lane. A late
        acknowledgment moves una to page 20 and page 10 is freed, and the
@@ -230,9 +232,11 @@ the protocol models follow the review rows.
      - high
      - When the tail frees a page, each lane marks a segment whose current
        word or slot lies in it as stale, and a stale segment ends with
-       ``egN_abort`` at its next issue. The RTL does not have this rule yet.
-     - message model (passes with the rule, fails without it), rewind
-       (planned case)
+       ``egN_abort`` at its next issue. The page compare at issue is also
+       sticky for the segment.
+     - message model (passes with the rule, fails without it), lap and
+       rewind, whose last cases read overwritten data with a compare that
+       is not sticky
    * - F5
      - A pick's S write lands while a register-ring write to S for the same
        connection is in P0. The mask clears, a new pick reads S in P1
@@ -242,3 +246,27 @@ the protocol models follow the review rows.
        and a ring write to S sets the mask too. The RTL does not have this
        rule yet.
      - pipeline model (fails with the fault planted), config (planned case)
+   * - E1
+     - A core reset falls in mid-traffic. ``in_ready`` drops after edge 2,
+       but ``egN_valid`` stays high one more cycle, and a beat is taken from
+       a lane whose logic is already in reset.
+     - high
+     - ``in_ready`` and a port-open flop in each lane load ``rst_ahead``, so
+       all of them fall on the edge at which the core enters reset (3.2).
+     - resets
+   * - E2
+     - A 1 ns ring reset falls just before a request arrives. The node takes
+       the request at the next edge, the core writes ``CTRL``, and the
+       answer is lost to the reset.
+     - medium
+     - The node holds a taken request one cycle and drops it when
+       ``rst_ahead`` shows the reset (3.3).
+     - resets, an access in the first cycle after each short ring pulse
+   * - E3
+     - An open of a connection with a stalled segment holds its ``CONN_CMD``
+       answer until the lane drains. The master times out and reports a
+       write that later takes effect.
+     - medium
+     - The command is answered when it is handed over, with the open values
+       captured then, and ``PENDING`` shows the wait.
+     - config, reopen cases

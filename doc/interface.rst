@@ -244,7 +244,8 @@ The ring reset behaves the same on ``rr_clk``.
    * - ``in_ready`` and ``ack_ready`` low
      - after edge 2, so no transfer is accepted from edge 3 on
    * - every ``egN_valid`` low
-     - after edge 3 at the latest, so the last beat can be taken at edge 3
+     - after edge 2, together with ``in_ready``, so the last beat can be
+       taken at edge 2
    * - ``rst_n`` rises
      - edge 1 is the first edge after it
    * - ``in_ready`` and ``ack_ready`` high
@@ -252,10 +253,12 @@ The ring reset behaves the same on ``rr_clk``.
    * - First transfer accepted
      - edge 5, or edge 6 when ``rst_n`` rose within the setup window
 
-The ring node in the same way ignores ``rr_in_valid`` from the third
-``rr_clk`` edge after ``rr_rst_n`` falls to the fourth edge after it
-rises. The first beat taken is the one present at the fifth edge. A beat that
-arrives earlier is lost.
+The ring node ignores ``rr_in_valid`` from the third ``rr_clk`` edge after
+``rr_rst_n`` falls to the fourth edge after it rises. A request that the node
+takes at the first or second edge after the fall is dropped before it reaches
+the core, so it has no effect and gets no answer. A beat passing the node at
+those edges may still be forwarded. The first beat taken after the reset is
+the one present at the fifth edge after the rise.
 
 Reset of one domain
 -------------------
@@ -411,7 +414,9 @@ Aborts and discards
 -------------------
 
 A segment is cut short when the lane finds its connection dropped or the
-word's page freed at a word issue. The beats of the words issued before the
+word's page freed at a word issue. A page counts as freed for a segment once
+the tail has left it while the segment waited in the lane or its slot, even
+when the writer has since refilled the page. The beats of the words issued before the
 cut are sent as usual with ``egN_last`` low, and one abort beat follows in
 the format given in the following table.
 
@@ -623,7 +628,8 @@ Opening and closing connections
 Software opens connection c by writing ``OPEN_SEQ`` and ``OPEN_WND`` and
 then ``CONN_CMD`` with bit 8 set. The open captures ``OPEN_SEQ`` and
 ``OPEN_WND`` when the ``CONN_CMD`` write is served, and ``PENDING`` reads 1
-until the open takes effect. It takes effect when both of the following
+until the open takes effect. The write is answered when it is served, so the
+wait below shows only on ``PENDING``. It takes effect when both of the following
 hold:
 
 * no lane slot, current segment, issued read or output FIFO entry belongs to
@@ -763,6 +769,9 @@ correct.
      - The lane finds the page freed at its next issue and ends the segment
        with an abort beat, or discards it when no word was issued. The
        connection stays live.
+   * - Tail leaves a page under a waiting segment, and the writer refills it
+     - The segment is still cut at its next issue as for a freed page. The
+       refilled data is never sent under the old sequence numbers.
    * - Rewind and a segment in flight
      - Segments already in a slot or a lane complete. The connection's next
        pick starts at una and follows them on the same lane.

@@ -132,7 +132,10 @@ synchronous reset of the domain is driven from the last flop. Assertion is
 then a timed register-to-register path like release, and every flop of the
 domain enters reset on the same edge, so no transfer leaves the block with
 part of its bits cleared. A pulse shorter than a clock period is still caught
-by the asynchronous pair.
+by the asynchronous pair. The third flop also drives ``rst_ahead``, one edge
+ahead of the reset. The port flops ``in_ready`` and the port-open flop of
+each lane load it, so ``in_ready`` and every ``egN_valid`` fall on the edge
+at which the core enters reset, and no reset tree lies on a port path.
 
 The logic of a domain enters reset at the second edge of its clock after the
 reset port falls, so its flops take their reset values from the third edge
@@ -169,7 +172,10 @@ also sends its own reset state to the other half as a level through
 ``tfe_sync``. While the other half is in reset, or has been since the last
 restart, a half clears its toggle and ends any open request with status
 ERROR. Both halves restart only when both are out of reset and both toggles
-are clear. A handshake cut by a reset of either side therefore ends with
+are clear. The ring node holds a request that it takes for one ``rr_clk``
+cycle before it toggles it to the core. A ring reset that began before the
+request arrived then shows on ``rst_ahead``, and the request is dropped
+without effect. A handshake cut by a reset of either side therefore ends with
 ERROR or is lost, and it never completes twice or completes without being
 served. No minimum reset pulse width is needed.
 
@@ -434,7 +440,13 @@ reclamation.
    the word's page has been freed, the lane closes the segment with
    ``egN_abort`` as in rule 6 but leaves the connection live. This covers a
    retransmission queued behind a stalled lane whose pages a late
-   acknowledgment has since released.
+   acknowledgment has since released. The compare uses the tail and head
+   registered in the lane, one cycle old, and its result is sticky for the
+   segment. The lane also registers each page that the tail leaves and
+   marks the current segment or the next-segment slot stale when its word
+   lies on that page. A page refilled by the writer while a segment waits
+   therefore never passes the compare again. The writer needs at least 26
+   cycles to reach a freed page, so the cycle of delay is safe.
 
 9. A lane issues only against a credit, and the output FIFO covers the issue
    to FIFO latency, so ``egN_ready`` low never loses a beat (section 4.7).

@@ -1153,6 +1153,9 @@ module tfe_tb;
     print_conn(c);
     check_counters();
     check_status(43);
+
+    // pages of a queued retransmission freed and refilled
+    queued_retransmission(44);
   endtask
 
   // ==========================================================================
@@ -1280,6 +1283,46 @@ module tfe_tb;
     check_counters();
   endtask
 
+  // A late acknowledgment passes a retransmission queued behind a stalled
+  // lane, and the writer then refills the freed pages (F4).
+  task automatic queued_retransmission(input int id);
+    tfe_conn x;
+    int      target;
+
+    clean_start();
+    conn_open_here(id, 32'(id) << 24, 4095, x);
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16'hFFFF, x.seq_of(0)));
+    run_ingress(100, 4);
+    for (int i = 0; i < 1000 && x.delivered < 340; i++)
+      @(posedge clk);
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16'hFFFF, x.seq_of(330)));
+    target = model.ring_words + 8 * PAGE_WORDS;
+    while (model.head_words() < target - 8)
+      @(posedge clk);
+    stop_ingress();
+    wait_cycles(100);
+    if (x.dropped)
+      fail($sformatf("connection %0d dropped before its retransmission", id));
+    set_ready(0);
+    wait_cycles(20);
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, id, 0, 0, 32'd0));
+    wait_cycles(80);
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16'hFFFF, x.seq_of(650)));
+    wait_cycles(30);
+    send_beats(3 * PAGE_WORDS, 4);
+    wait_cycles(30);
+    set_ready(100);
+    wait_cycles(400);
+    print_conn(x);
+    if (x.dropped)
+      fail($sformatf("connection %0d dropped by a late acknowledgment", id));
+    if (x.restarts == 0 && x.aborts == 0)
+      fail("retransmission after the timeout neither started nor aborted");
+    check_status(id);
+    wait_drained('{id}, 2000, "queued retransmission");
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run: rewinds and late acknowledgments (R9, C5, C6)
   // ==========================================================================
@@ -1287,8 +1330,6 @@ module tfe_tb;
   task automatic test_rewind();
     tfe_conn     conn;
     tfe_conn     d;
-    tfe_conn     x;
-    int          target;
     logic [31:0] value;
 
     set_ready(100);
@@ -1360,39 +1401,7 @@ module tfe_tb;
     wait_drained('{6}, 2000, "four timeouts");
     print_conn(d);
 
-    // late acknowledgment passing a queued retransmission whose pages are then rewritten
-    clean_start();
-    conn_open_here(7, 32'h0700_0000, 4095, x);
-    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, x.seq_of(0)));
-    run_ingress(100, 4);
-    for (int i = 0; i < 1000 && x.delivered < 340; i++)
-      @(posedge clk);
-    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, x.seq_of(330)));
-    target = model.ring_words + 8 * PAGE_WORDS;
-    while (model.head_words() < target - 8)
-      @(posedge clk);
-    stop_ingress();
-    wait_cycles(100);
-    if (x.dropped)
-      fail("connection 7 dropped before its retransmission");
-    set_ready(0);
-    wait_cycles(20);
-    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 7, 0, 0, 32'd0));
-    wait_cycles(80);
-    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, x.seq_of(650)));
-    wait_cycles(30);
-    send_beats(3 * PAGE_WORDS, 4);
-    wait_cycles(30);
-    set_ready(100);
-    wait_cycles(400);
-    print_conn(x);
-    if (x.dropped)
-      fail("connection 7 dropped by a late acknowledgment");
-    if (x.restarts == 0 && x.aborts == 0)
-      fail("retransmission after the timeout neither started nor aborted");
-    check_status(7);
-    wait_drained('{7}, 2000, "queued retransmission");
-    check_counters();
+    queued_retransmission(7);
   endtask
 
   // ==========================================================================
