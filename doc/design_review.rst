@@ -156,9 +156,10 @@ the protocol models follow the review rows.
        -1. Page 10 refilled and held by B and C reads 1, is freed while C
        holds it, and C stalls until it is lapped.
      - high
-     - K2 tests ``dropped``, including a drop in the same cycle, and
-       discards the event without touching una or any page count
-       (4.6, rule 7).
+     - K3 reads ``dropped`` with the lap drops of its cycle, and K4 tests
+       it again with the close or drop of the event ahead and a lap drop
+       of its own cycle on the una page. A dropped connection's event
+       changes neither una nor any page count (4.6, rule 7).
      - lap, a late acknowledgment of a lapped connection (planned)
    * - C2
      - The reset is asserted asynchronously into synchronous-reset logic.
@@ -238,7 +239,9 @@ the protocol models follow the review rows.
        connection is in P0. The mask clears, a new pick reads S in P1
        before the ring write lands, and the ring write is lost.
      - high
-     - Only the last S write of a connection in flight releases its mask,
-       and a ring write to S sets the mask too. The RTL does not have this
-       rule yet.
-     - pipeline model (fails with the fault planted), config (planned case)
+     - The mask is a register set by the pick or the ring write in P0 and
+       released by an S write only when no other stage holds the
+       connection (4.6, rule 4).
+     - pipeline model (fails with the fault planted), a scheduler
+       assertion that no pick reads S with a write in flight, seen to fire
+       with the mask released from P3 (the patch in tests/cases)

@@ -359,19 +359,30 @@ given in the following table.
 =====  ===================================================================
 Stage  Work
 =====  ===================================================================
-P0     choose an eligible connection by round robin
-P1     read S and the connection table
-P2     check the next word against window limit, head and tail, size the
-       segment, hand it to a lane slot, write S
+P0     choose an eligible, unmasked connection by round robin, read S
+P1     S arrives, read the connection table
+P2     place una, next and max against the head, decide a restart
+P3     check the window and the tail, size the segment
+P4     end word and new max, bind a lane
+P5     load the lane slot, write S
 K0     register the event, or a configuration or drop event in its slot
-K1     read A, with a bypass from K2 and K3
-K2     detect duplicates, advance una, window and page, bump the rewind
-       generation, write A and the connection table
-K3     the A write lands, source of the K1 bypass
+K1     A arrives, with a bypass from K4 and K5
+K2     compare the acknowledgment with una as found and as the event
+       ahead may leave it, window, page and ring word of the new una
+K3     select the comparison, detect duplicates, advance una, window and
+       dup count, read ``open`` and ``dropped`` from the table
+K4     test ``dropped`` again, with any drop of this cycle, bump the
+       rewind generation, write A, the table and the page counts
+K5     the A write lands, source of the K1 bypass
 =====  ===================================================================
 
+The acknowledge pipeline keeps one update per cycle for one connection
+without a stall. Every term that does not depend on una is computed in K1,
+and K2 compares the event with both states that the event ahead can leave,
+so the one-cycle loop from K3 to K3 of the next event holds only a select.
+
 A connection is eligible when it is open, not dropped, not masked and not
-blocked. A blocked connection is one that P2 found stopped by its window or
+blocked. A blocked connection is one that P3 found stopped by its window or
 by the head. With a single eligible connection, P0 picks it in the cycle
 after it becomes eligible.
 
@@ -403,7 +414,10 @@ reclamation.
    counts a protocol error. The drop enters the acknowledge pipeline as a K0
    event.
 
-4. A connection is masked from P0 only until its S write lands. While any of
+4. A connection is masked from P0 from its pick, or the P0 slot of a
+   register-ring write to its S, until its S write lands. With several S
+   writes of one connection in flight, only the last one releases the mask.
+   While any of
    its words or beats are in a lane, its next segment may go only to that
    lane's next-segment slot. Its segments therefore leave in the order they
    were picked, and a lane with a queued segment never idles between
@@ -416,14 +430,16 @@ reclamation.
 6. The writer keeps one guard page. On entering page p it frees page p+1 if
    that page is still held, and the page tags in the table give the
    connections it drops in that cycle. Each sets its sticky ``dropped`` flag,
-   which only an open clears. The flag is tested in P2, when a lane slot is
-   loaded, at every lane issue and in K2. A lane that finds it set closes the
+   which only an open clears. The flag is read in P1, when a lane slot is
+   loaded, at every lane issue and in K3 and K4. A lane that finds it set closes the
    segment with ``egN_abort``, or discards it when none of its words was
    issued. Reads already issued finish at least 26 cycles before the writer
    reaches the freed page, because the writer needs 32 cycles to fill page p.
 
-7. K2 tests ``dropped``, including a drop made in the same cycle, and tests
-   whether the connection is open. An event for a dropped or closed
+7. K3 reads ``dropped`` with the lap drops of its own cycle, and K4 tests it
+   again against the table write of the event ahead and a lap drop of the
+   K4 cycle itself on the connection's una page. Both test whether the
+   connection is open. An event for a dropped or closed
    connection is discarded without changing una, the window or any page
    count, and ``ACK_DISCARDED`` counts it. A connection holds exactly one
    page count, the count of its una page, while it is open and not dropped.
@@ -450,11 +466,11 @@ reclamation.
     connection. A segment of the old connection can then never run on under
     the new one.
 
-12. P2 sets ``blocked`` for a connection that the window or the head stops.
-    A K2 update of the connection clears it, and any head advance clears
-    every flag. A clear in the same cycle wins over a set, and P2 sets no
-    flag for a connection whose table entry K2 wrote while the connection
-    was in P1 or P2. An acknowledgment that opens a window is therefore
+12. P5 sets ``blocked`` for a connection that the window or the head stops.
+    A K4 table write of the connection clears it, and any head advance
+    clears every flag. A clear in the same cycle wins over a set, and P5
+    sets no flag for a connection whose table entry K4 wrote, or after a
+    head advance, while the connection was in P1 to P5. An acknowledgment that opens a window is therefore
     always followed by a pick.
 
 Four egress beats per cycle need at least four connections with data and
@@ -798,8 +814,9 @@ duplicate acknowledgment, sequence numbers equal to ring positions and 1-bit
 rewind generations. Lane binding with a queued segment and the slot-load test
 of ``dropped`` are therefore not checked by it.
 
-The pipeline model follows P0 to P2 and K0 to K3 with the mask and the K2
-bypass. It leaves out the P1 table read and the P2 window, head and tail
+The pipeline model follows the three-stage pick and four-stage acknowledge
+pipelines that preceded the present six-stage ones, with the mask and the
+K2 bypass. It leaves out the P1 table read and the P2 window, head and tail
 checks, duplicates, rewinds, lanes and drops, and it checks safety only,
 since its liveness proof of the mask did not finish in five minutes.
 

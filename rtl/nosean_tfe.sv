@@ -354,6 +354,7 @@ module nosean_tfe #(
   logic [255:0] eligible;
   logic         table_wr;
   logic [7:0]   table_conn;
+  logic [7:0]   table_wr_conn;
   logic         table_wr_open;
   logic         table_wr_dropped;
   logic [12:0]  table_wr_una_word;
@@ -394,7 +395,7 @@ module nosean_tfe #(
     .clk             (clk),
     .rst             (rst),
     .wr_valid        (table_wr),
-    .wr_conn         (table_conn),
+    .wr_conn         (table_wr_conn),
     .wr_open         (table_wr_open),
     .wr_dropped      (table_wr_dropped),
     .wr_una_word     (table_wr_una_word),
@@ -494,7 +495,7 @@ module nosean_tfe #(
     .load_conn       (load_conn),
     .load_live       (load_live),
     .table_wr        (table_wr),
-    .table_wr_conn   (table_conn),
+    .table_wr_conn   (table_wr_conn),
     .seen_valid      (seen_valid),
     .seen_conn       (seen_conn),
     .seen_value      (seen_value),
@@ -569,7 +570,11 @@ module nosean_tfe #(
     .table_dropped         (table_dropped),
     .table_rewind_gen      (table_rewind_gen),
     .table_rewind_seen     (table_rewind_seen),
+    .seen_valid            (seen_valid),
+    .seen_conn             (seen_conn),
+    .seen_value            (seen_value),
     .table_wr              (table_wr),
+    .table_wr_conn         (table_wr_conn),
     .table_wr_open         (table_wr_open),
     .table_wr_dropped      (table_wr_dropped),
     .table_wr_una_word     (table_wr_una_word),

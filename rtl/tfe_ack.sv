@@ -51,7 +51,11 @@ module tfe_ack #(
   input  logic         table_dropped,
   input  logic [1:0]   table_rewind_gen,
   input  logic [1:0]   table_rewind_seen,
+  input  logic         seen_valid,
+  input  logic [7:0]   seen_conn,
+  input  logic [1:0]   seen_value,
   output logic         table_wr,
+  output logic [7:0]   table_wr_conn,
   output logic         table_wr_open,
   output logic         table_wr_dropped,
   output logic [12:0]  table_wr_una_word,
@@ -218,7 +222,7 @@ module tfe_ack #(
   assign a_rd_addr = k0_conn[7:1];
 
   // ==========================================================================
-  // K1 state read and bypass
+  // Stage registers
   // ==========================================================================
   logic        k1_valid;
   logic [2:0]  k1_kind;
@@ -227,31 +231,69 @@ module tfe_ack #(
   logic [15:0] k1_field;
   logic [31:0] k1_number;
   logic [12:0] k1_word;
-  ack_state_t  k1_state;
-  ack_state_t  k1_array;
 
   logic        k2_valid;
   logic [2:0]  k2_kind;
   logic [7:0]  k2_conn;
-  logic [3:0]  k2_shift;
-  logic [15:0] k2_field;
   logic [31:0] k2_number;
   logic [12:0] k2_word;
-  ack_state_t  k2_state;
-  ack_state_t  k2_next;
+  logic [12:0] k2_field;
+  ack_state_t  k2_read;
+  logic [12:0] k2_window;
+  logic [27:0] k2_upper;
+  logic [27:0] k2_upper_less;
+  logic [14:0] k2_upper_high_less;
+  logic [14:0] k2_upper_less_high_less;
+  logic        k2_same_first;
+  logic        k2_same_second;
+  logic        k2_first_open;
 
   logic        k3_valid;
   logic [2:0]  k3_kind;
   logic [7:0]  k3_conn;
-  ack_state_t  k3_state;
-  logic        k3_beyond;
-  logic        k3_rewind;
-  logic        k3_moved;
-  logic [7:0]  k3_old_page;
+  ack_state_t  k3_base;
+  logic [12:0] k3_window;
+  logic [27:0] k3_target_seq;
+  logic [12:0] k3_target;
+  logic [12:0] k3_delta_base;
+  logic [12:0] k3_delta_ahead;
+  logic        k3_beyond_base;
+  logic        k3_beyond_ahead;
+  logic        k3_duplicate_base;
+  logic        k3_duplicate_ahead;
+  logic        k3_same_first;
 
   logic        k4_valid;
+  logic [2:0]  k4_kind;
   logic [7:0]  k4_conn;
   ack_state_t  k4_state;
+  logic        k4_advance;
+  logic        k4_beyond;
+  logic        k4_rewind;
+  logic        k4_moved;
+  logic [7:0]  k4_old_page;
+  logic        k4_open;
+  logic        k4_dropped;
+  logic [1:0]  k4_gen;
+  logic [1:0]  k4_seen;
+
+  logic        k5_valid;
+  logic [2:0]  k5_kind;
+  logic [7:0]  k5_conn;
+  ack_state_t  k5_state;
+  logic        k5_table_wr;
+  logic [1:0]  k5_gen;
+
+  // ==========================================================================
+  // K1 state read and bypass
+  // ==========================================================================
+  // The macro read misses the writes of the events now in K4 and K5, which
+  // are final, so they are taken from their registers. Events in K2 and K3
+  // are handled in K2.
+  ack_state_t  k1_array;
+  ack_state_t  k1_state;
+  logic [27:0] k1_upper_less;
+  logic [30:0] window_bytes;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -271,31 +313,19 @@ module tfe_ack #(
 
   assign k1_array = k1_conn[0] ? a_rd_data_odd[59:0] : a_rd_data_even[59:0];
 
-  // Newest value first: K2 result, K3 write, then the write landing with the read
   always_comb begin
-    if (k2_valid & (k2_conn == k1_conn))
-      k1_state = k2_next;
-    else if (k3_valid & (k3_conn == k1_conn))
-      k1_state = k3_state;
-    else if (k4_valid & (k4_conn == k1_conn))
+    if (k4_valid & (k4_conn == k1_conn))
       k1_state = k4_state;
+    else if (k5_valid & (k5_conn == k1_conn))
+      k1_state = k5_state;
     else
       k1_state = k1_array;
   end
 
-  // ==========================================================================
-  // K2 update
-  // ==========================================================================
-  logic [31:0] delta;
-  logic [12:0] room;
-  logic        beyond;
-  logic        duplicate;
-  logic [13:0] una_sum;
-  logic [12:0] una_next;
-  logic [30:0] window_bytes;
-  logic [12:0] window_words;
-  logic [1:0]  dup_step;
-  logic        rewind;
+  // Event terms that need no state: window in words, word number and the
+  // word number less one (for a number whose low bits lie below una's)
+  assign window_bytes  = 31'(k1_field) << k1_shift;
+  assign k1_upper_less = k1_number[31:4] - 28'd1;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -305,72 +335,85 @@ module tfe_ack #(
   end
 
   always_ff @(posedge clk) begin
-    k2_kind   <= k1_kind;
-    k2_conn   <= k1_conn;
-    k2_shift  <= k1_shift;
-    k2_field  <= k1_field;
-    k2_number <= k1_number;
-    k2_word   <= k1_word;
-    k2_state  <= k1_state;
+    k2_kind                 <= k1_kind;
+    k2_conn                 <= k1_conn;
+    k2_number               <= k1_number;
+    k2_word                 <= k1_word;
+    k2_field                <= k1_field[12:0];
+    k2_read                 <= k1_state;
+    k2_window               <= (window_bytes[30:4] > 27'(RING_WORDS)) ? 13'(RING_WORDS) : window_bytes[16:4];
+    k2_upper                <= k1_number[31:4];
+    k2_upper_less           <= k1_upper_less;
+    k2_upper_high_less      <= k1_number[31:17] - 15'd1;
+    k2_upper_less_high_less <= k1_upper_less[27:13] - 15'd1;
   end
 
-  // Distance to the head and the acknowledged words
-  assign delta     = k2_number - k2_state.una_seq;
-  assign room      = (head >= k2_state.una_word) ? head - k2_state.una_word
-                                                 : head + 13'(RING_WORDS) - k2_state.una_word;
-  assign beyond    = delta[31] | (|delta[30:17]) | (delta[16:4] > room);
-  assign duplicate = delta[31:4] == 28'd0;
-  assign una_sum   = {1'b0, k2_state.una_word} + {1'b0, delta[16:4]};
-  assign una_next  = (una_sum >= 14'(RING_WORDS)) ? 13'(una_sum - 14'(RING_WORDS)) : una_sum[12:0];
+  // Matches with the events one and two places ahead, for the K2 and K3
+  // selects, are registered here to keep the compares off those stages.
+  always_ff @(posedge clk) begin
+    k2_same_first  <= k2_valid & (k2_conn == k1_conn);
+    k2_same_second <= k3_valid & (k3_conn == k1_conn);
+    k2_first_open  <= k2_kind == KIND_OPEN;
+  end
 
-  // Window in words, clamped to the ring
-  assign window_bytes = 31'(k2_field) << k2_shift;
-  assign window_words = (window_bytes[30:4] > 27'(RING_WORDS)) ? 13'(RING_WORDS) : window_bytes[16:4];
+  // ==========================================================================
+  // K2 compare with una
+  // ==========================================================================
+  // The event is compared with the state that the event ahead (now in K3)
+  // found, and, when that event is an acknowledgment of the same
+  // connection, also with the una it may move to. K3 then only selects.
+  // The ring word of the acknowledged point is the same either way, because
+  // una_seq and una_word move together.
+  ack_state_t  base;
+  logic        ahead_same;
+  logic        ahead_taken;
+  logic [12:0] ahead_delta;
+  logic        borrow_low;
+  logic [27:0] target_seq;
+  logic [12:0] delta_base;
+  logic        upper_zero;
+  logic [12:0] room;
+  logic        beyond_base;
+  logic [13:0] target_sum;
+  logic [12:0] target_word;
 
-  assign dup_step = k2_state.dup_count + 2'd1;
+  assign ahead_same  = k2_same_first;
+  assign ahead_taken = k3_same_first & k4_advance;
+  assign ahead_delta = ahead_taken ? k3_delta_ahead : k3_delta_base;
 
   always_comb begin
-    k2_next = k2_state;
-    rewind  = 1'b0;
-    case (k2_kind)
-      KIND_ACK: begin
-        if (~beyond) begin
-          k2_next.wnd_words = window_words;
-          if (duplicate) begin
-            if (dup_step == 2'd3) begin
-              rewind            = 1'b1;
-              k2_next.dup_count = 2'd0;
-            end else begin
-              k2_next.dup_count = dup_step;
-            end
-          end else begin
-            k2_next.una_seq   = k2_state.una_seq + {delta[31:4], 4'd0};
-            k2_next.una_word  = una_next;
-            k2_next.dup_count = 2'd0;
-          end
-        end
-      end
-      KIND_TIMEOUT: begin
-        rewind            = 1'b1;
-        k2_next.dup_count = 2'd0;
-      end
-      KIND_OPEN: begin
-        k2_next.una_seq   = k2_number;
-        k2_next.una_word  = k2_word;
-        k2_next.wnd_words = k2_field[12:0];
-        k2_next.dup_count = 2'd0;
-      end
-      default: begin
-      end
-    endcase
+    if (ahead_same & k2_first_open)
+      base = k3_base;
+    else if (k2_same_second)
+      base = k4_state;
+    else if (ahead_same)
+      base = k3_base;
+    else
+      base = k2_read;
   end
 
-  // ==========================================================================
-  // K3 write
-  // ==========================================================================
-  logic       live;
-  logic       apply;
-  logic [1:0] gen_next;
+  // Both word numbers are compared at once, and the low bits of una pick
+  // one of them afterwards.
+  logic [13:0] delta_wide_even;
+  logic [13:0] delta_wide_less;
+  logic        upper_zero_even;
+  logic        upper_zero_less;
+
+  assign borrow_low      = k2_number[3:0] < base.una_seq[3:0];
+  assign target_seq      = borrow_low ? k2_upper_less : k2_upper;
+  assign delta_wide_even = {1'b0, k2_upper[12:0]} - {1'b0, base.una_seq[16:4]};
+  assign delta_wide_less = {1'b0, k2_upper_less[12:0]} - {1'b0, base.una_seq[16:4]};
+  assign upper_zero_even = delta_wide_even[13] ? (k2_upper_high_less == base.una_seq[31:17])
+                                               : (k2_upper[27:13] == base.una_seq[31:17]);
+  assign upper_zero_less = delta_wide_less[13] ? (k2_upper_less_high_less == base.una_seq[31:17])
+                                               : (k2_upper_less[27:13] == base.una_seq[31:17]);
+  assign delta_base      = borrow_low ? delta_wide_less[12:0] : delta_wide_even[12:0];
+  assign upper_zero      = borrow_low ? upper_zero_less : upper_zero_even;
+  assign room            = (head >= base.una_word) ? head - base.una_word
+                                                   : head + 13'(RING_WORDS) - base.una_word;
+  assign beyond_base     = ~upper_zero | (delta_base > room);
+  assign target_sum      = {1'b0, base.una_word} + {1'b0, delta_base};
+  assign target_word     = (target_sum >= 14'(RING_WORDS)) ? 13'(target_sum - 14'(RING_WORDS)) : target_sum[12:0];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -379,25 +422,134 @@ module tfe_ack #(
       k3_valid <= k2_valid;
   end
 
+  // An open carries its own state from here on.
   always_ff @(posedge clk) begin
-    k3_kind     <= k2_kind;
-    k3_conn     <= k2_conn;
-    k3_state    <= k2_next;
-    k3_beyond   <= beyond;
-    k3_rewind   <= rewind;
-    k3_moved    <= k2_next.una_word[12:5] != k2_state.una_word[12:5];
-    k3_old_page <= k2_state.una_word[12:5];
+    k3_kind            <= k2_kind;
+    k3_same_first      <= k2_same_first;
+    k3_conn            <= k2_conn;
+    k3_window          <= k2_window;
+    k3_target_seq      <= target_seq;
+    k3_target          <= target_word;
+    k3_delta_base      <= delta_base;
+    k3_delta_ahead     <= delta_base - ahead_delta;
+    k3_beyond_base     <= beyond_base;
+    k3_beyond_ahead    <= beyond_base | (delta_base < ahead_delta);
+    k3_duplicate_base  <= ~beyond_base & (delta_base == 13'd0);
+    k3_duplicate_ahead <= ~beyond_base & (delta_base == ahead_delta);
+    if (k2_kind == KIND_OPEN) begin
+      k3_base.una_seq   <= k2_number;
+      k3_base.una_word  <= k2_word;
+      k3_base.wnd_words <= k2_field;
+      k3_base.dup_count <= 2'd0;
+    end else begin
+      k3_base <= base;
+    end
+  end
+
+  // ==========================================================================
+  // K3 update
+  // ==========================================================================
+  // The event ahead has its outcome in K4 now, which picks one of the two
+  // comparisons. The connection's open and dropped flags are read here,
+  // with any lap drop of this cycle.
+  ack_state_t  state;
+  ack_state_t  next;
+  logic        taken;
+  logic        beyond;
+  logic        duplicate;
+  logic [7:0]  old_page;
+  logic [1:0]  dup_step;
+  logic        advance;
+  logic        rewind;
+
+  assign taken     = k3_same_first & k4_advance;
+  assign beyond    = taken ? k3_beyond_ahead : k3_beyond_base;
+  assign duplicate = taken ? k3_duplicate_ahead : k3_duplicate_base;
+  assign state     = (k3_same_first & (k3_kind != KIND_OPEN)) ? k4_state : k3_base;
+  assign old_page  = state.una_word[12:5];
+  assign dup_step  = state.dup_count + 2'd1;
+
+  always_comb begin
+    next    = state;
+    advance = 1'b0;
+    rewind  = 1'b0;
+    case (k3_kind)
+      KIND_ACK: begin
+        if (~beyond) begin
+          next.wnd_words = k3_window;
+          if (duplicate) begin
+            if (dup_step == 2'd3) begin
+              rewind         = 1'b1;
+              next.dup_count = 2'd0;
+            end else begin
+              next.dup_count = dup_step;
+            end
+          end else begin
+            advance        = 1'b1;
+            next.una_seq   = {k3_target_seq, state.una_seq[3:0]};
+            next.una_word  = k3_target;
+            next.dup_count = 2'd0;
+          end
+        end
+      end
+      KIND_TIMEOUT: begin
+        rewind         = 1'b1;
+        next.dup_count = 2'd0;
+      end
+      default: begin
+      end
+    endcase
   end
 
   assign table_conn = k3_conn;
 
-  // A drop in this very cycle counts as well (lap drop on the old page tag).
-  assign live = table_open & ~table_dropped & ~(lap_drop & (lap_page == k3_old_page));
+  always_ff @(posedge clk) begin
+    if (rst)
+      k4_valid <= 1'b0;
+    else
+      k4_valid <= k3_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    k4_kind     <= k3_kind;
+    k4_conn     <= k3_conn;
+    k4_state    <= next;
+    k4_advance  <= advance;
+    k4_beyond   <= beyond;
+    k4_rewind   <= rewind;
+    k4_moved    <= advance & (k3_target[12:5] != old_page);
+    k4_old_page <= old_page;
+    k4_open     <= table_open;
+    k4_dropped  <= table_dropped;
+    k4_gen      <= table_rewind_gen;
+    k4_seen     <= (seen_valid & (seen_conn == k3_conn)) ? seen_value : table_rewind_seen;
+  end
+
+  // ==========================================================================
+  // K4 write
+  // ==========================================================================
+  // The flags read in K3 miss the table write of the event now in K5, and a
+  // lap drop of this cycle on the connection's una page still counts. A
+  // dropped or closed connection changes neither una nor any page count.
+  logic       same_ahead;
+  logic       open_now;
+  logic       dropped_now;
+  logic       live;
+  logic       apply;
+  logic [1:0] gen_now;
+  logic [1:0] seen_now;
+  logic [1:0] gen_next;
+
+  assign same_ahead  = k5_valid & (k5_conn == k4_conn);
+  assign open_now    = (same_ahead & (k5_kind == KIND_OPEN)) | (k4_open & ~(same_ahead & (k5_kind == KIND_CLOSE)));
+  assign dropped_now = ~(same_ahead & (k5_kind == KIND_OPEN))
+                     & (k4_dropped | (same_ahead & ((k5_kind == KIND_CLOSE) | (k5_kind == KIND_DROP))));
+  assign live        = open_now & ~dropped_now & ~(lap_drop & (lap_page == k4_old_page));
 
   always_comb begin
     apply = 1'b0;
-    case (k3_kind)
-      KIND_ACK:     apply = live & ~k3_beyond;
+    case (k4_kind)
+      KIND_ACK:     apply = live & ~k4_beyond;
       KIND_TIMEOUT: apply = live;
       KIND_OPEN:    apply = 1'b1;
       default:      apply = 1'b0;
@@ -405,26 +557,27 @@ module tfe_ack #(
   end
 
   // Rewinds merge while one is still unseen by the scheduler
-  assign gen_next = (k3_rewind & (table_rewind_gen == table_rewind_seen)) ? table_rewind_gen + 2'd1
-                                                                          : table_rewind_gen;
+  assign gen_now  = (same_ahead & k5_table_wr) ? k5_gen : k4_gen;
+  assign seen_now = (seen_valid & (seen_conn == k4_conn)) ? seen_value : k4_seen;
+  assign gen_next = (k4_rewind & (gen_now == seen_now)) ? gen_now + 2'd1 : gen_now;
 
   always_comb begin
     table_wr            = 1'b0;
     table_wr_open       = 1'b1;
     table_wr_dropped    = 1'b0;
-    table_wr_una_word   = k3_state.una_word;
-    table_wr_wnd_words  = k3_state.wnd_words;
+    table_wr_una_word   = k4_state.una_word;
+    table_wr_wnd_words  = k4_state.wnd_words;
     table_wr_rewind_gen = gen_next;
     count_inc           = 1'b0;
-    count_inc_page      = k3_state.una_word[12:5];
+    count_inc_page      = k4_state.una_word[12:5];
     count_dec           = 1'b0;
-    count_dec_page      = k3_old_page;
-    if (k3_valid) begin
-      case (k3_kind)
+    count_dec_page      = k4_old_page;
+    if (k4_valid) begin
+      case (k4_kind)
         KIND_ACK, KIND_TIMEOUT: begin
           table_wr  = apply;
-          count_inc = apply & k3_moved;
-          count_dec = apply & k3_moved;
+          count_inc = apply & k4_moved;
+          count_dec = apply & k4_moved;
         end
         KIND_OPEN: begin
           table_wr            = 1'b1;
@@ -448,9 +601,11 @@ module tfe_ack #(
     end
   end
 
-  assign a_wr_en   = {2{k3_valid & apply}} & {k3_conn[0], ~k3_conn[0]};
-  assign a_wr_addr = k3_conn[7:1];
-  assign a_wr_data = {4'd0, k3_state};
+  assign table_wr_conn = k4_conn;
+
+  assign a_wr_en   = {2{k4_valid & apply}} & {k4_conn[0], ~k4_conn[0]};
+  assign a_wr_addr = k4_conn[7:1];
+  assign a_wr_data = {4'd0, k4_state};
 
   // Counters
   always_ff @(posedge clk) begin
@@ -460,26 +615,29 @@ module tfe_ack #(
       count_ack_discarded   <= 1'b0;
       count_protocol_error  <= 1'b0;
     end else begin
-      count_ack_ignored     <= k3_valid & (k3_kind == KIND_IGNORED);
-      count_ack_beyond_head <= k3_valid & (k3_kind == KIND_ACK) & live & k3_beyond;
-      count_ack_discarded   <= k3_valid & ((k3_kind == KIND_ACK) | (k3_kind == KIND_TIMEOUT)) & ~live;
-      count_protocol_error  <= k3_valid & (k3_kind == KIND_DROP) & live;
+      count_ack_ignored     <= k4_valid & (k4_kind == KIND_IGNORED);
+      count_ack_beyond_head <= k4_valid & (k4_kind == KIND_ACK) & live & k4_beyond;
+      count_ack_discarded   <= k4_valid & ((k4_kind == KIND_ACK) | (k4_kind == KIND_TIMEOUT)) & ~live;
+      count_protocol_error  <= k4_valid & (k4_kind == KIND_DROP) & live;
     end
   end
 
   // ==========================================================================
-  // K4 write landing
+  // K5 write landing
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst)
-      k4_valid <= 1'b0;
+      k5_valid <= 1'b0;
     else
-      k4_valid <= k3_valid;
+      k5_valid <= k4_valid;
   end
 
   always_ff @(posedge clk) begin
-    k4_conn  <= k3_conn;
-    k4_state <= k3_state;
+    k5_kind     <= k4_kind;
+    k5_conn     <= k4_conn;
+    k5_state    <= k4_state;
+    k5_table_wr <= table_wr;
+    k5_gen      <= table_wr_rewind_gen;
   end
 
   // ==========================================================================
@@ -489,9 +647,12 @@ module tfe_ack #(
   always_comb begin
     hold      = 1'b0;
     hold_page = k0_word[12:5];
-    if (k3_valid & (k3_kind == KIND_OPEN)) begin
+    if (k4_valid & (k4_kind == KIND_OPEN)) begin
       hold      = 1'b1;
-      hold_page = k3_state.una_word[12:5];
+      hold_page = k4_state.una_word[12:5];
+    end else if (k3_valid & (k3_kind == KIND_OPEN)) begin
+      hold      = 1'b1;
+      hold_page = k3_base.una_word[12:5];
     end else if (k2_valid & (k2_kind == KIND_OPEN)) begin
       hold      = 1'b1;
       hold_page = k2_word[12:5];

@@ -141,7 +141,8 @@ module tfe_conn_table (
   assign load_live = open[load_conn] & ~dropped[load_conn];
 
   assign ack_open        = open[ack_conn];
-  assign ack_dropped     = dropped[ack_conn];
+  // A lap drop of this cycle is seen at once.
+  assign ack_dropped     = dropped[ack_conn] | lap_hit[ack_conn];
   assign ack_rewind_gen  = rewind_gen[ack_conn];
   assign ack_rewind_seen = rewind_seen[ack_conn];
 

@@ -74,17 +74,34 @@ module tfe_sched #(
     behind_head = (top >= word) ? top - word : top + 13'(RING_WORDS) - word;
   endfunction
 
-  // First set bit at or after a start index, sixteen wide
-  function automatic logic [4:0] first_from(input logic [15:0] request, input logic [3:0] start);
-    logic [31:0] doubled;
-    logic [15:0] rotated;
-    first_from = 5'd0;
-    doubled    = {request, request} >> start;
-    rotated    = doubled[15:0];
-    for (int index = 15; index >= 0; index--) begin
-      if (rotated[index])
-        first_from = {1'b1, 4'(index) + start};
+  // Distance from one word forward to another
+  function automatic logic [12:0] forward(input logic [12:0] from, input logic [12:0] to);
+    forward = (to >= from) ? to - from : to + 13'(RING_WORDS) - from;
+  endfunction
+
+  // Lowest set bit of sixteen, as a nibble tree
+  function automatic logic [3:0] lowest(input logic [15:0] request);
+    logic [3:0] nibble_any;
+    logic [1:0] nibble_low [4];
+    logic [1:0] nibble;
+    for (int index = 0; index < 4; index++) begin
+      nibble_any[index] = |request[index*4 +: 4];
+      nibble_low[index] = request[index*4]     ? 2'd0 :
+                          request[index*4 + 1] ? 2'd1 :
+                          request[index*4 + 2] ? 2'd2 : 2'd3;
     end
+    nibble = nibble_any[0] ? 2'd0 :
+             nibble_any[1] ? 2'd1 :
+             nibble_any[2] ? 2'd2 : 2'd3;
+    lowest = {nibble, nibble_low[nibble]};
+  endfunction
+
+  // First set bit at or after a start index, sixteen wide. The bits at or
+  // above the start are searched in parallel with the whole request.
+  function automatic logic [4:0] first_from(input logic [15:0] request, input logic [3:0] start);
+    logic [15:0] upper;
+    upper      = request & ~((16'd1 << start) - 16'd1);
+    first_from = {|request, (|upper) ? lowest(upper) : lowest(request)};
   endfunction
 
   logic              p1_valid;
@@ -97,8 +114,7 @@ module tfe_sched #(
   logic              p2_config;
   logic [7:0]        p2_conn;
   send_state_t       p2_send;
-  logic              p2_open;
-  logic              p2_dropped;
+  logic              p2_live;
   logic [12:0]       p2_una_word;
   logic [12:0]       p2_wnd_words;
   logic [1:0]        p2_rewind_gen;
@@ -106,24 +122,58 @@ module tfe_sched #(
   logic              p2_stale;
 
   logic              p3_valid;
+  logic              p3_config;
   logic [7:0]        p3_conn;
-  logic              p3_write;
   send_state_t       p3_send;
-  logic              p3_load;
-  logic [3:0]        p3_lane;
-  logic [12:0]       p3_word;
-  logic [6:0]        p3_words;
-  logic [31:0]       p3_seq;
-  logic              p3_block;
-  logic              p3_drop;
+  logic              p3_live;
+  logic              p3_restart;
+  logic              p3_protocol_error;
+  logic [12:0]       p3_head;
+  logic [12:0]       p3_start_word;
+  logic [12:0]       p3_start_behind;
+  logic [12:0]       p3_max_behind;
+  logic [12:0]       p3_used;
+  logic [13:0]       p3_shift;
+  logic [12:0]       p3_wnd_words;
+  logic [1:0]        p3_rewind_gen;
+  logic [3:0]        p3_hit;
   logic              p3_stale;
+
+  logic              p4_valid;
+  logic              p4_config;
+  logic [7:0]        p4_conn;
+  send_state_t       p4_send;
+  logic              p4_live;
+  logic              p4_protocol_error;
+  logic [12:0]       p4_start_word;
+  logic [12:0]       p4_start_behind;
+  logic [12:0]       p4_max_behind;
+  logic [31:0]       p4_start_seq;
+  logic [6:0]        p4_words;
+  logic [1:0]        p4_rewind_gen;
+  logic [3:0]        p4_hit;
+  logic              p4_stale;
+
+  logic              p5_valid;
+  logic [7:0]        p5_conn;
+  logic              p5_write;
+  send_state_t       p5_send;
+  logic              p5_load;
+  logic [3:0]        p5_lane;
+  logic [12:0]       p5_word;
+  logic [6:0]        p5_words;
+  logic [31:0]       p5_seq;
+  logic              p5_block;
+  logic              p5_drop;
+  logic              p5_stale;
 
   // ==========================================================================
   // P0 round robin
   // ==========================================================================
-  // Two levels, sixteen groups of sixteen. A connection is masked while it
-  // is in P1 to P3, that is until its send state write lands.
-  logic [255:0]      masked;
+  // Two levels, sixteen groups of sixteen. A connection is masked from its
+  // pick or register-ring write in P0 until the last send state write it has in flight lands,
+  // whether the write comes from a pick or from the register ring.
+  logic [255:0]      mask;
   logic [255:0]      candidate;
   logic [15:0]       group_request;
   logic [3:0]        group_start;
@@ -134,18 +184,9 @@ module tfe_sched #(
   logic              inhibit;
   logic              pick_valid;
   logic [7:0]        pick_next;
+  logic              last_write;
 
-  always_comb begin
-    masked = '0;
-    if (p1_valid)
-      masked[p1_conn] = 1'b1;
-    if (p2_valid)
-      masked[p2_conn] = 1'b1;
-    if (p3_valid)
-      masked[p3_conn] = 1'b1;
-  end
-
-  assign candidate = eligible & ~masked;
+  assign candidate = eligible & ~mask;
 
   for (genvar group = 0; group < 16; group++) begin : g_group
     assign group_request[group] = |candidate[group*16 +: 16];
@@ -181,11 +222,45 @@ module tfe_sched #(
   assign s_rd_en   = {pick_valid & pick_next[0], pick_valid & ~pick_next[0]};
   assign s_rd_addr = pick_next[7:1];
 
+  // Mask update. A set in the same cycle wins over the release.
+  assign last_write = p5_valid
+                    & ~(p1_valid & (p1_conn == p5_conn))
+                    & ~(p2_valid & (p2_conn == p5_conn))
+                    & ~(p3_valid & (p3_conn == p5_conn))
+                    & ~(p4_valid & (p4_conn == p5_conn));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask <= '0;
+    end else begin
+      if (last_write)
+        mask[p5_conn] <= 1'b0;
+      if (pick_valid)
+        mask[pick_next] <= 1'b1;
+      if (open_take)
+        mask[open_conn] <= 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // A pick never reads the send state of a connection with a write in flight.
+  always_ff @(posedge clk) begin
+    if (~rst & pick_valid) begin
+      if ((p1_valid & (p1_conn == pick_next)) | (p2_valid & (p2_conn == pick_next)) |
+          (p3_valid & (p3_conn == pick_next)) | (p4_valid & (p4_conn == pick_next)) |
+          (p5_valid & (p5_conn == pick_next)))
+        $error("tfe_sched: connection %0d picked with a send state write in flight", pick_next);
+    end
+  end
+`endif
+
   // ==========================================================================
   // P1 state and table read
   // ==========================================================================
   logic table_hit_p1;
   logic table_hit_p2;
+  logic table_hit_p3;
+  logic table_hit_p4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,8 +282,11 @@ module tfe_sched #(
   assign query_conn  = p1_valid ? p1_conn : probe_conn;
   assign probe_clear = ~p1_valid & ~|query_hit;
 
+  // A table write during the pick makes a block flag from it stale.
   assign table_hit_p1 = table_wr & (table_wr_conn == p1_conn);
   assign table_hit_p2 = table_wr & (table_wr_conn == p2_conn);
+  assign table_hit_p3 = table_wr & (table_wr_conn == p3_conn);
+  assign table_hit_p4 = table_wr & (table_wr_conn == p4_conn);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,8 +300,7 @@ module tfe_sched #(
 
   always_ff @(posedge clk) begin
     p2_conn       <= p1_conn;
-    p2_open       <= pick_open;
-    p2_dropped    <= pick_dropped;
+    p2_live       <= pick_open & ~pick_dropped;
     p2_una_word   <= p1_config ? p1_open_word : pick_una_word;
     p2_wnd_words  <= pick_wnd_words;
     p2_rewind_gen <= pick_rewind_gen;
@@ -240,28 +317,115 @@ module tfe_sched #(
   end
 
   // ==========================================================================
-  // P2 window, head and tail checks
+  // P2 position of una, next and max against the head
   // ==========================================================================
   logic [12:0]       una_behind;
   logic [12:0]       next_behind;
   logic [12:0]       max_behind;
-  logic [12:0]       tail_behind;
+  logic [12:0]       una_to_next;
+  logic [12:0]       next_to_una;
+  logic              una_ahead;
   logic              rewind;
   logic              restart;
-  logic              protocol_error;
-  logic [12:0]       start_word;
-  logic [12:0]       start_behind;
-  logic [31:0]       start_seq;
-  logic [13:0]       shift_words;
-  logic [12:0]       used_words;
+
+  assign una_behind  = behind_head(p2_una_word, head);
+  assign next_behind = behind_head(p2_send.next_word, head);
+  assign max_behind  = behind_head(p2_send.max_word, head);
+  assign una_to_next = forward(p2_una_word, p2_send.next_word);
+  assign next_to_una = forward(p2_send.next_word, p2_una_word);
+
+  // Rewind or late acknowledgment moves the next word to una
+  assign una_ahead = una_behind < next_behind;
+  assign rewind    = p2_rewind_gen != p2_send.rewind_seen;
+  assign restart   = rewind | una_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p3_valid  <= 1'b0;
+      p3_config <= 1'b0;
+    end else begin
+      p3_valid  <= p2_valid;
+      p3_config <= p2_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p3_conn           <= p2_conn;
+    p3_send           <= p2_send;
+    p3_live           <= p2_live;
+    p3_restart        <= restart;
+    p3_protocol_error <= una_behind < max_behind;
+    p3_head           <= head;
+    p3_start_word     <= restart ? p2_una_word : p2_send.next_word;
+    p3_start_behind   <= restart ? una_behind : next_behind;
+    p3_max_behind     <= max_behind;
+    p3_used           <= restart ? 13'd0 : una_to_next;
+    p3_shift          <= una_ahead ? {1'b0, next_to_una} : -{1'b0, una_to_next};
+    p3_wnd_words      <= p2_wnd_words;
+    p3_rewind_gen     <= p2_rewind_gen;
+    p3_hit            <= p2_hit;
+    p3_stale          <= p2_stale | table_hit_p2 | head_moved;
+  end
+
+  // ==========================================================================
+  // P3 window and tail checks, segment size
+  // ==========================================================================
+  // The tail compare uses the tail of this cycle, so a tail step is seen by
+  // the next pick to reach P3.
+  logic [12:0]       tail_behind;
+  logic              tail_ok;
   logic [12:0]       window_left;
   logic [6:0]        mss_limit;
   logic [12:0]       words_wide;
-  logic [6:0]        words;
+  logic [31:0]       start_seq;
+
+  assign tail_behind = behind_head(tail_word, p3_head);
+  assign tail_ok     = p3_start_behind <= tail_behind;
+  assign window_left = (p3_wnd_words > p3_used) ? p3_wnd_words - p3_used : 13'd0;
+  assign mss_limit   = (mss_words == 7'd0) ? 7'd1 : (mss_words > 7'(MSS_MAX)) ? 7'(MSS_MAX) : mss_words;
+  assign start_seq   = p3_restart ? p3_send.next_seq + {{14{p3_shift[13]}}, p3_shift, 4'd0} : p3_send.next_seq;
+
+  always_comb begin
+    words_wide = 13'(mss_limit);
+    if (window_left < words_wide)
+      words_wide = window_left;
+    if (p3_start_behind < words_wide)
+      words_wide = p3_start_behind;
+    if (~tail_ok)
+      words_wide = 13'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p4_valid  <= 1'b0;
+      p4_config <= 1'b0;
+    end else begin
+      p4_valid  <= p3_valid;
+      p4_config <= p3_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p4_conn           <= p3_conn;
+    p4_send           <= p3_send;
+    p4_live           <= p3_live;
+    p4_protocol_error <= p3_protocol_error;
+    p4_start_word     <= p3_start_word;
+    p4_start_behind   <= p3_start_behind;
+    p4_max_behind     <= p3_max_behind;
+    p4_start_seq      <= start_seq;
+    p4_words          <= words_wide[6:0];
+    p4_rewind_gen     <= p3_rewind_gen;
+    p4_hit            <= p3_hit;
+    p4_stale          <= p3_stale | table_hit_p3 | head_moved;
+  end
+
+  // ==========================================================================
+  // P4 segment end and lane binding
+  // ==========================================================================
   logic [13:0]       end_sum;
   logic [12:0]       end_word;
   logic              end_new_max;
-  logic              tail_ok;
   logic [3:0]        lane_busy;
   logic [3:0]        lane_open;
   logic [1:0]        lane_start;
@@ -269,50 +433,18 @@ module tfe_sched #(
   logic              lane_found;
   send_state_t       send_next;
 
-  assign una_behind  = behind_head(p2_una_word, head);
-  assign next_behind = behind_head(p2_send.next_word, head);
-  assign max_behind  = behind_head(p2_send.max_word, head);
-  assign tail_behind = behind_head(tail_word, head);
-
-  // Rewind or late acknowledgment moves the next word to una
-  assign rewind         = p2_rewind_gen != p2_send.rewind_seen;
-  assign restart        = rewind | (una_behind < next_behind);
-  assign protocol_error = una_behind < max_behind;
-  assign shift_words    = {1'b0, next_behind} - {1'b0, una_behind};
-  assign start_word     = restart ? p2_una_word : p2_send.next_word;
-  assign start_behind   = restart ? una_behind : next_behind;
-  assign start_seq      = restart ? p2_send.next_seq + {{14{shift_words[13]}}, shift_words, 4'd0}
-                                  : p2_send.next_seq;
-  assign tail_ok        = start_behind <= tail_behind;
-
-  // Segment size
-  assign used_words  = una_behind - start_behind;
-  assign window_left = (p2_wnd_words > used_words) ? p2_wnd_words - used_words : 13'd0;
-  assign mss_limit   = (mss_words == 7'd0) ? 7'd1 : (mss_words > 7'(MSS_MAX)) ? 7'(MSS_MAX) : mss_words;
-
-  always_comb begin
-    words_wide = 13'(mss_limit);
-    if (window_left < words_wide)
-      words_wide = window_left;
-    if (start_behind < words_wide)
-      words_wide = start_behind;
-    if (~tail_ok)
-      words_wide = 13'd0;
-  end
-
-  assign words       = words_wide[6:0];
-  assign end_sum     = {1'b0, start_word} + 14'(words);
+  assign end_sum     = {1'b0, p4_start_word} + 14'(p4_words);
   assign end_word    = (end_sum >= 14'(RING_WORDS)) ? 13'(end_sum - 14'(RING_WORDS)) : end_sum[12:0];
-  assign end_new_max = (start_behind - 13'(words)) < max_behind;
+  assign end_new_max = (p4_start_behind - 13'(p4_words)) < p4_max_behind;
 
   // Lane binding: the lane that still holds the connection, else the next free one
-  assign lane_busy = p3_load ? p3_lane : 4'd0;
+  assign lane_busy = p5_load ? p5_lane : 4'd0;
   assign lane_open = slot_free & ~lane_busy;
 
   always_comb begin
     lane_choice = 4'd0;
-    if (|p2_hit) begin
-      lane_choice = p2_hit & lane_open;
+    if (|p4_hit) begin
+      lane_choice = p4_hit & lane_open;
     end else begin
       for (int step = 3; step >= 0; step--) begin
         if (lane_open[2'(step) + lane_start])
@@ -326,72 +458,72 @@ module tfe_sched #(
   always_ff @(posedge clk) begin
     if (rst)
       lane_start <= 2'd0;
-    else if (p2_valid & ~p2_config & ~|p2_hit & lane_found & (words != 7'd0))
+    else if (p4_valid & ~p4_config & ~|p4_hit & lane_found & (p4_words != 7'd0))
       lane_start <= lane_start + 2'd1;
   end
 
   always_comb begin
-    send_next.rewind_seen = p2_rewind_gen;
-    send_next.max_word    = end_new_max ? end_word : p2_send.max_word;
+    send_next.rewind_seen = p4_rewind_gen;
+    send_next.max_word    = end_new_max ? end_word : p4_send.max_word;
     send_next.next_word   = end_word;
-    send_next.next_seq    = start_seq + {21'd0, words, 4'd0};
+    send_next.next_seq    = p4_start_seq + {21'd0, p4_words, 4'd0};
   end
 
   // ==========================================================================
-  // P3 lane load and state write
+  // P5 lane load and state write
   // ==========================================================================
-  logic p2_live;
-  logic p2_send_ok;
+  logic p4_pick;
+  logic p4_send_ok;
 
-  assign p2_live    = p2_valid & ~p2_config & p2_open & ~p2_dropped;
-  assign p2_send_ok = p2_live & ~protocol_error & ((words == 7'd0) | lane_found);
+  assign p4_pick    = p4_valid & ~p4_config & p4_live;
+  assign p4_send_ok = p4_pick & ~p4_protocol_error & ((p4_words == 7'd0) | lane_found);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      p3_valid <= 1'b0;
-      p3_write <= 1'b0;
-      p3_load  <= 1'b0;
-      p3_block <= 1'b0;
-      p3_drop  <= 1'b0;
+      p5_valid <= 1'b0;
+      p5_write <= 1'b0;
+      p5_load  <= 1'b0;
+      p5_block <= 1'b0;
+      p5_drop  <= 1'b0;
     end else begin
-      p3_valid <= p2_valid;
-      p3_write <= p2_config | p2_send_ok;
-      p3_load  <= p2_send_ok & (words != 7'd0);
-      p3_block <= p2_send_ok & (words == 7'd0);
-      p3_drop  <= p2_live & protocol_error;
+      p5_valid <= p4_valid;
+      p5_write <= p4_config | p4_send_ok;
+      p5_load  <= p4_send_ok & (p4_words != 7'd0);
+      p5_block <= p4_send_ok & (p4_words == 7'd0);
+      p5_drop  <= p4_pick & p4_protocol_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    p3_conn  <= p2_conn;
-    p3_send  <= p2_config ? p2_send : send_next;
-    p3_lane  <= lane_choice;
-    p3_word  <= start_word;
-    p3_words <= words;
-    p3_seq   <= start_seq;
-    p3_stale <= p2_stale | table_hit_p2 | head_moved;
+    p5_conn  <= p4_conn;
+    p5_send  <= p4_config ? p4_send : send_next;
+    p5_lane  <= lane_choice;
+    p5_word  <= p4_start_word;
+    p5_words <= p4_words;
+    p5_seq   <= p4_start_seq;
+    p5_stale <= p4_stale | table_hit_p4 | head_moved;
   end
 
   // A connection closed or dropped after P1 loads nothing.
-  assign load_conn  = p3_conn;
-  assign slot_load  = {4{p3_load & load_live}} & p3_lane;
-  assign slot_conn  = p3_conn;
-  assign slot_word  = p3_word;
-  assign slot_words = p3_words;
-  assign slot_seq   = p3_seq;
+  assign load_conn  = p5_conn;
+  assign slot_load  = {4{p5_load & load_live}} & p5_lane;
+  assign slot_conn  = p5_conn;
+  assign slot_word  = p5_word;
+  assign slot_words = p5_words;
+  assign slot_seq   = p5_seq;
 
-  assign s_wr_en   = {2{p3_write}} & {p3_conn[0], ~p3_conn[0]};
-  assign s_wr_addr = p3_conn[7:1];
-  assign s_wr_data = {4'd0, p3_send};
+  assign s_wr_en   = {2{p5_write}} & {p5_conn[0], ~p5_conn[0]};
+  assign s_wr_addr = p5_conn[7:1];
+  assign s_wr_data = {4'd0, p5_send};
 
-  assign seen_valid = p3_write;
-  assign seen_conn  = p3_conn;
-  assign seen_value = p3_send.rewind_seen;
+  assign seen_valid = p5_write;
+  assign seen_conn  = p5_conn;
+  assign seen_value = p5_send.rewind_seen;
 
-  assign block_valid = p3_block & ~p3_stale;
-  assign block_conn  = p3_conn;
+  assign block_valid = p5_block & ~p5_stale;
+  assign block_conn  = p5_conn;
 
-  assign drop_valid = p3_drop;
-  assign drop_conn  = p3_conn;
+  assign drop_valid = p5_drop;
+  assign drop_conn  = p5_conn;
 
 endmodule

@@ -9,7 +9,7 @@ module tfe_tb;
 
   // Depth from the accepting edge of an acknowledgment to the lane's first
   // read issue, as the specification states it.
-  localparam int     ACK_TO_ISSUE_CYCLES = 11;
+  localparam int     ACK_TO_ISSUE_CYCLES = 14;
   localparam int     BANK_LATENCY_LIMIT  = 6;
   localparam longint WATCHDOG_CYCLES     = 40000;
   localparam real    RR_HALF_PERIOD      = 5.0;
@@ -1270,11 +1270,11 @@ module tfe_tb;
     check_status(5);
     check_counters();
 
-    // four timeouts while the connection cannot be picked
+    // four timeouts while the connection cannot be picked: the lane is
+    // stalled with a segment queued in its slot, so no pick takes effect
     conn_open_here(6, 32'h0600_0000, 4095, d);
-    send_beats(300, 0);
-    wait_cycles(40);
     set_ready(0);
+    send_beats(300, 0);
     wait_cycles(200);
     for (int i = 0; i < 4; i++) begin
       ack_queue.push_back(ack_event(EVENT_TIMEOUT, 6, 0, 0, 32'd0));
