@@ -44,5 +44,15 @@ run has a record of its own in this folder.
      - -
      - 78,765 core
 
+   * - R003
+     - 8ff8caf
+     - synthesis, 16 banks
+     - -290
+     - -113,432
+     - -
+     - -
+     - -
+     - -
+
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
