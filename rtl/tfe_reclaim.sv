@@ -57,15 +57,10 @@ module tfe_reclaim #(
     logic down;
     up   = inc & (inc_page == page);
     down = dec & (dec_page == page);
-    // The late strobes only select among values made from the register.
     if (clear & (clear_page == page))
       page_update = 9'd0;
-    else if (up & ~down)
-      page_update = value + 9'd1;
-    else if (down & ~up)
-      page_update = value - 9'd1;
     else
-      page_update = value;
+      page_update = value + 9'(up) - 9'(down);
   endfunction
 
   // ==========================================================================
