@@ -7,10 +7,17 @@
 # QN, so every chain inverts at each stage.
 
 namespace eval ::scan {
+    # Floorplan repair may leave flops of any flavour, so each keeps its own.
     variable twins {
-        DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-        DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-        DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+        DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+        DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+        DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+        DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+        DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
+        DFFHQNx3_ASAP7_75t_R  SDFHx3_ASAP7_75t_R
+        DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+        DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+        DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
     }
     variable core_chains 16
 }

@@ -43,6 +43,24 @@ run has a record of its own in this folder.
      - -
      - -
      - 78,765 core
+   * - R003
+     - a6860fb
+     - placement, 16 banks
+     - -1,455
+     - -7,171,668
+     - -14.7 (ideal clocks)
+     - -
+     - -
+     - 44,783 (cells and macros)
+   * - R004
+     - 8ff8caf
+     - synthesis, 16 banks, pipelines split
+     - -290
+     - -113,432
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
