@@ -1,0 +1,53 @@
+# ==============================================================================
+# checks.mk : project checks of what sign-off does not measure
+# ==============================================================================
+
+# Included by the Makefile. Each check prints one result line with its figure
+# and fails on a miss. Each selftest builds a bad input from a real one and
+# expects the check to fail on it.
+
+BUILD      ?= build
+LEVEL_DIR  ?= $(BUILD)/nosean_tfe
+CHECKS_DIR ?= $(BUILD)/checks
+OPENROAD   ?= openroad -exit -no_splash -threads 4
+
+SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
+
+CHECKS := check-reset-xprop
+
+.PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
+
+# Every check runs, and the target fails when any of them failed.
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+checks-selftest:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-selftest: not caught:$$failed"; exit 1; fi; \
+	echo "checks-selftest: every bad input caught"
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+check-reset-xprop:
+	scripts/reset_xprop.sh $(SYNTH_NETLIST) $(CHECKS_DIR)/reset_xprop
+
+# The flop behind eg0_valid takes its own output as D, so it never resets.
+check-reset-xprop-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_NETLIST=$(SYNTH_NETLIST) BAD_NETLIST=$(CHECKS_DIR)/bad_reset.v \
+	    $(OPENROAD) tests/cases/make_bad_reset.tcl > $(CHECKS_DIR)/bad_reset.log 2>&1
+	@if scripts/reset_xprop.sh $(CHECKS_DIR)/bad_reset.v $(CHECKS_DIR)/reset_xprop_bad; then \
+	    echo "check-reset-xprop-selftest: the unreset eg0_valid passed"; exit 1; \
+	else \
+	    echo "check-reset-xprop-selftest: the unreset eg0_valid was caught"; \
+	fi
