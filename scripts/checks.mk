@@ -12,8 +12,9 @@ CHECKS_DIR ?= $(BUILD)/checks
 OPENROAD   ?= openroad -exit -no_splash -threads 4
 
 SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
+SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
 
-CHECKS := check-reset-xprop
+CHECKS := check-scan-shift check-reset-xprop
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -33,6 +34,26 @@ checks-selftest:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-selftest: not caught:$$failed"; exit 1; fi; \
 	echo "checks-selftest: every bad input caught"
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+check-scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(CHECKS_DIR)/scan_shift
+
+# One flop in the middle of chain 3 has its scan enable tied low, which the
+# structural trace cannot see. Only a mismatch in the shift counts as caught.
+check-scan-shift-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(SCAN_DB) BAD_DB=$(CHECKS_DIR)/bad_scan.odb \
+	    $(OPENROAD) tests/cases/make_bad_scan.tcl > $(CHECKS_DIR)/bad_scan.log 2>&1
+	@scripts/scan_shift.sh $(CHECKS_DIR)/bad_scan.odb $(CHECKS_DIR)/scan_shift_bad | tee $(CHECKS_DIR)/bad_scan.result; \
+	if grep -q '^scan_shift: FAIL, [0-9]* of [0-9]* chains wrong' $(CHECKS_DIR)/bad_scan.result; then \
+	    echo "check-scan-shift-selftest: the tied scan enable was caught"; \
+	else \
+	    echo "check-scan-shift-selftest: the tied scan enable passed"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation

@@ -1,0 +1,150 @@
+# ==============================================================================
+# scan_chains.tcl : chain trace and netlist for the shift simulation
+# ==============================================================================
+
+# Run with CHECK_DB, SCAN_NETLIST and SCAN_INCLUDE in the environment. Each
+# chain is traced back from its scan_out port through flops, buffers and
+# inverters to its scan_in port. The lengths and inverter counts go to
+# SCAN_INCLUDE for the testbench, and the netlist to SCAN_NETLIST.
+
+foreach name {CHECK_DB SCAN_NETLIST SCAN_INCLUDE} {
+    if {![info exists ::env($name)]} {
+        puts "scan_chains: FAIL, $name not given"
+        exit 1
+    }
+}
+if {![file exists $::env(CHECK_DB)]} {
+    puts "scan_chains: FAIL, no database $::env(CHECK_DB)"
+    exit 1
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Trace
+# ------------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Returns {flops inverters error}, with an empty error for a whole chain.
+proc trace_chain {index} {
+    global block visited
+    set output [$block findBTerm "scan_out\[$index\]"]
+    set input_name "scan_in\[$index\]"
+    if {$output eq "NULL" || [$block findBTerm $input_name] eq "NULL"} {
+        return [list 0 0 "no scan_in or scan_out port $index"]
+    }
+    set net [$output getNet]
+    set flops 0
+    set inverters 0
+    for {set step 0} {$step < 200000} {incr step} {
+        if {$net eq "NULL"} {
+            return [list $flops $inverters "an unconnected pin after $flops flops"]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} continue
+            if {[$bterm getName] eq $input_name} {
+                return [list $flops $inverters ""]
+            }
+            return [list $flops $inverters "port [$bterm getName] after $flops flops"]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [list $flops $inverters "undriven net [$net getName] after $flops flops"]
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+            if {[info exists visited($inst)]} {
+                return [list $flops $inverters "[$inst getName] reached twice"]
+            }
+            set visited($inst) $index
+            incr flops
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            incr inverters
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [list $flops $inverters "[$inst getName] ($master) after $flops flops"]
+        }
+    }
+    return [list $flops $inverters "no end after $flops flops"]
+}
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+}
+
+set lengths {}
+set inverter_counts {}
+set broken 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    lassign [trace_chain $index] flops inverters error
+    lappend lengths $flops
+    lappend inverter_counts $inverters
+    if {$error ne ""} {
+        puts "scan_chains: chain $index broken at $error"
+        incr broken
+    } else {
+        puts [format "scan_chains: chain %2d, %5d flops, %d inverters" $index $flops $inverters]
+    }
+}
+
+# Every scan flop lies on exactly one chain.
+set scan_flops 0
+set off_chain {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    incr scan_flops
+    if {![info exists visited($inst)]} {
+        lappend off_chain [$inst getName]
+    }
+}
+set on_chain [expr {$scan_flops - [llength $off_chain]}]
+if {[llength $off_chain]} {
+    puts "scan_chains: [llength $off_chain] scan flops on no chain, first [lrange $off_chain 0 2]"
+}
+
+# Scan is full, so a plain flop is a miss. Flops with an asynchronous clear
+# or preset are left out, because no ASAP7 scan flop has one and scan_mode
+# bypasses the reset synchronizers that hold them.
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFF} [$master getName]]} continue
+    if {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} continue
+    lappend plain "[$inst getName] ([$master getName])"
+}
+if {[llength $plain]} {
+    puts "scan_chains: [llength $plain] plain flops, not scan flops, first [lrange $plain 0 2]"
+}
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+
+set include [open $::env(SCAN_INCLUDE) w]
+puts $include "// Generated by scripts/scan_chains.tcl from [file tail $::env(CHECK_DB)]"
+puts $include "localparam int CHAIN_COUNT = $chain_count;"
+puts $include "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join $lengths {, }]};"
+puts $include "localparam int CHAIN_INVERTERS \[CHAIN_COUNT\] = '{[join $inverter_counts {, }]};"
+close $include
+
+write_verilog $::env(SCAN_NETLIST)
+
+set figure "$on_chain of $scan_flops scan flops on a chain, [llength $plain] plain flops"
+if {$chain_count == 0 || $broken || [llength $off_chain] || $scan_flops == 0 || [llength $plain]} {
+    puts "scan_chains: FAIL, $broken of $chain_count chains broken, $figure"
+    exit 1
+}
+puts "scan_chains: $chain_count chains whole, $figure"
