@@ -168,22 +168,16 @@ foreach inst $ack_state {
 # Reserved M7 tracks
 # ------------------------------------------------------------------------------
 
-# The chip top owns every third M7 track (index 0 mod 3) over the whole block
-# for its feed buses, so each one is an obstruction from the floorplan on.
-set tech     [ord::get_db_tech]
-set m7       [$tech findLayer M7]
-set m7_grid  [$::floorplan::block findTrackGrid $m7]
-set m7_half  [expr {[$m7 getWidth] / 2}]
+# The chip top owns every third M7 track over the whole block for its feed
+# buses, so each one is an obstruction from the floorplan on.
+source $::env(PROJECT_DIR)/flow/reserved_tracks.tcl
+set m7       [::reserved_tracks::setup $::floorplan::block]
 set die      [$::floorplan::block getDieArea]
 set reserved 0
-set track_index 0
-foreach track_x [$m7_grid getGridX] {
-    if {$track_index % 3 == 0} {
-        odb::dbObstruction_create $::floorplan::block $m7 \
-            [expr {$track_x - $m7_half}] [$die yMin] \
-            [expr {$track_x + $m7_half}] [$die yMax]
-        incr reserved
-    }
-    incr track_index
+foreach track_x [::reserved_tracks::positions] {
+    odb::dbObstruction_create $::floorplan::block $m7 \
+        [expr {$track_x - $::reserved_tracks::half}] [$die yMin] \
+        [expr {$track_x + $::reserved_tracks::half}] [$die yMax]
+    incr reserved
 }
-puts "floorplan: $reserved of $track_index M7 tracks reserved for the chip top"
+puts "floorplan: $reserved of $::reserved_tracks::count M7 tracks reserved for the chip top"

@@ -225,9 +225,10 @@ judge supply_pins [expr {$supply_pins > 0}] "$supply_pins supply pin shapes on M
 # Reserved M7 tracks
 # ------------------------------------------------------------------------------
 
-# Every third M7 track from index 0 is an obstruction over the die height, and
-# no grid metal lies on one.
-set m7 [$tech findLayer M7]
+# Every reserved M7 track is an obstruction over the die height, and no
+# grid metal lies on one.
+source [file dirname [info script]]/../flow/reserved_tracks.tcl
+set m7 [::reserved_tracks::setup $block]
 set reserved {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -236,22 +237,17 @@ foreach obstruction [$block getObstructions] {
         dict set reserved [expr {([$box xMin] + [$box xMax]) / 2}] 1
     }
 }
-set tracks [[$block findTrackGrid $m7] getGridX]
+set centres [::reserved_tracks::positions]
 set uncovered 0
-set extra 0
-set index 0
-foreach track_x $tracks {
-    set covered [dict exists $reserved $track_x]
-    if {$index % 3 == 0 && !$covered} { incr uncovered }
-    if {$index % 3 != 0 && $covered}  { incr extra }
-    incr index
+foreach track_x $centres {
+    if {![dict exists $reserved $track_x]} {
+        incr uncovered
+    }
 }
-judge reserved_m7 [expr {$uncovered == 0 && $extra == 0 && [llength $tracks] > 0}] \
-    "[dict size $reserved] obstructions on [llength $tracks] tracks, $uncovered reserved tracks open, $extra free tracks taken"
+set extra [expr {[dict size $reserved] - ([llength $centres] - $uncovered)}]
+judge reserved_m7 [expr {$uncovered == 0 && $extra == 0 && [llength $centres] > 0}] \
+    "[dict size $reserved] obstructions on $::reserved_tracks::count tracks, $uncovered reserved tracks open, $extra free tracks taken"
 
-set half   [expr {[$m7 getWidth] / 2}]
-set first  [lindex $tracks 0]
-set pitch  [expr {[lindex $tracks 1] - $first}]
 set trespass 0
 foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -268,14 +264,8 @@ foreach name {VDD VSS} {
             } elseif {[$box getTechLayer] ne $m7} {
                 continue
             }
-            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            set nearest [expr {int(round(double($centre - $first) / $pitch))}]
-            foreach track [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
-                set track_x [expr {$first + $track * $pitch}]
-                if {$track % 3 == 0 && abs($centre - $track_x) < [$box getDX] / 2 + $half} {
-                    incr trespass
-                    break
-                }
+            if {[::reserved_tracks::overlapped [$box xMin] [$box xMax]]} {
+                incr trespass
             }
         }
     }

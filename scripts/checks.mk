@@ -13,8 +13,9 @@ OPENROAD   ?= openroad -exit -no_splash -threads 4
 
 SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
 SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
+ROUTED_DB     ?= $(LEVEL_DIR)/final/nosean_tfe.odb
 
-CHECKS := check-scan-shift check-reset-xprop
+CHECKS := check-scan-shift check-reset-xprop check-m7-reserved
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -71,4 +72,24 @@ check-reset-xprop-selftest:
 	    echo "check-reset-xprop-selftest: the unreset eg0_valid passed"; exit 1; \
 	else \
 	    echo "check-reset-xprop-selftest: the unreset eg0_valid was caught"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Reserved M7 tracks
+# ------------------------------------------------------------------------------
+
+check-m7-reserved:
+	CHECK_DB=$(ROUTED_DB) $(OPENROAD) scripts/check_m7_reserved.tcl
+
+# A new net with an M7 wire and an M6 to M7 via on a reserved track. An
+# unrouted database fails anyway, so only the signal wire item counts.
+check-m7-reserved-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(ROUTED_DB) BAD_DB=$(CHECKS_DIR)/bad_m7.odb \
+	    $(OPENROAD) tests/cases/make_bad_m7.tcl > $(CHECKS_DIR)/bad_m7.log 2>&1
+	@CHECK_DB=$(CHECKS_DIR)/bad_m7.odb $(OPENROAD) scripts/check_m7_reserved.tcl | tee $(CHECKS_DIR)/bad_m7.result; \
+	if grep -q '^MISS signal_wires .*bad_m7_net' $(CHECKS_DIR)/bad_m7.result; then \
+	    echo "check-m7-reserved-selftest: the wire on a reserved track was caught"; \
+	else \
+	    echo "check-m7-reserved-selftest: the wire on a reserved track passed"; exit 1; \
 	fi
