@@ -6,19 +6,8 @@
 # alone, so the macros would be left out of the 52%. The core is derived here
 # instead and handed to the stock floorplan step as DIE_AREA and CORE_AREA.
 
-set block [ord::get_db_block]
-
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+source $::env(PROJECT_DIR)/flow/footprint.tcl
+lassign [footprint_area [ord::get_db_block]] cell_area macro_area
 
 # Height in whole rows, width twice the height
 set row_height  0.270

@@ -2,7 +2,7 @@
 # check_floorplan.tcl : floorplan targets on a floorplan or placed database
 # ==============================================================================
 
-# Run by make check-floorplan with CHECK_DB and SYNTH_STAT in the environment.
+# Run by make check-floorplan with CHECK_DB and SYNTH_DB in the environment.
 # Every miss is printed and the exit status is 1 on any miss.
 
 set misses 0
@@ -15,7 +15,7 @@ proc judge {name passed detail} {
     }
 }
 
-foreach name {CHECK_DB SYNTH_STAT} {
+foreach name {CHECK_DB SYNTH_DB} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "MISS $name not given or not found"
         exit 1
@@ -39,19 +39,17 @@ set height [um [$core dy]]
 set aspect [expr {$width / $height}]
 judge aspect [expr {abs($aspect - 2.0) <= 0.005}] [format "core %.3f x %.3f um, %.4f:1" $width $height $aspect]
 
-# The starting figure is the synthesized area, macros included, over the core.
-set synth_area ""
-set stat [open $::env(SYNTH_STAT)]
-foreach line [split [read $stat] "\n"] {
-    regexp {Chip area for (?:top )?module '\\nosean_tfe': ([0-9.]+)} $line -> synth_area
-}
-close $stat
-if {$synth_area eq ""} {
-    judge utilization 0 "no top area in $::env(SYNTH_STAT)"
-} else {
-    set start [expr {100.0 * $synth_area / ($width * $height)}]
-    judge utilization [expr {abs($start - 52.0) <= 0.5}] [format "%.2f%% at start, target 52%% within 0.5" $start]
-}
+# The starting figure is the LEF footprint of the synthesized netlist,
+# macros included, over the core, as the outline script computes it.
+source [file dirname [info script]]/../flow/footprint.tcl
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(SYNTH_DB)
+set synth_block [[$synth_db getChip] getBlock]
+lassign [footprint_area $synth_block] cell_area macro_area
+set start [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+judge utilization [expr {abs($start - 52.0) <= 0.5}] \
+    [format "%.2f%% at start (cells %.1f um2, macros %.1f um2), target 52%% within 0.5" $start $cell_area $macro_area]
+odb::dbDatabase_destroy $synth_db
 
 # ------------------------------------------------------------------------------
 # Macros

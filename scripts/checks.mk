@@ -10,12 +10,19 @@ BUILD      ?= build
 LEVEL_DIR  ?= $(BUILD)/nosean_tfe
 CHECKS_DIR ?= $(BUILD)/checks
 OPENROAD   ?= openroad -exit -no_splash -threads 4
+NUM_BANKS  ?= 16
+RESULTS    ?= $(abspath $(BUILD)/orfs)/results/asap7/nosean_tfe/banks$(NUM_BANKS)
 
 SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
 SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
 ROUTED_DB     ?= $(LEVEL_DIR)/final/nosean_tfe.odb
+CELLS_DB      ?= $(firstword $(wildcard $(ROUTED_DB)) $(LEVEL_DIR)/placed.odb)
 
-CHECKS := check-scan-shift check-reset-xprop check-m7-reserved
+# The floorplan check reads the LEF footprint of the synthesized database,
+# as the outline script does.
+export SYNTH_DB ?= $(LEVEL_DIR)/synth.odb
+
+CHECKS := check-scan-shift check-reset-xprop check-m7-reserved check-cells
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -93,3 +100,32 @@ check-m7-reserved-selftest:
 	else \
 	    echo "check-m7-reserved-selftest: the wire on a reserved track passed"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# SLVT share and cell count
+# ------------------------------------------------------------------------------
+
+check-cells:
+	CHECK_DB=$(CELLS_DB) $(OPENROAD) scripts/count_cells.tcl
+
+# LVT and RVT inverters and buffers swapped to their SLVT twins.
+check-cells-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(CELLS_DB) BAD_DB=$(CHECKS_DIR)/bad_slvt.odb \
+	    $(OPENROAD) tests/cases/make_bad_slvt.tcl > $(CHECKS_DIR)/bad_slvt.log 2>&1
+	@CHECK_DB=$(CHECKS_DIR)/bad_slvt.odb $(OPENROAD) scripts/count_cells.tcl | tail -n 2 | tee $(CHECKS_DIR)/bad_slvt.result; \
+	if grep -q '^slvt_share: FAIL' $(CHECKS_DIR)/bad_slvt.result; then \
+	    echo "check-cells-selftest: the SLVT swap was caught"; \
+	else \
+	    echo "check-cells-selftest: the SLVT swap passed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Floorplan check inputs
+# ------------------------------------------------------------------------------
+
+$(SYNTH_DB): $(RESULTS)/1_synth.odb
+	mkdir -p $(dir $@)
+	cp $< $@
+
+check-floorplan: $(SYNTH_DB)
