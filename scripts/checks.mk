@@ -124,8 +124,9 @@ check-cells-selftest:
 # Floorplan check inputs
 # ------------------------------------------------------------------------------
 
-$(SYNTH_DB): $(RESULTS)/1_synth.odb
+$(SYNTH_DB): $(wildcard $(RESULTS)/1_synth.odb)
+	@test -f $(RESULTS)/1_synth.odb || { echo "check-floorplan: no synthesized database $(RESULTS)/1_synth.odb"; exit 1; }
 	mkdir -p $(dir $@)
-	cp $< $@
+	cp $(RESULTS)/1_synth.odb $@
 
 check-floorplan: $(SYNTH_DB)
