@@ -16,13 +16,14 @@ RESULTS    ?= $(abspath $(BUILD)/orfs)/results/asap7/nosean_tfe/banks$(NUM_BANKS
 SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
 SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
 ROUTED_DB     ?= $(LEVEL_DIR)/final/nosean_tfe.odb
+XBAR_SPEF     ?=
 CELLS_DB      ?= $(firstword $(wildcard $(ROUTED_DB)) $(LEVEL_DIR)/placed.odb)
 
 # The floorplan check reads the LEF footprint of the synthesized database,
 # as the outline script does.
 export SYNTH_DB ?= $(LEVEL_DIR)/synth.odb
 
-CHECKS := check-scan-shift check-reset-xprop check-m7-reserved check-cells
+CHECKS := check-scan-shift check-reset-xprop check-m7-reserved check-xbar-path check-cells
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -99,6 +100,27 @@ check-m7-reserved-selftest:
 	    echo "check-m7-reserved-selftest: the wire on a reserved track was caught"; \
 	else \
 	    echo "check-m7-reserved-selftest: the wire on a reserved track passed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Crossbar path to the farthest bank
+# ------------------------------------------------------------------------------
+
+check-xbar-path:
+	CHECK_DB=$(ROUTED_DB) SPEF=$(XBAR_SPEF) $(OPENROAD) scripts/check_xbar_path.tcl
+
+# The read registers of the east bank moved to the west edge. Parasitics
+# are estimated from placement, so the long SRAM output nets show in the
+# slack whether or not the database is routed.
+check-xbar-path-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(ROUTED_DB) BAD_DB=$(CHECKS_DIR)/bad_xbar.odb \
+	    $(OPENROAD) tests/cases/make_bad_xbar.tcl > $(CHECKS_DIR)/bad_xbar.log 2>&1
+	@CHECK_DB=$(CHECKS_DIR)/bad_xbar.odb SPEF= $(OPENROAD) scripts/check_xbar_path.tcl | tail -n 3 | tee $(CHECKS_DIR)/bad_xbar.result; \
+	if grep -q '^MISS setup_slack' $(CHECKS_DIR)/bad_xbar.result; then \
+	    echo "check-xbar-path-selftest: the moved read register was caught"; \
+	else \
+	    echo "check-xbar-path-selftest: the moved read register passed"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

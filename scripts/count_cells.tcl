@@ -48,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
         continue
     }
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name] || [$master getType] ne "CORE"} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name] || [regexp {WELLTAP|SPACER|ANTENNA|ENDCAP} [$master getType]]} continue
     set name [$inst getName]
     set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
     dict incr cells $unit
