@@ -9,6 +9,7 @@
 BUILD      ?= build
 LEVEL_DIR  ?= $(BUILD)/nosean_tfe
 CHECKS_DIR ?= $(BUILD)/checks
+SELF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD   ?= openroad -exit -no_splash -threads 4
 NUM_BANKS  ?= 16
 RESULTS    ?= $(abspath $(BUILD)/orfs)/results/asap7/nosean_tfe/banks$(NUM_BANKS)
@@ -31,7 +32,7 @@ CHECKS := check-scan-shift check-reset-xprop check-m7-reserved check-xbar-path c
 checks:
 	@failed=""; \
 	for check in $(CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(SELF_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
@@ -39,7 +40,7 @@ checks:
 checks-selftest:
 	@failed=""; \
 	for check in $(CHECKS); do \
-	    $(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check"; \
+	    $(SELF_MAKE) $$check-selftest || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-selftest: not caught:$$failed"; exit 1; fi; \
 	echo "checks-selftest: every bad input caught"
