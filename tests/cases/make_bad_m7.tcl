@@ -1,5 +1,5 @@
 # ==============================================================================
-# make_bad_m7.tcl : database with a signal wire on a reserved M7 track
+# make_bad_m7.tcl : signal wire on a reserved M7 track
 # ==============================================================================
 
 # A new net gets a 20 um M7 wire along the reserved track nearest the core
