@@ -2,7 +2,7 @@
 # check_floorplan.tcl : floorplan targets on a floorplan or placed database
 # ==============================================================================
 
-# Run by make check-floorplan with CHECK_DB and SYNTH_STAT in the environment.
+# Run by make check-floorplan with CHECK_DB and SYNTH_DB in the environment.
 # Every miss is printed and the exit status is 1 on any miss.
 
 set misses 0
@@ -15,7 +15,7 @@ proc judge {name passed detail} {
     }
 }
 
-foreach name {CHECK_DB SYNTH_STAT} {
+foreach name {CHECK_DB SYNTH_DB} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "MISS $name not given or not found"
         exit 1
@@ -39,19 +39,17 @@ set height [um [$core dy]]
 set aspect [expr {$width / $height}]
 judge aspect [expr {abs($aspect - 2.0) <= 0.005}] [format "core %.3f x %.3f um, %.4f:1" $width $height $aspect]
 
-# The starting figure is the synthesized area, macros included, over the core.
-set synth_area ""
-set stat [open $::env(SYNTH_STAT)]
-foreach line [split [read $stat] "\n"] {
-    regexp {Chip area for (?:top )?module '\\nosean_tfe': ([0-9.]+)} $line -> synth_area
-}
-close $stat
-if {$synth_area eq ""} {
-    judge utilization 0 "no top area in $::env(SYNTH_STAT)"
-} else {
-    set start [expr {100.0 * $synth_area / ($width * $height)}]
-    judge utilization [expr {abs($start - 52.0) <= 0.5}] [format "%.2f%% at start, target 52%% within 0.5" $start]
-}
+# The starting figure is the LEF footprint of the synthesized netlist,
+# macros included, over the core, as the outline script computes it.
+source [file dirname [info script]]/../flow/footprint.tcl
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(SYNTH_DB)
+set synth_block [[$synth_db getChip] getBlock]
+lassign [footprint_area $synth_block] cell_area macro_area
+set start [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+judge utilization [expr {abs($start - 52.0) <= 0.5}] \
+    [format "%.2f%% at start (cells %.1f um2, macros %.1f um2), target 52%% within 0.5" $start $cell_area $macro_area]
+odb::dbDatabase_destroy $synth_db
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -225,9 +223,10 @@ judge supply_pins [expr {$supply_pins > 0}] "$supply_pins supply pin shapes on M
 # Reserved M7 tracks
 # ------------------------------------------------------------------------------
 
-# Every third M7 track from index 0 is an obstruction over the die height, and
-# no grid metal lies on one.
-set m7 [$tech findLayer M7]
+# Every reserved M7 track is an obstruction over the die height, and no
+# grid metal lies on one.
+source [file dirname [info script]]/../flow/reserved_tracks.tcl
+set m7 [::reserved_tracks::setup $block]
 set reserved {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -236,22 +235,17 @@ foreach obstruction [$block getObstructions] {
         dict set reserved [expr {([$box xMin] + [$box xMax]) / 2}] 1
     }
 }
-set tracks [[$block findTrackGrid $m7] getGridX]
+set centres [::reserved_tracks::positions]
 set uncovered 0
-set extra 0
-set index 0
-foreach track_x $tracks {
-    set covered [dict exists $reserved $track_x]
-    if {$index % 3 == 0 && !$covered} { incr uncovered }
-    if {$index % 3 != 0 && $covered}  { incr extra }
-    incr index
+foreach track_x $centres {
+    if {![dict exists $reserved $track_x]} {
+        incr uncovered
+    }
 }
-judge reserved_m7 [expr {$uncovered == 0 && $extra == 0 && [llength $tracks] > 0}] \
-    "[dict size $reserved] obstructions on [llength $tracks] tracks, $uncovered reserved tracks open, $extra free tracks taken"
+set extra [expr {[dict size $reserved] - ([llength $centres] - $uncovered)}]
+judge reserved_m7 [expr {$uncovered == 0 && $extra == 0 && [llength $centres] > 0}] \
+    "[dict size $reserved] obstructions on $::reserved_tracks::count tracks, $uncovered reserved tracks open, $extra free tracks taken"
 
-set half   [expr {[$m7 getWidth] / 2}]
-set first  [lindex $tracks 0]
-set pitch  [expr {[lindex $tracks 1] - $first}]
 set trespass 0
 foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -268,14 +262,8 @@ foreach name {VDD VSS} {
             } elseif {[$box getTechLayer] ne $m7} {
                 continue
             }
-            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            set nearest [expr {int(round(double($centre - $first) / $pitch))}]
-            foreach track [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
-                set track_x [expr {$first + $track * $pitch}]
-                if {$track % 3 == 0 && abs($centre - $track_x) < [$box getDX] / 2 + $half} {
-                    incr trespass
-                    break
-                }
+            if {[::reserved_tracks::overlapped [$box xMin] [$box xMax]]} {
+                incr trespass
             }
         }
     }

@@ -1,0 +1,155 @@
+# ==============================================================================
+# checks.mk : project checks of what sign-off does not measure
+# ==============================================================================
+
+# Included by the Makefile. Each check prints one result line with its figure
+# and fails on a miss. Each selftest builds a bad input from a real one and
+# expects the check to fail on it.
+
+BUILD      ?= build
+LEVEL_DIR  ?= $(BUILD)/nosean_tfe
+CHECKS_DIR ?= $(BUILD)/checks
+SELF_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OPENROAD   ?= openroad -exit -no_splash -threads 4
+NUM_BANKS  ?= 16
+RESULTS    ?= $(abspath $(BUILD)/orfs)/results/asap7/nosean_tfe/banks$(NUM_BANKS)
+
+SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
+SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
+ROUTED_DB     ?= $(LEVEL_DIR)/final/nosean_tfe.odb
+XBAR_SPEF     ?=
+CELLS_DB      ?= $(firstword $(wildcard $(ROUTED_DB)) $(LEVEL_DIR)/placed.odb)
+
+# The floorplan check reads the LEF footprint of the synthesized database,
+# as the outline script does.
+export SYNTH_DB ?= $(LEVEL_DIR)/synth.odb
+
+CHECKS := check-scan-shift check-reset-xprop check-m7-reserved check-xbar-path check-cells
+
+.PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
+
+# Every check runs, and the target fails when any of them failed.
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(SELF_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+checks-selftest:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(SELF_MAKE) $$check-selftest || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-selftest: not caught:$$failed"; exit 1; fi; \
+	echo "checks-selftest: every bad input caught"
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+check-scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(CHECKS_DIR)/scan_shift
+
+# One flop in the middle of chain 3 has its scan enable tied low, which the
+# structural trace cannot see. Only a mismatch in the shift counts as caught.
+check-scan-shift-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(SCAN_DB) BAD_DB=$(CHECKS_DIR)/bad_scan.odb \
+	    $(OPENROAD) tests/cases/make_bad_scan.tcl > $(CHECKS_DIR)/bad_scan.log 2>&1
+	@scripts/scan_shift.sh $(CHECKS_DIR)/bad_scan.odb $(CHECKS_DIR)/scan_shift_bad | tee $(CHECKS_DIR)/bad_scan.result; \
+	if grep -q '^scan_shift: FAIL, [0-9]* of [0-9]* chains wrong' $(CHECKS_DIR)/bad_scan.result; then \
+	    echo "check-scan-shift-selftest: the tied scan enable was caught"; \
+	else \
+	    echo "check-scan-shift-selftest: the tied scan enable passed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+check-reset-xprop:
+	scripts/reset_xprop.sh $(SYNTH_NETLIST) $(CHECKS_DIR)/reset_xprop
+
+# The flop behind eg0_valid takes its own output as D, so it never resets.
+check-reset-xprop-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_NETLIST=$(SYNTH_NETLIST) BAD_NETLIST=$(CHECKS_DIR)/bad_reset.v \
+	    $(OPENROAD) tests/cases/make_bad_reset.tcl > $(CHECKS_DIR)/bad_reset.log 2>&1
+	@if scripts/reset_xprop.sh $(CHECKS_DIR)/bad_reset.v $(CHECKS_DIR)/reset_xprop_bad; then \
+	    echo "check-reset-xprop-selftest: the unreset eg0_valid passed"; exit 1; \
+	else \
+	    echo "check-reset-xprop-selftest: the unreset eg0_valid was caught"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Reserved M7 tracks
+# ------------------------------------------------------------------------------
+
+check-m7-reserved:
+	CHECK_DB=$(ROUTED_DB) $(OPENROAD) scripts/check_m7_reserved.tcl
+
+# A new net with an M7 wire and an M6 to M7 via on a reserved track. An
+# unrouted database fails anyway, so only the signal wire item counts.
+check-m7-reserved-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(ROUTED_DB) BAD_DB=$(CHECKS_DIR)/bad_m7.odb \
+	    $(OPENROAD) tests/cases/make_bad_m7.tcl > $(CHECKS_DIR)/bad_m7.log 2>&1
+	@CHECK_DB=$(CHECKS_DIR)/bad_m7.odb $(OPENROAD) scripts/check_m7_reserved.tcl | tee $(CHECKS_DIR)/bad_m7.result; \
+	if grep -q '^MISS signal_wires .*bad_m7_net' $(CHECKS_DIR)/bad_m7.result; then \
+	    echo "check-m7-reserved-selftest: the wire on a reserved track was caught"; \
+	else \
+	    echo "check-m7-reserved-selftest: the wire on a reserved track passed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Crossbar path to the farthest bank
+# ------------------------------------------------------------------------------
+
+check-xbar-path:
+	CHECK_DB=$(ROUTED_DB) SPEF=$(XBAR_SPEF) $(OPENROAD) scripts/check_xbar_path.tcl
+
+# The read registers of the east bank moved to the west edge. Parasitics
+# are estimated from placement, so the long SRAM output nets show in the
+# slack whether or not the database is routed.
+check-xbar-path-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(ROUTED_DB) BAD_DB=$(CHECKS_DIR)/bad_xbar.odb \
+	    $(OPENROAD) tests/cases/make_bad_xbar.tcl > $(CHECKS_DIR)/bad_xbar.log 2>&1
+	@CHECK_DB=$(CHECKS_DIR)/bad_xbar.odb SPEF= $(OPENROAD) scripts/check_xbar_path.tcl | tail -n 3 | tee $(CHECKS_DIR)/bad_xbar.result; \
+	if grep -q '^MISS setup_slack' $(CHECKS_DIR)/bad_xbar.result; then \
+	    echo "check-xbar-path-selftest: the moved read register was caught"; \
+	else \
+	    echo "check-xbar-path-selftest: the moved read register passed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# SLVT share and cell count
+# ------------------------------------------------------------------------------
+
+check-cells:
+	CHECK_DB=$(CELLS_DB) $(OPENROAD) scripts/count_cells.tcl
+
+# LVT and RVT inverters and buffers swapped to their SLVT twins.
+check-cells-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	GOOD_DB=$(CELLS_DB) BAD_DB=$(CHECKS_DIR)/bad_slvt.odb \
+	    $(OPENROAD) tests/cases/make_bad_slvt.tcl > $(CHECKS_DIR)/bad_slvt.log 2>&1
+	@CHECK_DB=$(CHECKS_DIR)/bad_slvt.odb $(OPENROAD) scripts/count_cells.tcl | tail -n 2 | tee $(CHECKS_DIR)/bad_slvt.result; \
+	if grep -q '^slvt_share: FAIL' $(CHECKS_DIR)/bad_slvt.result; then \
+	    echo "check-cells-selftest: the SLVT swap was caught"; \
+	else \
+	    echo "check-cells-selftest: the SLVT swap passed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Floorplan check inputs
+# ------------------------------------------------------------------------------
+
+$(SYNTH_DB): $(wildcard $(RESULTS)/1_synth.odb)
+	@test -f $(RESULTS)/1_synth.odb || { echo "check-floorplan: no synthesized database $(RESULTS)/1_synth.odb"; exit 1; }
+	mkdir -p $(dir $@)
+	cp $(RESULTS)/1_synth.odb $@
+
+check-floorplan: $(SYNTH_DB)
