@@ -13,8 +13,13 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-**The block is not signed off.** The RTL is not frozen and the layout has not
-been built past the floorplan. No layout picture has been committed yet.
+![Placed layout of run R003: cell outlines in brown, the sixteen ring banks in one row and the four state macros below them in grey](runs/r003_placed.png)
+
+The picture is the placement of run R003 (commit a6860fb), made by
+`scripts/layout_picture.py`.
+
+**The block is not signed off.** The RTL is not frozen, and the layout has
+been built to placement only.
 
 ## Targets
 
@@ -24,17 +29,17 @@ come from `make test` on the stated commit.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Egress beats per cycle, four backlogged connections | at least 3.9 | 4.00 | bench run workload, 6509896 | met |
-| Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, 6509896 | met |
-| Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 6509896 | met |
-| Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 6509896 | met |
-| Review and reset cases | all bench runs pass | 5 of 7 runs fail | make test, 6509896 | open |
-| Core clock | 1.0 GHz at SS | WNS -1,168 ps at floorplan repair | run R002 | open |
-| Register ring and scan shift | 100 MHz | not timed | no placement yet | open |
-| Outline | 2:1 at 52% start utilization | 396.9 x 198.45 um, 51.36% by the check | run R002 | open |
+| Egress beats per cycle, four backlogged connections | at least 3.9 | 4.00 | bench run workload, ea9f97a | met |
+| Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, ea9f97a | met |
+| Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, ea9f97a | met |
+| Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, ea9f97a | met |
+| Review and reset cases | all bench runs pass | 7 of 7 runs pass | make test, ea9f97a | met on RTL |
+| Core clock | 1.0 GHz at SS | WNS -1,455 ps placed (R003); -290 ps at synthesis after the pipeline split (R004) | runs R003, R004 | open |
+| Register ring and scan shift | 100 MHz | rr_clk paths 5.4 ns positive at placement, ideal clocks | run R003 | open |
+| Outline | 2:1 at 52% start utilization | 396.9 x 198.45 um, 51.97% by LEF footprint | run R002 | open until freeze |
 | Static IR drop | at most 3% per rail | not built | none | open |
-| SLVT share | at most 28% of cells | 29.3% at synthesis | run R001 | open |
-| Cell count | about 48,000 | 141,107 at 16 banks | run R001 | open |
+| SLVT share | at most 28% of cells | 17.8% placed | run R003 | met at placement |
+| Cell count | about 48,000 | 141,087 at synthesis, 150,336 placed, 16 banks | run R003 | open |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
