@@ -20,10 +20,10 @@ Findings
 
 The findings are listed in the following table with the failing case, its
 severity, the fix and the test or run that covers it. The bench runs named
-in the last column exist. At the time of writing every run passes except
-rewind, whose first error is listed among the open items of the sign-off
-configuration, so a case covered only by rewind is not yet shown to hold. A layout case marked planned has no run yet. The findings of
-the protocol models follow the review rows, and rows E1 to E3 come from the
+in the last column exist, and a bench case or layout check marked planned
+has no run yet. A case that names a patch in tests/cases was also run on the
+RTL with that patch applied, and it failed there. The findings of the
+protocol models follow the review rows, and rows E1 to E3 come from the
 bench runs on the RTL.
 
 .. list-table::
@@ -160,7 +160,11 @@ bench runs on the RTL.
        it again with the close or drop of the event ahead and a lap drop
        of its own cycle on the una page. A dropped connection's event
        changes neither una nor any page count (4.6, rule 7).
-     - lap, a late acknowledgment of a lapped connection (planned)
+     - lap, late acknowledgments of 16 lapped connections, one a cycle
+       across the cycle of their drop, then a refilled page shared by a
+       connection that moves on and one that stays and retransmits from
+       it. Fails with the drop of the same cycle left out of K3 and K4
+       (patch ``ack_lap_drop_same_cycle``).
    * - C2
      - The reset is asserted asynchronously into synchronous-reset logic.
        Some ``rr_out_data`` flops clear while ``rr_out_valid`` still
@@ -170,7 +174,13 @@ bench runs on the RTL.
      - Two plain flops follow the reset synchronizer's asynchronous pair,
        and every synchronous reset comes from the last one, so assertion is
        a timed path (3.2).
-     - resets, and the reset assertion paths timed in both modes (planned)
+     - reset_pulses, pulses of 1 to 3 ns of each reset in mid-traffic with
+       an answer or a passing beat on ``rr_out``, each answer and egress beat
+       checked exactly. Fails when the reset comes from the asynchronous
+       pair and ``rr_out_data`` clears on it ahead of ``rr_out_valid``
+       (patch ``reset_ring_output_early``), which stands in for the path
+       delays that a simulation without delays lacks. The reset assertion
+       paths timed in both modes (planned).
    * - C3
      - After one access both toggles are 1, a core reset alone clears only
        the core toggle, and the core half waits for ever. With the other
@@ -180,8 +190,11 @@ bench runs on the RTL.
      - Each half sends its reset state across as a level. While the other
        half is or was in reset, a half clears its toggle and ends the
        request with ERROR, and both restart only when both are clear (3.3).
-     - resets, each reset alone after an odd and an even number of
-       accesses, with pulses of 1 to 3 ns (planned)
+     - reset_pulses, each reset alone after an odd and an even number of
+       served requests, with pulses of 1 to 3 ns, cutting a write in
+       service and meeting a write in the first cycle after the reset.
+       Fails when the core keeps its toggle while the ring is in reset
+       (patch ``regs_toggle_kept``).
    * - C4
      - Lane 0 stalls with 71 words of connection 5 left. The writer laps
        connection 5, software reopens it, which clears ``dropped``, and
@@ -191,8 +204,10 @@ bench runs on the RTL.
      - An open is held until no lane slot, segment, issued read or FIFO
        entry belongs to the connection (4.6, rule 11).
      - config, a reopen after a lap while the old segment is stalled, and a
-       reopen of a live connection whose pages an older connection holds,
-       which fails when the open does not wait for the lanes
+       reopen of a live connection whose pages an older connection holds.
+       The second fails when the open does not wait for the lanes (patch
+       ``open_without_lane_wait``). The first still passes then, because
+       the freed-page test of rule 8 also cuts the old segment.
    * - C5
      - A rewind queues a segment from page 10 behind a stalled lane. A late
        acknowledgment moves una to page 20 and page 10 is freed, and the
@@ -201,16 +216,21 @@ bench runs on the RTL.
      - Every issue compares its word with the current tail and ends the
        segment with ``egN_abort`` on a freed page, without dropping the
        connection (4.6, rule 8).
-     - rewind, a late acknowledgment while a retransmission waits in a
-       stalled lane (planned)
+     - rewind and lap, a late acknowledgment while a retransmission waits
+       in a stalled lane, then the writer refills the freed pages. Fails
+       when the lane issues without a page test (patch
+       ``lane_no_page_test``). With only the tail compare taken out it
+       still passes, because the stale mark of F4 also cuts the segment.
    * - C6
      - Four timeouts between two picks step ``rewind_gen`` round to
        ``rewind_seen``, and the next pick does not restart at una.
      - medium
      - ``rewind_seen`` is mirrored in the table, and ``rewind_gen`` steps
        only when the two are equal, so pending rewinds merge (4.6, rule 3).
-     - rewind, four and five timeouts between picks with the lane stalled
-       (planned)
+     - rewind, four and five timeouts between picks with the lane stalled,
+       and the restart at una within the first segment picked after them.
+       Four fail when ``rewind_gen`` steps on every rewind (patch
+       ``rewind_gen_unmerged``).
    * - F2
      - After a timeout a rewound segment also carries words never sent. A
        late acknowledgment frees its first page, the segment is aborted

@@ -11,7 +11,7 @@ module tfe_tb;
   // read issue, as the specification states it.
   localparam int     ACK_TO_ISSUE_CYCLES = 14;
   localparam int     BANK_LATENCY_LIMIT  = 6;
-  localparam longint WATCHDOG_CYCLES     = 40000;
+  localparam longint WATCHDOG_CYCLES     = 100000;
   localparam real    RR_HALF_PERIOD      = 5.0;
 
   // ==========================================================================
@@ -1152,10 +1152,14 @@ module tfe_tb;
     print_conn(b);
     print_conn(c);
     check_counters();
+    check_status(40);
     check_status(43);
 
     // pages of a queued retransmission freed and refilled
     queued_retransmission(44);
+
+    // late acknowledgments in the cycle of the drop
+    late_ack_at_drop();
   endtask
 
   // ==========================================================================
@@ -1329,7 +1333,6 @@ module tfe_tb;
 
   task automatic test_rewind();
     tfe_conn     conn;
-    tfe_conn     d;
     logic [31:0] value;
 
     set_ready(100);
@@ -1382,26 +1385,417 @@ module tfe_tb;
     check_status(5);
     check_counters();
 
-    // four timeouts while the connection cannot be picked: the lane is
-    // stalled with a segment queued in its slot, so no pick takes effect
-    conn_open_here(6, 32'h0600_0000, 4095, d);
+    // four and five timeouts while the lane is stalled
+    timeouts_between_picks(6, 4);
+    timeouts_between_picks(8, 5);
+
+    queued_retransmission(7);
+  endtask
+
+  // ==========================================================================
+  // Review cases C1 to C6
+  // ==========================================================================
+
+  // Ring access with a short time-out, for requests that a ring reset may lose
+  task automatic ring_access(input bit [1:0] op, input bit [21:0] address, input logic [31:0] data, input bit at_once,
+                             output bit answered, output bit [1:0] status, output logic [31:0] value);
+    logic [63:0] answer;
+    int          delay;
+    rr_request(rr_beat(op, 0, RR_PENDING, address, data), 30, at_once, answered, answer, delay);
+    status = answer[55:54];
+    value  = answer[31:0];
+    if (answered && (answer[63:62] != op || answer[61:56] != 0 || answer[53:32] != address || status == RR_PENDING))
+      fail($sformatf("register ring answer %016h does not match request op %0d address %06h", answer, op, address));
+    if (answered && op == RR_READ && status != RR_OK && value != 0)
+      fail($sformatf("read of %06h answered with status %0d carries %08h, expected 0", address, status, value));
+  endtask
+
+  task automatic pulse_reset(input bit ring, input real width);
+    if (ring) begin
+      rr_rst_n = 0;
+      #(width);
+      rr_rst_n = 1;
+    end
+    else begin
+      rst_n = 0;
+      #(width);
+      rst_n = 1;
+    end
+  endtask
+
+  // Wait out a reset of either domain until the ring serves requests again
+  task automatic settle_after_reset();
+    wait_cycles(40);
+    repeat (6)
+      @(posedge rr_clk);
+  endtask
+
+  // C2: resets asserted in mid-traffic with short pulses. Every egress beat is
+  // checked by the scoreboard, and every ring answer must be exact: a read of
+  // ID carries the ID when OK and 0 otherwise, a passing beat is forwarded
+  // unchanged or lost.
+  task automatic reset_pulses_in_traffic();
+    int          ids[$];
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    logic [63:0] answer;
+    logic [63:0] passing;
+    int          delay;
+    longint      beats_before;
+    logic [31:0] id_value;
+
+    id_value = {16'h7FE0, 8'(num_banks), 8'h01};
+    clean_start();
+    ids = '{9, 11};
+    for (int width = 1; width <= 3; width++) begin
+      set_ready(70);
+      start_traffic(ids, 32'h0900_0000 + 32'(width) * 32'h0010_0000);
+      wait_cycles(300);
+
+      // core pulse while beats wait on every lane and a read is in service
+      fork
+        ring_access(RR_READ, REG_ID, 32'd0, 0, answered, status, value);
+        begin
+          @(posedge rr_clk);
+          @(posedge rr_clk);
+          @(posedge clk);
+          #(0.2 * real'(width) * period_ns);
+          pulse_reset(0, real'(width));
+        end
+      join
+      if (!answered)
+        fail($sformatf("read cut by a %0d ns core pulse got no answer", width));
+      else if (status == RR_OK && value != id_value)
+        fail($sformatf("read of ID cut by a %0d ns core pulse answered OK with %08h", width, value));
+      settle_after_reset();
+      foreach (ids[i])
+        if (model.conns[ids[i]] != null)
+          model.close(ids[i], cycle);
+
+      // ring pulse while an answer and then a passing beat are on rr_out
+      start_traffic(ids, 32'h0A00_0000 + 32'(width) * 32'h0010_0000);
+      wait_cycles(300);
+      beats_before = data_beats;
+      fork
+        ring_access(RR_READ, REG_ID, 32'd0, 0, answered, status, value);
+        begin
+          @(posedge rr_out_valid);
+          #(0.5 + 0.5 * real'(width));
+          pulse_reset(1, real'(width));
+        end
+      join
+      if (!answered)
+        fail($sformatf("answer on rr_out lost to a %0d ns ring pulse asserted after it left", width));
+      else if (status != RR_OK || value != id_value)
+        fail($sformatf("answer on rr_out under a %0d ns ring pulse: status %0d value %08h", width, status, value));
+      settle_after_reset();
+      passing = rr_beat(RR_WRITE, 3, RR_PENDING, 22'h00321, 32'hA5A5_0000 + 32'(width));
+      fork
+        rr_request(passing, 20, 0, answered, answer, delay);
+        begin
+          @(posedge rr_out_valid);
+          #(0.5 + 0.5 * real'(width));
+          pulse_reset(1, real'(width));
+        end
+      join
+      passing[61:56] = 6'd2;
+      if (!answered || answer != passing)
+        fail($sformatf("passing beat under a %0d ns ring pulse: answered %0b beat %016h", width, answered, answer));
+      settle_after_reset();
+      if (data_beats - beats_before < 100)
+        fail($sformatf("egress moved only %0d beats across a ring pulse", data_beats - beats_before));
+      reg_read(REG_ID, value);
+      if (value != id_value)
+        fail($sformatf("ID reads %08h after a %0d ns ring pulse", value, width));
+
+      stop_ingress();
+      set_ready(100);
+      wait_drained(ids, 3000, "core and ring pulses in traffic");
+      auto_ack_on = 0;
+      wait_cycles(20);
+      check_counters();
+      foreach (ids[i])
+        check_status(ids[i]);
+      core_reset_pulse(20.0);
+    end
+  endtask
+
+  // C3: each reset alone after an odd and an even number of served
+  // requests, cutting a write in service and meeting a write in the first
+  // cycle after the reset ends. A long reset of the same domain first clears
+  // both toggles, so the count of served requests sets their parity.
+  task automatic reset_after_accesses();
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    string       what;
+
+    for (int ring = 0; ring < 2; ring++)
+      for (int width = 1; width <= 3; width++)
+        for (int count = 1; count <= 2; count++) begin
+          // write cut in service
+          what = $sformatf("%0d ns %0s pulse after %0d accesses", width, ring ? "ring" : "core", count + 2);
+          if (ring == 0)
+            core_reset_pulse(20.0);
+          else begin
+            pulse_reset(1, 20.0);
+            settle_after_reset();
+          end
+          for (int i = 0; i < count; i++)
+            reg_read(REG_ID, value);
+          reg_read(REG_CTRL, old_value);
+          reg_read(REG_ID, value);
+          new_value = 32'(10 + 8 * ring + 2 * width + count);
+          fork
+            ring_access(RR_WRITE, REG_CTRL, new_value, 0, answered, status, value);
+            begin
+              @(posedge rr_clk);
+              @(posedge rr_clk);
+              #(0.9 * real'(width + count));
+              pulse_reset(ring, real'(width));
+            end
+          join
+          settle_after_reset();
+          if (ring == 0 && !answered)
+            fail($sformatf("%s: write cut by the pulse got no answer", what));
+          reg_read(REG_CTRL, value);
+          $display("%s, write in service: answered %0b status %0d, CTRL reads %0d", what, answered, status, value[6:0]);
+          if (ring == 0 && value[6:0] != 7'd91)
+            fail($sformatf("%s: CTRL reads %0d after a core reset", what, value[6:0]));
+          if (ring == 1 && answered && status == RR_OK && value[6:0] != new_value[6:0])
+            fail($sformatf("%s: write answered OK but CTRL reads %0d", what, value[6:0]));
+          if (ring == 1 && answered && status != RR_OK && value[6:0] != old_value[6:0])
+            fail($sformatf("%s: write answered %0d but CTRL reads %0d", what, status, value[6:0]));
+          model.set_mss(int'(value[6:0]));
+          model.settle_mss();
+
+          // write in the first cycle after the pulse
+          if (ring == 0)
+            core_reset_pulse(20.0);
+          else begin
+            pulse_reset(1, 20.0);
+            settle_after_reset();
+          end
+          for (int i = 0; i < count; i++)
+            reg_read(REG_ID, value);
+          reg_read(REG_CTRL, old_value);
+          new_value = 32'(40 + 8 * ring + 2 * width + count);
+          what      = $sformatf("%0d ns %0s pulse after %0d accesses", width, ring ? "ring" : "core", count + 1);
+          fork
+            first_cycle_write(ring ? old_value : 32'd91, new_value, ring[0], what);
+            begin
+              #(0.3);
+              pulse_reset(ring, real'(width));
+            end
+          join
+          model.settle_mss();
+        end
+    set_mss(91);
+    model.settle_mss();
+  endtask
+
+  // C1: late acknowledgments of connections that the writer laps, one event
+  // a cycle across the cycle of the drop. Each event is processed before the
+  // drop or discarded, never both, so a dropped connection shows una either
+  // unchanged or moved by its event, and no page count changes after the drop.
+  // Two connections then share the refilled page, and the one that stays must
+  // keep it held.
+  task automatic late_ack_at_drop();
+    tfe_conn     live_conn;
+    tfe_conn     b;
+    tfe_conn     c;
+    tfe_conn     victim;
+    tfe_conn     victims[$];
+    int          ids[$];
+    int          drop_word;
+    int          processed;
+    int          discarded;
+    int          moved_word;
+    longint      accepted[$];
+    longint      drop_cycle;
+    longint      acks_before;
+    logic [31:0] value;
+
+    clean_start();
+    conn_open_here(100, 32'h6400_0000, 4095, live_conn);
+    reg_write(REG_OPEN_SEQ, 32'h6500_0000);
+    model.open_seq = 32'h6500_0000;
+    reg_write(REG_OPEN_WND, 32'd40);
+    model.open_wnd = 40;
+    for (int i = 0; i < 16; i++) begin
+      victim = model.open(101 + i, cycle);
+      reg_write(REG_CONN_CMD, 32'h100 | 32'(101 + i));
+      victim.answer_cycle = cycle;
+      model.release_holds(101 + i, cycle);
+      send_beats(1, 1);
+      victims.push_back(victim);
+      ids.push_back(101 + i);
+    end
+    send_beats(60, 4);
+    auto_conns  = '{100};
+    auto_ack_on = 1;
+    wait_drained(ids, 1000, "connections to be lapped");
+    foreach (victims[i])
+      if (victims[i].delivered != 40 || model.epoch_page(victims[i].base_abs) != 0)
+        fail($sformatf("connection %0d sent %0d words from write %0d, expected 40 from page 0", ids[i],
+                       victims[i].delivered, victims[i].base_abs));
+
+    // one late acknowledgment a cycle around the drop of page 0
+    drop_word = (model.num_pages - 1) * PAGE_WORDS;
+    run_ingress(100, 4);
+    while (model.head_words() < drop_word - 12)
+      @(posedge clk);
+    auto_ack_on = 0;
+    while (ack_have)
+      @(posedge clk);
+    foreach (victims[i])
+      ack_queue.push_back(ack_event(EVENT_ACK, ids[i], 0, 0, victims[i].seq_of(36)));
+    acks_before = acks_accepted;
+    drop_cycle  = -1;
+    while (ack_queue.size() > 0 || ack_have || drop_cycle < 0) begin
+      @(posedge clk);
+      if (acks_accepted != acks_before) begin
+        accepted.push_back(cycle);
+        acks_before = acks_accepted;
+      end
+      if (drop_cycle < 0 && model.head_words() > drop_word)
+        drop_cycle = cycle;
+    end
+
+    auto_ack_on = 1;
+
+    // stop in the first page of the next lap and open two holders there
+    while (model.head_words() < model.ring_words + 4)
+      @(posedge clk);
+    stop_ingress();
+    wait_cycles(60);
+    foreach (victims[i])
+      if (!victims[i].dropped)
+        fail($sformatf("connection %0d not lapped", ids[i]));
+    processed = 0;
+    discarded = 0;
+    foreach (victims[i]) begin
+      reg_read(REG_CONN_STATUS + 22'(ids[i]), value);
+      moved_word = model.ring_word(victims[i].base_abs + 36);
+      if (value[31:30] != 2'b11)
+        fail($sformatf("connection %0d status %08h, expected open and dropped", ids[i], value));
+      if (value[12:0] == 13'(moved_word) && value[25:13] == 13'd0) begin
+        processed++;
+        if (victims[i].una != 36) begin
+          model.ack_discarded--;
+          victims[i].una = 36;
+          victims[i].wnd = 0;
+        end
+      end
+      else if (value[12:0] == 13'(model.ring_word(victims[i].base_abs)) && value[25:13] == 13'd40) begin
+        discarded++;
+        if (victims[i].una != 0) begin
+          model.ack_discarded++;
+          victims[i].una = 0;
+          victims[i].wnd = 40;
+        end
+      end
+      else
+        fail($sformatf("connection %0d status %08h after its late acknowledgment: una neither kept nor moved",
+                       ids[i], value));
+      $display("late acknowledgment of connection %0d accepted %0d cycles from the drop: %0s", ids[i],
+               (i < accepted.size()) ? accepted[i] - drop_cycle : 9999,
+               (value[12:0] == 13'(moved_word)) ? "processed" : "discarded");
+    end
+    $display("late acknowledgments across the drop: %0d processed, %0d discarded", processed, discarded);
+    if (processed == 0 || discarded == 0)
+      fail("late acknowledgments did not straddle the drop of their page");
+    check_counters();
+
+    // page 0 of the new lap held by b, which moves on, and by c, which stays
+    conn_open_here(120, 32'h7800_0000, 4095, b);
+    conn_open_here(121, 32'h7900_0000, 4095, c);
+    auto_conns = '{100, 120};
+    send_beats(300, 0);
+    wait_cycles(300);
+    if (c.base_abs < 0 || model.epoch_page(c.base_abs) % model.num_pages != 0)
+      fail($sformatf("connection 121 started outside page 0 (write %0d)", c.base_abs));
+    if (b.una < 2 * PAGE_WORDS)
+      fail($sformatf("connection 120 did not move past page 0 (una %0d)", b.una));
+    check_reg(REG_TAIL, model.tail_page % model.num_pages, 32'hFF, "TAIL while connection 121 holds page 0");
+    check_status(121);
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 121, 0, 0, 32'd0));
+    for (int i = 0; i < 600 && c.restarts == 0; i++)
+      @(posedge clk);
+    if (c.restarts == 0)
+      fail("connection 121 did not retransmit from the page it holds after a timeout");
+    if (c.aborts != 0)
+      fail("connection 121 aborted a segment on the page it holds");
+    set_ready(100);
+    wait_drained('{100, 120, 121}, 3000, "page shared after late acknowledgments");
+    auto_ack_on = 0;
+    wait_cycles(30);
+    print_conn(b);
+    print_conn(c);
+    check_counters();
+    foreach (ids[i])
+      check_status(ids[i]);
+    check_status(121);
+    check_reg(REG_TAIL, model.tail_page % model.num_pages, 32'hFF, "TAIL after the shared page");
+  endtask
+
+  // C6: timeouts between two picks of a connection whose lane is stalled.
+  // The lane and its slot may hold segments picked before the timeouts, so
+  // the restart at una must come within the next segment after those.
+  task automatic timeouts_between_picks(input int id, input int timeouts);
+    tfe_conn conn;
+    int      una;
+    int      starts;
+    int      first_words[$];
+    longint  last_start;
+
+    conn_open_here(id, 32'h0600_0000 + 32'(timeouts) * 32'h0100_0000, 4095, conn);
+    send_beats(60, 0);
+    wait_cycles(60);
+    una = 20;
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16'hFFFF, conn.seq_of(una)));
+    wait_cycles(30);
     set_ready(0);
     send_beats(300, 0);
     wait_cycles(200);
-    for (int i = 0; i < 4; i++) begin
-      ack_queue.push_back(ack_event(EVENT_TIMEOUT, 6, 0, 0, 32'd0));
+    for (int i = 0; i < timeouts; i++) begin
+      ack_queue.push_back(ack_event(EVENT_TIMEOUT, id, 0, 0, 32'd0));
       wait_cycles(10);
     end
     wait_cycles(100);
+    if (conn.restarts != 0)
+      fail($sformatf("connection %0d restarted while its lane was stalled", id));
+    starts     = 0;
+    last_start = segment_cycle[id];
     set_ready(100);
-    for (int i = 0; i < 1500 && d.restarts == 0; i++)
+    for (int i = 0; i < 1500 && conn.restarts == 0; i++) begin
       @(posedge clk);
-    if (d.restarts == 0)
-      fail("four timeouts between picks gave no retransmission from una");
-    wait_drained('{6}, 2000, "four timeouts");
-    print_conn(d);
+      if (segment_cycle[id] != last_start) begin
+        last_start = segment_cycle[id];
+        starts++;
+        first_words.push_back(segment_word[id]);
+      end
+    end
+    $display("%0d timeouts between picks: restart %0d after %0d segment starts, first words %p", timeouts,
+             conn.restarts, starts, first_words);
+    if (conn.restarts == 0)
+      fail($sformatf("%0d timeouts between picks gave no retransmission from una", timeouts));
+    else if (starts > 4)
+      fail($sformatf("%0d timeouts between picks: restart at una only at segment start %0d", timeouts, starts));
+    else if (segment_word[id] != una)
+      fail($sformatf("%0d timeouts between picks: restart at word %0d, una %0d", timeouts, segment_word[id], una));
+    wait_drained('{id}, 2000, $sformatf("%0d timeouts", timeouts));
+    print_conn(conn);
+    check_status(id);
+  endtask
 
-    queued_retransmission(7);
+  // Run: short reset pulses (C2, C3)
+  task automatic test_reset_pulses();
+    reset_pulses_in_traffic();
+    reset_after_accesses();
   endtask
 
   // ==========================================================================
@@ -1463,6 +1857,7 @@ module tfe_tb;
       "lap":          test_lap();
       "config":       test_config();
       "rewind":       test_rewind();
+      "reset_pulses": test_reset_pulses();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
