@@ -61,6 +61,24 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R005
+     - 2704c28
+     - global placement, stopped
+     - -153 (floorplan)
+     - -5,590 (floorplan)
+     - -
+     - -
+     - -
+     - -
+   * - R006
+     - ea9f97a
+     - placement, 16 banks
+     - -353
+     - -1,536,000
+     - -13.2 (ideal clocks)
+     - -
+     - -
+     - 44,729 (cells and macros)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
