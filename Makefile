@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : Nosean-TFE build, from RTL to placement
+# Makefile : Nosean-TFE build, from RTL to sign-off
 # ==============================================================================
 
 NUM_BANKS ?= 16
@@ -32,8 +32,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan place cts route finish views signoff model sim test elaborate \
-        counts check-floorplan check-floorplan-selftest early clean
+.PHONY: synth floorplan place cts grt route finish eco views checks signoff model sim test \
+        elaborate counts check-floorplan check-floorplan-selftest early clean FORCE
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -55,9 +55,122 @@ place: floorplan
 	cp $(RESULTS)/3_place.odb $(LEVEL_DIR)/placed.odb
 	cp $(RESULTS)/3_place.sdc $(LEVEL_DIR)/placed.sdc
 
-cts route finish views signoff:
-	@echo "$@: this stage is not in the flow yet; the flow ends at placement"
+# ------------------------------------------------------------------------------
+# Stages after placement
+# ------------------------------------------------------------------------------
+
+# Each stage writes its database under $(LEVEL_DIR) and runs again only when
+# the content of one of its inputs changes. A stage's .inputs file holds the
+# checksums of its inputs and is rewritten only when they differ.
+$(LEVEL_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc &:
+	$(MAKE) --no-print-directory place
+
+# Clock tree
+$(LEVEL_DIR)/cts.inputs: $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk \
+                         flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc
+
+$(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.inputs
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(LEVEL_DIR)/cts.sdc
+
+cts: $(LEVEL_DIR)/cts.odb
+
+# Global route
+$(LEVEL_DIR)/grt.inputs: $(LEVEL_DIR)/cts.odb flow/config.mk \
+                         flow/grt_pre.tcl flow/grt_post.tcl
+
+$(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(LEVEL_DIR)/grt.sdc
+
+grt: $(LEVEL_DIR)/grt.odb
+
+# Detailed route and fill cells
+$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk
+
+$(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(LEVEL_DIR)/route.sdc
+
+route: $(LEVEL_DIR)/route.odb
+
+# Metal fill, final report and GDS
+FINAL_DIR := $(LEVEL_DIR)/final
+
+$(LEVEL_DIR)/finish.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/final_pre.tcl \
+                            flow/layer_rc.tcl
+
+$(FINAL_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/finish.inputs
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(RESULTS)/1_2_yosys.v $(LEVEL_DIR)/synth.v
+	cp $(RESULTS)/6_final.odb $@
+
+finish: $(FINAL_DIR)/$(DESIGN).odb
+
+# ECO on the routed database, in a flow variant of its own
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_DIR     := $(LEVEL_DIR)/eco
+
+$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
+                         flow/final_pre.tcl $(wildcard eco/*)
+
+$(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/$(DESIGN).sdc
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+eco: $(ECO_DIR)/$(DESIGN).odb
+
+# Hand-off views, one timing session for each corner
+VIEWS_DIR := $(LEVEL_DIR)/views
+
+$(LEVEL_DIR)/views.inputs: $(FINAL_DIR)/$(DESIGN).odb flow/config.mk flow/views.tcl \
+                           flow/pin_order.tcl constraints/func.sdc
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(LEVEL_DIR)/views.inputs
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	        VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/pin_order.tcl) RUN_LOG_NAME_STEM=7_pin_order \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN).sdc
+	test -s $(VIEWS_DIR)/$(DESIGN).lef
+
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The project's own checks of the targets that the sign-off command does not
+# measure. It fails until they are written.
+checks:
+	@echo "checks: the project's own sign-off scripts are not written yet"
 	@exit 1
+
+signoff: finish eco views
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory checks
 
 # ------------------------------------------------------------------------------
 # Checks

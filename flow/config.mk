@@ -81,3 +81,20 @@ export MAX_ROUTING_LAYER = M7
 # target density is kept low enough to let the units spread to their pins.
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL instead, after the macro branch is built
+# and the port delays are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/func.sdc
+
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Hold is repaired 10 ps past zero, since the flow's slack differs from the
+# extracted one by a few ps at the fast corner.
+export HOLD_SLACK_MARGIN = 10

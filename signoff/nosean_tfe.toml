@@ -11,7 +11,7 @@ patience = 4
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/nosean_tfe/synth/nosean_tfe.v"
+synth = "build/nosean_tfe/synth.v"
 odb   = "build/nosean_tfe/final/nosean_tfe.odb"
 gds   = "build/nosean_tfe/final/nosean_tfe.gds"
 

@@ -1,0 +1,332 @@
+# ==============================================================================
+# cts_post.tcl : macro clock branch, port budgets and repair
+# ==============================================================================
+
+global macro_clock_pins
+set ::clock_tree_built 1
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Offset window of the macros ahead of their registers, in ps
+set window_low  60.0
+set window_high 130.0
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Mean register latency of a clock at each corner, in ps
+proc register_means {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [dict map {corner seconds} $means {expr {$seconds * 1e12}}]
+}
+
+# Latency of one clock pin at each corner, in ps, midway between early and late
+proc pin_latency {pin clock} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $clock]} {
+        error "cts: [sta::get_full_name $pin] is not reached by $clock"
+    }
+    return [dict map {corner seconds} [dict get $found $clock] {expr {$seconds * 1e12}}]
+}
+
+# How far each macro clock pin is ahead of the mean register, by corner
+proc macro_offsets {pins} {
+    set means [register_means clk]
+    set offsets {}
+    foreach entry $pins {
+        set name [join $entry /]
+        dict for {corner latency} [pin_latency [sta::find_pin $name] clk] {
+            dict set offsets $name $corner [expr {[dict get $means $corner] - $latency}]
+        }
+    }
+    return $offsets
+}
+
+proc offset_range {offsets corner} {
+    set values {}
+    dict for {name corners} $offsets {
+        lappend values [dict get $corners $corner]
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A clock buffer on a new net of its own, driven from the given net.
+# Returns the buffer's output iterm.
+proc clock_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return [$inst findITerm Y]
+}
+
+# A delay buffer between a net and the head of a branch; returns the new
+# head.
+proc add_delay {head suffix x y input_net} {
+    set delay [clock_buffer macro_clock_delay_$suffix BUFx2_ASAP7_75t_L $x $y $input_net]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [$delay getNet]
+    return [$delay getInst]
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Port delays count from the mean register arrival, so the constraints are
+# read again now that the tree exists. SDC_FILE is unset in this stage. The
+# macros are no part of the mean, so their branch can follow.
+source $::env(FUNCTIONAL_SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Macro clock branch
+# ------------------------------------------------------------------------------
+
+# A second clock_tree_synthesis in one session stops with CTS-0065, and the
+# resizer's buffering of one long net gave a 700 ps spread, so the branch is
+# built here. A root buffer at the clk port drives one trunk buffer for each
+# half of the core, and each trunk drives a leaf buffer at every group of
+# macro clock pins, which is a bank pair's channel or a state macro pair.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set port_box   [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x     [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y     [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]
+
+set root [clock_buffer macro_clock_root BUFx12_ASAP7_75t_L $root_x $root_y $clock_net]
+
+# Pin groups, gathered west to east from pins within 25 um of a group's first
+set group_reach [ord::microns_to_dbu 25.0]
+set located {}
+foreach entry $macro_clock_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    lappend located [list $x $y $iterm]
+}
+set groups {}
+foreach pin [lsort -integer -index 0 $located] {
+    lassign $pin x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+            lset groups $index end+1 $pin
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend groups [list $pin]
+    }
+}
+
+# Trunks and leaves
+set trunks [dict create \
+    west [clock_buffer macro_clock_west BUFx12_ASAP7_75t_L $root_x $root_y [$root getNet]] \
+    east [clock_buffer macro_clock_east BUFx12_ASAP7_75t_L $root_x $root_y [$root getNet]]]
+set side_x {west {} east {}}
+set leaves {}
+set index 0
+foreach group $groups {
+    set xs [lmap pin $group {lindex $pin 0}]
+    set ys [lmap pin $group {lindex $pin 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set side [expr {$x < $root_x ? "west" : "east"}]
+    dict lappend side_x $side $x $y
+    set leaf [clock_buffer macro_clock_leaf_$index BUFx4_ASAP7_75t_L $x $y \
+        [[dict get $trunks $side] getNet]]
+    foreach pin $group {
+        [lindex $pin 2] connect [$leaf getNet]
+    }
+    lappend leaves [list [$leaf getInst] [lmap pin $group {[lindex $pin 2] getName}]]
+    incr index
+}
+
+# Each trunk buffer stands at the centre of its leaves.
+dict for {side trunk} $trunks {
+    set points [dict get $side_x $side]
+    if {![llength $points]} continue
+    set xs [lmap {x y} $points {set x}]
+    set ys [lmap {x y} $points {set y}]
+    [$trunk getInst] setLocation \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+puts "cts: macro branch with [llength $groups] leaf buffers for [llength $macro_clock_pins] pins"
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+
+# Leaves near the trunks are early. Each gets delay buffers ahead of it until
+# it comes within half a buffer of the latest leaf at the slow corner.
+set leaf_step 18.0
+set latencies {}
+foreach leaf $leaves {
+    lassign $leaf inst pins
+    set latest 0.0
+    foreach name $pins {
+        set latest [expr {max($latest, [dict get [pin_latency [sta::find_pin $name] clk] slow])}]
+    }
+    lappend latencies $latest
+}
+set target [tcl::mathfunc::max {*}$latencies]
+set balance 0
+foreach leaf $leaves latency $latencies {
+    set head [lindex $leaf 0]
+    set count [expr {int(round(($target - $latency) / $leaf_step))}]
+    set input_net [[$head findITerm A] getNet]
+    lassign [$head getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set head [add_delay $head balance_$balance $x $y $input_net]
+        incr balance
+    }
+}
+puts [format "cts: %d balance buffers bring the leaves within %.1f ps of %.1f ps at slow" \
+    $balance [expr {$leaf_step / 2}] $target]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Branch delay
+# ------------------------------------------------------------------------------
+
+# The branch is shorter than the register tree, so delay buffers go in ahead
+# of its root. One buffer is measured first, and the count is then chosen so
+# that the slow corner's earliest macro ends below the upper bound while the
+# fast corner's latest stays above the lower bound. The fast corner gains
+# only about half the delay of the slow one.
+set slow_aim 120.0
+set fast_aim 65.0
+set head [$root getInst]
+set delays 0
+
+set before [macro_offsets $macro_clock_pins]
+puts [format "cts: branch without delay, slow %6.1f to %6.1f ps, fast %6.1f to %6.1f ps" \
+    {*}[offset_range $before slow] {*}[offset_range $before fast]]
+lassign [offset_range $before slow] slow_low slow_high
+lassign [offset_range $before fast] fast_low fast_high
+if {$slow_high > $window_high && $fast_low > $window_low} {
+    set head [add_delay $head $delays $root_x $root_y $clock_net]
+    incr delays
+    estimate_parasitics -placement
+    set after [macro_offsets $macro_clock_pins]
+    set slow_step [expr {$slow_high - [lindex [offset_range $after slow] 1]}]
+    set fast_step [expr {$fast_low - [lindex [offset_range $after fast] 0]}]
+    puts [format "cts: one delay buffer takes %.1f ps at slow and %.1f ps at fast" $slow_step $fast_step]
+    set wanted [expr {int(ceil(($slow_high - $slow_aim) / $slow_step))}]
+    set allowed [expr {int(floor(($fast_low - $fast_aim) / $fast_step))}]
+    set count [expr {max(1, min($wanted, $allowed))}]
+    while {$delays < $count} {
+        set head [add_delay $head $delays $root_x $root_y $clock_net]
+        incr delays
+    }
+    estimate_parasitics -placement
+}
+set offsets [macro_offsets $macro_clock_pins]
+puts [format "cts: branch with %d delay buffers, slow %6.1f to %6.1f ps, fast %6.1f to %6.1f ps" \
+    $delays {*}[offset_range $offsets slow] {*}[offset_range $offsets fast]]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_timing_helper
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+set offsets [macro_offsets $macro_clock_pins]
+set misses 0
+puts "cts: macro clock offsets ahead of the mean clk register, ps"
+dict for {name corners} $offsets {
+    set line [format "cts:   %-44s" $name]
+    dict for {corner offset} $corners {
+        append line [format "  %s %6.1f" $corner $offset]
+        if {$offset < $window_low || $offset > $window_high} {
+            incr misses
+            append line " outside"
+        }
+    }
+    puts $line
+}
+puts "cts: $misses macro offsets outside $window_low to $window_high ps"
+
+# Registers on port paths, found from each port through buffers and
+# inverters only, since every port register stands next to its pin
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master findMTerm CLK] ne "NULL"} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                if {![regexp {^(BUF|INV)} [$master getName]]} continue
+                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+                if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                    lappend nets [[$inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+set port_cells [port_registers]
+puts "cts: [llength $port_cells] port registers"
+
+foreach clock {clk rr_clk} {
+    set means [register_means $clock]
+    set worst {}
+    set count 0
+    foreach name $port_cells {
+        set pin [sta::find_pin $name/CLK]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $found $clock]} continue
+        incr count
+        dict for {corner seconds} [dict get $found $clock] {
+            set skew [expr {abs($seconds * 1e12 - [dict get $means $corner])}]
+            if {![dict exists $worst $corner] || $skew > [dict get $worst $corner]} {
+                dict set worst $corner $skew
+            }
+        }
+    }
+    dict for {corner mean} $means {
+        set skew [expr {[dict exists $worst $corner] ? [dict get $worst $corner] : 0.0}]
+        puts [format "cts: %-6s %-4s mean register latency %6.1f ps, %5d port registers within %5.1f ps (limit 30)" \
+            $clock $corner $mean $count $skew]
+    }
+}
+
+report_check_types -max_slew -violators
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,95 @@
+# ==============================================================================
+# eco.tcl : timing repair or given edits on the routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Sign-off's own parasitics are read when a sign-off run has left them, and
+# the database is extracted here otherwise. The one rule set serves both
+# corners.
+set signoff_parasitics $::env(PROJECT_DIR)/build/signoff/full/parasitics
+foreach corner $::env(CORNERS) {
+    set spef $signoff_parasitics/$corner.spef
+    if {![file exists $spef]} {
+        set spef $::env(RESULTS_DIR)/6_0_eco.spef
+        if {![file exists $spef]} {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $::env(RCX_RULES)
+            write_spef $spef
+        }
+    }
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# Every instance's master and location before the edits, so the nets whose
+# pins changed or moved can be found after them.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set edits $::env(PROJECT_DIR)/eco/edits.tcl
+if {[file exists $edits]} {
+    source $edits
+} else {
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+}
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets touched by the edits"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+# A database with no touched net is already routed, so the router is not run
+# again.
+if {[dict size $touched] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+        -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
