@@ -106,7 +106,7 @@ route: $(LEVEL_DIR)/route.odb
 FINAL_DIR := $(LEVEL_DIR)/final
 
 $(LEVEL_DIR)/finish.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/final_pre.tcl \
-                            flow/layer_rc.tcl
+                            flow/final_post.tcl flow/layer_rc.tcl
 
 $(FINAL_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/finish.inputs
 	$(ORFS) do-finish do-gds
@@ -124,7 +124,7 @@ ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_DIR     := $(LEVEL_DIR)/eco
 
 $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
-                         flow/final_pre.tcl $(wildcard eco/*)
+                         flow/final_pre.tcl flow/final_post.tcl $(wildcard eco/*)
 
 $(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)

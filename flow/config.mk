@@ -98,3 +98,22 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Hold is repaired 10 ps past zero, since the flow's slack differs from the
 # extracted one by a few ps at the fast corner.
 export HOLD_SLACK_MARGIN = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The stock global route stops the stage on any overflow, since
+# GLOBAL_ROUTE_ARGS carries no -allow_congestion, so detailed routing starts
+# only from a global route without overflow. Antennas are repaired in
+# POST_GLOBAL_ROUTE_TCL instead of the stock step.
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_post.tcl
