@@ -23,6 +23,7 @@ proc register_means {clock} {
 
 # Latency of one clock pin at each corner, in ps, midway between early and late
 proc pin_latency {pin clock} {
+    sta::worst_slack_cmd max
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $found $clock]} {
         error "cts: [sta::get_full_name $pin] is not reached by $clock"

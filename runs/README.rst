@@ -43,6 +43,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 78,765 core
+   * - R003
+     - e2d54c4+
+     - clock tree, before repair
+     - -1,355
+     - -773,086
+     - -
+     - -
+     - -
+     - 45,553
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
