@@ -109,6 +109,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # extracted one by a few ps at the fast corner.
 export HOLD_SLACK_MARGIN = 10
 
+# The last-gasp pass of setup repair ran for hours on the R003 placement
+# without moving the worst path, so it is left out.
+export SKIP_LAST_GASP = 1
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
