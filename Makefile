@@ -103,3 +103,6 @@ test: elaborate sim
 
 clean:
 	rm -rf $(ORFS_WORK) $(LEVEL_DIR)
+
+include scripts/checks.mk
+include scripts/ci.mk

@@ -99,6 +99,65 @@ foreach inst [concat $banks $states] {
 judge macro_fixed [expr {[llength $loose] == 0}] "[llength $loose] macros not fixed"
 
 # ------------------------------------------------------------------------------
+# Macro legality
+# ------------------------------------------------------------------------------
+
+# Every block instance, whatever its master, is held to the core, to the
+# manufacturing grid and clear of every other one. The kit's grid is one
+# database unit, so the grid item can only fail on another kit.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set grid 1
+if {[$tech hasManufacturingGrid]} {
+    set grid [$tech getManufacturingGrid]
+}
+
+set outside  {}
+set off_grid {}
+set unplaced {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside [$inst getName]
+    }
+    foreach value [concat [$inst getOrigin] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        if {$value % $grid} {
+            lappend off_grid [$inst getName]
+            break
+        }
+    }
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+        lappend unplaced "[$inst getName] [$inst getPlacementStatus]"
+    }
+}
+
+set overlaps {}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set box [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set other [[lindex $macros $j] getBBox]
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+            [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend overlaps "[[lindex $macros $i] getName] on [[lindex $macros $j] getName]"
+        }
+    }
+}
+
+judge macro_inside_core [expr {[llength $outside] == 0}] \
+    "[llength $outside] of [llength $macros] macros beyond the core [lrange $outside 0 4]"
+judge macro_overlap [expr {[llength $overlaps] == 0}] \
+    "[llength $overlaps] overlapping macro pairs [lrange $overlaps 0 4]"
+judge macro_grid [expr {[llength $off_grid] == 0}] \
+    "[llength $off_grid] macros off the [um $grid] um manufacturing grid [lrange $off_grid 0 4]"
+judge macro_status [expr {[llength $unplaced] == 0}] \
+    "[llength $unplaced] macros neither PLACED, FIRM nor LOCKED [lrange $unplaced 0 4]"
+
+# ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
 
@@ -124,14 +183,39 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     incr rows_in [inside_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set cells_in 0
+
+# Global placement leaves cells over the macros and between the rows until
+# legalization moves each onto a row. Before that, only the cells that the
+# floorplan fixed are judged, and the rows hold the keep-out.
+set row_heights {}
+foreach row [$block getRows] {
+    dict set row_heights [[$row getBBox] yMin] 1
+}
+set fixed_in   0
+set movable_in 0
+set off_row    0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
-    incr cells_in [inside_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![dict exists $row_heights [$box yMin]]} {
+        incr off_row
+    }
+    if {[inside_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        if {[$inst isFixed]} {
+            incr fixed_in
+        } else {
+            incr movable_in
+        }
+    }
 }
 judge keepout_rows [expr {$rows_in == 0}] "$rows_in rows within 1 um of a macro"
-judge keepout_cells [expr {$cells_in == 0}] "$cells_in cells within 1 um of a macro"
+if {$off_row == 0} {
+    set cells_in [expr {$fixed_in + $movable_in}]
+    judge keepout_cells [expr {$cells_in == 0}] "$cells_in cells within 1 um of a macro"
+} else {
+    judge keepout_cells [expr {$fixed_in == 0}] \
+        "$fixed_in fixed cells within 1 um of a macro; $off_row cells off the rows, so movable cells are not judged before legalization"
+}
 
 # ------------------------------------------------------------------------------
 # Pin sides
@@ -218,6 +302,32 @@ foreach name {VDD VSS} {
     }
 }
 judge supply_pins [expr {$supply_pins > 0}] "$supply_pins supply pin shapes on M9"
+
+# ------------------------------------------------------------------------------
+# Supply connections
+# ------------------------------------------------------------------------------
+
+# Every power and ground pin of every instance, macros and taps included,
+# sits on a supply net of its own type. Cells that a step adds after the
+# grid is built have no supply connection until global_connect runs again.
+set supply_total 0
+set open_supply  {}
+set open_count   0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        incr supply_total
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq $type} continue
+        incr open_count
+        if {[llength $open_supply] < 5} {
+            lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+judge supply_connected [expr {$supply_total > 0 && $open_count == 0}] \
+    "$open_count of $supply_total supply pins unconnected $open_supply"
 
 # ------------------------------------------------------------------------------
 # Reserved M7 tracks
