@@ -38,7 +38,8 @@
       "+test=order",
       "+test=lap",
       "+test=config",
-      "+test=rewind"
+      "+test=rewind",
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

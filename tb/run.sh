@@ -30,7 +30,7 @@ fi
 passed=0
 failed=0
 unlisted=0
-for run in workload bank_latency resets order lap config rewind; do
+for run in workload bank_latency resets order lap config rewind sweep; do
   timeout 60 "$work/obj/Vtfe_tb" +test=$run +period_ns=1 > "$work/$run.log" 2>&1
   last=$(grep -v '^- ' "$work/$run.log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$work/$run.log"; then

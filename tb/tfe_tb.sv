@@ -156,6 +156,7 @@ module tfe_tb;
   int           auto_conns[$];
   int           auto_shift;
   int           auto_field;
+  int           stray_conn = -1;
   longint       acks_accepted;
   longint       last_ack_cycle;
 
@@ -300,6 +301,10 @@ module tfe_tb;
             ack_have      = 1;
           end
         end
+      end
+      if (!ack_have && stray_conn >= 0) begin
+        ack_data <= ack_event(EVENT_ACK, stray_conn, 0, 16'hFFFF, 32'd0);
+        ack_have  = 1;
       end
       ack_valid <= ack_have;
 
@@ -1324,6 +1329,91 @@ module tfe_tb;
   endtask
 
   // ==========================================================================
+  // Run: connection table sweep and ring end
+  // ==========================================================================
+
+  // Connections from every sixteenth of the table, opened while
+  // acknowledgments for a closed connection arrive every cycle.
+  task automatic test_sweep();
+    int          ids[$];
+    int          live_ids[$];
+    tfe_conn     conn;
+    tfe_conn     table_conns[$];
+    tfe_conn     held;
+    int          last_id;
+
+    set_ready(100);
+
+    // message starting on the last word of the ring
+    send_beats(model.ring_words - 1, 1);
+    if (model.head_words() % model.ring_words != model.ring_words - 1)
+      fail($sformatf("head at word %0d before the ring end message", model.head_words() % model.ring_words));
+    conn_open_here(250, 32'hFA00_0000, 4095, conn);
+    if (conn.base_abs >= 0 && model.ring_word(conn.base_abs) != model.ring_words - 1)
+      fail($sformatf("connection 250 starts at word %0d, not on the ring end", model.ring_word(conn.base_abs)));
+    auto_conns  = '{250};
+    auto_ack_on = 1;
+    wait_drained('{250}, 1000, "ring end drain");
+    check_status(250);
+    auto_ack_on = 0;
+
+    // opens across the table with stray acknowledgments
+    last_id    = 255;
+    stray_conn = last_id;
+    for (int id = 6; id < 256; id += 16) begin
+      conn_open_here(id, 32'h0100_000C + (32'(id) << 20), 4095, conn);
+      ids.push_back(id);
+      table_conns.push_back(conn);
+    end
+    stray_conn = -1;
+    wait_acks();
+    send_beats(64, 8);
+    wait_cycles(600);
+
+    // acknowledgment 5 bytes short of word 40, whose low bits borrow
+    foreach (table_conns[i])
+      ack_queue.push_back(ack_event(EVENT_ACK, ids[i], 0, 16'hFFFF, table_conns[i].seq_of(40) - 32'd5));
+    wait_acks();
+    wait_cycles(20);
+    foreach (ids[i])
+      check_status(ids[i]);
+    auto_conns  = ids;
+    auto_ack_on = 1;
+    wait_drained(ids, 2000, "table sweep drain");
+    foreach (ids[i])
+      check_status(ids[i]);
+    check_reg(REG_CONN_STATUS + 22'(last_id), 32'd0, 32'hFFFF_FFFF, "CONN_STATUS of the closed connection");
+
+    // Connection 250 still holds page 0 and is lapped first. Connection 246
+    // then starts in page 8, and a second ring of traffic brings the tail
+    // back across the page that its lap drop cleared.
+    live_ids = '{102, 118, 134};
+    foreach (ids[i])
+      if (!(ids[i] inside {live_ids}))
+        conn_close(ids[i]);
+    auto_conns = live_ids;
+    send_beats(8 * PAGE_WORDS - model.head_words() % model.ring_words, 1);
+    conn_open_here(246, 32'hF600_0000, 16, held);
+    send_beats(model.ring_words + 2 * PAGE_WORDS, 0);
+    wait_cycles(50);
+    if (!held.dropped || !model.conns[250].dropped)
+      fail("connection 246 or 250 was not lapped");
+    check_status(246);
+    send_beats(model.ring_words, 0);
+    wait_drained(live_ids, 3000, "sweep lap drain");
+    auto_ack_on = 0;
+    wait_cycles(30);
+    check_reg(REG_TAIL, model.tail_page % model.num_pages, 32'hFF, "TAIL a ring after the lap drop");
+    foreach (live_ids[i]) begin
+      print_conn(model.conns[live_ids[i]]);
+      if (model.conns[live_ids[i]].dropped)
+        fail($sformatf("live connection %0d dropped by the lap of connection 246", live_ids[i]));
+      check_status(live_ids[i]);
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: rewinds and late acknowledgments (R9, C5, C6)
   // ==========================================================================
 
@@ -1463,6 +1553,7 @@ module tfe_tb;
       "lap":          test_lap();
       "config":       test_config();
       "rewind":       test_rewind();
+      "sweep":        test_sweep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
