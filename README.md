@@ -85,8 +85,8 @@ nothing (`signoff run --early`), and on an illegal macro or an unconnected
 supply pin (`check-floorplan`). In the early run on that earlier database the
 SDC check failed on the zero input and output delays of the scan data ports
 in functional mode. The bench catches 26 of 30 drawn mutants and 16 of 20 in
-control logic. Coverage joins CI at RTL freeze. It reached 100% of lines and
-98.0% of branches before the sweep run was added.
+control logic. Coverage joins CI at RTL freeze. It reaches 100% of lines and
+98.8% of branches (405 of 410) in 77 s.
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
