@@ -39,7 +39,8 @@
       "+test=lap",
       "+test=config",
       "+test=rewind",
-      "+test=reset_pulses"
+      "+test=reset_pulses",
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,6 +6,9 @@
 # which has 19. The stock figure makes the builder overbuffer.
 set_wire_rc -clock -layer M5
 
+# Buffers that placement added have open supply pins until connected here.
+global_connect
+
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
