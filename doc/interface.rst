@@ -677,7 +677,7 @@ a + ``ACK_TO_ISSUE_CYCLES`` + L. L is the bank latency, 6 for every bank.
 The fixed depth is given in the following table, and it is the same at every
 bank count.
 
-.. |ACK_TO_ISSUE_CYCLES| replace:: 14
+.. |ACK_TO_ISSUE_CYCLES| replace:: 15
 
 =========================  =========================
 Constant                   Value (``clk`` edges)

@@ -365,18 +365,23 @@ given in the following table.
 =====  ===================================================================
 Stage  Work
 =====  ===================================================================
-P0     choose an eligible, unmasked connection by round robin, read S
+E      register the first eligible, unmasked connection of each group
+       of 16 by round robin
+P0     choose a group by round robin, read S
 P1     S arrives, read the connection table
 P2     place una, next and max against the head, decide a restart
 P3     check the window and the tail, size the segment
 P4     end word and new max, bind a lane
 P5     load the lane slot, write S
-K0     register the event, or a configuration or drop event in its slot
+K0     register the event, or a configuration or drop event from its
+       slot register
 K1     A arrives, with a bypass from K4 and K5
 K2     compare the acknowledgment with una as found and as the event
-       ahead may leave it, window, page and ring word of the new una
+       ahead may leave it, window, page and ring word of the new una,
+       register the table entries of the connection's column in each group
+       of 16
 K3     select the comparison, detect duplicates, advance una, window and
-       dup count, read ``open`` and ``dropped`` from the table
+       dup count, select ``open`` and ``dropped`` from the group
 K4     test ``dropped`` again, with any drop of this cycle, bump the
        rewind generation, write A, the table and the page counts
 K5     the A write lands, source of the K1 bypass
@@ -389,8 +394,19 @@ so the one-cycle loop from K3 to K3 of the next event holds only a select.
 
 A connection is eligible when it is open, not dropped, not masked and not
 blocked. A blocked connection is one that P3 found stopped by its window or
-by the head. With a single eligible connection, P0 picks it in the cycle
-after it becomes eligible.
+by the head. With a single eligible connection, E registers it in the
+cycle after it becomes eligible and P0 picks it in the cycle after that. A
+group that P0 picked from, or that took an open, in one cycle is left out of
+the next cycle's pick, because its registered choice predates the new mask
+bit.
+
+A configuration or drop event is decided one cycle before its K0 slot and
+waits in a slot register, so ``ack_ready`` is driven from a flop and is low
+in the slot cycle. K2 registers the connection's entry from each group of 16
+with the lap drops of its cycle, and beside them the table write of the
+event two places ahead when that write is for the same connection. K3 takes
+that write over the group's entry, as the entry itself would, so it sees the
+table as it stands in K3.
 
 Hazards and rules
 -----------------

@@ -360,7 +360,10 @@ module nosean_tfe #(
   logic [255:0] eligible;
   logic         table_wr;
   logic [7:0]   table_conn;
+  logic [7:0]   table_conn_ahead;
+  logic         table_write_ahead;
   logic [7:0]   table_wr_conn;
+  logic [255:0] table_wr_select;
   logic         table_wr_open;
   logic         table_wr_dropped;
   logic [12:0]  table_wr_una_word;
@@ -385,7 +388,6 @@ module nosean_tfe #(
   logic         load_live;
   logic [7:0]   status_conn;
   logic [31:0]  status_word;
-  logic [31:0]  table_status;
   logic         lap_count;
   logic         lap_drop;
   logic [7:0]   lap_page;
@@ -398,41 +400,47 @@ module nosean_tfe #(
   logic [7:0]   hold_page;
 
   tfe_conn_table u_table (
-    .clk             (clk),
-    .rst             (rst),
-    .wr_valid        (table_wr),
-    .wr_conn         (table_wr_conn),
-    .wr_open         (table_wr_open),
-    .wr_dropped      (table_wr_dropped),
-    .wr_una_word     (table_wr_una_word),
-    .wr_wnd_words    (table_wr_wnd_words),
-    .wr_rewind_gen   (table_wr_rewind_gen),
-    .seen_valid      (seen_valid),
-    .seen_conn       (seen_conn),
-    .seen_value      (seen_value),
-    .block_valid     (block_valid),
-    .block_conn      (block_conn),
-    .head_moved      (head_moved),
-    .lap_drop        (lap_drop),
-    .lap_page        (lap_page),
-    .lap_count       (lap_count),
-    .pick_conn       (pick_conn),
-    .pick_open       (pick_open),
-    .pick_dropped    (pick_dropped),
-    .pick_una_word   (pick_una_word),
-    .pick_wnd_words  (pick_wnd_words),
-    .pick_rewind_gen (pick_rewind_gen),
-    .load_conn       (load_conn),
-    .load_live       (load_live),
-    .ack_conn        (table_conn),
-    .ack_open        (table_open),
-    .ack_dropped     (table_dropped),
-    .ack_rewind_gen  (table_rewind_gen),
-    .ack_rewind_seen (table_rewind_seen),
-    .status_conn     (status_conn),
-    .status_word     (table_status),
-    .eligible        (eligible),
-    .dropped         (dropped)
+    .clk                  (clk),
+    .rst                  (rst),
+    .wr_valid             (table_wr),
+    .wr_select            (table_wr_select),
+    .wr_open              (table_wr_open),
+    .wr_dropped           (table_wr_dropped),
+    .wr_una_word          (table_wr_una_word),
+    .wr_wnd_words         (table_wr_wnd_words),
+    .wr_rewind_gen        (table_wr_rewind_gen),
+    .seen_valid           (seen_valid),
+    .seen_conn            (seen_conn),
+    .seen_value           (seen_value),
+    .block_valid          (block_valid),
+    .block_conn           (block_conn),
+    .head_moved           (head_moved),
+    .lap_drop             (lap_drop),
+    .lap_page             (lap_page),
+    .lap_count            (lap_count),
+    .pick_conn            (pick_conn),
+    .pick_open            (pick_open),
+    .pick_dropped         (pick_dropped),
+    .pick_una_word        (pick_una_word),
+    .pick_wnd_words       (pick_wnd_words),
+    .pick_rewind_gen      (pick_rewind_gen),
+    .load_conn            (load_conn),
+    .load_live            (load_live),
+    .ack_conn_ahead       (table_conn_ahead),
+    .ack_write_ahead      (table_write_ahead),
+    .ack_conn             (table_conn),
+    .ack_open             (table_open),
+    .ack_dropped          (table_dropped),
+    .ack_rewind_gen       (table_rewind_gen),
+    .ack_rewind_seen      (table_rewind_seen),
+    .status_conn          (status_conn),
+    .status_open_answered (open_answered),
+    .status_open_conn     (open_conn),
+    .status_open_wnd      (open_wnd),
+    .status_head          (head),
+    .status_word          (status_word),
+    .eligible             (eligible),
+    .dropped              (dropped)
   );
 
   tfe_reclaim #(
@@ -538,6 +546,7 @@ module nosean_tfe #(
   ) u_ack (
     .clk                   (clk),
     .rst                   (rst),
+    .rst_ahead             (rst_ahead),
     .ack_valid             (ack_valid),
     .ack_ready             (ack_ready),
     .ack_data              (ack_data),
@@ -571,6 +580,8 @@ module nosean_tfe #(
     .a_wr_en               (a_wr_en),
     .a_wr_addr             (a_wr_addr),
     .a_wr_data             (a_wr_data),
+    .table_conn_ahead      (table_conn_ahead),
+    .table_write_ahead     (table_write_ahead),
     .table_conn            (table_conn),
     .table_open            (table_open),
     .table_dropped         (table_dropped),
@@ -581,6 +592,7 @@ module nosean_tfe #(
     .seen_value            (seen_value),
     .table_wr              (table_wr),
     .table_wr_conn         (table_wr_conn),
+    .table_wr_select       (table_wr_select),
     .table_wr_open         (table_wr_open),
     .table_wr_dropped      (table_wr_dropped),
     .table_wr_una_word     (table_wr_una_word),
@@ -611,10 +623,6 @@ module nosean_tfe #(
   logic [31:0] reg_ack_data;
   logic [1:0]  ack_status;
   logic        core_down;
-
-  // An answered open reads as open while it waits for its message start.
-  assign status_word = (open_answered & (open_conn == status_conn)) ? {1'b1, 18'd0, open_wnd} << 13 | {19'd0, head}
-                                                                    : table_status;
 
   tfe_rr_node u_rr_node (
     .clk          (rr_clk),

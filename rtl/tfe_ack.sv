@@ -6,6 +6,7 @@ module tfe_ack #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ahead,
 
   input  logic         ack_valid,
   output logic         ack_ready,
@@ -46,6 +47,8 @@ module tfe_ack #(
   output logic [6:0]   a_wr_addr,
   output logic [63:0]  a_wr_data,
 
+  output logic [7:0]   table_conn_ahead,
+  output logic         table_write_ahead,
   output logic [7:0]   table_conn,
   input  logic         table_open,
   input  logic         table_dropped,
@@ -56,6 +59,7 @@ module tfe_ack #(
   input  logic [1:0]   seen_value,
   output logic         table_wr,
   output logic [7:0]   table_wr_conn,
+  output logic [255:0] table_wr_select,
   output logic         table_wr_open,
   output logic         table_wr_dropped,
   output logic [12:0]  table_wr_una_word,
@@ -117,8 +121,14 @@ module tfe_ack #(
   assign close_take  = (cmd_take & ~cmd_open) | prep_start;
   assign open_take   = pend_valid & msg_start;
   assign drop_take   = drop_valid & ~open_take & ~close_take;
-  assign config_slot = open_take | close_take | drop_take;
-  assign ack_ready   = ~rst & ~config_slot;
+  assign config_slot = ~rst & (open_take | close_take | drop_take);
+
+  // A configuration event waits one cycle in the slot register and enters
+  // K0 in the next cycle, so ack_ready is known one cycle ahead and leaves
+  // a flop.
+  always_ff @(posedge clk) begin
+    ack_ready <= ~rst_ahead & ~config_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -189,26 +199,52 @@ module tfe_ack #(
     endcase
   end
 
+  // Configuration slot
+  logic        slot_valid;
+  logic [2:0]  slot_kind;
+  logic [7:0]  slot_conn;
+  logic [31:0] slot_number;
+  logic [15:0] slot_field;
+  logic [12:0] slot_word;
+
   always_ff @(posedge clk) begin
     if (rst)
-      k0_valid <= 1'b0;
+      slot_valid <= 1'b0;
     else
-      k0_valid <= config_slot | (ack_valid & ack_ready);
+      slot_valid <= config_slot;
   end
 
   always_ff @(posedge clk) begin
     if (open_take) begin
-      k0_kind   <= KIND_OPEN;
-      k0_conn   <= probe_conn;
-      k0_number <= pend_seq;
-      k0_field  <= {3'd0, pend_wnd};
-      k0_word   <= msg_start_word;
+      slot_kind   <= KIND_OPEN;
+      slot_conn   <= probe_conn;
+      slot_number <= pend_seq;
+      slot_field  <= {3'd0, pend_wnd};
+      slot_word   <= msg_start_word;
     end else if (close_take) begin
-      k0_kind   <= KIND_CLOSE;
-      k0_conn   <= cmd_conn;
-    end else if (drop_take) begin
-      k0_kind   <= KIND_DROP;
-      k0_conn   <= drop_conn;
+      slot_kind   <= KIND_CLOSE;
+      slot_conn   <= cmd_conn;
+    end else begin
+      slot_kind   <= KIND_DROP;
+      slot_conn   <= drop_conn;
+    end
+  end
+
+  // Event register
+  always_ff @(posedge clk) begin
+    if (rst)
+      k0_valid <= 1'b0;
+    else
+      k0_valid <= slot_valid | (ack_valid & ack_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      k0_kind   <= slot_kind;
+      k0_conn   <= slot_conn;
+      k0_number <= slot_number;
+      k0_field  <= slot_field;
+      k0_word   <= slot_word;
     end else begin
       k0_kind   <= ack_kind;
       k0_conn   <= ack_data[61:54];
@@ -276,6 +312,8 @@ module tfe_ack #(
   logic        k4_dropped;
   logic [1:0]  k4_gen;
   logic [1:0]  k4_seen;
+  logic        k4_same_ahead;
+  logic [255:0] k4_select;
 
   logic        k5_valid;
   logic [2:0]  k5_kind;
@@ -501,7 +539,9 @@ module tfe_ack #(
     endcase
   end
 
-  assign table_conn = k3_conn;
+  assign table_conn_ahead  = k2_conn;
+  assign table_write_ahead = k2_same_second;
+  assign table_conn       = k3_conn;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -525,6 +565,21 @@ module tfe_ack #(
     k4_seen     <= (seen_valid & (seen_conn == k3_conn)) ? seen_value : table_rewind_seen;
   end
 
+  // The match with the event ahead and the one-hot table row are decoded
+  // here, a cycle before the K4 write, to keep both off the write path.
+  always_ff @(posedge clk) begin
+    if (rst)
+      k4_same_ahead <= 1'b0;
+    else
+      k4_same_ahead <= k4_valid & (k4_conn == k3_conn);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int conn = 0; conn < 256; conn++) begin
+      k4_select[conn] <= (k3_conn == 8'(conn));
+    end
+  end
+
   // ==========================================================================
   // K4 write
   // ==========================================================================
@@ -540,7 +595,7 @@ module tfe_ack #(
   logic [1:0] seen_now;
   logic [1:0] gen_next;
 
-  assign same_ahead  = k5_valid & (k5_conn == k4_conn);
+  assign same_ahead  = k4_same_ahead;
   assign open_now    = (same_ahead & (k5_kind == KIND_OPEN)) | (k4_open & ~(same_ahead & (k5_kind == KIND_CLOSE)));
   assign dropped_now = ~(same_ahead & (k5_kind == KIND_OPEN))
                      & (k4_dropped | (same_ahead & ((k5_kind == KIND_CLOSE) | (k5_kind == KIND_DROP))));
@@ -601,7 +656,8 @@ module tfe_ack #(
     end
   end
 
-  assign table_wr_conn = k4_conn;
+  assign table_wr_conn   = k4_conn;
+  assign table_wr_select = k4_select;
 
   assign a_wr_en   = {2{k4_valid & apply}} & {k4_conn[0], ~k4_conn[0]};
   assign a_wr_addr = k4_conn[7:1];
@@ -662,6 +718,9 @@ module tfe_ack #(
     end else if (k0_valid & (k0_kind == KIND_OPEN)) begin
       hold      = 1'b1;
       hold_page = k0_word[12:5];
+    end else if (slot_valid & (slot_kind == KIND_OPEN)) begin
+      hold      = 1'b1;
+      hold_page = slot_word[12:5];
     end
   end
 

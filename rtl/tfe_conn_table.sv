@@ -6,7 +6,7 @@ module tfe_conn_table (
   input  logic         rst,
 
   input  logic         wr_valid,
-  input  logic [7:0]   wr_conn,
+  input  logic [255:0] wr_select,
   input  logic         wr_open,
   input  logic         wr_dropped,
   input  logic [12:0]  wr_una_word,
@@ -35,6 +35,8 @@ module tfe_conn_table (
   input  logic [7:0]   load_conn,
   output logic         load_live,
 
+  input  logic [7:0]   ack_conn_ahead,
+  input  logic         ack_write_ahead,
   input  logic [7:0]   ack_conn,
   output logic         ack_open,
   output logic         ack_dropped,
@@ -42,6 +44,10 @@ module tfe_conn_table (
   output logic [1:0]   ack_rewind_seen,
 
   input  logic [7:0]   status_conn,
+  input  logic         status_open_answered,
+  input  logic [7:0]   status_open_conn,
+  input  logic [12:0]  status_open_wnd,
+  input  logic [12:0]  status_head,
   output logic [31:0]  status_word,
 
   output logic [255:0] eligible,
@@ -57,6 +63,7 @@ module tfe_conn_table (
   logic [255:0]       lap_hit;
   logic [255:0]       lap_left;
   logic [255:0]       write_mask;
+  logic [1:0]         seen_next   [256];
 
   // ==========================================================================
   // Entries
@@ -64,7 +71,7 @@ module tfe_conn_table (
   for (genvar conn = 0; conn < 256; conn++) begin : g_conn
     logic write;
 
-    assign write = wr_valid & (wr_conn == 8'(conn));
+    assign write = wr_valid & wr_select[conn];
     assign write_mask[conn] = write;
 
     // Acknowledge side fields
@@ -89,11 +96,13 @@ module tfe_conn_table (
     assign lap_hit[conn] = lap_drop & (una_word[conn][12:5] == lap_page);
 
     // Scheduler fields
+    assign seen_next[conn] = (seen_valid & (seen_conn == 8'(conn))) ? seen_value : rewind_seen[conn];
+
     always_ff @(posedge clk) begin
       if (rst)
         rewind_seen[conn] <= 2'd0;
-      else if (seen_valid & (seen_conn == 8'(conn)))
-        rewind_seen[conn] <= seen_value;
+      else
+        rewind_seen[conn] <= seen_next[conn];
     end
 
     // A block set in the same cycle as a clear loses, because the pick that
@@ -140,14 +149,85 @@ module tfe_conn_table (
 
   assign load_live = open[load_conn] & ~dropped[load_conn];
 
-  assign ack_open        = open[ack_conn];
-  // A lap drop of this cycle is seen at once.
-  assign ack_dropped     = dropped[ack_conn] | lap_hit[ack_conn];
-  assign ack_rewind_gen  = rewind_gen[ack_conn];
-  assign ack_rewind_seen = rewind_seen[ack_conn];
+  // The acknowledge read is split over two cycles. In K2 each group of 16
+  // entries selects by the low connection bits, with the lap drops of that
+  // cycle, and the write of the event two places ahead (now in K4) is kept
+  // beside them when it is for the same connection. K3 selects the group or
+  // that write, which wins as it does in the entry, and adds its own lap drop.
+  logic [15:0] group_open;
+  logic [15:0] group_dropped;
+  logic [7:0]  group_page [16];
+  logic [1:0]  group_gen  [16];
+  logic [1:0]  group_seen [16];
+  logic        bypass_valid;
+  logic        bypass_open;
+  logic        bypass_dropped;
+  logic [7:0]  bypass_page;
+  logic [1:0]  bypass_gen;
+  logic [7:0]  ack_page;
 
-  // A closed connection reads zero.
-  assign status_word = {32{open[status_conn]}} & {1'b1, dropped[status_conn], rewind_gen[status_conn], 2'd0,
-                                                  wnd_words[status_conn], una_word[status_conn]};
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      group_open[group]    <= open[{4'(group), ack_conn_ahead[3:0]}];
+      group_dropped[group] <= dropped[{4'(group), ack_conn_ahead[3:0]}] | lap_hit[{4'(group), ack_conn_ahead[3:0]}];
+      group_page[group]    <= una_word[{4'(group), ack_conn_ahead[3:0]}][12:5];
+      group_gen[group]     <= rewind_gen[{4'(group), ack_conn_ahead[3:0]}];
+      group_seen[group]    <= seen_next[{4'(group), ack_conn_ahead[3:0]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bypass_valid <= 1'b0;
+    else
+      bypass_valid <= ack_write_ahead & wr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    bypass_open    <= wr_open;
+    bypass_dropped <= wr_dropped;
+    bypass_page    <= wr_una_word[12:5];
+    bypass_gen     <= wr_rewind_gen;
+  end
+
+  // A lap drop of this cycle is seen at once.
+  assign ack_page        = bypass_valid ? bypass_page : group_page[ack_conn[7:4]];
+  assign ack_open        = bypass_valid ? bypass_open : group_open[ack_conn[7:4]];
+  assign ack_dropped     = (bypass_valid ? bypass_dropped : group_dropped[ack_conn[7:4]])
+                         | (lap_drop & (ack_page == lap_page));
+  assign ack_rewind_gen  = bypass_valid ? bypass_gen : group_gen[ack_conn[7:4]];
+  assign ack_rewind_seen = group_seen[ack_conn[7:4]];
+
+  // ==========================================================================
+  // Status read
+  // ==========================================================================
+  // The register ring's address is registered here and the selected entry
+  // registered after the multiplexer, so neither the 256:1 select nor the
+  // wire to the ring node lies on one path. All fields come from one cycle.
+  logic [7:0]  status_address;
+  logic        status_override;
+  logic [31:0] status_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      status_address <= 8'd0;
+    else
+      status_address <= status_conn;
+  end
+
+  // A closed connection reads zero. An answered open reads as open while it
+  // waits for its message start.
+  assign status_override = status_open_answered & (status_open_conn == status_address);
+  assign status_entry    = {32{open[status_address]}} & {1'b1, dropped[status_address], rewind_gen[status_address],
+                                                         2'd0, wnd_words[status_address], una_word[status_address]};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      status_word <= 32'd0;
+    else if (status_override)
+      status_word <= {1'b1, 5'd0, status_open_wnd, status_head};
+    else
+      status_word <= status_entry;
+  end
 
 endmodule

@@ -205,6 +205,13 @@ module tfe_lane #(
   logic        item_issue;
   logic        cur_end;
   logic        pop;
+  logic        cur_valid_next;
+  logic        cur_dropped_next;
+  logic        cur_freed_next;
+  logic        credit_ok_pop;
+  logic        credit_ok_hold;
+  logic        credit_ok_next;
+  logic [27:0] cur_seq_step;
 
   assign bank_last = cur_bank == 5'(NUM_BANKS - 1);
   assign next_bank = bank_last ? 5'd0 : cur_bank + 5'd1;
@@ -215,7 +222,6 @@ module tfe_lane #(
   assign credit_ok   = credit_used != 3'(FIFO_DEPTH);
   assign kill        = cur_dropped_q | cur_freed_q;
   assign silent      = cur_valid & kill & ~cur_started;
-  assign req_valid   = cur_valid & ~kill & credit_ok;
   assign read_issue  = req_valid & grant;
   assign abort_issue = cur_valid & kill & ~silent & credit_ok;
   assign item_issue  = read_issue | abort_issue;
@@ -225,32 +231,52 @@ module tfe_lane #(
   assign req_bank = cur_bank;
   assign req_row  = cur_row;
 
+  assign cur_valid_next = slot_take | (cur_valid & ~cur_end);
+
   always_ff @(posedge clk) begin
     if (rst)
       cur_valid <= 1'b0;
-    else if (slot_take)
-      cur_valid <= 1'b1;
-    else if (cur_end)
-      cur_valid <= 1'b0;
+    else
+      cur_valid <= cur_valid_next;
   end
 
+  // The request leaves a flop, because it crosses to the arbiter and from
+  // there to the other lanes' grants. It is built from the next values of
+  // its terms and equals cur_valid & ~kill & credit_ok in every cycle.
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_valid <= 1'b0;
+    else
+      req_valid <= cur_valid_next & ~cur_dropped_next & ~cur_freed_next & credit_ok_next;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (~rst & (req_valid != (cur_valid & ~kill & credit_ok)))
+      $error("tfe_lane: registered request differs from its terms");
+  end
+`endif
+
+  // The next sequence number is kept ready, so a grant only selects it.
   always_ff @(posedge clk) begin
     if (slot_take) begin
-      cur_conn    <= slot_conn_q;
-      cur_bank    <= slot_bank;
-      cur_row     <= slot_row;
-      cur_word    <= slot_word_q;
-      cur_seq     <= slot_seq_q;
-      cur_left    <= slot_words_q;
-      cur_len     <= {slot_words_q, 4'd0};
-      cur_started <= 1'b0;
+      cur_conn     <= slot_conn_q;
+      cur_bank     <= slot_bank;
+      cur_row      <= slot_row;
+      cur_word     <= slot_word_q;
+      cur_seq      <= slot_seq_q;
+      cur_seq_step <= slot_seq_q[31:4] + 28'd1;
+      cur_left     <= slot_words_q;
+      cur_len      <= {slot_words_q, 4'd0};
+      cur_started  <= 1'b0;
     end else if (read_issue) begin
-      cur_bank    <= next_bank;
-      cur_row     <= next_row;
-      cur_word    <= next_word;
-      cur_seq     <= cur_seq + 32'd16;
-      cur_left    <= cur_left - 7'd1;
-      cur_started <= 1'b1;
+      cur_bank     <= next_bank;
+      cur_row      <= next_row;
+      cur_word     <= next_word;
+      cur_seq      <= {cur_seq_step, cur_seq[3:0]};
+      cur_seq_step <= cur_seq_step + 28'd1;
+      cur_left     <= cur_left - 7'd1;
+      cur_started  <= 1'b1;
     end
   end
 
@@ -301,17 +327,22 @@ module tfe_lane #(
       slot_stale <= slot_stale | slot_free_hit | ~held[2];
   end
 
+  assign cur_dropped_next = slot_take ? slot_dropped : cur_dropped;
+  assign cur_freed_next   = slot_take ? slot_stale | slot_free_hit | ~held[2]
+                                      : cur_freed_q | cur_free_hit | (read_issue ? ~held[1] : ~held[0]);
+
   always_ff @(posedge clk) begin
-    if (slot_take) begin
-      cur_dropped_q <= slot_dropped;
-      cur_freed_q   <= slot_stale | slot_free_hit | ~held[2];
-    end else begin
-      cur_dropped_q <= cur_dropped;
-      cur_freed_q   <= cur_freed_q | cur_free_hit | (read_issue ? ~held[1] : ~held[0]);
-    end
+    cur_dropped_q <= cur_dropped_next;
+    cur_freed_q   <= cur_freed_next;
   end
 
   // Credits
+  // The pop comes from the egress port, so it only selects between two
+  // results prepared from the issue.
+  assign credit_ok_pop  = (credit_used + 3'(item_issue) - 3'd1) != 3'(FIFO_DEPTH);
+  assign credit_ok_hold = (credit_used + 3'(item_issue)) != 3'(FIFO_DEPTH);
+  assign credit_ok_next = pop ? credit_ok_pop : credit_ok_hold;
+
   always_ff @(posedge clk) begin
     if (rst)
       credit_used <= 3'd0;

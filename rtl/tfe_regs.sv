@@ -64,9 +64,11 @@ module tfe_regs #(
   localparam logic [6:0]  CTRL_RESET         = 7'd91;
   localparam logic [31:0] ID_VALUE           = {16'h7FE0, 8'(NUM_BANKS), 8'h01};
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SERVICE_IDLE,
     SERVICE_DECODE,
+    SERVICE_STATUS_ADDRESS,
+    SERVICE_STATUS_DATA,
     SERVICE_ANSWER,
     SERVICE_COMMAND
   } service_t;
@@ -179,6 +181,12 @@ module tfe_regs #(
             service <= SERVICE_DECODE;
         end
         SERVICE_DECODE: begin
+          service <= SERVICE_STATUS_ADDRESS;
+        end
+        SERVICE_STATUS_ADDRESS: begin
+          service <= SERVICE_STATUS_DATA;
+        end
+        SERVICE_STATUS_DATA: begin
           service <= SERVICE_ANSWER;
         end
         SERVICE_ANSWER: begin
@@ -198,6 +206,8 @@ module tfe_regs #(
   // ==========================================================================
   // Address decode
   // ==========================================================================
+  // The connection table registers the status address and then the selected
+  // entry, so the status is taken two cycles after the decode.
   always_ff @(posedge clk) begin
     if (rst) begin
       select_id          <= 1'b0;
@@ -210,7 +220,6 @@ module tfe_regs #(
       select_pending     <= 1'b0;
       select_counter     <= '0;
       select_conn_status <= 1'b0;
-      conn_status        <= 32'd0;
     end else if (service == SERVICE_DECODE) begin
       select_id          <= (address == ADDRESS_ID);
       select_ctrl        <= (address == ADDRESS_CTRL);
@@ -224,8 +233,14 @@ module tfe_regs #(
         select_counter[i] <= (address == ADDRESS_COUNTERS + 22'(i));
       end
       select_conn_status <= (address[21:8] == ADDRESS_CONN_PAGE);
-      conn_status        <= status_word;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      conn_status <= 32'd0;
+    else if (service == SERVICE_STATUS_DATA)
+      conn_status <= status_word;
   end
 
   // ==========================================================================

@@ -175,10 +175,13 @@ module tfe_sched #(
   // whether the write comes from a pick or from the register ring.
   logic [255:0]      mask;
   logic [255:0]      candidate;
+  logic [15:0]       group_ready;
+  logic [15:0]       group_recent;
   logic [15:0]       group_request;
   logic [3:0]        group_start;
   logic [3:0]        member_start [16];
   logic [4:0]        member_first [16];
+  logic [3:0]        member_pick  [16];
   logic [4:0]        group_first;
   logic              probe_phase;
   logic              inhibit;
@@ -188,12 +191,35 @@ module tfe_sched #(
 
   assign candidate = eligible & ~mask;
 
+  // Member stage. Each group's choice is registered, so the table flops and
+  // the mask reach P0 only through sixteen registered requests. A group
+  // picked or opened in the last cycle is left out for one cycle, because
+  // its registered choice predates that mask bit.
   for (genvar group = 0; group < 16; group++) begin : g_group
-    assign group_request[group] = |candidate[group*16 +: 16];
-    assign member_first[group]  = first_from(candidate[group*16 +: 16], member_start[group]);
+    assign member_first[group] = first_from(candidate[group*16 +: 16], member_start[group]);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        group_ready[group] <= 1'b0;
+      else
+        group_ready[group] <= member_first[group][4];
+    end
+
+    always_ff @(posedge clk) begin
+      member_pick[group] <= member_first[group][3:0];
+    end
   end
 
-  assign group_first = first_from(group_request, group_start);
+  always_ff @(posedge clk) begin
+    if (rst)
+      group_recent <= 16'd0;
+    else
+      group_recent <= ({16{pick_valid}} & (16'd1 << pick_next[7:4])) | ({16{open_take}} & (16'd1 << open_conn[7:4]));
+  end
+
+  // Group stage
+  assign group_request = group_ready & ~group_recent;
+  assign group_first   = first_from(group_request, group_start);
 
   // The open probe borrows the lane query port every other cycle.
   always_ff @(posedge clk) begin
@@ -205,7 +231,7 @@ module tfe_sched #(
 
   assign inhibit    = open_take | (probe_request & probe_phase);
   assign pick_valid = group_first[4] & ~inhibit;
-  assign pick_next  = {group_first[3:0], member_first[group_first[3:0]][3:0]};
+  assign pick_next  = {group_first[3:0], member_pick[group_first[3:0]]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,7 +9,7 @@ module tfe_tb;
 
   // Depth from the accepting edge of an acknowledgment to the lane's first
   // read issue, as the specification states it.
-  localparam int     ACK_TO_ISSUE_CYCLES = 14;
+  localparam int     ACK_TO_ISSUE_CYCLES = 15;
   localparam int     BANK_LATENCY_LIMIT  = 6;
   localparam longint WATCHDOG_CYCLES     = 100000;
   localparam real    RR_HALF_PERIOD      = 5.0;
@@ -224,6 +224,8 @@ module tfe_tb;
         model.core_reset(cycle);
         core_reset_event = 0;
         core_resets_applied++;
+        // the writer drops a partial message, so the stimulus starts a new one
+        message_left = 0;
         foreach (eg_hold[l])
           eg_hold[l] = 0;
       end
