@@ -101,15 +101,15 @@ set_output_delay {*}$ring_clock -min 0    $ring_out
 # Scan data, clk
 # ------------------------------------------------------------------------------
 
-# The chains carry no traffic in this mode, so their ports take a zero budget
-# and only the logic behind them is timed.
+# The chains carry no traffic in this mode and the chip top holds the ports
+# static, so they take a small outside budget of 100 ps.
 set scan_data_in  [get_ports {scan_in[*]}]
 set scan_data_out [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core_clock -max 0 $scan_data_in
-set_input_delay  {*}$core_clock -min 0 $scan_data_in
-set_output_delay {*}$core_clock -max 0 $scan_data_out
-set_output_delay {*}$core_clock -min 0 $scan_data_out
+set_input_delay  {*}$core_clock -max 100 $scan_data_in
+set_input_delay  {*}$core_clock -min 0   $scan_data_in
+set_output_delay {*}$core_clock -max 100 $scan_data_out
+set_output_delay {*}$core_clock -min 0   $scan_data_out
 
 # ------------------------------------------------------------------------------
 # Resets

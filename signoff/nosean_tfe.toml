@@ -68,11 +68,11 @@ models = ["model/ICGx1_ASAP7_75t_L.v"]
 # Port budgets of the project
 # ------------------------------------------------------------------------------
 
-# In functional mode the chip top holds the scan data ports static. They keep
-# a zero outside budget, so that the path from each port to its chain end is
-# timed within one clk cycle.
+# In functional mode the chip top holds the scan data ports static. They take
+# an outside budget of 100 ps, so that the path from each port to its chain
+# end is timed within one clk cycle.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
