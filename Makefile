@@ -163,10 +163,7 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 # ------------------------------------------------------------------------------
 
 # The project's own checks of the targets that the sign-off command does not
-# measure. It fails until they are written.
-checks:
-	@echo "checks: the project's own sign-off scripts are not written yet"
-	@exit 1
+# measure are in scripts/checks.mk, included at the end.
 
 signoff: finish eco views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full

@@ -60,10 +60,21 @@ known miss and does not fail the command.
 
 | Command | What it does |
 |---|---|
-| `make test` | testbench runs on the RTL |
+| `make test` | elaboration at 12, 16 and 20 banks, then every bench run on the RTL |
 | `make model` | protocol models with rumur |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
-| `signoff run signoff/nosean_tfe.toml --only lock,design,bench` | sign-off of the RTL and bench |
+| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch, global and detailed routing, fill and GDS |
+| `make eco` | the scripted ECO stage on the routed database |
+| `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order for the chip top |
+| `make signoff` | every stage from a clean checkout, `signoff run`, then `make checks` |
+| `make checks` | the project's own checks: scan shift, four-state reset, reserved M7 tracks, crossbar path, SLVT share and cell count |
+| `make check-floorplan` | the floorplan and placement targets on a database |
+| `make ci-place` | the flow to global placement with `signoff run --early` and the floorplan check |
+| `signoff run signoff/nosean_tfe.toml --only lock,design,bench,mutants` | sign-off of the RTL and bench |
+
+The layout picture is drawn by `scripts/layout_picture.py` from a DEF of the
+database. The stages after placement save a database each and run again only
+when the content of one of their inputs changes.
 
 `build/` holds every result and is rebuilt from the committed files.
 
