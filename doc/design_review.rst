@@ -15,6 +15,12 @@ gave findings R1 to R13 and the second gave C1 to C6. Every case held for the
 plan, and each fix is now a rule of the Nosean-TFE Specification. Section
 numbers in the table refer to that document.
 
+A third review covered the changes that split the pick and acknowledge
+pipelines, added the group stage E in front of P0 and registered the status
+read. It was made from the requirements and the changed specification, and
+its reviewer also ran the bench and copies of it with added runs. It gave
+G1 to G3, which are open.
+
 Findings
 ========
 
@@ -23,8 +29,8 @@ severity, the fix and the test or run that covers it. The bench runs named
 in the last column exist, and a bench case or layout check marked planned
 has no run yet. A case that names a patch in tests/cases was also run on the
 RTL with that patch applied, and it failed there. The findings of the
-protocol models follow the review rows, and rows E1 to E3 come from the
-bench runs on the RTL.
+protocol models follow the review rows, rows E1 to E3 come from the bench
+runs on the RTL, and G1 to G3 from the third review.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +299,32 @@ bench runs on the RTL.
      - The command is answered when it is handed over, with the open values
        captured then, and ``PENDING`` shows the wait.
      - config, reopen cases
+   * - G1
+     - An open of connection 70 is answered and waits for the first message.
+       The message starts, the wait ends, and the open then takes six
+       cycles through the slot register and K0 to K4. A ``CONN_STATUS`` read
+       registered in that window returns 0, so the open reads as closed
+       while ``PENDING`` also reads 0. Six of sixty read offsets showed it.
+     - medium
+     - Open. The status override is to be held until the open's table
+       write lands, from the open in flight that the acknowledge processor
+       already tracks.
+     - none yet, listed as review_g1
+   * - G2
+     - A timeout accepted while a restart of the same connection is between
+       P1 and P5 (four cycles), or waits in a lane slot, merges into that
+       restart or causes a second one, depending on a pick that the ports
+       do not show. The reference model and the RTL decide it differently.
+     - medium
+     - Open. The interface is to allow either outcome for a rewind accepted
+       before the first beat of a pending restart, and the model to accept
+       both.
+     - none yet, listed as review_g2
+   * - G3
+     - Four backlogged connections with a segment size of 8 or 9 words give
+       3.62 to 3.83 egress beats per cycle, against 4.00 before the split.
+       At 12 words and more, and at the reset value of 91, they give 4.00.
+     - low
+     - Open. Either the four-beat figure is bounded by a least segment size
+       in the specification or the re-pick loop is shortened.
+     - none yet, listed as review_g3
