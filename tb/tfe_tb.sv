@@ -1383,6 +1383,16 @@ module tfe_tb;
     wait_cycles(20);
     foreach (ids[i])
       check_status(ids[i]);
+
+    // Each table entry one address bit away from an acknowledged
+    // connection must still read closed.
+    foreach (ids[i])
+      for (int b = 0; b < 8; b++) begin
+        int near;
+        near = ids[i] ^ (1 << b);
+        if (!(near inside {ids}) && near != 250)
+          check_reg(REG_CONN_STATUS + 22'(near), 32'd0, 32'hFFFF_FFFF, $sformatf("CONN_STATUS of closed neighbour %0d", near));
+      end
     auto_conns  = ids;
     auto_ack_on = 1;
     wait_drained(ids, 2000, "table sweep drain");
