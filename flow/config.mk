@@ -91,6 +91,7 @@ export MAX_ROUTING_LAYER = M7
 # target density is kept low enough to let the units spread to their pins.
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -88,6 +88,24 @@ run has a record of its own in this folder.
      - -
      - -
      - 45,553
+   * - R008
+     - 5c2bdec
+     - placement, 16 banks
+     - -366
+     - -619,556
+     - -11.4 (ideal clocks)
+     - -
+     - -
+     - 45,139 (cells and macros)
+   * - R009
+     - 4074cab
+     - clock tree on R006, repair stopped
+     - -293
+     - -1,563,368
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -13,13 +13,14 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R003: cell outlines in brown, the sixteen ring banks in one row and the four state macros below them in grey](runs/r003_placed.png)
+![Placed layout of run R008: cell outlines in brown, the sixteen ring banks in one row and the four state macros below them in grey](runs/r008_placed.png)
 
-The picture is the placement of run R003 (commit a6860fb), made by
+The picture is the placement of run R008 (commit 5c2bdec), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen, and the layout has
-been built to placement only.
+been built to placement and a clock tree whose repair was stopped. Routing,
+GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
 
@@ -29,17 +30,19 @@ come from `make test` on the stated commit.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Egress beats per cycle, four backlogged connections | at least 3.9 | 4.00 | bench run workload, ea9f97a | met |
-| Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, ea9f97a | met |
-| Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, ea9f97a | met |
-| Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, ea9f97a | met |
-| Review and reset cases | all bench runs pass | 7 of 7 runs pass | make test, ea9f97a | met on RTL |
-| Core clock | 1.0 GHz at SS | WNS -1,455 ps placed (R003); -290 ps at synthesis after the pipeline split (R004) | runs R003, R004 | open |
-| Register ring and scan shift | 100 MHz | rr_clk paths 5.4 ns positive at placement, ideal clocks | run R003 | open |
-| Outline | 2:1 at 52% start utilization | 396.9 x 198.45 um, 51.97% by LEF footprint | run R002 | open until freeze |
+| Egress beats per cycle, four backlogged connections | at least 3.9 | 4.00 | bench run workload, 5c2bdec | met on RTL |
+| Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
+| Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
+| Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
+| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 open | make test, 5c2bdec | open |
+| Core clock | 1.0 GHz at SS | WNS -366 ps, TNS -620 ns at placement, ideal clocks | run R008 | open |
+| Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 85.7 to 108.6 ps at SS, 68.0 to 87.3 ps at FF, placement estimates | run R009 | open until routed |
+| Outline | 2:1 at 52% start utilization | 397.4 x 198.7 um, 52.03% by LEF footprint | run R006 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
-| SLVT share | at most 28% of cells | 17.8% placed | run R003 | met at placement |
-| Cell count | about 48,000 | 141,087 at synthesis, 150,336 placed, 16 banks | run R003 | open |
+| SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
+| Cell count | about 48,000 | 149,814 at synthesis, 149,914 placed, 16 banks | run R008 | open |
+| Full scan | 17 chains, every flop | 22,273 flops on 17 chains, shift simulation clean | run R006 | met at placement |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
@@ -109,8 +112,9 @@ apply to it.
 
 ## Status
 
-What is closed and what is open is given by the table above. The main open
-work is the failing bench runs (reset, backpressure drain, lap, configuration
-and rewind cases), the floorplan and placement of the real netlist, the clock
-trees, routing and the full sign-off run, and the cell count against the
-estimate. The runs are recorded in `runs/`.
+What is closed and what is open is given by the table above and by
+`signoff/pending`. Every bench run passes on the RTL. The open work is
+timing (the table's status mux, the K4 write fan-out and the cross-lane bank
+requests of run R008), then the clock tree, routing, GDS, views and the full
+sign-off run, review rows G1 to G3, and the cell count against the estimate.
+The runs are recorded in `runs/`.
