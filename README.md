@@ -88,24 +88,19 @@ times were measured at 4 threads on a shared machine.
 
 | Step | What it runs | Time |
 |---|---|---|
-| Test command | `make test`: elaboration at 12, 16 and 20 banks, then the 8 bench runs | 5.0 min |
-| RTL sign-off | `signoff run --only lock,design,bench,mutants` | 16.7 min |
-| Flow | `make ci-place`: synthesis, floorplan and global placement, then `signoff run --early` on the globally placed database, `make check-floorplan` on it and the three floorplan-check selftests | about 46 min |
+| Test command | `make test`: elaboration at 12, 16 and 20 banks, then the 9 bench runs | 5.0 min |
+| RTL sign-off | `signoff run --only lock,design,bench,mutants` | 19 min |
+| Flow | `make ci-place`: synthesis, floorplan and global placement, then `signoff run --early` on the globally placed database, `make check-floorplan` on it and the three floorplan-check selftests | 53 min |
 
-The flow step has not been run end to end by `make ci-place`. Its time is the
-sum of synthesis, floorplan and global placement in run R003 (9, 8 and
-23 minutes at 8 threads), 5.3 minutes for `signoff run --early` and 1.7
-minutes for the floorplan check and its selftests, both measured on a globally
-placed database of an earlier commit. CI therefore takes about 68 minutes and
-exceeds the 20-minute aim, mostly in global placement and the mutants.
+The flow step was run end to end by `make ci-place` on commit 5c2bdec in
+53 minutes (the flow 46, `signoff run --early` 6, the floorplan check and its
+selftests 1.5), and passed. CI therefore takes about 75 minutes and exceeds
+the 20-minute aim, mostly in global placement and the mutants.
 
 The flow step fails on an unconstrained endpoint or a constraint that matches
 nothing (`signoff run --early`), and on an illegal macro or an unconnected
-supply pin (`check-floorplan`). In the early run on that earlier database the
-SDC check failed on the zero input and output delays of the scan data ports
-in functional mode. The bench catches 26 of 30 drawn mutants and 16 of 20 in
-control logic. Coverage joins CI at RTL freeze. It reaches 100% of lines and
-98.8% of branches (405 of 410) in 77 s.
+supply pin (`check-floorplan`). Coverage joins CI at RTL freeze. It reached
+100% of lines and 98.8% of branches (405 of 410) on commit 82c0476.
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
