@@ -242,7 +242,14 @@ puts [format "cts: branch with %d delay buffers, slow %6.1f to %6.1f ps, fast %6
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_timing_helper
+# CTS_REPAIR_ARGS, from make's command line, bounds the setup repair of a
+# run whose placement misses by too much for repair at this stage (run
+# R009); such a run is recorded as one that does not close timing.
+set repair_args {}
+if {[info exists ::env(CTS_REPAIR_ARGS)]} {
+    set repair_args $::env(CTS_REPAIR_ARGS)
+}
+repair_timing_helper {*}$repair_args
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
