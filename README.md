@@ -89,7 +89,7 @@ times were measured at 4 threads on a shared machine.
 | Step | What it runs | Time |
 |---|---|---|
 | Test command | `make test`: elaboration at 12, 16 and 20 banks, then the 9 bench runs | 5.0 min |
-| RTL sign-off | `signoff run --only lock,design,bench,mutants` | 19 min |
+| RTL sign-off | `signoff run --only lock,design,bench,coverage,mutants` (coverage alone took 1.5 min at 2 threads) | 21 min |
 | Flow | `make ci-place`: synthesis, floorplan and global placement, then `signoff run --early` on the globally placed database, `make check-floorplan` on it and the three floorplan-check selftests | 53 min |
 
 The flow step was run end to end by `make ci-place` on commit 5c2bdec in
@@ -99,8 +99,9 @@ the 20-minute aim, mostly in global placement and the mutants.
 
 The flow step fails on an unconstrained endpoint or a constraint that matches
 nothing (`signoff run --early`), and on an illegal macro or an unconnected
-supply pin (`check-floorplan`). Coverage joins CI at RTL freeze. It reached
-100% of lines and 98.8% of branches (405 of 410) on commit 82c0476.
+supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
+90% of lines and branches: on commit d5b5b6d it reached 100% of lines (1,062)
+and 98.9% of branches (437 of 442).
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
