@@ -285,6 +285,7 @@ proc port_registers {} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[string match scan_* [$bterm getName]]} continue
         set nets [list $net]
         while {[llength $nets]} {
             set nets [lassign $nets net]
@@ -293,7 +294,12 @@ proc port_registers {} {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
                 if {[$master findMTerm CLK] ne "NULL"} {
-                    dict set found [$inst getName] 1
+                    # Only the data pins count: scan enable and scan input
+                    # reach every flop, and are shift-mode paths.
+                    set pin_name [[$iterm getMTerm] getName]
+                    if {$pin_name in {D QN Q}} {
+                        dict set found [$inst getName] 1
+                    }
                     continue
                 }
                 if {![regexp {^(BUF|INV)} [$master getName]]} continue
