@@ -103,6 +103,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/func.sdc
+# The flow's own constraints leave scan free from global placement on
+# (flow.sdc), so that repair buffers the scan enable and times the shift paths.
+export FLOW_SDC               = $(PROJECT_DIR)/constraints/flow.sdc
 
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 

@@ -76,13 +76,22 @@ proc add_delay {head suffix x y input_net} {
 }
 
 # ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# The registers behind the RTL's clock gates are brought to the ungated
+# registers' latency before the mean is taken.
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
 # Port delays count from the mean register arrival, so the constraints are
 # read again now that the tree exists. SDC_FILE is unset in this stage. The
-# macros are no part of the mean, so their branch can follow.
-source $::env(FUNCTIONAL_SDC)
+# macros are no part of the mean, so their branch can follow. The flow's
+# constraints leave scan free, as from global placement on.
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
