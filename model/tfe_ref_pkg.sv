@@ -731,6 +731,11 @@ package tfe_ref_pkg;
         error($sformatf("%s: segment words %0d..%0d beyond the window limit %0d", where, word, word + words - 1,
                         conn.limit));
 
+      // A segment that starts below the highest word sent ends there at most.
+      if (word < conn.max_end && word + words > conn.max_end)
+        error($sformatf("%s: segment words %0d..%0d start below the highest word sent, %0d, and run past it", where,
+                        word, word + words - 1, conn.max_end));
+
       // continuation, rewind to una, or move up to una
       if (word == conn.prev_end) begin
       end

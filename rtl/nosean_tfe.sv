@@ -137,8 +137,7 @@ module nosean_tfe #(
   // ==========================================================================
   // Crossbar and banks
   // ==========================================================================
-  logic [3:0]                 req_valid;
-  logic [3:0][4:0]            req_bank;
+  logic [3:0][NUM_BANKS-1:0]  req_mask;
   logic [3:0][7:0]            req_row;
   logic [3:0]                 grant;
   logic [NUM_BANKS-1:0]       bank_en;
@@ -159,8 +158,7 @@ module nosean_tfe #(
     .wr_valid  (wr_valid),
     .wr_bank   (wr_bank),
     .wr_row    (wr_row),
-    .req_valid (req_valid),
-    .req_bank  (req_bank),
+    .req_mask  (req_mask),
     .req_row   (req_row),
     .grant     (grant),
     .bank_en   (bank_en),
@@ -263,8 +261,7 @@ module nosean_tfe #(
       .slot_dropped (slot_dropped[lane]),
       .tail_word    (tail_word),
       .head         (head),
-      .req_valid    (req_valid[lane]),
-      .req_bank     (req_bank[lane]),
+      .req_mask     (req_mask[lane]),
       .req_row      (req_row[lane]),
       .grant        (grant[lane]),
       .lane_data    (lane_data[lane]),
@@ -376,16 +373,16 @@ module nosean_tfe #(
   logic         seen_valid;
   logic [7:0]   seen_conn;
   logic [1:0]   seen_value;
+  logic [15:0]  select_group;
+  logic [15:0]  select_member;
   logic         block_valid;
-  logic [7:0]   block_conn;
-  logic [7:0]   pick_conn;
+  logic [15:0][3:0] pick_member;
+  logic [3:0]   pick_group;
   logic         pick_open;
   logic         pick_dropped;
   logic [12:0]  pick_una_word;
   logic [12:0]  pick_wnd_words;
   logic [1:0]   pick_rewind_gen;
-  logic [7:0]   load_conn;
-  logic         load_live;
   logic [7:0]   status_conn;
   logic [31:0]  status_word;
   logic         lap_count;
@@ -410,22 +407,21 @@ module nosean_tfe #(
     .wr_wnd_words         (table_wr_wnd_words),
     .wr_rewind_gen        (table_wr_rewind_gen),
     .seen_valid           (seen_valid),
-    .seen_conn            (seen_conn),
     .seen_value           (seen_value),
+    .select_group         (select_group),
+    .select_member        (select_member),
     .block_valid          (block_valid),
-    .block_conn           (block_conn),
     .head_moved           (head_moved),
     .lap_drop             (lap_drop),
     .lap_page             (lap_page),
     .lap_count            (lap_count),
-    .pick_conn            (pick_conn),
+    .pick_member          (pick_member),
+    .pick_group           (pick_group),
     .pick_open            (pick_open),
     .pick_dropped         (pick_dropped),
     .pick_una_word        (pick_una_word),
     .pick_wnd_words       (pick_wnd_words),
     .pick_rewind_gen      (pick_rewind_gen),
-    .load_conn            (load_conn),
-    .load_live            (load_live),
     .ack_conn_ahead       (table_conn_ahead),
     .ack_write_ahead      (table_write_ahead),
     .ack_conn             (table_conn),
@@ -500,21 +496,26 @@ module nosean_tfe #(
     .head            (head),
     .head_moved      (head_moved),
     .tail_word       (tail_word),
-    .pick_conn       (pick_conn),
+    .pick_member     (pick_member),
+    .pick_group      (pick_group),
     .pick_open       (pick_open),
     .pick_dropped    (pick_dropped),
     .pick_una_word   (pick_una_word),
     .pick_wnd_words  (pick_wnd_words),
     .pick_rewind_gen (pick_rewind_gen),
-    .load_conn       (load_conn),
-    .load_live       (load_live),
     .table_wr        (table_wr),
     .table_wr_conn   (table_wr_conn),
+    .table_wr_open   (table_wr_open),
+    .table_wr_dropped (table_wr_dropped),
+    .table_wr_page   (table_wr_una_word[12:5]),
+    .lap_drop        (lap_drop),
+    .lap_page        (lap_page),
     .seen_valid      (seen_valid),
     .seen_conn       (seen_conn),
     .seen_value      (seen_value),
+    .select_group    (select_group),
+    .select_member   (select_member),
     .block_valid     (block_valid),
-    .block_conn      (block_conn),
     .s_rd_en         (s_rd_en),
     .s_rd_addr       (s_rd_addr),
     .s_rd_data_even  (s_rd_data[0]),
@@ -540,6 +541,22 @@ module nosean_tfe #(
     .query_conn      (query_conn),
     .query_hit       (query_hit)
   );
+
+`ifndef SYNTHESIS
+  // The split pick read and the followed live state give what a direct read
+  // of the table would.
+  always_ff @(posedge clk) begin
+    if (~rst & u_sched.p1_valid & ~u_sched.p1_config) begin
+      if ({pick_open, pick_dropped, pick_una_word, pick_wnd_words, pick_rewind_gen} !=
+          {u_table.open[u_sched.p1_conn], u_table.dropped[u_sched.p1_conn], u_table.una_word[u_sched.p1_conn],
+           u_table.wnd_words[u_sched.p1_conn], u_table.rewind_gen[u_sched.p1_conn]})
+        $error("nosean_tfe: pick read of connection %0d differs from the table", u_sched.p1_conn);
+    end
+    if (~rst & (slot_load != ({4{u_sched.p5_load & u_table.open[slot_conn] & ~u_table.dropped[slot_conn]}}
+                              & u_sched.p5_lane)))
+      $error("nosean_tfe: slot load of connection %0d differs from the table", slot_conn);
+  end
+`endif
 
   tfe_ack #(
     .NUM_BANKS (NUM_BANKS)

@@ -14,26 +14,24 @@ module tfe_conn_table (
   input  logic [1:0]   wr_rewind_gen,
 
   input  logic         seen_valid,
-  input  logic [7:0]   seen_conn,
   input  logic [1:0]   seen_value,
 
+  input  logic [15:0]  select_group,
+  input  logic [15:0]  select_member,
   input  logic         block_valid,
-  input  logic [7:0]   block_conn,
   input  logic         head_moved,
 
   input  logic         lap_drop,
   input  logic [7:0]   lap_page,
   output logic         lap_count,
 
-  input  logic [7:0]   pick_conn,
+  input  logic [15:0][3:0] pick_member,
+  input  logic [3:0]   pick_group,
   output logic         pick_open,
   output logic         pick_dropped,
   output logic [12:0]  pick_una_word,
   output logic [12:0]  pick_wnd_words,
   output logic [1:0]   pick_rewind_gen,
-
-  input  logic [7:0]   load_conn,
-  output logic         load_live,
 
   input  logic [7:0]   ack_conn_ahead,
   input  logic         ack_write_ahead,
@@ -70,6 +68,9 @@ module tfe_conn_table (
   // ==========================================================================
   for (genvar conn = 0; conn < 256; conn++) begin : g_conn
     logic write;
+    logic selected;
+
+    assign selected = select_group[conn / 16] & select_member[conn % 16];
 
     assign write = wr_valid & wr_select[conn];
     assign write_mask[conn] = write;
@@ -96,7 +97,7 @@ module tfe_conn_table (
     assign lap_hit[conn] = lap_drop & (una_word[conn][12:5] == lap_page);
 
     // Scheduler fields
-    assign seen_next[conn] = (seen_valid & (seen_conn == 8'(conn))) ? seen_value : rewind_seen[conn];
+    assign seen_next[conn] = (seen_valid & selected) ? seen_value : rewind_seen[conn];
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -112,7 +113,7 @@ module tfe_conn_table (
         blocked[conn] <= 1'b0;
       else if (write | head_moved)
         blocked[conn] <= 1'b0;
-      else if (block_valid & (block_conn == 8'(conn)))
+      else if (block_valid & selected)
         blocked[conn] <= 1'b1;
     end
 
@@ -141,13 +142,38 @@ module tfe_conn_table (
   // ==========================================================================
   // Read ports
   // ==========================================================================
-  assign pick_open       = open[pick_conn];
-  assign pick_dropped    = dropped[pick_conn];
-  assign pick_una_word   = una_word[pick_conn];
-  assign pick_wnd_words  = wnd_words[pick_conn];
-  assign pick_rewind_gen = rewind_gen[pick_conn];
+  // The pick read is split over P0 and P1. In P0 each group of 16 registers
+  // the entry of its own candidate as it will stand at the end of the cycle,
+  // with the write and lap drop landing then. P1 selects the group.
+  logic [15:0] column_open;
+  logic [15:0] column_dropped;
+  logic [12:0] column_una_word   [16];
+  logic [12:0] column_wnd_words  [16];
+  logic [1:0]  column_rewind_gen [16];
 
-  assign load_live = open[load_conn] & ~dropped[load_conn];
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      if (write_mask[{4'(group), pick_member[group]}]) begin
+        column_open[group]       <= wr_open;
+        column_dropped[group]    <= wr_dropped;
+        column_una_word[group]   <= wr_una_word;
+        column_wnd_words[group]  <= wr_wnd_words;
+        column_rewind_gen[group] <= wr_rewind_gen;
+      end else begin
+        column_open[group]       <= open[{4'(group), pick_member[group]}];
+        column_dropped[group]    <= dropped[{4'(group), pick_member[group]}] | lap_hit[{4'(group), pick_member[group]}];
+        column_una_word[group]   <= una_word[{4'(group), pick_member[group]}];
+        column_wnd_words[group]  <= wnd_words[{4'(group), pick_member[group]}];
+        column_rewind_gen[group] <= rewind_gen[{4'(group), pick_member[group]}];
+      end
+    end
+  end
+
+  assign pick_open       = column_open[pick_group];
+  assign pick_dropped    = column_dropped[pick_group];
+  assign pick_una_word   = column_una_word[pick_group];
+  assign pick_wnd_words  = column_wnd_words[pick_group];
+  assign pick_rewind_gen = column_rewind_gen[pick_group];
 
   // The acknowledge read is split over two cycles. In K2 each group of 16
   // entries selects by the low connection bits, with the lap drops of that

@@ -27,8 +27,7 @@ module tfe_lane #(
   input  logic [12:0]  tail_word,
   input  logic [12:0]  head,
 
-  output logic         req_valid,
-  output logic [4:0]   req_bank,
+  output logic [NUM_BANKS-1:0] req_mask,
   output logic [7:0]   req_row,
   input  logic         grant,
 
@@ -106,6 +105,7 @@ module tfe_lane #(
   logic [8:0]        low_rest;
   logic [4:0]        slot_bank;
   logic [7:0]        slot_row;
+  logic [NUM_BANKS-1:0] slot_bank_mask;
 
   // High digit
   assign high_reached[0] = 1'b1;
@@ -165,6 +165,10 @@ module tfe_lane #(
     slot_bank <= low_rest[4:0];
   end
 
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_slot_bank
+    assign slot_bank_mask[bank] = slot_bank == 5'(bank);
+  end
+
   // ==========================================================================
   // Ring window copies
   // ==========================================================================
@@ -184,6 +188,8 @@ module tfe_lane #(
   // ==========================================================================
   logic        cur_valid;
   logic [4:0]  cur_bank;
+  logic [NUM_BANKS-1:0] cur_bank_mask;
+  logic [NUM_BANKS-1:0] cur_bank_mask_next;
   logic [7:0]  cur_row;
   logic [12:0] cur_word;
   logic [31:0] cur_seq;
@@ -198,6 +204,7 @@ module tfe_lane #(
   logic [12:0] next_word;
   logic [2:0]  credit_used;
   logic        credit_ok;
+  logic        req_valid;
   logic        kill;
   logic        silent;
   logic        read_issue;
@@ -228,8 +235,7 @@ module tfe_lane #(
   assign cur_end     = (read_issue & (cur_left == 7'd1)) | abort_issue | silent;
   assign slot_take   = slot_ready & (~cur_valid | cur_end);
 
-  assign req_bank = cur_bank;
-  assign req_row  = cur_row;
+  assign req_row = cur_row;
 
   assign cur_valid_next = slot_take | (cur_valid & ~cur_end);
 
@@ -250,10 +256,29 @@ module tfe_lane #(
       req_valid <= cur_valid_next & ~cur_dropped_next & ~cur_freed_next & credit_ok_next;
   end
 
+  // The other lanes see only the bank mask, a flop, so no lane's grant
+  // waits on another lane's bank compare.
+  assign cur_bank_mask_next = slot_take  ? slot_bank_mask :
+                              read_issue ? {cur_bank_mask[NUM_BANKS-2:0], cur_bank_mask[NUM_BANKS-1]} :
+                                           cur_bank_mask;
+
+  always_ff @(posedge clk) begin
+    cur_bank_mask <= cur_bank_mask_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_mask <= '0;
+    else
+      req_mask <= {NUM_BANKS{cur_valid_next & ~cur_dropped_next & ~cur_freed_next & credit_ok_next}} & cur_bank_mask_next;
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (~rst & (req_valid != (cur_valid & ~kill & credit_ok)))
       $error("tfe_lane: registered request differs from its terms");
+    if (~rst & (req_mask != ({NUM_BANKS{req_valid}} & (NUM_BANKS'(1) << cur_bank))))
+      $error("tfe_lane: bank mask differs from the current bank");
   end
 `endif
 

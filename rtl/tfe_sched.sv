@@ -13,21 +13,26 @@ module tfe_sched #(
   input  logic         head_moved,
   input  logic [12:0]  tail_word,
 
-  output logic [7:0]   pick_conn,
+  output logic [15:0][3:0] pick_member,
+  output logic [3:0]   pick_group,
   input  logic         pick_open,
   input  logic         pick_dropped,
   input  logic [12:0]  pick_una_word,
   input  logic [12:0]  pick_wnd_words,
   input  logic [1:0]   pick_rewind_gen,
-  output logic [7:0]   load_conn,
-  input  logic         load_live,
   input  logic         table_wr,
   input  logic [7:0]   table_wr_conn,
+  input  logic         table_wr_open,
+  input  logic         table_wr_dropped,
+  input  logic [7:0]   table_wr_page,
+  input  logic         lap_drop,
+  input  logic [7:0]   lap_page,
   output logic         seen_valid,
   output logic [7:0]   seen_conn,
   output logic [1:0]   seen_value,
+  output logic [15:0]  select_group,
+  output logic [15:0]  select_member,
   output logic         block_valid,
-  output logic [7:0]   block_conn,
 
   output logic [1:0]   s_rd_en,
   output logic [6:0]   s_rd_addr,
@@ -79,6 +84,17 @@ module tfe_sched #(
     forward = (to >= from) ? to - from : to + 13'(RING_WORDS) - from;
   endfunction
 
+  // Live state of a connection one cycle on, from the table write and lap
+  // drop of this cycle. The table entry changes in exactly this way.
+  function automatic logic [8:0] live_step(input logic live, input logic [7:0] page, input logic write_hit,
+                                           input logic write_live, input logic [7:0] write_page,
+                                           input logic lap, input logic [7:0] lap_at);
+    if (write_hit)
+      live_step = {write_live, write_page};
+    else
+      live_step = {live & ~(lap & (page == lap_at)), page};
+  endfunction
+
   // Lowest set bit of sixteen, as a nibble tree
   function automatic logic [3:0] lowest(input logic [15:0] request);
     logic [3:0] nibble_any;
@@ -120,6 +136,11 @@ module tfe_sched #(
   logic [1:0]        p2_rewind_gen;
   logic [3:0]        p2_hit;
   logic              p2_stale;
+  logic              p2_write_hit;
+  logic              p2_write_live;
+  logic [7:0]        p2_write_page;
+  logic              p2_lap;
+  logic [7:0]        p2_lap_page;
 
   logic              p3_valid;
   logic              p3_config;
@@ -132,12 +153,15 @@ module tfe_sched #(
   logic [12:0]       p3_start_word;
   logic [12:0]       p3_start_behind;
   logic [12:0]       p3_max_behind;
+  logic [12:0]       p3_room;
   logic [12:0]       p3_used;
   logic [13:0]       p3_shift;
   logic [12:0]       p3_wnd_words;
   logic [1:0]        p3_rewind_gen;
   logic [3:0]        p3_hit;
   logic              p3_stale;
+  logic              p3_track_live;
+  logic [7:0]        p3_track_page;
 
   logic              p4_valid;
   logic              p4_config;
@@ -153,6 +177,8 @@ module tfe_sched #(
   logic [1:0]        p4_rewind_gen;
   logic [3:0]        p4_hit;
   logic              p4_stale;
+  logic              p4_track_live;
+  logic [7:0]        p4_track_page;
 
   logic              p5_valid;
   logic [7:0]        p5_conn;
@@ -160,12 +186,14 @@ module tfe_sched #(
   send_state_t       p5_send;
   logic              p5_load;
   logic [3:0]        p5_lane;
+  logic [3:0]        p5_slot_load;
   logic [12:0]       p5_word;
   logic [6:0]        p5_words;
   logic [31:0]       p5_seq;
   logic              p5_block;
   logic              p5_drop;
-  logic              p5_stale;
+  logic [15:0]       p5_group_select;
+  logic [15:0]       p5_member_select;
 
   // ==========================================================================
   // P0 round robin
@@ -175,7 +203,6 @@ module tfe_sched #(
   // whether the write comes from a pick or from the register ring.
   logic [255:0]      mask;
   logic [255:0]      candidate;
-  logic [15:0]       group_ready;
   logic [15:0]       group_recent;
   logic [15:0]       group_request;
   logic [3:0]        group_start;
@@ -193,16 +220,19 @@ module tfe_sched #(
 
   // Member stage. Each group's choice is registered, so the table flops and
   // the mask reach P0 only through sixteen registered requests. A group
-  // picked or opened in the last cycle is left out for one cycle, because
-  // its registered choice predates that mask bit.
+  // picked or opened in this cycle is left out of the next one, because its
+  // registered choice predates that mask bit. The exclusion is applied
+  // before the register, so P0 starts from a flop.
+  assign group_recent = ({16{pick_valid}} & (16'd1 << pick_next[7:4])) | ({16{open_take}} & (16'd1 << open_conn[7:4]));
+
   for (genvar group = 0; group < 16; group++) begin : g_group
     assign member_first[group] = first_from(candidate[group*16 +: 16], member_start[group]);
 
     always_ff @(posedge clk) begin
       if (rst)
-        group_ready[group] <= 1'b0;
+        group_request[group] <= 1'b0;
       else
-        group_ready[group] <= member_first[group][4];
+        group_request[group] <= member_first[group][4] & ~group_recent[group];
     end
 
     always_ff @(posedge clk) begin
@@ -210,16 +240,8 @@ module tfe_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      group_recent <= 16'd0;
-    else
-      group_recent <= ({16{pick_valid}} & (16'd1 << pick_next[7:4])) | ({16{open_take}} & (16'd1 << open_conn[7:4]));
-  end
-
   // Group stage
-  assign group_request = group_ready & ~group_recent;
-  assign group_first   = first_from(group_request, group_start);
+  assign group_first = first_from(group_request, group_start);
 
   // The open probe borrows the lane query port every other cycle.
   always_ff @(posedge clk) begin
@@ -304,7 +326,13 @@ module tfe_sched #(
     p1_open_word <= open_word;
   end
 
-  assign pick_conn   = p1_conn;
+  // The table registers each group's candidate entry in P0 and selects the
+  // group in P1.
+  for (genvar group = 0; group < 16; group++) begin : g_pick_member
+    assign pick_member[group] = member_pick[group];
+  end
+
+  assign pick_group  = p1_conn[7:4];
   assign query_conn  = p1_valid ? p1_conn : probe_conn;
   assign probe_clear = ~p1_valid & ~|query_hit;
 
@@ -332,6 +360,11 @@ module tfe_sched #(
     p2_rewind_gen <= pick_rewind_gen;
     p2_hit        <= query_hit;
     p2_stale      <= table_hit_p1 | head_moved;
+    p2_write_hit  <= table_hit_p1;
+    p2_write_live <= table_wr_open & ~table_wr_dropped;
+    p2_write_page <= table_wr_page;
+    p2_lap        <= lap_drop;
+    p2_lap_page   <= lap_page;
     if (p1_config) begin
       p2_send.rewind_seen <= 2'd0;
       p2_send.max_word    <= p1_open_word;
@@ -350,6 +383,8 @@ module tfe_sched #(
   logic [12:0]       max_behind;
   logic [12:0]       una_to_next;
   logic [12:0]       next_to_una;
+  logic [12:0]       una_room;
+  logic [12:0]       next_room;
   logic              una_ahead;
   logic              rewind;
   logic              restart;
@@ -361,6 +396,21 @@ module tfe_sched #(
   assign next_to_una = forward(p2_send.next_word, p2_una_word);
 
   // Rewind or late acknowledgment moves the next word to una
+  // Live state as the table holds it at the start of P2 and of P3
+  logic [8:0] p2_track;
+  logic [8:0] p2_track_next;
+
+  assign p2_track      = live_step(p2_live, p2_una_word[12:5], p2_write_hit, p2_write_live, p2_write_page,
+                                   p2_lap, p2_lap_page);
+  assign p2_track_next = live_step(p2_track[8], p2_track[7:0], table_hit_p2, table_wr_open & ~table_wr_dropped,
+                                   table_wr_page, lap_drop, lap_page);
+
+  // Room up to the head, or up to max_word for a segment that starts below
+  // it. A resent segment then never carries unsent words, which an abort
+  // for a freed page would otherwise skip.
+  assign una_room  = (una_behind > max_behind) ? una_behind - max_behind : una_behind;
+  assign next_room = (next_behind > max_behind) ? next_behind - max_behind : next_behind;
+
   assign una_ahead = una_behind < next_behind;
   assign rewind    = p2_rewind_gen != p2_send.rewind_seen;
   assign restart   = rewind | una_ahead;
@@ -385,12 +435,15 @@ module tfe_sched #(
     p3_start_word     <= restart ? p2_una_word : p2_send.next_word;
     p3_start_behind   <= restart ? una_behind : next_behind;
     p3_max_behind     <= max_behind;
+    p3_room           <= restart ? una_room : next_room;
     p3_used           <= restart ? 13'd0 : una_to_next;
     p3_shift          <= una_ahead ? {1'b0, next_to_una} : -{1'b0, una_to_next};
     p3_wnd_words      <= p2_wnd_words;
     p3_rewind_gen     <= p2_rewind_gen;
     p3_hit            <= p2_hit;
     p3_stale          <= p2_stale | table_hit_p2 | head_moved;
+    p3_track_live     <= p2_track_next[8];
+    p3_track_page     <= p2_track_next[7:0];
   end
 
   // ==========================================================================
@@ -415,8 +468,8 @@ module tfe_sched #(
     words_wide = 13'(mss_limit);
     if (window_left < words_wide)
       words_wide = window_left;
-    if (p3_start_behind < words_wide)
-      words_wide = p3_start_behind;
+    if (p3_room < words_wide)
+      words_wide = p3_room;
     if (~tail_ok)
       words_wide = 13'd0;
   end
@@ -444,6 +497,8 @@ module tfe_sched #(
     p4_rewind_gen     <= p3_rewind_gen;
     p4_hit            <= p3_hit;
     p4_stale          <= p3_stale | table_hit_p3 | head_moved;
+    {p4_track_live, p4_track_page} <= live_step(p3_track_live, p3_track_page, table_hit_p3,
+                                                table_wr_open & ~table_wr_dropped, table_wr_page, lap_drop, lap_page);
   end
 
   // ==========================================================================
@@ -498,26 +553,38 @@ module tfe_sched #(
   // ==========================================================================
   // P5 lane load and state write
   // ==========================================================================
-  logic p4_pick;
-  logic p4_send_ok;
+  logic       p4_pick;
+  logic       p4_send_ok;
+  logic [8:0] p4_track_next;
 
-  assign p4_pick    = p4_valid & ~p4_config & p4_live;
-  assign p4_send_ok = p4_pick & ~p4_protocol_error & ((p4_words == 7'd0) | lane_found);
+  assign p4_pick       = p4_valid & ~p4_config & p4_live;
+  assign p4_send_ok    = p4_pick & ~p4_protocol_error & ((p4_words == 7'd0) | lane_found);
+  assign p4_track_next = live_step(p4_track_live, p4_track_page, table_hit_p4, table_wr_open & ~table_wr_dropped,
+                                   table_wr_page, lap_drop, lap_page);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      p5_valid <= 1'b0;
-      p5_write <= 1'b0;
-      p5_load  <= 1'b0;
-      p5_block <= 1'b0;
-      p5_drop  <= 1'b0;
+      p5_valid     <= 1'b0;
+      p5_write     <= 1'b0;
+      p5_load      <= 1'b0;
+      p5_slot_load <= 4'd0;
+      p5_block     <= 1'b0;
+      p5_drop      <= 1'b0;
     end else begin
-      p5_valid <= p4_valid;
-      p5_write <= p4_config | p4_send_ok;
-      p5_load  <= p4_send_ok & (p4_words != 7'd0);
-      p5_block <= p4_send_ok & (p4_words == 7'd0);
-      p5_drop  <= p4_pick & p4_protocol_error;
+      p5_valid     <= p4_valid;
+      p5_write     <= p4_config | p4_send_ok;
+      p5_load      <= p4_send_ok & (p4_words != 7'd0);
+      p5_slot_load <= {4{p4_send_ok & (p4_words != 7'd0) & p4_track_next[8]}} & lane_choice;
+      p5_block     <= p4_send_ok & (p4_words == 7'd0) & ~(p4_stale | table_hit_p4 | head_moved);
+      p5_drop      <= p4_pick & p4_protocol_error;
     end
+  end
+
+  // One-hot connection of the P5 write, decoded here so that the table's
+  // block and rewind_seen flops load from two registered selects.
+  always_ff @(posedge clk) begin
+    p5_group_select  <= 16'd1 << p4_conn[7:4];
+    p5_member_select <= 16'd1 << p4_conn[3:0];
   end
 
   always_ff @(posedge clk) begin
@@ -527,12 +594,12 @@ module tfe_sched #(
     p5_word  <= p4_start_word;
     p5_words <= p4_words;
     p5_seq   <= p4_start_seq;
-    p5_stale <= p4_stale | table_hit_p4 | head_moved;
   end
 
-  // A connection closed or dropped after P1 loads nothing.
-  assign load_conn  = p5_conn;
-  assign slot_load  = {4{p5_load & load_live}} & p5_lane;
+  // A connection closed or dropped after P1 loads nothing. Its live state
+  // is followed from the P1 read through every table write and lap drop up
+  // to P5, so each lane loads from its own flop.
+  assign slot_load  = p5_slot_load;
   assign slot_conn  = p5_conn;
   assign slot_word  = p5_word;
   assign slot_words = p5_words;
@@ -546,8 +613,9 @@ module tfe_sched #(
   assign seen_conn  = p5_conn;
   assign seen_value = p5_send.rewind_seen;
 
-  assign block_valid = p5_block & ~p5_stale;
-  assign block_conn  = p5_conn;
+  assign select_group  = p5_group_select;
+  assign select_member = p5_member_select;
+  assign block_valid   = p5_block;
 
   assign drop_valid = p5_drop;
   assign drop_conn  = p5_conn;

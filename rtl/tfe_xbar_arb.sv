@@ -11,8 +11,7 @@ module tfe_xbar_arb #(
   input  logic [4:0]                    wr_bank,
   input  logic [7:0]                    wr_row,
 
-  input  logic [3:0]                    req_valid,
-  input  logic [3:0][4:0]               req_bank,
+  input  logic [3:0][NUM_BANKS-1:0]     req_mask,
   input  logic [3:0][7:0]               req_row,
   output logic [3:0]                    grant,
 
@@ -36,7 +35,7 @@ module tfe_xbar_arb #(
     assign writer = wr_valid & (wr_bank == 5'(bank));
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_request
-      assign request[lane] = req_valid[lane] & (req_bank[lane] == 5'(bank));
+      assign request[lane] = req_mask[lane][bank];
     end
 
     // lane `first` has the highest priority, then first+1 and so on

@@ -1427,6 +1427,56 @@ module tfe_tb;
       check_status(live_ids[i]);
     end
     check_counters();
+    segment_size_rates();
+  endtask
+
+  // Egress of four backlogged connections of one group against the segment
+  // size. The specification gives four beats per cycle from its least
+  // segment size up; smaller sizes are measured and printed only.
+  localparam int FOUR_BEAT_LEAST_MSS = 12;
+
+  task automatic segment_size_rates();
+    int      ids[$];
+    int      sizes[$];
+    tfe_conn conns[4];
+    longint  start_cycle;
+    longint  start_beats;
+    real     rate;
+
+    clean_start();
+    ids   = '{0, 2, 4, 6};
+    sizes = '{8, 9, 10, 11, 12, 16, 91};
+    foreach (ids[i])
+      conn_open_here(ids[i], 32'h3000_0000 + (32'(ids[i]) << 20), 0, conns[i]);
+    run_ingress(100, 0);
+    wait_cycles(1200);
+
+    // The sizes only grow once windows are open, so no segment in flight
+    // exceeds the size in force.
+    set_mss(sizes[0]);
+    model.settle_mss();
+    foreach (ids[i])
+      ack_queue.push_back(ack_event(EVENT_ACK, ids[i], 0, 16'hFFFF, conns[i].seq_of(0)));
+    auto_conns  = ids;
+    auto_ack_on = 1;
+    foreach (sizes[k]) begin
+      set_mss(sizes[k]);
+      wait_cycles(200);
+      model.settle_mss();
+      start_cycle = cycle;
+      start_beats = data_beats;
+      wait_cycles(1000);
+      rate = real'(data_beats - start_beats) / real'(cycle - start_cycle);
+      $display("FIGURE egress_beats_per_cycle_mss_%0d %0.4f", sizes[k], rate);
+      if (sizes[k] >= FOUR_BEAT_LEAST_MSS && rate < 3.99)
+        fail($sformatf("segment size %0d: egress %0.4f beats per cycle, goal 4", sizes[k], rate));
+    end
+    stop_ingress();
+    wait_drained(ids, 6000, "segment size drain");
+    auto_ack_on = 0;
+    foreach (ids[i])
+      check_status(ids[i]);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1492,6 +1542,7 @@ module tfe_tb;
     timeouts_between_picks(8, 5);
 
     queued_retransmission(7);
+    resend_to_max(9);
   endtask
 
   // ==========================================================================
@@ -1842,6 +1893,32 @@ module tfe_tb;
       check_status(ids[i]);
     check_status(121);
     check_reg(REG_TAIL, model.tail_page % model.num_pages, 32'hFF, "TAIL after the shared page");
+  endtask
+
+  // F2: a window of 20 words leaves the highest word sent off a segment
+  // boundary. A window update and a timeout then restart the connection at
+  // una, and the resent segment from word 16 must end at word 20.
+  task automatic resend_to_max(input int id);
+    tfe_conn conn;
+
+    set_mss(8);
+    model.settle_mss();
+    conn_open_here(id, 32'h0900_0008, 0, conn);
+    send_beats(100, 0);
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16'd320, conn.seq_of(0)));
+    wait_cycles(150);
+    if (conn.delivered != 20 || conn.max_end != 20)
+      fail($sformatf("window of 20 words sent %0d, highest end %0d", conn.delivered, conn.max_end));
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16'd1024, conn.seq_of(0)));
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, id, 0, 0, 32'd0));
+    wait_cycles(300);
+    print_conn(conn);
+    if (conn.restarts != 1)
+      fail($sformatf("window update and timeout: %0d retransmissions, expected 1", conn.restarts));
+    if (conn.max_end != 64)
+      fail($sformatf("window of 64 words: highest end %0d", conn.max_end));
+    check_status(id);
+    check_counters();
   endtask
 
   // C6: timeouts between two picks of a connection whose lane is stalled.
