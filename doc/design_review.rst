@@ -19,7 +19,7 @@ A third review covered the changes that split the pick and acknowledge
 pipelines, added the group stage E in front of P0 and registered the status
 read. It was made from the requirements and the changed specification, and
 its reviewer also ran the bench and copies of it with added runs. It gave
-G1 to G3, which are open.
+G1 to G3. G1 and G2 are open, and G3 is settled by a least segment size.
 
 Findings
 ========
@@ -242,9 +242,12 @@ runs on the RTL, and G1 to G3 from the third review.
        late acknowledgment frees its first page, the segment is aborted
        without a drop, and the next segment leaves with a hole.
      - medium
-     - P2 ends a segment that starts below ``max_word`` at ``max_word``.
-     - message model (passes with the rule, fails without it), rewind
-       (planned case)
+     - P2 ends a segment that starts below ``max_word`` at ``max_word``
+       (4.6, rule 3).
+     - message model (passes with the rule, fails without it), rewind, a
+       window of 20 words sent as 8, 8 and 4, then a window update and a
+       timeout. The resent segment from word 16 must end at word 20. Fails
+       without the rule (patch ``restart_past_max_word``).
    * - F3
      - An acknowledgment of a closed connection's old life moves the new
        life's una over data queued but never sent.
@@ -325,6 +328,9 @@ runs on the RTL, and G1 to G3 from the third review.
        3.62 to 3.83 egress beats per cycle, against 4.00 before the split.
        At 12 words and more, and at the reset value of 91, they give 4.00.
      - low
-     - Open. Either the four-beat figure is bounded by a least segment size
-       in the specification or the re-pick loop is shortened.
-     - none yet, listed as review_g3
+     - The four-beat figure holds from a segment size of 12 words, as the
+       specification now states (1 and 4.6). A pick that finds its lane's
+       slot full is retried seven cycles later, which shorter segments do
+       not cover. The loop is left as it is.
+     - sweep, four backlogged connections of one group at 8 to 91 words,
+       3.73 to 3.92 beats per cycle at 9 to 11 words and 4.00 from 12

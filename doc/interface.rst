@@ -405,7 +405,10 @@ Segment size
 
 A segment starts at the connection's next word. Its length in words is the
 smallest of the maximum segment size in ``CTRL``, the words left in the
-window and the written words left before the head. A connection with no whole
+window and the written words left before the head. A segment that starts
+below the end of the highest segment the connection has sent, as after a
+rewind, also ends at that end at most, so a resent segment never carries
+words that were never sent. A connection with no whole
 word in its window or no written word to send gets no segment until an
 acknowledgment of it or a head advance. A segment never starts on a freed
 page.
@@ -693,8 +696,9 @@ every cycle except the slot cycles of section 4.3.
 
 Four egress beats per cycle need four backlogged connections, one for each
 lane, each with written data and an open window, and every ``egN_ready``
-high. A connection is bound to one lane while it has anything in it, so fewer
-connections keep fewer lanes busy. Two lanes that read the same bank in one
+high, and a maximum segment size of at least 12 words. A connection is bound
+to one lane while it has anything in it, so fewer connections keep fewer lanes
+busy. Below 12 words a lane can wait for its next segment. Two lanes that read the same bank in one
 cycle, or a lane that meets the writer, lose a cycle, so the sustained rate
 is a little under four.
 

@@ -28,7 +28,8 @@ unchanged. The connection count (256) and the lane count (4) are fixed.
 
 The block accepts one ingress beat and one acknowledgment in every cycle. It
 delivers four egress beats per cycle when four connections with data and
-open windows spread their reads across the banks. Every bank reaches the
+open windows spread their reads across the banks, at segment sizes of 12
+words or more. Every bank reaches the
 egress port six cycles after a granted read issue when no other request
 contends for it.
 
@@ -338,6 +339,12 @@ following table.
 Egress read path
 ----------------
 
+Each lane presents its request to the arbiters as a registered one-hot bank
+mask, built from the next values of its segment, credits and drop tests.
+The grant of a lane therefore depends on the other lanes' flops through the
+priority logic of each bank only, and no bank number is compared in the
+issue cycle.
+
 The egress read path sets the fixed latency. Its stages are given in the
 following table. A word issued in cycle 0 is presented on ``egN_*`` in cycle
 5 and is taken at the edge that ends that cycle, so issue to egress beat is
@@ -367,12 +374,16 @@ Stage  Work
 =====  ===================================================================
 E      register the first eligible, unmasked connection of each group
        of 16 by round robin
-P0     choose a group by round robin, read S
-P1     S arrives, read the connection table
-P2     place una, next and max against the head, decide a restart
+P0     choose a group by round robin, read S, register the table entry
+       of each group's candidate
+P1     S arrives, select the group's table entry
+P2     place una, next and max against the head, decide a restart, limit
+       a segment that starts below ``max_word``
 P3     check the window and the tail, size the segment
-P4     end word and new max, bind a lane
-P5     load the lane slot, write S
+P4     end word and new max, bind a lane, decode the connection into
+       group and member selects
+P5     load the lane slot, write S, set ``blocked`` and the
+       ``rewind_seen`` mirror from the selects
 K0     register the event, or a configuration or drop event from its
        slot register
 K1     A arrives, with a bypass from K4 and K5
@@ -399,6 +410,19 @@ cycle after it becomes eligible and P0 picks it in the cycle after that. A
 group that P0 picked from, or that took an open, in one cycle is left out of
 the next cycle's pick, because its registered choice predates the new mask
 bit.
+
+The pick read of the table is split like the acknowledge read. In P0 each
+group of 16 registers the entry of its own registered candidate as it will
+stand at the end of the cycle, with the table write and lap drop landing
+then, and P1 selects the group of the pick. P1 thus sees the table as it
+stands in P1. From that read the scheduler follows the connection's
+``open`` and ``dropped`` flags and una page through every table write and
+lap drop of P1 to P4, and each lane's slot load comes from its own flop
+set in P4. A connection closed or dropped after P1 therefore loads no
+slot. P4 decodes its connection into a one-hot group select and member
+select of 16 bits each, and the table's ``blocked`` and ``rewind_seen``
+flops load from them in P5. The group request that P0 reads is
+registered with the group exclusion already applied.
 
 A configuration or drop event is decided one cycle before its K0 slot and
 waits in a slot register, so ``ack_ready`` is driven from a flop and is low
@@ -434,7 +458,10 @@ reclamation.
    moves ``next_word`` up to una. When una is beyond ``max_word`` (an
    acknowledgment of data never sent), the pick drops the connection and
    counts a protocol error. The drop enters the acknowledge pipeline as a K0
-   event.
+   event. A segment that starts below ``max_word`` ends at ``max_word`` at
+   most, so a rewound segment never carries words that were never sent. An
+   abort for a freed page would otherwise skip those words, and the next
+   segment would leave a hole.
 
 4. A connection is masked from P0 from its pick, or the P0 slot of a
    register-ring write to its S, until its S write lands. With several S
@@ -503,7 +530,21 @@ reclamation.
 
 Four egress beats per cycle need at least four connections with data and
 open windows, one for each lane, because rule 4 binds a busy connection to
-its lane.
+its lane. They also need a segment size of at least 12 words. A pick that
+finds its lane's slot still full fails at P4, and the connection is picked
+again seven cycles later. The slot is ready three cycles after P4, so a
+lane whose segments are shorter than about 12 words can wait for its next
+one. The sweep run measures four backlogged connections of one group at
+each size, with the results in the following table.
+
+=============  =======  =======  =======  ========  ========  ========
+Segment words  9        10       11       12        16        91
+=============  =======  =======  =======  ========  ========  ========
+Beats/cycle    3.726    3.749    3.919    4.000     4.000     4.000
+=============  =======  =======  =======  ========  ========  ========
+
+At 8 words the run gives 4.000, because the phase of the retries suits that
+size, and the design review measured 3.62 there with other connections.
 
 Output FIFO depth
 -----------------
@@ -863,14 +904,15 @@ the clocks are ``clk`` and ``rr_clk``.
 
 The testbench prints the figures in the following table.
 
-===============================  ============  =========
-Figure                           Run           Target
-===============================  ============  =========
-``egress_beats_per_cycle``       workload      3.9 min
-``ingress_beats_per_cycle``      workload      0.999 min
-``acks_per_cycle``               workload      0.999 min
-``bank_latency_cycles``          bank_latency  6 max
-===============================  ============  =========
+==================================  ============  ====================
+Figure                              Run           Target
+==================================  ============  ====================
+``egress_beats_per_cycle``          workload      3.9 min
+``egress_beats_per_cycle_mss_N``    sweep         3.99 min from N = 12
+``ingress_beats_per_cycle``         workload      0.999 min
+``acks_per_cycle``                  workload      0.999 min
+``bank_latency_cycles``             bank_latency  6 max
+==================================  ============  ====================
 
 The workload run measures its figures over its steady window with four
 backlogged connections, ingress offered in every cycle and an acknowledgment
@@ -878,7 +920,8 @@ in every cycle, and it gives the activity for power. Issue is not visible at
 the ports, so the bank latency run measures from the acknowledgment that
 opens a blocked connection's window to its first egress beat, less the fixed
 depth that the Nosean-TFE Interface states (section 9). It takes every bank
-in turn and prints the worst.
+in turn and prints the worst. The sweep run prints the egress rate of four
+backlogged connections at segment sizes of 8 to 91 words.
 
 The project's own scripts measure utilization, pin sides, macro orientation,
 keep-outs, scan chains, routing layers, the reserved M7 tracks, the SLVT

@@ -34,7 +34,7 @@ come from `make test` on the stated commit.
 | Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
-| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 open | make test, 5c2bdec | open |
+| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 and G2 open | make test, 80bed29 | open |
 | Core clock | 1.0 GHz at SS | WNS -366 ps, TNS -620 ns at placement, ideal clocks | run R008 | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 85.7 to 108.6 ps at SS, 68.0 to 87.3 ps at FF, placement estimates | run R009 | open until routed |
@@ -111,5 +111,5 @@ What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL. The open work is
 timing (the table's status mux, the K4 write fan-out and the cross-lane bank
 requests of run R008), then the clock tree, routing, GDS, views and the full
-sign-off run, review rows G1 to G3, and the cell count against the estimate.
+sign-off run, review rows G1 and G2, and the cell count against the estimate.
 The runs are recorded in `runs/`.
