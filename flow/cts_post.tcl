@@ -260,6 +260,14 @@ if {[info exists ::env(CTS_REPAIR_ARGS)]} {
 }
 repair_timing_helper {*}$repair_args
 
+# A hold-only pass follows when misses remain: in run R010 the combined
+# repair stopped with 1,579 hold misses (worst -62.6 ps at FF, mostly scan
+# inputs), which one more hold pass on the same database closed with 2,854
+# buffers and no change in setup.
+if {[sta::worst_slack_cmd min] < 0.0} {
+    repair_timing_helper -hold
+}
+
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
