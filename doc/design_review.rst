@@ -19,7 +19,7 @@ A third review covered the changes that split the pick and acknowledge
 pipelines, added the group stage E in front of P0 and registered the status
 read. It was made from the requirements and the changed specification, and
 its reviewer also ran the bench and copies of it with added runs. It gave
-G1 to G3, which are open.
+G1 to G3. G1 is fixed, and G2 and G3 are open.
 
 Findings
 ========
@@ -306,10 +306,15 @@ runs on the RTL, and G1 to G3 from the third review.
        registered in that window returns 0, so the open reads as closed
        while ``PENDING`` also reads 0. Six of sixty read offsets showed it.
      - medium
-     - Open. The status override is to be held until the open's table
-       write lands, from the open in flight that the acknowledge processor
-       already tracks.
-     - none yet, listed as review_g1
+     - The acknowledge processor holds the status override from the answer
+       of the open until its table write lands at the end of K4, with the
+       start word as una once the message has started. The table samples
+       the override and the entry in the same cycle (4.5).
+     - config, an answered open read once for each of 80 offsets of its
+       message start from the read, which sweep the read from before the
+       message to after the table write. Fails at six consecutive offsets
+       when the override ends as the open is taken (patch
+       ``open_status_early_end``).
    * - G2
      - A timeout accepted while a restart of the same connection is between
        P1 and P5 (four cycles), or waits in a lane slot, merges into that

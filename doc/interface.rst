@@ -643,6 +643,11 @@ begins with that message. The ring is asynchronous to ``clk``, so a testbench
 takes the start word from the connection's first segment, whose ``egN_seq``
 is ``OPEN_SEQ``.
 
+From the answer on, ``CONN_STATUS[c]`` reads the connection as open and
+not dropped, with ``rewind_gen`` 0, a window of ``OPEN_WND`` words and una
+at the head until the open takes effect, and at its start word from then
+on.
+
 Only one open can be pending. A ``CONN_CMD`` write made while one is pending
 is answered after the pending open takes effect, and software reads
 ``PENDING`` before it writes the next command. While ingress is idle an open

@@ -379,11 +379,13 @@ K1     A arrives, with a bypass from K4 and K5
 K2     compare the acknowledgment with una as found and as the event
        ahead may leave it, window, page and ring word of the new una,
        register the table entries of the connection's column in each group
-       of 16
+       of 16 and the one-hot group
 K3     select the comparison, detect duplicates, advance una, window and
-       dup count, select ``open`` and ``dropped`` from the group
-K4     test ``dropped`` again, with any drop of this cycle, bump the
-       rewind generation, write A, the table and the page counts
+       dup count, select ``open`` and ``dropped`` from the group, register
+       the table write data once for each group of 16
+K4     test ``dropped`` again, with any drop of this cycle, write A, the
+       page counts and the table, where each entry decides its own write
+       and bumps its own rewind generation
 K5     the A write lands, source of the K1 bypass
 =====  ===================================================================
 
@@ -406,7 +408,35 @@ in the slot cycle. K2 registers the connection's entry from each group of 16
 with the lap drops of its cycle, and beside them the table write of the
 event two places ahead when that write is for the same connection. K3 takes
 that write over the group's entry, as the entry itself would, so it sees the
-table as it stands in K3.
+table as it stands in K3. Each group has its own register of the low
+connection bits, loaded in K1, and the group is decoded one-hot in K2, so
+no address register of the acknowledge processor drives the whole table.
+
+The table write of K4 is spread over the table without a long wire after
+its last decision. K3 registers the write data and the kind of write once
+for each group of 16 entries. An open or a close writes the entry
+unconditionally. An acknowledgment, a timeout or a drop writes it only when
+the entry itself is open, not dropped and not hit by a lap drop in that
+cycle. The entry holds the write of the event ahead, which landed at the
+end of the previous cycle, so this test equals the one that the
+acknowledge processor makes in K4 for A, the page counts and the counters.
+A rewind steps the entry's own ``rewind_gen`` when it equals the entry's
+``rewind_seen`` with the scheduler's write of that cycle (rule 3). A check in
+the table's simulation model compares, in every cycle, the entries written
+with the write that the acknowledge processor decides, and any bench run
+fails on a difference.
+
+A ``CONN_STATUS`` read takes three ``clk`` cycles in the connection table.
+The first registers the connection, with a copy of its low four bits for
+each group of 16. The second registers the entry of every group and the
+open override, and the third selects the group into the status word. The
+register unit waits a cycle for each stage, and its service stays well
+inside the 8 ``rr_clk`` cycles that the interface allows. The override
+makes an answered open read as open from the answer of its ``CONN_CMD``
+write until its table write lands at the end of K4. Until its message
+starts the override shows the head as una, and from then on the start
+word. The override and the entry are sampled in the same cycle, so a read
+never finds the open between the two.
 
 Hazards and rules
 -----------------
@@ -492,7 +522,9 @@ reclamation.
 11. An open, with its clearing of ``dropped``, is held until no lane slot,
     current segment, issued read or output FIFO entry belongs to that
     connection. A segment of the old connection can then never run on under
-    the new one.
+    the new one. The answer of the lane query is registered before the open
+    is accepted, which is safe because no new word of the closed connection
+    can enter a lane.
 
 12. P5 sets ``blocked`` for a connection that the window or the head stops.
     A K4 table write of the connection clears it, and any head advance

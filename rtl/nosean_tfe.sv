@@ -359,20 +359,23 @@ module nosean_tfe #(
   // ==========================================================================
   logic [255:0] eligible;
   logic         table_wr;
-  logic [7:0]   table_conn;
-  logic [7:0]   table_conn_ahead;
+  logic [7:0]   table_conn_next;
   logic         table_write_ahead;
   logic [7:0]   table_wr_conn;
-  logic [255:0] table_wr_select;
   logic         table_wr_open;
   logic         table_wr_dropped;
-  logic [12:0]  table_wr_una_word;
-  logic [12:0]  table_wr_wnd_words;
-  logic [1:0]   table_wr_rewind_gen;
+  logic [7:0]   table_wr_page;
+  logic [255:0] table_wr_select;
+  logic [15:0]  table_wr_force;
+  logic [15:0]  table_wr_if_live;
+  logic [15:0]  table_wr_group_open;
+  logic [15:0]  table_wr_group_dropped;
+  logic [15:0]  table_wr_group_rewind;
+  logic [15:0]  table_wr_group_clear;
+  logic [15:0][12:0] table_wr_group_una_word;
+  logic [15:0][12:0] table_wr_group_wnd_words;
   logic         table_open;
   logic         table_dropped;
-  logic [1:0]   table_rewind_gen;
-  logic [1:0]   table_rewind_seen;
   logic         seen_valid;
   logic [7:0]   seen_conn;
   logic [1:0]   seen_value;
@@ -388,6 +391,11 @@ module nosean_tfe #(
   logic         load_live;
   logic [7:0]   status_conn;
   logic [31:0]  status_word;
+  logic         status_open_valid;
+  logic         status_open_started;
+  logic [7:0]   status_open_conn;
+  logic [12:0]  status_open_word;
+  logic [12:0]  status_open_wnd;
   logic         lap_count;
   logic         lap_drop;
   logic [7:0]   lap_page;
@@ -403,12 +411,18 @@ module nosean_tfe #(
     .clk                  (clk),
     .rst                  (rst),
     .wr_valid             (table_wr),
-    .wr_select            (table_wr_select),
     .wr_open              (table_wr_open),
     .wr_dropped           (table_wr_dropped),
-    .wr_una_word          (table_wr_una_word),
-    .wr_wnd_words         (table_wr_wnd_words),
-    .wr_rewind_gen        (table_wr_rewind_gen),
+    .wr_page              (table_wr_page),
+    .wr_select            (table_wr_select),
+    .wr_force             (table_wr_force),
+    .wr_if_live           (table_wr_if_live),
+    .wr_group_open        (table_wr_group_open),
+    .wr_group_dropped     (table_wr_group_dropped),
+    .wr_group_rewind      (table_wr_group_rewind),
+    .wr_group_clear       (table_wr_group_clear),
+    .wr_group_una_word    (table_wr_group_una_word),
+    .wr_group_wnd_words   (table_wr_group_wnd_words),
     .seen_valid           (seen_valid),
     .seen_conn            (seen_conn),
     .seen_value           (seen_value),
@@ -426,17 +440,16 @@ module nosean_tfe #(
     .pick_rewind_gen      (pick_rewind_gen),
     .load_conn            (load_conn),
     .load_live            (load_live),
-    .ack_conn_ahead       (table_conn_ahead),
+    .ack_conn_next        (table_conn_next),
     .ack_write_ahead      (table_write_ahead),
-    .ack_conn             (table_conn),
     .ack_open             (table_open),
     .ack_dropped          (table_dropped),
-    .ack_rewind_gen       (table_rewind_gen),
-    .ack_rewind_seen      (table_rewind_seen),
     .status_conn          (status_conn),
-    .status_open_answered (open_answered),
-    .status_open_conn     (open_conn),
-    .status_open_wnd      (open_wnd),
+    .status_open_valid    (status_open_valid),
+    .status_open_started  (status_open_started),
+    .status_open_conn     (status_open_conn),
+    .status_open_word     (status_open_word),
+    .status_open_wnd      (status_open_wnd),
     .status_head          (head),
     .status_word          (status_word),
     .eligible             (eligible),
@@ -474,8 +487,6 @@ module nosean_tfe #(
   logic [31:0]  cmd_open_seq;
   logic [12:0]  cmd_open_wnd;
   logic         open_pending;
-  logic         open_answered;
-  logic [12:0]  open_wnd;
   logic         probe_request;
   logic [7:0]   probe_conn;
   logic         probe_clear;
@@ -557,7 +568,11 @@ module nosean_tfe #(
     .cmd_open_seq          (cmd_open_seq),
     .cmd_open_wnd          (cmd_open_wnd),
     .open_pending          (open_pending),
-    .open_answered         (open_answered),
+    .status_open_valid     (status_open_valid),
+    .status_open_started   (status_open_started),
+    .status_open_conn      (status_open_conn),
+    .status_open_word      (status_open_word),
+    .status_open_wnd       (status_open_wnd),
     .msg_start             (msg_start),
     .msg_start_word        (msg_start_word),
     .probe_request         (probe_request),
@@ -567,7 +582,6 @@ module nosean_tfe #(
     .open_conn             (open_conn),
     .open_seq              (open_seq),
     .open_word             (open_word),
-    .open_wnd              (open_wnd),
     .drop_valid            (drop_valid),
     .drop_conn             (drop_conn),
     .head                  (head),
@@ -580,24 +594,24 @@ module nosean_tfe #(
     .a_wr_en               (a_wr_en),
     .a_wr_addr             (a_wr_addr),
     .a_wr_data             (a_wr_data),
-    .table_conn_ahead      (table_conn_ahead),
+    .table_conn_next       (table_conn_next),
     .table_write_ahead     (table_write_ahead),
-    .table_conn            (table_conn),
     .table_open            (table_open),
     .table_dropped         (table_dropped),
-    .table_rewind_gen      (table_rewind_gen),
-    .table_rewind_seen     (table_rewind_seen),
-    .seen_valid            (seen_valid),
-    .seen_conn             (seen_conn),
-    .seen_value            (seen_value),
     .table_wr              (table_wr),
     .table_wr_conn         (table_wr_conn),
-    .table_wr_select       (table_wr_select),
     .table_wr_open         (table_wr_open),
     .table_wr_dropped      (table_wr_dropped),
-    .table_wr_una_word     (table_wr_una_word),
-    .table_wr_wnd_words    (table_wr_wnd_words),
-    .table_wr_rewind_gen   (table_wr_rewind_gen),
+    .table_wr_page         (table_wr_page),
+    .table_wr_select       (table_wr_select),
+    .group_force           (table_wr_force),
+    .group_if_live         (table_wr_if_live),
+    .group_open            (table_wr_group_open),
+    .group_dropped         (table_wr_group_dropped),
+    .group_rewind          (table_wr_group_rewind),
+    .group_clear           (table_wr_group_clear),
+    .group_una_word        (table_wr_group_una_word),
+    .group_wnd_words       (table_wr_group_wnd_words),
     .count_inc             (count_inc),
     .count_inc_page        (count_inc_page),
     .count_dec             (count_dec),

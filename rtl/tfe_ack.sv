@@ -19,7 +19,11 @@ module tfe_ack #(
   input  logic [31:0]  cmd_open_seq,
   input  logic [12:0]  cmd_open_wnd,
   output logic         open_pending,
-  output logic         open_answered,
+  output logic         status_open_valid,
+  output logic         status_open_started,
+  output logic [7:0]   status_open_conn,
+  output logic [12:0]  status_open_word,
+  output logic [12:0]  status_open_wnd,
 
   input  logic         msg_start,
   input  logic [12:0]  msg_start_word,
@@ -30,7 +34,6 @@ module tfe_ack #(
   output logic [7:0]   open_conn,
   output logic [31:0]  open_seq,
   output logic [12:0]  open_word,
-  output logic [12:0]  open_wnd,
 
   input  logic         drop_valid,
   input  logic [7:0]   drop_conn,
@@ -47,24 +50,24 @@ module tfe_ack #(
   output logic [6:0]   a_wr_addr,
   output logic [63:0]  a_wr_data,
 
-  output logic [7:0]   table_conn_ahead,
+  output logic [7:0]   table_conn_next,
   output logic         table_write_ahead,
-  output logic [7:0]   table_conn,
   input  logic         table_open,
   input  logic         table_dropped,
-  input  logic [1:0]   table_rewind_gen,
-  input  logic [1:0]   table_rewind_seen,
-  input  logic         seen_valid,
-  input  logic [7:0]   seen_conn,
-  input  logic [1:0]   seen_value,
   output logic         table_wr,
   output logic [7:0]   table_wr_conn,
-  output logic [255:0] table_wr_select,
   output logic         table_wr_open,
   output logic         table_wr_dropped,
-  output logic [12:0]  table_wr_una_word,
-  output logic [12:0]  table_wr_wnd_words,
-  output logic [1:0]   table_wr_rewind_gen,
+  output logic [7:0]   table_wr_page,
+  output logic [255:0] table_wr_select,
+  output logic [15:0]       group_force,
+  output logic [15:0]       group_if_live,
+  output logic [15:0]       group_open,
+  output logic [15:0]       group_dropped,
+  output logic [15:0]       group_rewind,
+  output logic [15:0]       group_clear,
+  output logic [15:0][12:0] group_una_word,
+  output logic [15:0][12:0] group_wnd_words,
 
   output logic         count_inc,
   output logic [7:0]   count_inc_page,
@@ -105,7 +108,9 @@ module tfe_ack #(
   // then takes effect at the next message start. Commands wait meanwhile.
   logic        prep_valid;
   logic        prep_clear;
+  logic        probe_seen;
   logic [2:0]  prep_wait;
+  logic [7:0]  prep_conn;
   logic        prep_start;
   logic        pend_valid;
   logic [31:0] pend_seq;
@@ -115,8 +120,8 @@ module tfe_ack #(
   logic        drop_take;
   logic        config_slot;
 
-  assign prep_start  = ~rst & cmd_valid & cmd_open & ~pend_valid & (~prep_valid | (probe_conn != cmd_conn));
-  assign cmd_ready   = ~rst & ~pend_valid & (cmd_open ? prep_clear & (probe_conn == cmd_conn) : ~prep_valid);
+  assign prep_start  = ~rst & cmd_valid & cmd_open & ~pend_valid & (~prep_valid | (prep_conn != cmd_conn));
+  assign cmd_ready   = ~rst & ~pend_valid & (cmd_open ? prep_clear & (prep_conn == cmd_conn) : ~prep_valid);
   assign cmd_take    = cmd_valid & cmd_ready;
   assign close_take  = (cmd_take & ~cmd_open) | prep_start;
   assign open_take   = pend_valid & msg_start;
@@ -145,11 +150,30 @@ module tfe_ack #(
     end else begin
       if (prep_wait != 3'd0)
         prep_wait <= prep_wait - 3'd1;
-      if (probe_request & probe_clear)
+      if (probe_request & probe_seen)
         prep_clear <= 1'b1;
     end
   end
 
+  // The lane query answers across the die, so its result is registered
+  // before it is used. A clear answer stays true, because the connection
+  // was closed in both pipelines before the probe began, and a restarted
+  // wait never probes within a cycle of its start.
+  always_ff @(posedge clk) begin
+    if (rst)
+      probe_seen <= 1'b0;
+    else
+      probe_seen <= probe_request & probe_clear;
+  end
+
+  // The query port has its own copy, away from the loads of the open.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (prep_start)
+      prep_conn <= cmd_conn;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (prep_start)
       probe_conn <= cmd_conn;
@@ -173,11 +197,9 @@ module tfe_ack #(
 
   assign probe_request = prep_valid & ~prep_clear & (prep_wait == 3'd0);
   assign open_pending  = prep_valid | pend_valid;
-  assign open_answered = pend_valid;
-  assign open_conn     = probe_conn;
+  assign open_conn     = prep_conn;
   assign open_seq      = pend_seq;
   assign open_word     = msg_start_word;
-  assign open_wnd      = pend_wnd;
 
   // ==========================================================================
   // K0 event register
@@ -217,7 +239,7 @@ module tfe_ack #(
   always_ff @(posedge clk) begin
     if (open_take) begin
       slot_kind   <= KIND_OPEN;
-      slot_conn   <= probe_conn;
+      slot_conn   <= prep_conn;
       slot_number <= pend_seq;
       slot_field  <= {3'd0, pend_wnd};
       slot_word   <= msg_start_word;
@@ -281,8 +303,9 @@ module tfe_ack #(
   logic [14:0] k2_upper_high_less;
   logic [14:0] k2_upper_less_high_less;
   logic        k2_same_first;
-  logic        k2_same_second;
-  logic        k2_first_open;
+  logic        k2_base_ahead;
+  logic        k2_base_second;
+  logic        k2_base_read;
 
   logic        k3_valid;
   logic [2:0]  k3_kind;
@@ -305,13 +328,10 @@ module tfe_ack #(
   ack_state_t  k4_state;
   logic        k4_advance;
   logic        k4_beyond;
-  logic        k4_rewind;
   logic        k4_moved;
   logic [7:0]  k4_old_page;
   logic        k4_open;
   logic        k4_dropped;
-  logic [1:0]  k4_gen;
-  logic [1:0]  k4_seen;
   logic        k4_same_ahead;
   logic [255:0] k4_select;
 
@@ -319,8 +339,6 @@ module tfe_ack #(
   logic [2:0]  k5_kind;
   logic [7:0]  k5_conn;
   ack_state_t  k5_state;
-  logic        k5_table_wr;
-  logic [1:0]  k5_gen;
 
   // ==========================================================================
   // K1 state read and bypass
@@ -387,11 +405,25 @@ module tfe_ack #(
   end
 
   // Matches with the events one and two places ahead, for the K2 and K3
-  // selects, are registered here to keep the compares off those stages.
+  // selects, are registered here to keep the compares off those stages. The
+  // K2 base select is decoded here too, and the table has its own copy of
+  // the second match.
+  logic same_first;
+  logic same_second;
+
+  assign same_first  = k2_valid & (k2_conn == k1_conn);
+  assign same_second = k3_valid & (k3_conn == k1_conn);
+
   always_ff @(posedge clk) begin
-    k2_same_first  <= k2_valid & (k2_conn == k1_conn);
-    k2_same_second <= k3_valid & (k3_conn == k1_conn);
-    k2_first_open  <= k2_kind == KIND_OPEN;
+    k2_same_first  <= same_first;
+    k2_base_ahead  <= same_first & ((k2_kind == KIND_OPEN) | ~same_second);
+    k2_base_second <= same_second & ~(same_first & (k2_kind == KIND_OPEN));
+    k2_base_read   <= ~same_first & ~same_second;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    table_write_ahead <= same_second;
   end
 
   // ==========================================================================
@@ -403,7 +435,6 @@ module tfe_ack #(
   // The ring word of the acknowledged point is the same either way, because
   // una_seq and una_word move together.
   ack_state_t  base;
-  logic        ahead_same;
   logic        ahead_taken;
   logic [12:0] ahead_delta;
   logic        borrow_low;
@@ -415,20 +446,13 @@ module tfe_ack #(
   logic [13:0] target_sum;
   logic [12:0] target_word;
 
-  assign ahead_same  = k2_same_first;
   assign ahead_taken = k3_same_first & k4_advance;
   assign ahead_delta = ahead_taken ? k3_delta_ahead : k3_delta_base;
 
-  always_comb begin
-    if (ahead_same & k2_first_open)
-      base = k3_base;
-    else if (k2_same_second)
-      base = k4_state;
-    else if (ahead_same)
-      base = k3_base;
-    else
-      base = k2_read;
-  end
+  // An open ahead carries its own state and wins over the event two ahead.
+  assign base = ({60{k2_base_ahead}} & k3_base)
+              | ({60{k2_base_second}} & k4_state)
+              | ({60{k2_base_read}} & k2_read);
 
   // Both word numbers are compared at once, and the low bits of una pick
   // one of them afterwards.
@@ -539,9 +563,7 @@ module tfe_ack #(
     endcase
   end
 
-  assign table_conn_ahead  = k2_conn;
-  assign table_write_ahead = k2_same_second;
-  assign table_conn       = k3_conn;
+  assign table_conn_next = k1_conn;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -550,19 +572,18 @@ module tfe_ack #(
       k4_valid <= k3_valid;
   end
 
+  // Kept apart from the table's copies of the write data
+  (* keep *)
   always_ff @(posedge clk) begin
     k4_kind     <= k3_kind;
     k4_conn     <= k3_conn;
     k4_state    <= next;
     k4_advance  <= advance;
     k4_beyond   <= beyond;
-    k4_rewind   <= rewind;
     k4_moved    <= advance & (k3_target[12:5] != old_page);
     k4_old_page <= old_page;
     k4_open     <= table_open;
     k4_dropped  <= table_dropped;
-    k4_gen      <= table_rewind_gen;
-    k4_seen     <= (seen_valid & (seen_conn == k3_conn)) ? seen_value : table_rewind_seen;
   end
 
   // The match with the event ahead and the one-hot table row are decoded
@@ -580,6 +601,30 @@ module tfe_ack #(
     end
   end
 
+  // The table write data is registered once for each group of 16 entries,
+  // so that no register drives more than one group. Each entry adds its own
+  // open, dropped and lap drop terms for the events that apply only to a
+  // live connection.
+  logic write_force;
+  logic write_if_live;
+
+  assign write_force   = k3_valid & ((k3_kind == KIND_OPEN) | (k3_kind == KIND_CLOSE));
+  assign write_if_live = k3_valid & (((k3_kind == KIND_ACK) & ~beyond) | (k3_kind == KIND_TIMEOUT) | (k3_kind == KIND_DROP));
+
+  for (genvar group = 0; group < 16; group++) begin : g_write
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_force[group]     <= write_force;
+      group_if_live[group]   <= write_if_live;
+      group_open[group]      <= k3_kind != KIND_CLOSE;
+      group_dropped[group]   <= (k3_kind == KIND_CLOSE) | (k3_kind == KIND_DROP);
+      group_rewind[group]    <= rewind;
+      group_clear[group]     <= k3_kind == KIND_OPEN;
+      group_una_word[group]  <= next.una_word;
+      group_wnd_words[group] <= next.wnd_words;
+    end
+  end
+
   // ==========================================================================
   // K4 write
   // ==========================================================================
@@ -591,9 +636,6 @@ module tfe_ack #(
   logic       dropped_now;
   logic       live;
   logic       apply;
-  logic [1:0] gen_now;
-  logic [1:0] seen_now;
-  logic [1:0] gen_next;
 
   assign same_ahead  = k4_same_ahead;
   assign open_now    = (same_ahead & (k5_kind == KIND_OPEN)) | (k4_open & ~(same_ahead & (k5_kind == KIND_CLOSE)));
@@ -611,22 +653,14 @@ module tfe_ack #(
     endcase
   end
 
-  // Rewinds merge while one is still unseen by the scheduler
-  assign gen_now  = (same_ahead & k5_table_wr) ? k5_gen : k4_gen;
-  assign seen_now = (seen_valid & (seen_conn == k4_conn)) ? seen_value : k4_seen;
-  assign gen_next = (k4_rewind & (gen_now == seen_now)) ? gen_now + 2'd1 : gen_now;
-
   always_comb begin
-    table_wr            = 1'b0;
-    table_wr_open       = 1'b1;
-    table_wr_dropped    = 1'b0;
-    table_wr_una_word   = k4_state.una_word;
-    table_wr_wnd_words  = k4_state.wnd_words;
-    table_wr_rewind_gen = gen_next;
-    count_inc           = 1'b0;
-    count_inc_page      = k4_state.una_word[12:5];
-    count_dec           = 1'b0;
-    count_dec_page      = k4_old_page;
+    table_wr         = 1'b0;
+    table_wr_open    = 1'b1;
+    table_wr_dropped = 1'b0;
+    count_inc        = 1'b0;
+    count_inc_page   = k4_state.una_word[12:5];
+    count_dec        = 1'b0;
+    count_dec_page   = k4_old_page;
     if (k4_valid) begin
       case (k4_kind)
         KIND_ACK, KIND_TIMEOUT: begin
@@ -635,9 +669,8 @@ module tfe_ack #(
           count_dec = apply & k4_moved;
         end
         KIND_OPEN: begin
-          table_wr            = 1'b1;
-          table_wr_rewind_gen = 2'd0;
-          count_inc           = 1'b1;
+          table_wr  = 1'b1;
+          count_inc = 1'b1;
         end
         KIND_CLOSE: begin
           table_wr         = 1'b1;
@@ -657,6 +690,7 @@ module tfe_ack #(
   end
 
   assign table_wr_conn   = k4_conn;
+  assign table_wr_page   = k4_state.una_word[12:5];
   assign table_wr_select = k4_select;
 
   assign a_wr_en   = {2{k4_valid & apply}} & {k4_conn[0], ~k4_conn[0]};
@@ -692,8 +726,36 @@ module tfe_ack #(
     k5_kind     <= k4_kind;
     k5_conn     <= k4_conn;
     k5_state    <= k4_state;
-    k5_table_wr <= table_wr;
-    k5_gen      <= table_wr_rewind_gen;
+  end
+
+  // ==========================================================================
+  // Open shown in the status
+  // ==========================================================================
+  // An answered open reads as open from its answer until its table write
+  // lands at the end of K4, with the head as its una until its message
+  // starts and the start word after that.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_open_valid   <= 1'b0;
+      status_open_started <= 1'b0;
+    end else if (cmd_take & cmd_open) begin
+      status_open_valid   <= 1'b1;
+      status_open_started <= 1'b0;
+    end else if (open_take) begin
+      status_open_started <= 1'b1;
+    end else if (k4_valid & (k4_kind == KIND_OPEN)) begin
+      status_open_valid   <= 1'b0;
+      status_open_started <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_take & cmd_open) begin
+      status_open_conn <= cmd_conn;
+      status_open_wnd  <= cmd_open_wnd;
+    end
+    if (open_take)
+      status_open_word <= msg_start_word;
   end
 
   // ==========================================================================

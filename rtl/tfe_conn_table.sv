@@ -6,12 +6,18 @@ module tfe_conn_table (
   input  logic         rst,
 
   input  logic         wr_valid,
-  input  logic [255:0] wr_select,
   input  logic         wr_open,
   input  logic         wr_dropped,
-  input  logic [12:0]  wr_una_word,
-  input  logic [12:0]  wr_wnd_words,
-  input  logic [1:0]   wr_rewind_gen,
+  input  logic [7:0]   wr_page,
+  input  logic [255:0] wr_select,
+  input  logic [15:0]  wr_force,
+  input  logic [15:0]  wr_if_live,
+  input  logic [15:0]  wr_group_open,
+  input  logic [15:0]  wr_group_dropped,
+  input  logic [15:0]  wr_group_rewind,
+  input  logic [15:0]  wr_group_clear,
+  input  logic [15:0][12:0] wr_group_una_word,
+  input  logic [15:0][12:0] wr_group_wnd_words,
 
   input  logic         seen_valid,
   input  logic [7:0]   seen_conn,
@@ -35,17 +41,16 @@ module tfe_conn_table (
   input  logic [7:0]   load_conn,
   output logic         load_live,
 
-  input  logic [7:0]   ack_conn_ahead,
+  input  logic [7:0]   ack_conn_next,
   input  logic         ack_write_ahead,
-  input  logic [7:0]   ack_conn,
   output logic         ack_open,
   output logic         ack_dropped,
-  output logic [1:0]   ack_rewind_gen,
-  output logic [1:0]   ack_rewind_seen,
 
   input  logic [7:0]   status_conn,
-  input  logic         status_open_answered,
+  input  logic         status_open_valid,
+  input  logic         status_open_started,
   input  logic [7:0]   status_open_conn,
+  input  logic [12:0]  status_open_word,
   input  logic [12:0]  status_open_wnd,
   input  logic [12:0]  status_head,
   output logic [31:0]  status_word,
@@ -68,10 +73,23 @@ module tfe_conn_table (
   // ==========================================================================
   // Entries
   // ==========================================================================
+  // The write data comes from the acknowledge processor's own copy for each
+  // group of 16. Each entry decides the K4 write from its own flags, which
+  // already hold the write of the event ahead, and its own lap drop of this
+  // cycle, so no late term of K4 crosses the strip. The same holds for the
+  // rewind generation and the scheduler's copy of it.
   for (genvar conn = 0; conn < 256; conn++) begin : g_conn
-    logic write;
+    localparam int GROUP = conn / 16;
 
-    assign write = wr_valid & wr_select[conn];
+    logic       write;
+    logic       live;
+    logic       rewind_step;
+    logic [1:0] gen_write;
+
+    assign live        = open[conn] & ~dropped[conn] & ~lap_hit[conn];
+    assign write       = wr_select[conn] & (wr_force[GROUP] | (wr_if_live[GROUP] & live));
+    assign rewind_step = wr_group_rewind[GROUP] & (rewind_gen[conn] == seen_next[conn]);
+    assign gen_write   = wr_group_clear[GROUP] ? 2'd0 : rewind_gen[conn] + 2'(rewind_step);
     assign write_mask[conn] = write;
 
     // Acknowledge side fields
@@ -83,11 +101,11 @@ module tfe_conn_table (
         wnd_words[conn]  <= 13'd0;
         rewind_gen[conn] <= 2'd0;
       end else if (write) begin
-        open[conn]       <= wr_open;
-        dropped[conn]    <= wr_dropped;
-        una_word[conn]   <= wr_una_word;
-        wnd_words[conn]  <= wr_wnd_words;
-        rewind_gen[conn] <= wr_rewind_gen;
+        open[conn]       <= wr_group_open[GROUP];
+        dropped[conn]    <= wr_group_dropped[GROUP];
+        una_word[conn]   <= wr_group_una_word[GROUP];
+        wnd_words[conn]  <= wr_group_wnd_words[GROUP];
+        rewind_gen[conn] <= gen_write;
       end else if (lap_hit[conn]) begin
         dropped[conn]    <= 1'b1;
       end
@@ -119,6 +137,13 @@ module tfe_conn_table (
     assign eligible[conn] = open[conn] & ~dropped[conn] & ~blocked[conn];
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (~rst & (wr_valid != (|write_mask)))
+      $error("tfe_conn_table: entry write differs from the acknowledge processor's");
+  end
+`endif
+
   // ==========================================================================
   // Lap drop count
   // ==========================================================================
@@ -149,30 +174,46 @@ module tfe_conn_table (
 
   assign load_live = open[load_conn] & ~dropped[load_conn];
 
-  // The acknowledge read is split over two cycles. In K2 each group of 16
-  // entries selects by the low connection bits, with the lap drops of that
-  // cycle, and the write of the event two places ahead (now in K4) is kept
-  // beside them when it is for the same connection. K3 selects the group or
-  // that write, which wins as it does in the entry, and adds its own lap drop.
+  // ==========================================================================
+  // Acknowledge read
+  // ==========================================================================
+  // The read is split over two cycles. Each group of 16 entries has its own
+  // register of the low connection bits, loaded in K1, so the K2 select
+  // stays within the group. In K2 each group selects its entry with the lap
+  // drops of that cycle, and the write of the event two places ahead (now
+  // in K4) is kept beside them when it is for the same connection. The group
+  // is decoded one-hot in K2. K3 selects the group or that write, which wins
+  // as it does in the entry, and adds its own lap drop, compared in each
+  // group ahead of the select.
+  logic [15:0][3:0] group_low;
+  logic [3:0]  ack_group;
+  logic [15:0] group_pick;
   logic [15:0] group_open;
   logic [15:0] group_dropped;
   logic [7:0]  group_page [16];
-  logic [1:0]  group_gen  [16];
-  logic [1:0]  group_seen [16];
+  logic [15:0] group_live_dropped;
   logic        bypass_valid;
   logic        bypass_open;
   logic        bypass_dropped;
   logic [7:0]  bypass_page;
-  logic [1:0]  bypass_gen;
-  logic [7:0]  ack_page;
+
+  for (genvar group = 0; group < 16; group++) begin : g_ack_low
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_low[group] <= ack_conn_next[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_group <= ack_conn_next[7:4];
+  end
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < 16; group++) begin
-      group_open[group]    <= open[{4'(group), ack_conn_ahead[3:0]}];
-      group_dropped[group] <= dropped[{4'(group), ack_conn_ahead[3:0]}] | lap_hit[{4'(group), ack_conn_ahead[3:0]}];
-      group_page[group]    <= una_word[{4'(group), ack_conn_ahead[3:0]}][12:5];
-      group_gen[group]     <= rewind_gen[{4'(group), ack_conn_ahead[3:0]}];
-      group_seen[group]    <= seen_next[{4'(group), ack_conn_ahead[3:0]}];
+      group_pick[group]    <= ack_group == 4'(group);
+      group_open[group]    <= open[{4'(group), group_low[group]}];
+      group_dropped[group] <= dropped[{4'(group), group_low[group]}] | lap_hit[{4'(group), group_low[group]}];
+      group_page[group]    <= una_word[{4'(group), group_low[group]}][12:5];
     end
   end
 
@@ -186,27 +227,47 @@ module tfe_conn_table (
   always_ff @(posedge clk) begin
     bypass_open    <= wr_open;
     bypass_dropped <= wr_dropped;
-    bypass_page    <= wr_una_word[12:5];
-    bypass_gen     <= wr_rewind_gen;
+    bypass_page    <= wr_page;
   end
 
   // A lap drop of this cycle is seen at once.
-  assign ack_page        = bypass_valid ? bypass_page : group_page[ack_conn[7:4]];
-  assign ack_open        = bypass_valid ? bypass_open : group_open[ack_conn[7:4]];
-  assign ack_dropped     = (bypass_valid ? bypass_dropped : group_dropped[ack_conn[7:4]])
-                         | (lap_drop & (ack_page == lap_page));
-  assign ack_rewind_gen  = bypass_valid ? bypass_gen : group_gen[ack_conn[7:4]];
-  assign ack_rewind_seen = group_seen[ack_conn[7:4]];
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_live_dropped[group] = group_dropped[group] | (lap_drop & (group_page[group] == lap_page));
+    end
+  end
+
+  assign ack_open    = bypass_valid ? bypass_open : |(group_pick & group_open);
+  assign ack_dropped = bypass_valid ? bypass_dropped | (lap_drop & (bypass_page == lap_page))
+                                    : |(group_pick & group_live_dropped);
 
   // ==========================================================================
   // Status read
   // ==========================================================================
-  // The register ring's address is registered here and the selected entry
-  // registered after the multiplexer, so neither the 256:1 select nor the
-  // wire to the ring node lies on one path. All fields come from one cycle.
+  // The register ring's address is registered here, with a copy of its low
+  // bits for each group of 16. The group stage selects within each group and
+  // samples the open override in the same cycle, and the next stage selects
+  // the group. All fields come from one cycle. A closed connection reads
+  // zero. An answered open reads as open, with its window and start word,
+  // until its table write lands.
+  logic [15:0][3:0] status_low;
   logic [7:0]  status_address;
+  logic [15:0] status_pick;
+  logic [29:0] status_group [16];
   logic        status_override;
-  logic [31:0] status_entry;
+  logic [12:0] status_override_word;
+  logic [12:0] status_override_wnd;
+  logic [29:0] status_entry;
+
+  for (genvar group = 0; group < 16; group++) begin : g_status_low
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        status_low[group] <= 4'd0;
+      else
+        status_low[group] <= status_conn[3:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -215,19 +276,45 @@ module tfe_conn_table (
       status_address <= status_conn;
   end
 
-  // A closed connection reads zero. An answered open reads as open while it
-  // waits for its message start.
-  assign status_override = status_open_answered & (status_open_conn == status_address);
-  assign status_entry    = {32{open[status_address]}} & {1'b1, dropped[status_address], rewind_gen[status_address],
-                                                         2'd0, wnd_words[status_address], una_word[status_address]};
+  // Group stage
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      status_pick[group]  <= status_address[7:4] == 4'(group);
+      status_group[group] <= {open[{4'(group), status_low[group]}],
+                              dropped[{4'(group), status_low[group]}],
+                              rewind_gen[{4'(group), status_low[group]}],
+                              wnd_words[{4'(group), status_low[group]}],
+                              una_word[{4'(group), status_low[group]}]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      status_override <= 1'b0;
+    else
+      status_override <= status_open_valid & (status_open_conn == status_address);
+  end
+
+  always_ff @(posedge clk) begin
+    status_override_word <= status_open_started ? status_open_word : status_head;
+    status_override_wnd  <= status_open_wnd;
+  end
+
+  // Group select
+  always_comb begin
+    status_entry = '0;
+    for (int group = 0; group < 16; group++) begin
+      status_entry = status_entry | ({30{status_pick[group]}} & status_group[group]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
       status_word <= 32'd0;
     else if (status_override)
-      status_word <= {1'b1, 5'd0, status_open_wnd, status_head};
+      status_word <= {1'b1, 5'd0, status_override_wnd, status_override_word};
     else
-      status_word <= status_entry;
+      status_word <= {32{status_entry[29]}} & {status_entry[29:26], 2'd0, status_entry[25:0]};
   end
 
 endmodule

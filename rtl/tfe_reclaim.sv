@@ -42,7 +42,8 @@ module tfe_reclaim #(
     page_step = (page == 8'(NUM_PAGES - 1)) ? 8'd0 : page + 8'd1;
   endfunction
 
-  // Count update of one page
+  // Count update of one page. The increment and decrement are formed from
+  // the count alone, so the late enables of K4 only select among them.
   function automatic logic [8:0] page_update(
     input logic [8:0] value,
     input logic [7:0] page,
@@ -53,14 +54,22 @@ module tfe_reclaim #(
     input logic       dec,
     input logic [7:0] dec_page
   );
-    logic up;
-    logic down;
-    up   = inc & (inc_page == page);
-    down = dec & (dec_page == page);
+    logic       up;
+    logic       down;
+    logic [8:0] plus;
+    logic [8:0] minus;
+    up    = inc & (inc_page == page);
+    down  = dec & (dec_page == page);
+    plus  = value + 9'd1;
+    minus = value - 9'd1;
     if (clear & (clear_page == page))
       page_update = 9'd0;
+    else if (up & ~down)
+      page_update = plus;
+    else if (down & ~up)
+      page_update = minus;
     else
-      page_update = value + 9'(up) - 9'(down);
+      page_update = value;
   endfunction
 
   // ==========================================================================

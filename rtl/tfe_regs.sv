@@ -68,6 +68,7 @@ module tfe_regs #(
     SERVICE_IDLE,
     SERVICE_DECODE,
     SERVICE_STATUS_ADDRESS,
+    SERVICE_STATUS_GROUP,
     SERVICE_STATUS_DATA,
     SERVICE_ANSWER,
     SERVICE_COMMAND
@@ -184,6 +185,9 @@ module tfe_regs #(
           service <= SERVICE_STATUS_ADDRESS;
         end
         SERVICE_STATUS_ADDRESS: begin
+          service <= SERVICE_STATUS_GROUP;
+        end
+        SERVICE_STATUS_GROUP: begin
           service <= SERVICE_STATUS_DATA;
         end
         SERVICE_STATUS_DATA: begin
@@ -206,8 +210,9 @@ module tfe_regs #(
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  // The connection table registers the status address and then the selected
-  // entry, so the status is taken two cycles after the decode.
+  // The connection table registers the status address, then the entry of
+  // each group and then the selected group, so the status is taken three
+  // cycles after the decode.
   always_ff @(posedge clk) begin
     if (rst) begin
       select_id          <= 1'b0;

@@ -1292,6 +1292,52 @@ module tfe_tb;
       fail("reopened connection 62 sent nothing");
     wait_drained('{62}, 2000, "live reopen drain");
     check_counters();
+
+    open_status_window();
+  endtask
+
+  // An answered open reads as open in CONN_STATUS in every cycle from its
+  // answer until its table write lands (G1). The message that starts the
+  // open is offered at each offset from the status read in turn, so the
+  // read samples the table before the message, in each cycle of the open's
+  // way through the acknowledge pipeline and after its write.
+  task automatic open_status_window();
+    tfe_conn     conn;
+    logic [31:0] head_word;
+    logic [31:0] expected;
+    logic [31:0] value;
+    longint      offered;
+    longint      answered;
+    int          id;
+    int          ids[$];
+
+    clean_start();
+    for (int offset = 0; offset < 80; offset++) begin
+      id = 70 + offset;
+      ids.push_back(id);
+      reg_read(REG_HEAD, head_word);
+      conn_open(id, 32'h7000_0000 + (32'(id) << 16), 2, conn);
+      expected = {1'b1, 1'b0, 4'd0, 13'd2, head_word[12:0]};
+      fork
+        begin
+          reg_read(REG_CONN_STATUS + 22'(id), value);
+          answered = cycle;
+        end
+        begin
+          @(posedge rr_clk);
+          wait_cycles(offset);
+          offered = cycle;
+          send_beats(4, 4);
+        end
+      join
+      $display("- offset %0d: CONN_STATUS[%0d] %08h, answer %0d cycles after the message was offered",
+               offset, id, value, answered - offered);
+      if (value != expected)
+        fail($sformatf("CONN_STATUS[%0d] of an answered open reads %08h at offset %0d, expected %08h",
+                       id, value, offset, expected));
+    end
+    wait_drained(ids, 1000, "status window drain");
+    check_counters();
   endtask
 
   // A late acknowledgment passes a retransmission queued behind a stalled
