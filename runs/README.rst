@@ -106,6 +106,24 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R010
+     - d5b5b6d
+     - clock tree and global route on R008, setup repair bounded, global route stopped
+     - -209
+     - -175,266
+     - -62.5 (FF)
+     - 384,260 (probe)
+     - -
+     - -
+   * - R011
+     - 7a37d8b
+     - placement, stopped in global placement when the next RTL change landed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
