@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan place cts grt route finish eco views checks signoff model sim test \
+.PHONY: synth floorplan place cts grt grt-probe route finish eco views checks signoff model sim test \
         elaborate counts check-floorplan check-floorplan-selftest early clean FORCE
 
 # ------------------------------------------------------------------------------
@@ -92,6 +92,20 @@ $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
 	cp $(RESULTS)/5_1_grt.sdc $(LEVEL_DIR)/grt.sdc
 
 grt: $(LEVEL_DIR)/grt.odb
+
+# Global route of the clock-stage database with overflow allowed, which
+# writes only the congestion report and its map (no database)
+PROBE_DIR := $(LEVEL_DIR)/grt_probe
+
+grt-probe: $(LEVEL_DIR)/cts.odb
+	mkdir -p $(PROBE_DIR)
+	PROBE_DB=$(abspath $(LEVEL_DIR)/cts.odb) PROBE_DIR=$(abspath $(PROBE_DIR)) \
+	    openroad -exit -no_splash -threads $(or $(NUM_CORES),4) flow/grt_probe.tcl \
+	    > $(PROBE_DIR)/grt_probe.log 2>&1 || { tail -20 $(PROBE_DIR)/grt_probe.log; exit 1; }
+	grep -A12 "Final congestion report" $(PROBE_DIR)/grt_probe.log
+	test -s $(PROBE_DIR)/congestion.rpt
+	python3 scripts/congestion_map.py $(PROBE_DIR)/congestion.rpt $(PROBE_DIR)/congestion.png \
+	    $$(cat $(PROBE_DIR)/die_um.txt)
 
 # Detailed route and fill cells
 $(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk
