@@ -19,7 +19,7 @@ A third review covered the changes that split the pick and acknowledge
 pipelines, added the group stage E in front of P0 and registered the status
 read. It was made from the requirements and the changed specification, and
 its reviewer also ran the bench and copies of it with added runs. It gave
-G1 to G3, which are open.
+G1 to G3. G2 is fixed, and G1 and G3 are open.
 
 Findings
 ========
@@ -316,10 +316,12 @@ runs on the RTL, and G1 to G3 from the third review.
        restart or causes a second one, depending on a pick that the ports
        do not show. The reference model and the RTL decide it differently.
      - medium
-     - Open. The interface is to allow either outcome for a rewind accepted
-       before the first beat of a pending restart, and the model to accept
-       both.
-     - none yet, listed as review_g2
+     - The Nosean-TFE Interface (4.2) allows either outcome for a rewind
+       accepted up to the first beat of a pending restart, and the
+       reference model accepts one optional restart after it.
+     - rewind, a second timeout 0 to 30 cycles after the first and twice
+       with the restart in the slot of a stalled lane. Fails with the
+       model's former single restart.
    * - G3
      - Four backlogged connections with a segment size of 8 or 9 words give
        3.62 to 3.83 egress beats per cycle, against 4.00 before the split.

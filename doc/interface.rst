@@ -360,9 +360,13 @@ ahead is the number of written words from una to the head.
        word, the window is updated, the duplicate count is cleared, and the
        connection's page hold moves to the page of the new una
 
-A rewind makes the connection's next segment start again at una with una's
-sequence number. Rewinds that arrive before the connection's next pick merge
-into one. When una has passed the highest word that the connection has sent,
+A rewind makes a segment of the connection start again at una with una's
+sequence number, a restart. The restart is pending from the rewind until its
+first beat leaves. A rewind accepted while a restart is pending, up to the
+cycle of that first beat, either merges into it or causes one more restart at
+una after it. Either outcome is correct, and further rewinds merge in the same
+way. A rewind accepted when no restart is pending always causes one, and no
+rewind is lost. When una has passed the highest word that the connection has sent,
 its next pick drops it and ``PROTOCOL_ERRORS`` counts it. When una is ahead
 of the next word to send, as after a late acknowledgment that follows a
 rewind, sending resumes at una.
@@ -776,10 +780,14 @@ correct.
      - Segments already in a slot or a lane complete. The connection's next
        pick starts at una and follows them on the same lane.
    * - Rewind and a pick of the connection
-     - A rewind processed in the cycle of a pick or later is served by the
-       connection's next pick. A rewind is never lost.
-   * - Several rewinds before a pick
-     - They merge into one restart at una.
+     - A rewind processed in the cycle of a pick or later is served by a
+       later pick of the connection. A rewind is never lost.
+   * - Rewind and a pending restart of the connection
+     - A rewind accepted before or in the cycle of the restart's first beat
+       merges into that restart or causes one more restart at una. The
+       choice is free (section 4.2).
+   * - Several rewinds while a restart is pending
+     - They give that restart and at most one more at una.
    * - Register-ring request and core reset
      - answered ERROR with no lasting effect (section 6.3)
    * - Register-ring request and ring reset

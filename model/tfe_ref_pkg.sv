@@ -109,6 +109,10 @@ package tfe_ref_pkg;
     int          dup_count;
     bit          rewind_pending;
     int          rewind_una;
+    bit          rewind_extra;
+    int          extra_una;
+    bit          rewind_optional;
+    int          optional_una;
     int          rewinds;
     bit          beyond_sent;
 
@@ -145,9 +149,13 @@ package tfe_ref_pkg;
       this.wnd            = wnd;
       this.limit          = wnd;
       this.dup_count      = 0;
-      this.rewind_pending = 0;
-      this.rewind_una     = 0;
-      this.rewinds        = 0;
+      this.rewind_pending  = 0;
+      this.rewind_una      = 0;
+      this.rewind_extra    = 0;
+      this.extra_una       = 0;
+      this.rewind_optional = 0;
+      this.optional_una    = 0;
+      this.rewinds         = 0;
       this.beyond_sent    = 0;
       this.prev_end       = 0;
       this.max_end        = 0;
@@ -551,10 +559,29 @@ package tfe_ref_pkg;
       update_tail(cycle);
     endfunction
 
+    // A restart is pending from its rewind until its first beat. A rewind
+    // accepted meanwhile merges into it or causes one more restart at una,
+    // and the block may do either, so that one is optional. A rewind that
+    // meets an optional restart makes a restart due and may itself be
+    // followed by one more.
     function void rewind(tfe_conn conn);
-      if (!conn.rewind_pending)
-        conn.rewind_una = conn.una;
-      conn.rewind_pending = 1;
+      if (conn.rewind_pending) begin
+        if (!conn.rewind_extra) begin
+          conn.rewind_extra = 1;
+          conn.extra_una    = conn.una;
+        end
+      end
+      else if (conn.rewind_optional) begin
+        conn.rewind_pending  = 1;
+        conn.rewind_una      = conn.optional_una;
+        conn.rewind_optional = 0;
+        conn.rewind_extra    = 1;
+        conn.extra_una       = conn.una;
+      end
+      else begin
+        conn.rewind_pending = 1;
+        conn.rewind_una     = conn.una;
+      end
       conn.rewinds++;
     endfunction
 
@@ -736,6 +763,16 @@ package tfe_ref_pkg;
       end
       else if (conn.rewind_pending && word >= conn.rewind_una && word <= conn.una && word < conn.prev_end) begin
         conn.rewind_pending = 0;
+        if (conn.rewind_extra) begin
+          conn.rewind_extra    = 0;
+          conn.rewind_optional = 1;
+          conn.optional_una    = conn.extra_una;
+        end
+        conn.restarts++;
+        conn.restart_cycle = floor;
+      end
+      else if (conn.rewind_optional && word >= conn.optional_una && word <= conn.una && word < conn.prev_end) begin
+        conn.rewind_optional = 0;
         conn.restarts++;
         conn.restart_cycle = floor;
       end

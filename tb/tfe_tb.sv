@@ -674,8 +674,14 @@ module tfe_tb;
   // Run: bank latency
   // ==========================================================================
 
+  // One connection in each of the sixteen groups of the pick's round robin,
+  // each opened on its own one-word message and stopped by a window of zero.
+  // Step s opens one word of connection s mod 16, so the first two words of
+  // the sixteen connections cover every bank twice. The others stay blocked
+  // throughout, as the fixed depth requires.
   task automatic test_bank_latency();
-    tfe_conn conn;
+    tfe_conn conns[16];
+    int      ids[16];
     int      latency[int];
     int      worst;
     int      best;
@@ -683,29 +689,40 @@ module tfe_tb;
     int      measured;
     int      beats_seen;
     int      steps;
+    int      pick;
+    int      id;
+    int      word;
 
     set_ready(100);
-    conn_open_here(1, 32'h0001_0000, 0, conn);
+    foreach (ids[k]) begin
+      ids[k] = 1 + 16 * k;
+      conn_open(ids[k], 32'h0001_0000 + 32'(k) * 32'h0010_0000, 0, conns[k]);
+      send_beats(1, 1);
+    end
     steps = 2 * num_banks;
     send_beats(steps + 12, 4);
-    wait_cycles(60);
+    wait_cycles(100);
     worst = 0;
     best  = 1000;
-    for (int word = 0; word < steps; word++) begin
-      beats_seen = conn.beats;
-      ack_queue.push_back(ack_event(EVENT_ACK, 1, 0, 16, conn.seq_of(word)));
-      for (int i = 0; i < 300 && conn.beats == beats_seen; i++)
+    for (int step = 0; step < steps; step++) begin
+      pick       = step % 16;
+      id         = ids[pick];
+      word       = step / 16;
+      beats_seen = conns[pick].beats;
+      ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16, conns[pick].seq_of(word)));
+      for (int i = 0; i < 300 && conns[pick].beats == beats_seen; i++)
         @(posedge clk);
-      if (conn.beats == beats_seen) begin
-        fail($sformatf("no beat for word %0d after its window opened", word));
+      if (conns[pick].beats == beats_seen) begin
+        fail($sformatf("no beat for word %0d of connection %0d after its window opened", word, id));
         break;
       end
-      if (segment_word[1] != word)
-        fail($sformatf("bank latency step sent word %0d, expected %0d", segment_word[1], word));
-      bank     = model.ring_word(conn.base_abs + word) % num_banks;
-      measured = int'(segment_cycle[1] - last_ack_cycle) - ACK_TO_ISSUE_CYCLES;
-      $display("bank %2d word %4d: acknowledgment to beat %0d cycles, issue to beat %0d", bank,
-               model.ring_word(conn.base_abs + word), measured + ACK_TO_ISSUE_CYCLES, measured);
+      if (segment_word[id] != word)
+        fail($sformatf("bank latency step sent word %0d of connection %0d, expected %0d", segment_word[id], id,
+                       word));
+      bank     = model.ring_word(conns[pick].base_abs + word) % num_banks;
+      measured = int'(segment_cycle[id] - last_ack_cycle) - ACK_TO_ISSUE_CYCLES;
+      $display("bank %2d word %4d connection %3d: acknowledgment to beat %0d cycles, issue to beat %0d", bank,
+               model.ring_word(conns[pick].base_abs + word), id, measured + ACK_TO_ISSUE_CYCLES, measured);
       if (latency.exists(bank) && latency[bank] != measured)
         fail($sformatf("bank %0d latency %0d, earlier %0d: not fixed", bank, measured, latency[bank]));
       latency[bank] = measured;
@@ -996,6 +1013,51 @@ module tfe_tb;
     auto_ack_on = 0;
     wait_cycles(20);
     check_counters();
+
+    ring_reset_at_handover();
+  endtask
+
+  // A CONN_CMD write waits in the core behind a pending open while a ring
+  // reset begins. The message start that ends the pending open is stepped
+  // one cycle at a time across the reset reaching the node, so the command
+  // is handed over before, at or after it. Whether the command takes effect
+  // is free, but no other connection may change, so connection 0 stays open.
+  task automatic ring_reset_at_handover();
+    bit          answered;
+    bit [1:0]    status;
+    logic [31:0] value;
+    logic [31:0] handed;
+    tfe_conn     conn;
+    tfe_conn     pending;
+
+    for (int offset = -5; offset <= 4; offset++) begin
+      clean_start();
+      conn_open_here(0, 32'h0D00_0000, 0, conn);
+      conn_open(40, 32'h0D10_0000, 0, pending);
+      fork
+        ring_access(RR_WRITE, REG_CONN_CMD, 32'h100 | 32'd41, 0, answered, status, value);
+        begin
+          // the request leaves the master at the second edge
+          repeat (4)
+            @(posedge rr_clk);
+          #(1.0);
+          rr_rst_n = 0;
+
+          // the node's flops reset at the third edge, 29 ns later
+          #(29.0 + real'(offset));
+          send_beats(1, 1);
+          #(20.0);
+          rr_rst_n = 1;
+        end
+      join
+      settle_after_reset();
+      reg_read(REG_PENDING, handed);
+      reg_read(REG_CONN_STATUS + 22'd0, value);
+      $display("ring reset at handover, message start offset %0d: open of 41 %0s, connection 0 status %08h", offset,
+               handed[0] ? "handed over" : "lost", value);
+      if (value[31:30] != 2'b10)
+        fail($sformatf("connection 0 reads %08h after a ring reset met a command at offset %0d", value, offset));
+    end
   endtask
 
   // ==========================================================================
@@ -1292,6 +1354,56 @@ module tfe_tb;
       fail("reopened connection 62 sent nothing");
     wait_drained('{62}, 2000, "live reopen drain");
     check_counters();
+
+    closes_on_stalled_lanes();
+  endtask
+
+  // Four connections, one on each lane, are closed while every lane is
+  // stalled with a segment in progress and the next one in its slot. Each
+  // lane then ends its segment with an abort beat and discards the queued
+  // one without any beat, which the scoreboard checks against the close. An
+  // older connection holds the pages, so only the drop test cuts them.
+  task automatic closes_on_stalled_lanes();
+    int      ids[$];
+    tfe_conn conns[4];
+    tfe_conn holder;
+    int      lanes_held;
+
+    clean_start();
+    conn_open_here(69, 32'h6900_0000, 0, holder);
+    ids = '{70, 71, 72, 73};
+    foreach (ids[i])
+      conn_open_here(ids[i], 32'h7000_0000 + 32'(i) * 32'h0100_0000, 0, conns[i]);
+    send_beats(600, 0);
+    foreach (ids[i])
+      ack_queue.push_back(ack_event(EVENT_ACK, ids[i], 0, 16'hFFFF, conns[i].seq_of(0)));
+    for (int i = 0; i < 300 && (conns[0].beats < 20 || conns[1].beats < 20 || conns[2].beats < 20 ||
+                                conns[3].beats < 20); i++)
+      @(posedge clk);
+    set_ready(0);
+    wait_cycles(100);
+    lanes_held = 0;
+    foreach (model.lanes[l])
+      if (model.lanes[l].in_segment && model.lanes[l].conn != null && model.lanes[l].conn.id inside {ids})
+        lanes_held++;
+    if (lanes_held != NUM_LANES)
+      fail($sformatf("%0d of %0d lanes stalled inside a segment of the four connections", lanes_held, NUM_LANES));
+    foreach (ids[i])
+      conn_close(ids[i]);
+    wait_cycles(100);
+    set_ready(100);
+    wait_cycles(300);
+    foreach (conns[i]) begin
+      print_conn(conns[i]);
+      if (conns[i].aborts != 1)
+        fail($sformatf("connection %0d ended %0d segments with an abort after its close, expected 1", ids[i],
+                       conns[i].aborts));
+    end
+    if (!lanes_idle())
+      fail("lanes not idle after the closes");
+    check_counters();
+
+    table_by_parity(0, 0);
   endtask
 
   // A late acknowledgment passes a retransmission queued behind a stalled
@@ -1410,7 +1522,18 @@ module tfe_tb;
     auto_conns = live_ids;
     send_beats(8 * PAGE_WORDS - model.head_words() % model.ring_words, 1);
     conn_open_here(246, 32'hF600_0000, 16, held);
-    send_beats(model.ring_words + 2 * PAGE_WORDS, 0);
+
+    // The writer stops after the last word of page 6 of the next lap.
+    // Connection 246 holds page 8 and is dropped only when the first word of
+    // page 7 is accepted.
+    send_beats(model.ring_words - PAGE_WORDS - 4, 0);
+    wait_cycles(50);
+    if (held.dropped || model.head_words() % model.ring_words != 7 * PAGE_WORDS)
+      fail($sformatf("connection 246 dropped %0b with the head at word %0d, before the page ahead of its own",
+                     held.dropped, model.head_words() % model.ring_words));
+    check_status(246);
+    check_reg(REG_LAP_DROPS, model.lap_drops, '1, "LAP_DROPS with the head at the page ahead of 246");
+    send_beats(3 * PAGE_WORDS + 4, 0);
     wait_cycles(50);
     if (!held.dropped || !model.conns[250].dropped)
       fail("connection 246 or 250 was not lapped");
@@ -1426,6 +1549,86 @@ module tfe_tb;
         fail($sformatf("live connection %0d dropped by the lap of connection 246", live_ids[i]));
       check_status(live_ids[i]);
     end
+    check_counters();
+
+    table_by_parity(1, 1);
+  endtask
+
+  // Every connection of one parity is opened on its own one-word message and
+  // sends it. Every connection of the other parity then has all eight
+  // connections one address bit away open, and with read_all it must still
+  // read closed, while each open one reads its own state. Each open
+  // connection then takes a timeout, and a second one after its restart has
+  // left, which must restart it again. Last, the writer laps them page by
+  // page, and LAP_DROPS is read with the writer stopped just short of each
+  // page that drops them.
+  task automatic table_by_parity(input int parity, input bit read_all);
+    tfe_conn conn;
+    int      ids[$];
+    int      short_count;
+    int      first_page;
+    int      last_page;
+    int      target;
+
+    clean_start();
+    reg_write(REG_OPEN_SEQ, 32'h0E00_0000);
+    model.open_seq = 32'h0E00_0000;
+    reg_write(REG_OPEN_WND, 32'd1);
+    model.open_wnd = 1;
+    for (int id = 0; id < NUM_CONNS; id++)
+      if ($countones(id) % 2 == parity) begin
+        conn = model.open(id, cycle);
+        reg_write(REG_CONN_CMD, 32'h100 | 32'(id));
+        conn.answer_cycle = cycle;
+        model.release_holds(id, cycle);
+        send_beats(1, 1);
+        ids.push_back(id);
+      end
+    wait_drained(ids, 2000, $sformatf("connections of parity %0d", parity));
+    if (read_all)
+      for (int id = 0; id < NUM_CONNS; id++)
+        if ($countones(id) % 2 == parity)
+          check_status(id);
+        else
+          check_reg(REG_CONN_STATUS + 22'(id), 32'd0, 32'hFFFF_FFFF, $sformatf("CONN_STATUS of closed connection %0d",
+                                                                              id));
+
+    // two timeouts for each, the second after the first restart
+    for (int round = 1; round <= 2; round++) begin
+      foreach (ids[i])
+        ack_queue.push_back(ack_event(EVENT_TIMEOUT, ids[i], 0, 0, 32'd0));
+      wait_acks();
+      for (int i = 0; i < 2000; i++) begin
+        @(posedge clk);
+        short_count = 0;
+        foreach (ids[k])
+          if (model.conns[ids[k]].restarts < round)
+            short_count++;
+        if (short_count == 0)
+          break;
+      end
+      foreach (ids[i])
+        if (model.conns[ids[i]].restarts != round)
+          fail($sformatf("connection %0d restarted %0d times after timeout %0d", ids[i],
+                         model.conns[ids[i]].restarts, round));
+    end
+    wait_drained(ids, 2000, $sformatf("restarts of parity %0d", parity));
+
+    // lap drops page by page
+    first_page = model.epoch_page(model.conns[ids[0]].base_abs);
+    last_page  = model.epoch_page(model.conns[ids[ids.size() - 1]].base_abs);
+    for (int page = first_page; page <= last_page; page++) begin
+      target = (page - 1) * PAGE_WORDS + model.ring_words;
+      send_beats(target - model.head_words(), 0);
+      wait_cycles(40);
+      check_reg(REG_LAP_DROPS, model.lap_drops, '1, $sformatf("LAP_DROPS with the writer before page %0d",
+                                                               (page - 1 + model.num_pages) % model.num_pages));
+    end
+    send_beats(PAGE_WORDS, 0);
+    wait_cycles(40);
+    foreach (ids[i])
+      if (!model.conns[ids[i]].dropped)
+        fail($sformatf("connection %0d of parity %0d was not lapped", ids[i], parity));
     check_counters();
   endtask
 
@@ -1492,6 +1695,108 @@ module tfe_tb;
     timeouts_between_picks(8, 5);
 
     queued_retransmission(7);
+
+    rewind_during_restart(10);
+  endtask
+
+  // G2: a second timeout accepted at offsets from 0 to 30 cycles after a
+  // first one, which puts it before the pick of the restart, inside the pick
+  // pipeline or after it, and then twice while the restart waits in the slot
+  // of a stalled lane. Until the first beat of the restart leaves, the second
+  // timeout may merge into it or cause one more restart at una. After that it
+  // must cause one. A window of one segment of 16 words keeps every trial to
+  // the words from una.
+  task automatic rewind_during_restart(input int id);
+    tfe_conn conn;
+    int      una;
+    int      restarts_before;
+    int      pending_trials;
+    int      merged;
+    int      repeated;
+    bit      stall;
+    longint  first_cycle;
+    longint  second_cycle;
+    longint  restart_cycle;
+
+    clean_start();
+    set_mss(16);
+    model.settle_mss();
+    conn_open_here(id, 32'h0B00_0000, 0, conn);
+    send_beats(400, 0);
+    una            = 0;
+    pending_trials = 0;
+    merged         = 0;
+    repeated       = 0;
+    ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 256, conn.seq_of(una)));
+    for (int trial = 0; trial < 18; trial++) begin
+      stall = (trial >= 16);
+
+      // one segment from una, stalled after its first beats or sent whole
+      for (int i = 0; i < 300 && conn.delivered < una + (stall ? 2 : 16); i++)
+        @(posedge clk);
+      if (stall)
+        set_ready(0);
+      wait_cycles(40);
+      restarts_before = conn.restarts;
+      restart_cycle   = -1;
+
+      // first timeout, then the second after the offset
+      ack_queue.push_back(ack_event(EVENT_TIMEOUT, id, 0, 0, 32'd0));
+      wait_acks();
+      first_cycle = last_ack_cycle;
+      for (int i = 0; i < (stall ? 40 : 2 * trial); i++) begin
+        @(posedge clk);
+        if (restart_cycle < 0 && conn.restarts != restarts_before)
+          restart_cycle = cycle;
+      end
+      ack_queue.push_back(ack_event(EVENT_TIMEOUT, id, 0, 0, 32'd0));
+      while (ack_queue.size() > 0 || ack_have) begin
+        @(posedge clk);
+        if (restart_cycle < 0 && conn.restarts != restarts_before)
+          restart_cycle = cycle;
+      end
+      second_cycle = last_ack_cycle;
+      if (stall)
+        set_ready(100);
+      for (int i = 0; i < 200; i++) begin
+        @(posedge clk);
+        if (restart_cycle < 0 && conn.restarts != restarts_before)
+          restart_cycle = cycle;
+      end
+
+      // outcome
+      $display("restart trial %0d: timeouts at %0d and %0d, restart from cycle %0d, %0d restarts", trial,
+               first_cycle, second_cycle, restart_cycle, conn.restarts - restarts_before);
+      if (restart_cycle < 0)
+        fail($sformatf("restart trial %0d: no restart after two timeouts", trial));
+      else if (restart_cycle >= second_cycle) begin
+        pending_trials++;
+        if (conn.restarts - restarts_before == 1)
+          merged++;
+        else if (conn.restarts - restarts_before == 2)
+          repeated++;
+        else
+          fail($sformatf("restart trial %0d: %0d restarts for two timeouts with one pending", trial,
+                         conn.restarts - restarts_before));
+      end
+      else if (conn.restarts - restarts_before != 2)
+        fail($sformatf("restart trial %0d: %0d restarts for a timeout after the restart began to leave", trial,
+                       conn.restarts - restarts_before));
+
+      // acknowledge the segment, which opens the next one
+      una += 16;
+      ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 256, conn.seq_of(una)));
+    end
+    $display("timeouts during a pending restart: %0d trials, %0d merged, %0d restarted again", pending_trials, merged,
+             repeated);
+    if (pending_trials == 0)
+      fail("no second timeout was accepted while a restart was pending");
+    wait_drained('{id}, 1000, "restarts during a pending restart");
+    print_conn(conn);
+    check_status(id);
+    check_counters();
+    set_mss(91);
+    model.settle_mss();
   endtask
 
   // ==========================================================================
