@@ -34,7 +34,7 @@ come from `make test` on the stated commit.
 | Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
-| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 open | make test, 5c2bdec | open |
+| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 and G3 open | `signoff run --only bench`, 36598db | open |
 | Core clock | 1.0 GHz at SS | WNS -366 ps, TNS -620 ns at placement, ideal clocks | run R008 | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 85.7 to 108.6 ps at SS, 68.0 to 87.3 ps at FF, placement estimates | run R009 | open until routed |
@@ -89,7 +89,7 @@ times were measured at 4 threads on a shared machine.
 | Step | What it runs | Time |
 |---|---|---|
 | Test command | `make test`: elaboration at 12, 16 and 20 banks, then the 9 bench runs | 5.0 min |
-| RTL sign-off | `signoff run --only lock,design,bench,mutants` | 19 min |
+| RTL sign-off | `signoff run --only lock,design,bench,mutants` | 23 min at 3 threads |
 | Flow | `make ci-place`: synthesis, floorplan and global placement, then `signoff run --early` on the globally placed database, `make check-floorplan` on it and the three floorplan-check selftests | 53 min |
 
 The flow step was run end to end by `make ci-place` on commit 5c2bdec in
@@ -102,6 +102,15 @@ nothing (`signoff run --early`), and on an illegal macro or an unconnected
 supply pin (`check-floorplan`). Coverage joins CI at RTL freeze. It reached
 100% of lines and 98.8% of branches (405 of 410) on commit 82c0476.
 
+The mutants check passed on commit 36598db. It caught 28 of the 30 mutants
+drawn over all modules, with 2 more proved equivalent, and 20 of 20 in control
+logic. The two survivors change no port, by the following reasoning.
+
+| Mutant | Change | Why no port shows it |
+|---|---|---|
+| 5 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open enters P1 three cycles after a pick of it. The connection reads closed in the table from the close that starts every open until the open's table write, which lands a cycle after the open's S write. The early release therefore lets no pick read S. |
+| 24 | bit 2 of `k4_kind` at 0 in the open decode of K4 | Kind 7 would then decode as an open. Every kind register loads a kind of 0 to 5 in every cycle, so kind 7 never reaches K4. |
+
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
 
@@ -111,5 +120,5 @@ What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL. The open work is
 timing (the table's status mux, the K4 write fan-out and the cross-lane bank
 requests of run R008), then the clock tree, routing, GDS, views and the full
-sign-off run, review rows G1 to G3, and the cell count against the estimate.
+sign-off run, review rows G1 and G3, and the cell count against the estimate.
 The runs are recorded in `runs/`.
