@@ -94,6 +94,12 @@ source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Slew, load and fan-out are repaired with the scan controls free, for a
+# placement whose stages read them held (runs R012 and R014 left scan_en
+# with 23,000 loads unbuffered).
+repair_design_helper
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Macro clock branch
 # ------------------------------------------------------------------------------
