@@ -124,6 +124,24 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R012
+     - 76f23c9
+     - placement, 16 banks, first timing round
+     - -186
+     - -252,015
+     - +14.1 (ideal clocks)
+     - -
+     - -
+     - 47,787 (cells and macros)
+   * - R013
+     - 358c610
+     - placement at target density 0.70, stopped in synthesis for R014
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
