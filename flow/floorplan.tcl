@@ -5,8 +5,14 @@
 namespace eval ::floorplan {
     variable block [ord::get_db_block]
 
-    # Strips, channels and spine in um
-    variable south_strip   40.0
+    # Strips, channels and spine in um. The south strip holds the control
+    # units: 12,800 um2 of cells on the R008 placement (the connection table
+    # alone 8,800), which a 40 um strip could not hold, so 84% of the table
+    # went north of the bank row and its nets to the acknowledge processor
+    # crossed the row (run R010). At 64 um the strip offers 24,200 um2 beside
+    # the state macros, 55% full; the north strip keeps 53 um for the lanes'
+    # 4,200 um2.
+    variable south_strip   64.0
     variable north_minimum 20.0
     variable channel        8.0
     variable spine         10.0
