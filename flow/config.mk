@@ -87,9 +87,13 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ------------------------------------------------------------------------------
 
-# Logic fills only about a quarter of the space beside the macros, so the
-# target density is kept low enough to let the units spread to their pins.
-export PLACE_DENSITY         = 0.50
+# Standard cells take about 37% of the space beside the macros. The target
+# density matches the south strip's fill (about 55% of its free area, see
+# flow/floorplan.tcl), so the control units stay in it instead of spreading
+# over the bank row as at 0.50 with a 40 um strip (runs R008 and R012). At
+# 0.70 the placer packed a bank channel so full of repeaters that detailed
+# placement failed there (run R014).
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 
