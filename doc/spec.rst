@@ -726,17 +726,24 @@ is reviewed before placement.
 Strips
 ------
 
-The south strip is 40 um high, a state macro (33.6 um) with a 1 um keep-out
-and about 4 um of rows between it and the bank row. It holds the scheduler,
-the connection table, the acknowledge processor, reclamation, the arbiter and
-the lane issue logic at the centre. The state macros stand beside them with
-their pin edges facing the logic, S0 and S1 to the west at MY and A0 and A1
-to the east at R0. The ingress writer and the ring node sit at the west end
-of the south strip, next to their pins. The control units come to about
-6,600 um2 after the scan swap, so the strip (about 12,700 um2 outside the
-macros and their keep-outs) is near 52% full.
+The south strip holds the scheduler, the connection table, the acknowledge
+processor, reclamation, the arbiter and the lane issue logic at the centre.
+The state macros stand in it beside them with their pin edges facing the
+logic, S0 and S1 to the west at MY and A0 and A1 to the east at R0. The
+ingress writer and the ring node sit at the west end of the south strip,
+next to their pins.
 
-The north strip takes the rest of the height, about 53 um at 16 banks, and
+The strip's height follows from the measured area of those units. The plan
+gave them about 6,600 um2 and the strip 40 um. On the placement of run R008
+they took 12,800 um2 (the connection table alone 8,800 um2), which a 40 um
+strip (about 12,700 um2 outside the macros and their keep-outs) could not
+hold: 84% of the table went north of the bank row, and its nets to the
+acknowledge processor crossed the row, where only M5 and M7 run vertically
+over the banks (run R010). The strip is therefore 64 um high. It offers
+about 24,200 um2 beside the state macros, which the control units fill to
+about 55%, and the placement target density is set to that fill.
+
+The north strip takes the rest of the height, about 56 um at 16 banks, and
 never less than 20 um. It holds the lane collection registers and the four
 output FIFOs under their pins, lane 0 to lane 3 from west to east. Their
 5,600 flops with the FIFO multiplexers come to about 3,100 um2. At 12 banks
