@@ -142,6 +142,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R014
+     - 6516ceb
+     - placement with a 64 um south strip and density 0.70, failed in detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
