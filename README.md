@@ -19,8 +19,9 @@ The picture is the placement of run R008 (commit 5c2bdec), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen, and the layout has
-been built to placement and a clock tree whose repair was stopped. Routing,
-GDS, the hand-off views and the full sign-off run have not been run.
+been built to placement, a clock tree with bounded setup repair and a trial
+global route, which overflowed over the bank row. Detailed routing, GDS, the
+hand-off views and the full sign-off run have not been run.
 
 ## Targets
 
@@ -35,14 +36,15 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test, after the merge of the bench and RTL changes | met on RTL |
-| Core clock | 1.0 GHz at SS | WNS -366 ps, TNS -620 ns at placement, ideal clocks | run R008 | open |
+| Core clock | 1.0 GHz at SS | WNS -186 ps, TNS -252 ns, 4,161 endpoints at placement, ideal clocks (R008: -366 ps) | run R012, 76f23c9 | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 85.7 to 108.6 ps at SS, 68.0 to 87.3 ps at FF, placement estimates | run R009 | open until routed |
-| Outline | 2:1 at 52% start utilization | 397.4 x 198.7 um, 52.03% by LEF footprint | run R006 | met, not frozen |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 71.6 to 94.5 ps at SS, 64.6 to 83.1 ps at FF, placement estimates | run R010 | open until routed |
+| Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 52.01% | run R012 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
-| Cell count | about 48,000 | 149,814 at synthesis, 149,914 placed, 16 banks | run R008 | open |
+| Cell count | about 48,000 | 159,283 at synthesis, 16 banks; the connection table 84,923 | run R012 | open |
 | Full scan | 17 chains, every flop | 22,273 flops on 17 chains, shift simulation clean | run R006 | met at placement |
+| Global route | no overflow | 384,260 over the bank row on the R008 placement | run R010 | open |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
