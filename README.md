@@ -13,9 +13,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R008: cell outlines in brown, the sixteen ring banks in one row and the four state macros below them in grey](runs/r008_placed.png)
+![Placed layout of run R012: cell outlines in brown, the sixteen ring banks in one row and the four state macros below them in grey](runs/r012_placed.png)
 
-The picture is the placement of run R008 (commit 5c2bdec), made by
+The picture is the placement of run R012 (commit 76f23c9), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen, and the layout has
