@@ -10,6 +10,10 @@
 # its clock pin until its registers' mean latency at SS is within half a
 # buffer of the ungated registers' mean.
 
+# The register latencies come from the procedures that the constraints use
+# for their port budgets; this runs before the constraints are read again.
+source /opt/signoff/sdc.tcl
+
 # Registers below a clock gate, reached through clock buffers and inverters
 proc gated_registers {gate} {
     set found {}
