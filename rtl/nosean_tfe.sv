@@ -401,6 +401,8 @@ module nosean_tfe #(
   logic [7:0]   count_inc_page;
   logic         count_dec;
   logic [7:0]   count_dec_page;
+  logic [8*NUM_BANKS-1:0] count_inc_select;
+  logic [8*NUM_BANKS-1:0] count_dec_select;
   logic         hold;
   logic [7:0]   hold_page;
 
@@ -455,21 +457,23 @@ module nosean_tfe #(
   tfe_reclaim #(
     .NUM_BANKS (NUM_BANKS)
   ) u_reclaim (
-    .clk             (clk),
-    .rst             (rst),
-    .head            (head),
-    .page_enter      (page_enter),
-    .page_enter_page (page_enter_page),
-    .count_inc       (count_inc),
-    .count_inc_page  (count_inc_page),
-    .count_dec       (count_dec),
-    .count_dec_page  (count_dec_page),
-    .hold            (hold),
-    .hold_page       (hold_page),
-    .tail            (tail),
-    .tail_word       (tail_word),
-    .lap_drop        (lap_drop),
-    .lap_page        (lap_page)
+    .clk              (clk),
+    .rst              (rst),
+    .head             (head),
+    .page_enter       (page_enter),
+    .page_enter_page  (page_enter_page),
+    .count_inc        (count_inc),
+    .count_inc_page   (count_inc_page),
+    .count_inc_select (count_inc_select),
+    .count_dec        (count_dec),
+    .count_dec_page   (count_dec_page),
+    .count_dec_select (count_dec_select),
+    .hold             (hold),
+    .hold_page        (hold_page),
+    .tail             (tail),
+    .tail_word        (tail_word),
+    .lap_drop         (lap_drop),
+    .lap_page         (lap_page)
   );
 
   // ==========================================================================
@@ -631,8 +635,10 @@ module nosean_tfe #(
     .group_wnd_words       (table_wr_group_wnd_words),
     .count_inc             (count_inc),
     .count_inc_page        (count_inc_page),
+    .count_inc_select      (count_inc_select),
     .count_dec             (count_dec),
     .count_dec_page        (count_dec_page),
+    .count_dec_select      (count_dec_select),
     .hold                  (hold),
     .hold_page             (hold_page),
     .count_ack_ignored     (count_ack_ignored),

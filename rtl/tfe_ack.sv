@@ -71,8 +71,10 @@ module tfe_ack #(
 
   output logic         count_inc,
   output logic [7:0]   count_inc_page,
+  output logic [8*NUM_BANKS-1:0] count_inc_select,
   output logic         count_dec,
   output logic [7:0]   count_dec_page,
+  output logic [8*NUM_BANKS-1:0] count_dec_select,
   output logic         hold,
   output logic [7:0]   hold_page,
 
@@ -83,6 +85,7 @@ module tfe_ack #(
 );
 
   localparam int RING_WORDS = 256 * NUM_BANKS;
+  localparam int NUM_PAGES  = 8 * NUM_BANKS;
 
   // Event kinds
   localparam logic [2:0] KIND_ACK     = 3'd0;
@@ -109,6 +112,7 @@ module tfe_ack #(
   logic        prep_valid;
   logic        prep_clear;
   logic        probe_seen;
+  logic        probe_last;
   logic [2:0]  prep_wait;
   logic [7:0]  prep_conn;
   logic        prep_start;
@@ -155,15 +159,20 @@ module tfe_ack #(
     end
   end
 
-  // The lane query answers across the die, so its result is registered
-  // before it is used. A clear answer stays true, because the connection
-  // was closed in both pipelines before the probe began, and a restarted
-  // wait never probes within a cycle of its start.
+  // The scheduler registers both the query connection and its answer, so
+  // the answer seen here is that of the query two cycles back. It counts
+  // only when the probe was already requested in that cycle, so no query
+  // made before the wait ended, or for the connection before a restart, can
+  // clear it. A clear answer stays true, because the connection was closed
+  // in both pipelines before the probe began.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      probe_last <= 1'b0;
       probe_seen <= 1'b0;
-    else
-      probe_seen <= probe_request & probe_clear;
+    end else begin
+      probe_last <= probe_request;
+      probe_seen <= probe_request & probe_last & probe_clear;
+    end
   end
 
   // The query port has its own copy, away from the loads of the open.
@@ -334,6 +343,9 @@ module tfe_ack #(
   logic        k4_dropped;
   logic        k4_same_ahead;
   logic [255:0] k4_select;
+  logic [15:0] k4_advance_group;
+  logic [NUM_PAGES-1:0] k4_inc_select;
+  logic [NUM_PAGES-1:0] k4_dec_select;
 
   logic        k5_valid;
   logic [2:0]  k5_kind;
@@ -601,17 +613,56 @@ module tfe_ack #(
     end
   end
 
+  // The page counts take one-hot page selects decoded here. A count is
+  // raised only by an open, on its own start page, or by an advance, on the
+  // target page, so the increment page needs no outcome of K3.
+  logic [7:0] inc_page;
+
+  assign inc_page = (k3_kind == KIND_OPEN) ? k3_base.una_word[12:5] : k3_target[12:5];
+
+  always_ff @(posedge clk) begin
+    for (int page = 0; page < NUM_PAGES; page++) begin
+      k4_inc_select[page] <= (inc_page == 8'(page));
+      k4_dec_select[page] <= (old_page == 8'(page));
+    end
+  end
+
   // The table write data is registered once for each group of 16 entries,
   // so that no register drives more than one group. Each entry adds its own
   // open, dropped and lap drop terms for the events that apply only to a
   // live connection.
-  logic write_force;
-  logic write_if_live;
+  logic        write_force;
+  logic        write_if_live;
+  logic        advance_ahead;
+  logic        advance_base;
+  logic        window_ahead;
+  logic        window_base;
+  logic [12:0] una_ahead;
+  logic [12:0] una_base;
+  logic [12:0] wnd_ahead;
+  logic [12:0] wnd_base;
 
   assign write_force   = k3_valid & ((k3_kind == KIND_OPEN) | (k3_kind == KIND_CLOSE));
   assign write_if_live = k3_valid & (((k3_kind == KIND_ACK) & ~beyond) | (k3_kind == KIND_TIMEOUT) | (k3_kind == KIND_DROP));
 
+  // The una and window words are formed for both outcomes of the event
+  // ahead, and each group selects with its own copy of k4_advance, so that
+  // register drives one group's selects and not the update of K3.
+  assign advance_ahead = (k3_kind == KIND_ACK) & ~k3_beyond_ahead & ~k3_duplicate_ahead;
+  assign advance_base  = (k3_kind == KIND_ACK) & ~k3_beyond_base & ~k3_duplicate_base;
+  assign window_ahead  = (k3_kind == KIND_ACK) & ~k3_beyond_ahead;
+  assign window_base   = (k3_kind == KIND_ACK) & ~k3_beyond_base;
+  assign una_ahead     = advance_ahead ? k3_target : state.una_word;
+  assign una_base      = advance_base ? k3_target : state.una_word;
+  assign wnd_ahead     = window_ahead ? k3_window : state.wnd_words;
+  assign wnd_base      = window_base ? k3_window : state.wnd_words;
+
   for (genvar group = 0; group < 16; group++) begin : g_write
+    (* keep *)
+    always_ff @(posedge clk) begin
+      k4_advance_group[group] <= advance;
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
       group_force[group]     <= write_force;
@@ -620,10 +671,22 @@ module tfe_ack #(
       group_dropped[group]   <= (k3_kind == KIND_CLOSE) | (k3_kind == KIND_DROP);
       group_rewind[group]    <= rewind;
       group_clear[group]     <= k3_kind == KIND_OPEN;
-      group_una_word[group]  <= next.una_word;
-      group_wnd_words[group] <= next.wnd_words;
+      group_una_word[group]  <= (k3_same_first & k4_advance_group[group]) ? una_ahead : una_base;
+      group_wnd_words[group] <= (k3_same_first & k4_advance_group[group]) ? wnd_ahead : wnd_base;
     end
   end
+
+`ifndef SYNTHESIS
+  // Every group carries the K4 state words.
+  always_ff @(posedge clk) begin
+    if (~rst & k4_valid) begin
+      for (int group = 0; group < 16; group++) begin
+        if ((group_una_word[group] != k4_state.una_word) | (group_wnd_words[group] != k4_state.wnd_words))
+          $error("tfe_ack: group %0d write words differ from the K4 state", group);
+      end
+    end
+  end
+`endif
 
   // ==========================================================================
   // K4 write
@@ -688,6 +751,9 @@ module tfe_ack #(
       endcase
     end
   end
+
+  assign count_inc_select = k4_inc_select;
+  assign count_dec_select = k4_dec_select;
 
   assign table_wr_conn   = k4_conn;
   assign table_wr_page   = k4_state.una_word[12:5];

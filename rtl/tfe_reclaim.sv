@@ -4,24 +4,26 @@
 module tfe_reclaim #(
   parameter int NUM_BANKS = 16
 ) (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic                   clk,
+  input  logic                   rst,
 
-  input  logic [12:0] head,
-  input  logic        page_enter,
-  input  logic [7:0]  page_enter_page,
+  input  logic [12:0]            head,
+  input  logic                   page_enter,
+  input  logic [7:0]             page_enter_page,
 
-  input  logic        count_inc,
-  input  logic [7:0]  count_inc_page,
-  input  logic        count_dec,
-  input  logic [7:0]  count_dec_page,
-  input  logic        hold,
-  input  logic [7:0]  hold_page,
+  input  logic                   count_inc,
+  input  logic [7:0]             count_inc_page,
+  input  logic [8*NUM_BANKS-1:0] count_inc_select,
+  input  logic                   count_dec,
+  input  logic [7:0]             count_dec_page,
+  input  logic [8*NUM_BANKS-1:0] count_dec_select,
+  input  logic                   hold,
+  input  logic [7:0]             hold_page,
 
-  output logic [7:0]  tail,
-  output logic [12:0] tail_word,
-  output logic        lap_drop,
-  output logic [7:0]  lap_page
+  output logic [7:0]             tail,
+  output logic [12:0]            tail_word,
+  output logic                   lap_drop,
+  output logic [7:0]             lap_page
 );
 
   localparam int NUM_PAGES = 8 * NUM_BANKS;
@@ -37,6 +39,7 @@ module tfe_reclaim #(
   logic [8:0] after_count_next;
   logic [7:0] guard_page;
   logic       advance;
+  logic [NUM_PAGES-1:0] lap_select;
 
   function automatic logic [7:0] page_step(input logic [7:0] page);
     page_step = (page == 8'(NUM_PAGES - 1)) ? 8'd0 : page + 8'd1;
@@ -44,6 +47,26 @@ module tfe_reclaim #(
 
   // Count update of one page. The increment and decrement are formed from
   // the count alone, so the late enables of K4 only select among them.
+  function automatic logic [8:0] count_step(
+    input logic [8:0] value,
+    input logic       clear,
+    input logic       up,
+    input logic       down
+  );
+    logic [8:0] plus;
+    logic [8:0] minus;
+    plus  = value + 9'd1;
+    minus = value - 9'd1;
+    if (clear)
+      count_step = 9'd0;
+    else if (up & ~down)
+      count_step = plus;
+    else if (down & ~up)
+      count_step = minus;
+    else
+      count_step = value;
+  endfunction
+
   function automatic logic [8:0] page_update(
     input logic [8:0] value,
     input logic [7:0] page,
@@ -54,30 +77,19 @@ module tfe_reclaim #(
     input logic       dec,
     input logic [7:0] dec_page
   );
-    logic       up;
-    logic       down;
-    logic [8:0] plus;
-    logic [8:0] minus;
-    up    = inc & (inc_page == page);
-    down  = dec & (dec_page == page);
-    plus  = value + 9'd1;
-    minus = value - 9'd1;
-    if (clear & (clear_page == page))
-      page_update = 9'd0;
-    else if (up & ~down)
-      page_update = plus;
-    else if (down & ~up)
-      page_update = minus;
-    else
-      page_update = value;
+    page_update = count_step(value, clear & (clear_page == page), inc & (inc_page == page), dec & (dec_page == page));
   endfunction
 
   // ==========================================================================
   // Page counts
   // ==========================================================================
+  // Each count takes its own bits of the one-hot page selects, which are
+  // registered a cycle ahead of the update, so no page index reaches all
+  // counts through a decoder. Events of consecutive cycles on one page
+  // each update the registered count, so they need no merge.
   for (genvar page = 0; page < NUM_PAGES; page++) begin : g_page
-    assign count_next[page] = page_update(count[page], 8'(page), lap_drop, lap_page,
-                                          count_inc, count_inc_page, count_dec, count_dec_page);
+    assign count_next[page] = count_step(count[page], lap_drop & lap_select[page],
+                                         count_inc & count_inc_select[page], count_dec & count_dec_select[page]);
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -142,5 +154,24 @@ module tfe_reclaim #(
   always_ff @(posedge clk) begin
     lap_page <= guard_page;
   end
+
+  // Lap page one-hot for the counts
+  always_ff @(posedge clk) begin
+    for (int page = 0; page < NUM_PAGES; page++) begin
+      lap_select[page] <= (guard_page == 8'(page));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The one-hot selects name the same page as the indexes.
+  always_ff @(posedge clk) begin
+    if (~rst & count_inc & (count_inc_select != (NUM_PAGES'(1) << count_inc_page)))
+      $error("tfe_reclaim: increment select does not match page %0d", count_inc_page);
+    if (~rst & count_dec & (count_dec_select != (NUM_PAGES'(1) << count_dec_page)))
+      $error("tfe_reclaim: decrement select does not match page %0d", count_dec_page);
+    if (~rst & lap_drop & (lap_select != (NUM_PAGES'(1) << lap_page)))
+      $error("tfe_reclaim: lap select does not match page %0d", lap_page);
+  end
+`endif
 
 endmodule

@@ -333,8 +333,22 @@ module tfe_sched #(
   end
 
   assign pick_group  = p1_conn[7:4];
-  assign query_conn  = p1_valid ? p1_conn : probe_conn;
-  assign probe_clear = ~p1_valid & ~|query_hit;
+  // The open probe comes from the acknowledge processor across the die, so
+  // its connection and its answer are registered at this end.
+  logic [7:0] probe_query_conn;
+
+  always_ff @(posedge clk) begin
+    probe_query_conn <= probe_conn;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      probe_clear <= 1'b0;
+    else
+      probe_clear <= ~p1_valid & ~|query_hit;
+  end
+
+  assign query_conn = p1_valid ? p1_conn : probe_query_conn;
 
   // A table write during the pick makes a block flag from it stale.
   assign table_hit_p1 = table_wr & (table_wr_conn == p1_conn);
