@@ -450,6 +450,18 @@ the table's simulation model compares, in every cycle, the entries written
 with the write that the acknowledge processor decides, and any bench run
 fails on a difference.
 
+K3 also forms the una and window words of the write for both outcomes of
+the event ahead, and each group of 16 selects between them with its own
+copy of the K4 advance flag. That flag thus drives one group's selects and
+not the whole write. The page counts take their increment and decrement as
+one-hot page selects of ``NUM_PAGES`` bits, decoded in K3 and registered
+with the K4 event, and only the late enables of K4 reach every count. An
+increment falls only on an open's start page or an advance's target page,
+so its page needs no outcome of K3. The lap drop clears its count through a
+one-hot select registered beside its page. Events of consecutive cycles on
+one page each update the registered count, so no merge or bypass is
+needed, and simulation checks every select against its page index.
+
 A ``CONN_STATUS`` read takes three ``clk`` cycles in the connection table.
 The first registers the connection, with a copy of its low four bits for
 each group of 16. The second registers the entry of every group and the
@@ -549,9 +561,13 @@ reclamation.
 11. An open, with its clearing of ``dropped``, is held until no lane slot,
     current segment, issued read or output FIFO entry belongs to that
     connection. A segment of the old connection can then never run on under
-    the new one. The answer of the lane query is registered before the open
-    is accepted, which is safe because no new word of the closed connection
-    can enter a lane.
+    the new one. The lane query crosses the die between the acknowledge
+    processor and the scheduler, so the scheduler registers the probe's
+    connection on arrival and its answer before it leaves. The acknowledge
+    processor takes an answer only when the probe was also requested in the
+    cycle of its query, so no query from before the wait ended or for a
+    connection before a restart is used. This is safe because no new word
+    of the closed connection can enter a lane.
 
 12. P5 sets ``blocked`` for a connection that the window or the head stops.
     A K4 table write of the connection clears it, and any head advance
