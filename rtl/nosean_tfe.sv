@@ -74,17 +74,21 @@ module nosean_tfe #(
   // ==========================================================================
   // Resets
   // ==========================================================================
-  logic rst;
-  logic rst_ahead;
-  logic rr_rst;
-  logic rr_rst_ahead;
+  logic        rst;
+  logic        rst_ahead;
+  logic [15:0] rst_table;
+  logic        rr_rst;
+  logic        rr_rst_ahead;
 
-  tfe_reset_sync u_core_reset (
+  tfe_reset_sync #(
+    .COPIES (16)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
     .rst_ahead (rst_ahead),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_copy  (rst_table)
   );
 
   tfe_reset_sync u_ring_reset (
@@ -92,7 +96,8 @@ module nosean_tfe #(
     .rst_n_in  (rr_rst_n),
     .scan_mode (scan_mode),
     .rst_ahead (rr_rst_ahead),
-    .rst       (rr_rst)
+    .rst       (rr_rst),
+    .rst_copy  ()
   );
 
   // ==========================================================================
@@ -396,6 +401,8 @@ module nosean_tfe #(
   logic         lap_count;
   logic         lap_drop;
   logic [7:0]   lap_page;
+  logic [15:0]  lap_drop_group;
+  logic [15:0][7:0] lap_page_group;
   logic [7:0]   tail;
   logic         count_inc;
   logic [7:0]   count_inc_page;
@@ -407,6 +414,7 @@ module nosean_tfe #(
   tfe_conn_table u_table (
     .clk                  (clk),
     .rst                  (rst),
+    .rst_group            (rst_table),
     .wr_valid             (table_wr),
     .wr_open              (table_wr_open),
     .wr_dropped           (table_wr_dropped),
@@ -428,6 +436,8 @@ module nosean_tfe #(
     .head_moved           (head_moved),
     .lap_drop             (lap_drop),
     .lap_page             (lap_page),
+    .lap_drop_group       (lap_drop_group),
+    .lap_page_group       (lap_page_group),
     .lap_count            (lap_count),
     .pick_member          (pick_member),
     .pick_group           (pick_group),
@@ -469,7 +479,9 @@ module nosean_tfe #(
     .tail            (tail),
     .tail_word       (tail_word),
     .lap_drop        (lap_drop),
-    .lap_page        (lap_page)
+    .lap_page        (lap_page),
+    .lap_drop_group  (lap_drop_group),
+    .lap_page_group  (lap_page_group)
   );
 
   // ==========================================================================

@@ -4,6 +4,7 @@
 module tfe_conn_table (
   input  logic         clk,
   input  logic         rst,
+  input  logic [15:0]  rst_group,
 
   input  logic         wr_valid,
   input  logic         wr_open,
@@ -29,6 +30,8 @@ module tfe_conn_table (
 
   input  logic         lap_drop,
   input  logic [7:0]   lap_page,
+  input  logic [15:0]  lap_drop_group,
+  input  logic [15:0][7:0] lap_page_group,
   output logic         lap_count,
 
   input  logic [15:0][3:0] pick_member,
@@ -64,7 +67,9 @@ module tfe_conn_table (
   logic [1:0]         rewind_gen  [256];
   logic [1:0]         rewind_seen [256];
   logic [255:0]       lap_hit;
-  logic [255:0]       lap_left;
+  logic [15:0][15:0]  lap_left;
+  logic [15:0]        lap_group_any;
+  logic [15:0]        lap_group_first;
   logic [255:0]       write_mask;
   logic [1:0]         seen_next   [256];
   logic [255:0]       open_next;
@@ -100,7 +105,7 @@ module tfe_conn_table (
 
     // Acknowledge side fields
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_group[GROUP]) begin
         open[conn]       <= 1'b0;
         dropped[conn]    <= 1'b0;
         una_word[conn]   <= 13'd0;
@@ -117,7 +122,7 @@ module tfe_conn_table (
       end
     end
 
-    assign lap_hit[conn] = lap_drop & (una_word[conn][12:5] == lap_page);
+    assign lap_hit[conn] = lap_drop_group[GROUP] & (una_word[conn][12:5] == lap_page_group[GROUP]);
 
     // Entry as it stands after this cycle, for the pick read
     assign open_next[conn]       = write ? wr_group_open[GROUP] : open[conn];
@@ -130,7 +135,7 @@ module tfe_conn_table (
     assign seen_next[conn] = (seen_valid & selected) ? seen_value : rewind_seen[conn];
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst_group[GROUP])
         rewind_seen[conn] <= 2'd0;
       else
         rewind_seen[conn] <= seen_next[conn];
@@ -139,7 +144,7 @@ module tfe_conn_table (
     // A block set in the same cycle as a clear loses, because the pick that
     // set it read the table before the change.
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst_group[GROUP])
         blocked[conn] <= 1'b0;
       else if (write | head_moved)
         blocked[conn] <= 1'b0;
@@ -162,18 +167,37 @@ module tfe_conn_table (
   // ==========================================================================
   // LAP_DROPS counts connections. The ones a lap drop takes from the live set
   // are counted out one a cycle, well within the 32 cycles to the next drop.
-  always_ff @(posedge clk) begin
-    if (rst)
-      lap_left <= '0;
-    else
-      lap_left <= (lap_left & (lap_left - 256'd1)) | (lap_hit & open & ~dropped & ~write_mask);
+  // The lowest one left is found in two levels, first the group and then the
+  // entry within it, so no borrow runs across all 256 entries.
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      lap_group_any[group] = |lap_left[group];
+    end
+  end
+
+  assign lap_group_first = lap_group_any & ~(lap_group_any - 16'd1);
+
+  for (genvar group = 0; group < 16; group++) begin : g_lap_left
+    logic [15:0] taken;
+    logic [15:0] kept;
+
+    assign taken = lap_hit[16*group +: 16] & open[16*group +: 16] & ~dropped[16*group +: 16]
+                 & ~write_mask[16*group +: 16];
+    assign kept  = lap_group_first[group] ? lap_left[group] & (lap_left[group] - 16'd1) : lap_left[group];
+
+    always_ff @(posedge clk) begin
+      if (rst_group[group])
+        lap_left[group] <= 16'd0;
+      else
+        lap_left[group] <= kept | taken;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       lap_count <= 1'b0;
     else
-      lap_count <= |lap_left;
+      lap_count <= |lap_group_any;
   end
 
   // ==========================================================================
@@ -263,7 +287,7 @@ module tfe_conn_table (
   // A lap drop of this cycle is seen at once.
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      group_live_dropped[group] = group_dropped[group] | (lap_drop & (group_page[group] == lap_page));
+      group_live_dropped[group] = group_dropped[group] | (lap_drop_group[group] & (group_page[group] == lap_page_group[group]));
     end
   end
 
@@ -274,13 +298,13 @@ module tfe_conn_table (
   // ==========================================================================
   // Status read
   // ==========================================================================
-  // The register ring's address is registered here, with a copy of its low
-  // bits for each group of 16. The group stage selects within each group and
+  // The register ring's address is registered here, with a one-hot decode of
+  // its low bits for each group of 16. The group stage selects within each group and
   // samples the open override in the same cycle, and the next stage selects
   // the group. All fields come from one cycle. A closed connection reads
   // zero. An answered open reads as open, with its window and start word,
   // until its table write lands.
-  logic [15:0][3:0] status_low;
+  logic [15:0][15:0] status_member;
   logic [7:0]  status_address;
   logic [15:0] status_pick;
   logic [29:0] status_group [16];
@@ -289,13 +313,13 @@ module tfe_conn_table (
   logic [12:0] status_override_wnd;
   logic [29:0] status_entry;
 
-  for (genvar group = 0; group < 16; group++) begin : g_status_low
+  for (genvar group = 0; group < 16; group++) begin : g_status_member
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst)
-        status_low[group] <= 4'd0;
+        status_member[group] <= 16'd1;
       else
-        status_low[group] <= status_conn[3:0];
+        status_member[group] <= 16'd1 << status_conn[3:0];
     end
   end
 
@@ -307,14 +331,24 @@ module tfe_conn_table (
   end
 
   // Group stage
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 16; group++) begin
+  for (genvar group = 0; group < 16; group++) begin : g_status_group
+    logic [29:0] member_entry;
+
+    always_comb begin
+      member_entry = '0;
+      for (int member = 0; member < 16; member++) begin
+        member_entry = member_entry | ({30{status_member[group][member]}}
+                                       & {open[16*group + member],
+                                          dropped[16*group + member],
+                                          rewind_gen[16*group + member],
+                                          wnd_words[16*group + member],
+                                          una_word[16*group + member]});
+      end
+    end
+
+    always_ff @(posedge clk) begin
       status_pick[group]  <= status_address[7:4] == 4'(group);
-      status_group[group] <= {open[{4'(group), status_low[group]}],
-                              dropped[{4'(group), status_low[group]}],
-                              rewind_gen[{4'(group), status_low[group]}],
-                              wnd_words[{4'(group), status_low[group]}],
-                              una_word[{4'(group), status_low[group]}]};
+      status_group[group] <= member_entry;
     end
   end
 

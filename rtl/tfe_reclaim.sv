@@ -21,7 +21,9 @@ module tfe_reclaim #(
   output logic [7:0]  tail,
   output logic [12:0] tail_word,
   output logic        lap_drop,
-  output logic [7:0]  lap_page
+  output logic [7:0]  lap_page,
+  output logic [15:0] lap_drop_group,
+  output logic [15:0][7:0] lap_page_group
 );
 
   localparam int NUM_PAGES = 8 * NUM_BANKS;
@@ -37,6 +39,7 @@ module tfe_reclaim #(
   logic [8:0] after_count_next;
   logic [7:0] guard_page;
   logic       advance;
+  logic       lap_drop_next;
 
   function automatic logic [7:0] page_step(input logic [7:0] page);
     page_step = (page == 8'(NUM_PAGES - 1)) ? 8'd0 : page + 8'd1;
@@ -130,17 +133,36 @@ module tfe_reclaim #(
   // ==========================================================================
   // Entering page p frees page p+1 if the tail still holds it. A tail count
   // of zero means the tail is already leaving that page.
-  assign guard_page = page_step(page_enter_page);
+  assign guard_page    = page_step(page_enter_page);
+  assign lap_drop_next = page_enter & (tail == guard_page) & (tail_count != 9'd0);
 
   always_ff @(posedge clk) begin
     if (rst)
       lap_drop <= 1'b0;
     else
-      lap_drop <= page_enter & (tail == guard_page) & (tail_count != 9'd0);
+      lap_drop <= lap_drop_next;
   end
 
   always_ff @(posedge clk) begin
     lap_page <= guard_page;
+  end
+
+  // Table copies
+  // Each group of 16 table entries has its own copy of the lap drop, loaded
+  // on the same edge as lap_drop, so no one flop drives the whole table.
+  for (genvar group = 0; group < 16; group++) begin : g_lap_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        lap_drop_group[group] <= 1'b0;
+      else
+        lap_drop_group[group] <= lap_drop_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lap_page_group[group] <= guard_page;
+    end
   end
 
 endmodule

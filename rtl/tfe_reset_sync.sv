@@ -1,12 +1,15 @@
 // ============================================================================
 // tfe_reset_sync.sv : reset synchronizer, asynchronous assert
 // ============================================================================
-module tfe_reset_sync (
-  input  logic clk,
-  input  logic rst_n_in,
-  input  logic scan_mode,
-  output logic rst_ahead,
-  output logic rst
+module tfe_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n_in,
+  input  logic              scan_mode,
+  output logic              rst_ahead,
+  output logic              rst,
+  output logic [COPIES-1:0] rst_copy
 );
 
   logic release_meta;
@@ -42,5 +45,21 @@ module tfe_reset_sync (
   // as the domain enters reset without the reset tree on the port path.
   assign rst_ahead = scan_mode ? ~rst_n_in : ~release_delay;
   assign rst       = scan_mode ? ~rst_n_in : ~release_final;
+
+  // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  // Copies of the last stage, each for one group of loads, so no one flop
+  // drives a large array. Each copy changes on the same edge as rst.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic release_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      release_copy <= release_delay;
+    end
+
+    assign rst_copy[copy] = scan_mode ? ~rst_n_in : ~release_copy;
+  end
 
 endmodule
