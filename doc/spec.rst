@@ -129,7 +129,10 @@ Reset scheme
 Each reset port is asserted asynchronously and passes through
 ``tfe_reset_sync`` in its own domain. The synchronizer is a pair of flops with
 asynchronous clear and synchronous release, followed by two plain flops. Every
-synchronous reset of the domain is driven from the last flop. Assertion is
+synchronous reset of the domain is driven from the last flop. In the core
+domain the last flop has 16 copies, each loaded from the third flop and
+driving the reset of one group of 16 connection table entries, so every
+flop still leaves reset on the same edge. Assertion is
 then a timed register-to-register path like release, and every flop of the
 domain enters reset on the same edge, so no transfer leaves the block with
 part of its bits cleared. A pulse shorter than a clock period is still caught
@@ -426,6 +429,15 @@ select of 16 bits each, and the table's ``blocked`` and ``rewind_seen``
 flops load from them in P5. The group request that P0 reads is
 registered with the group exclusion already applied.
 
+Reclamation registers ``lap_drop`` and its page once more for each group of
+16 table entries, on the same edge as the flops that the acknowledge
+processor and the scheduler read. Each copy drives only the lap compare of
+its own group, in the entries, the pick read and the acknowledge read, so a
+lap drop acts in the same cycle as before. The connections that a lap drop
+takes from the live set are counted into ``LAP_DROPS`` one a cycle, lowest
+first. The lowest one left is found in two levels, the group first and then
+the entry within it, so no borrow chain runs across all 256 entries.
+
 A configuration or drop event is decided one cycle before its K0 slot and
 waits in a slot register, so ``ack_ready`` is driven from a flop and is low
 in the slot cycle. K2 registers the connection's entry from each group of 16
@@ -451,9 +463,10 @@ with the write that the acknowledge processor decides, and any bench run
 fails on a difference.
 
 A ``CONN_STATUS`` read takes three ``clk`` cycles in the connection table.
-The first registers the connection, with a copy of its low four bits for
-each group of 16. The second registers the entry of every group and the
-open override, and the third selects the group into the status word. The
+The first registers the connection, with a one-hot decode of its low four
+bits for each group of 16. The second registers the entry of every group,
+selected by an AND-OR on that decode, and the open override, and the third
+selects the group into the status word. The
 register unit waits a cycle for each stage, and its service stays well
 inside the 8 ``rr_clk`` cycles that the interface allows. The override
 makes an answered open read as open from the answer of its ``CONN_CMD``

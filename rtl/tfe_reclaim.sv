@@ -136,6 +136,8 @@ module tfe_reclaim #(
   assign guard_page    = page_step(page_enter_page);
   assign lap_drop_next = page_enter & (tail == guard_page) & (tail_count != 9'd0);
 
+  // Kept like the copies below, or synthesis merges it into one of them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
       lap_drop <= 1'b0;
@@ -143,6 +145,7 @@ module tfe_reclaim #(
       lap_drop <= lap_drop_next;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     lap_page <= guard_page;
   end

@@ -35,7 +35,8 @@ module tfe_reset_sync #(
   // ==========================================================================
   // The pair switches asynchronously on assertion. These two flops make the
   // reset that the domain sees change only on a clock edge, so its assertion
-  // is timed like its release.
+  // is timed like its release. They are kept apart from the copies below.
+  (* keep *)
   always_ff @(posedge clk) begin
     release_delay <= release_sync;
     release_final <= release_delay;
