@@ -343,7 +343,14 @@ Each lane presents its request to the arbiters as a registered one-hot bank
 mask, built from the next values of its segment, credits and drop tests.
 The grant of a lane therefore depends on the other lanes' flops through the
 priority logic of each bank only, and no bank number is compared in the
-issue cycle.
+issue cycle. The writer's bank reaches the arbiters as a registered one-hot
+mask too, which is zero in a cycle without a write.
+
+The grant returns to the lane late in the cycle. The lane builds every
+next-state term twice from its own flops, once for a granted issue and once
+without, and the grant selects between the two results in front of the
+flops. The bank-conflict and priority rules and the six-cycle latency are
+those of an arbiter without this split.
 
 The egress read path sets the fixed latency. Its stages are given in the
 following table. A word issued in cycle 0 is presented on ``egN_*`` in cycle
@@ -412,6 +419,14 @@ cycle after it becomes eligible and P0 picks it in the cycle after that. A
 group that P0 picked from, or that took an open, in one cycle is left out of
 the next cycle's pick, because its registered choice predates the new mask
 bit.
+
+The group stage of P0 keeps its round-robin start as a registered mask of
+the groups at or above the start, and it chooses the group as a one-hot
+vector. The mask bit of the pick and the S read address are then formed
+from that vector and the registered member choices, without an encode and
+decode of the group number. P2 places una, next and max against a copy of
+the head register that is placed beside the scheduler. The copy steps with
+the head and equals it in every cycle.
 
 The pick read of the table is split like the acknowledge read. In P0 each
 group of 16 registers the entry of its own registered candidate as it will

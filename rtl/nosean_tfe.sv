@@ -98,12 +98,12 @@ module nosean_tfe #(
   // ==========================================================================
   // Ingress
   // ==========================================================================
-  logic         wr_valid;
-  logic [4:0]   wr_bank;
+  logic [NUM_BANKS-1:0] wr_bank_mask;
   logic [7:0]   wr_row;
   logic [127:0] wr_data_left;
   logic [127:0] wr_data_right;
   logic [12:0]  head;
+  logic [12:0]  head_sched;
   logic         head_moved;
   logic         msg_start;
   logic [12:0]  msg_start_word;
@@ -121,12 +121,12 @@ module nosean_tfe #(
     .in_ready        (in_ready),
     .in_data         (in_data),
     .in_last         (in_last),
-    .wr_valid        (wr_valid),
-    .wr_bank         (wr_bank),
+    .wr_bank_mask    (wr_bank_mask),
     .wr_row          (wr_row),
     .wr_data_left    (wr_data_left),
     .wr_data_right   (wr_data_right),
     .head            (head),
+    .head_sched      (head_sched),
     .head_moved      (head_moved),
     .msg_start       (msg_start),
     .msg_start_word  (msg_start_word),
@@ -155,8 +155,7 @@ module nosean_tfe #(
   ) u_arb (
     .clk       (clk),
     .rst       (rst),
-    .wr_valid  (wr_valid),
-    .wr_bank   (wr_bank),
+    .wr_bank_mask (wr_bank_mask),
     .wr_row    (wr_row),
     .req_mask  (req_mask),
     .req_row   (req_row),
@@ -504,7 +503,7 @@ module nosean_tfe #(
     .rst             (rst),
     .eligible        (eligible),
     .mss_words       (mss_words),
-    .head            (head),
+    .head            (head_sched),
     .head_moved      (head_moved),
     .tail_word       (tail_word),
     .pick_member     (pick_member),

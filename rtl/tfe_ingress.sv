@@ -14,13 +14,13 @@ module tfe_ingress #(
   input  logic [127:0] in_data,
   input  logic         in_last,
 
-  output logic         wr_valid,
-  output logic [4:0]   wr_bank,
+  output logic [NUM_BANKS-1:0] wr_bank_mask,
   output logic [7:0]   wr_row,
   output logic [127:0] wr_data_left,
   output logic [127:0] wr_data_right,
 
   output logic [12:0]  head,
+  output logic [12:0]  head_sched,
   output logic         head_moved,
   output logic         msg_start,
   output logic [12:0]  msg_start_word,
@@ -31,6 +31,7 @@ module tfe_ingress #(
   localparam int RING_WORDS = 256 * NUM_BANKS;
 
   logic         accept;
+  logic         wr_valid;
   logic [12:0]  next_word;
   logic [4:0]   next_bank;
   logic [7:0]   next_row;
@@ -87,9 +88,17 @@ module tfe_ingress #(
       wr_valid <= accept;
   end
 
+  // The arbiter takes the writer's bank as a registered one-hot mask, which
+  // is zero in a cycle without a write, so no bank compare sits in front of
+  // the lanes' grants.
   always_ff @(posedge clk) begin
-    wr_bank <= next_bank;
-    wr_row  <= next_row;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      wr_bank_mask[bank] <= accept & (next_bank == 5'(bank));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_row <= next_row;
   end
 
   // ==========================================================================
@@ -165,5 +174,23 @@ module tfe_ingress #(
         head <= (head == 13'(RING_WORDS - 1)) ? 13'd0 : head + 13'd1;
     end
   end
+
+  // The scheduler's room compares read their own copy of the head, which is
+  // placed beside them. The copy keeps synthesis from merging it with the
+  // head register.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_sched <= 13'd0;
+    else if (row_written)
+      head_sched <= (head_sched == 13'(RING_WORDS - 1)) ? 13'd0 : head_sched + 13'd1;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (~rst & (head_sched != head))
+      $error("tfe_ingress: scheduler head copy differs from the head");
+  end
+`endif
 
 endmodule

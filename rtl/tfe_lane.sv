@@ -210,14 +210,11 @@ module tfe_lane #(
   logic        read_issue;
   logic        abort_issue;
   logic        item_issue;
-  logic        cur_end;
+  logic [1:0]  outcome_take;
   logic        pop;
   logic        cur_valid_next;
   logic        cur_dropped_next;
   logic        cur_freed_next;
-  logic        credit_ok_pop;
-  logic        credit_ok_hold;
-  logic        credit_ok_next;
   logic [27:0] cur_seq_step;
 
   assign bank_last = cur_bank == 5'(NUM_BANKS - 1);
@@ -232,46 +229,9 @@ module tfe_lane #(
   assign read_issue  = req_valid & grant;
   assign abort_issue = cur_valid & kill & ~silent & credit_ok;
   assign item_issue  = read_issue | abort_issue;
-  assign cur_end     = (read_issue & (cur_left == 7'd1)) | abort_issue | silent;
-  assign slot_take   = slot_ready & (~cur_valid | cur_end);
+  assign slot_take   = grant ? outcome_take[1] : outcome_take[0];
 
   assign req_row = cur_row;
-
-  assign cur_valid_next = slot_take | (cur_valid & ~cur_end);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      cur_valid <= 1'b0;
-    else
-      cur_valid <= cur_valid_next;
-  end
-
-  // The request leaves a flop, because it crosses to the arbiter and from
-  // there to the other lanes' grants. It is built from the next values of
-  // its terms and equals cur_valid & ~kill & credit_ok in every cycle.
-  always_ff @(posedge clk) begin
-    if (rst)
-      req_valid <= 1'b0;
-    else
-      req_valid <= cur_valid_next & ~cur_dropped_next & ~cur_freed_next & credit_ok_next;
-  end
-
-  // The other lanes see only the bank mask, a flop, so no lane's grant
-  // waits on another lane's bank compare.
-  assign cur_bank_mask_next = slot_take  ? slot_bank_mask :
-                              read_issue ? {cur_bank_mask[NUM_BANKS-2:0], cur_bank_mask[NUM_BANKS-1]} :
-                                           cur_bank_mask;
-
-  always_ff @(posedge clk) begin
-    cur_bank_mask <= cur_bank_mask_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      req_mask <= '0;
-    else
-      req_mask <= {NUM_BANKS{cur_valid_next & ~cur_dropped_next & ~cur_freed_next & credit_ok_next}} & cur_bank_mask_next;
-  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -352,22 +312,84 @@ module tfe_lane #(
       slot_stale <= slot_stale | slot_free_hit | ~held[2];
   end
 
-  assign cur_dropped_next = slot_take ? slot_dropped : cur_dropped;
-  assign cur_freed_next   = slot_take ? slot_stale | slot_free_hit | ~held[2]
-                                      : cur_freed_q | cur_free_hit | (read_issue ? ~held[1] : ~held[0]);
-
   always_ff @(posedge clk) begin
     cur_dropped_q <= cur_dropped_next;
     cur_freed_q   <= cur_freed_next;
   end
 
-  // Credits
-  // The pop comes from the egress port, so it only selects between two
-  // results prepared from the issue.
-  assign credit_ok_pop  = (credit_used + 3'(item_issue) - 3'd1) != 3'(FIFO_DEPTH);
-  assign credit_ok_hold = (credit_used + 3'(item_issue)) != 3'(FIFO_DEPTH);
-  assign credit_ok_next = pop ? credit_ok_pop : credit_ok_hold;
+  // Grant outcomes
+  // The grant comes from the arbiter, which reads the other lanes' masks in
+  // the same cycle. Every next-state term is built twice from this lane's own
+  // flops, once for each grant value, so the grant only selects between two
+  // finished results in front of the flops.
+  logic [1:0]           outcome_valid;
+  logic [1:0]           outcome_request;
+  logic [1:0]           outcome_dropped;
+  logic [1:0]           outcome_freed;
+  logic [NUM_BANKS-1:0] outcome_mask [2];
 
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+    logic issue;
+    logic item;
+    logic finish;
+    logic credit_pop;
+    logic credit_hold;
+    logic credit_next;
+
+    assign issue       = req_valid & 1'(outcome);
+    assign item        = issue | abort_issue;
+    assign finish      = (issue & (cur_left == 7'd1)) | abort_issue | silent;
+    assign credit_pop  = (credit_used + 3'(item) - 3'd1) != 3'(FIFO_DEPTH);
+    assign credit_hold = (credit_used + 3'(item)) != 3'(FIFO_DEPTH);
+    assign credit_next = pop ? credit_pop : credit_hold;
+
+    assign outcome_take[outcome]    = slot_ready & (~cur_valid | finish);
+    assign outcome_valid[outcome]   = outcome_take[outcome] | (cur_valid & ~finish);
+    assign outcome_dropped[outcome] = outcome_take[outcome] ? slot_dropped : cur_dropped;
+    assign outcome_freed[outcome]   = outcome_take[outcome] ? slot_stale | slot_free_hit | ~held[2]
+                                                            : cur_freed_q | cur_free_hit | (issue ? ~held[1] : ~held[0]);
+    assign outcome_mask[outcome]    = outcome_take[outcome] ? slot_bank_mask :
+                                      issue                 ? {cur_bank_mask[NUM_BANKS-2:0], cur_bank_mask[NUM_BANKS-1]} :
+                                                              cur_bank_mask;
+    assign outcome_request[outcome] = outcome_valid[outcome] & ~outcome_dropped[outcome] & ~outcome_freed[outcome] & credit_next;
+  end
+
+  assign cur_valid_next     = grant ? outcome_valid[1] : outcome_valid[0];
+  assign cur_dropped_next   = grant ? outcome_dropped[1] : outcome_dropped[0];
+  assign cur_freed_next     = grant ? outcome_freed[1] : outcome_freed[0];
+  assign cur_bank_mask_next = grant ? outcome_mask[1] : outcome_mask[0];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_valid <= 1'b0;
+    else
+      cur_valid <= cur_valid_next;
+  end
+
+  // The request and bank mask leave flops, so the other lanes' grants see no
+  // logic of this lane. The request equals cur_valid & ~kill & credit_ok in
+  // every cycle.
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_valid <= 1'b0;
+    else
+      req_valid <= grant ? outcome_request[1] : outcome_request[0];
+  end
+
+  always_ff @(posedge clk) begin
+    cur_bank_mask <= cur_bank_mask_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_mask <= '0;
+    else if (grant)
+      req_mask <= {NUM_BANKS{outcome_request[1]}} & outcome_mask[1];
+    else
+      req_mask <= {NUM_BANKS{outcome_request[0]}} & outcome_mask[0];
+  end
+
+  // Credits
   always_ff @(posedge clk) begin
     if (rst)
       credit_used <= 3'd0;

@@ -112,6 +112,27 @@ module tfe_sched #(
     lowest = {nibble, nibble_low[nibble]};
   endfunction
 
+  // Lowest set bit of sixteen, one-hot, as a nibble tree
+  function automatic logic [15:0] lowest_onehot(input logic [15:0] request);
+    logic [3:0] nibble_any;
+    logic [3:0] nibble_low [4];
+    logic [3:0] nibble_first;
+    for (int index = 0; index < 4; index++) begin
+      nibble_any[index]     = |request[index*4 +: 4];
+      nibble_low[index][0] = request[index*4];
+      nibble_low[index][1] = request[index*4 + 1] & ~request[index*4];
+      nibble_low[index][2] = request[index*4 + 2] & ~|request[index*4 +: 2];
+      nibble_low[index][3] = request[index*4 + 3] & ~|request[index*4 +: 3];
+    end
+    nibble_first[0] = nibble_any[0];
+    nibble_first[1] = nibble_any[1] & ~nibble_any[0];
+    nibble_first[2] = nibble_any[2] & ~|nibble_any[1:0];
+    nibble_first[3] = nibble_any[3] & ~|nibble_any[2:0];
+    for (int index = 0; index < 16; index++) begin
+      lowest_onehot[index] = nibble_first[index / 4] & nibble_low[index / 4][index % 4];
+    end
+  endfunction
+
   // First set bit at or after a start index, sixteen wide. The bits at or
   // above the start are searched in parallel with the whole request.
   function automatic logic [4:0] first_from(input logic [15:0] request, input logic [3:0] start);
@@ -205,11 +226,9 @@ module tfe_sched #(
   logic [255:0]      candidate;
   logic [15:0]       group_recent;
   logic [15:0]       group_request;
-  logic [3:0]        group_start;
   logic [3:0]        member_start [16];
   logic [4:0]        member_first [16];
   logic [3:0]        member_pick  [16];
-  logic [4:0]        group_first;
   logic              probe_phase;
   logic              inhibit;
   logic              pick_valid;
@@ -241,7 +260,59 @@ module tfe_sched #(
   end
 
   // Group stage
-  assign group_first = first_from(group_request, group_start);
+  // The start is held as a registered mask of the groups at or above it, and
+  // the chosen group leaves as a one-hot vector, so neither the mask update
+  // nor the read address waits on an encode and decode of the group number.
+  logic [15:0]       group_above;
+  logic [15:0]       group_upper;
+  logic [15:0]       group_onehot;
+  logic [15:0]       group_above_next;
+  logic [3:0]        chosen_group;
+  logic [3:0]        chosen_member;
+  logic [15:0]       member_onehot [16];
+
+  assign group_upper  = group_request & group_above;
+  assign group_onehot = (|group_upper) ? lowest_onehot(group_upper) : lowest_onehot(group_request);
+
+  always_comb begin
+    chosen_group  = 4'd0;
+    chosen_member = 4'd0;
+    for (int group = 0; group < 16; group++) begin
+      chosen_group  = chosen_group | ({4{group_onehot[group]}} & 4'(group));
+      chosen_member = chosen_member | ({4{group_onehot[group]}} & member_pick[group]);
+    end
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_member_onehot
+    for (genvar member = 0; member < 16; member++) begin : g_member
+      assign member_onehot[group][member] = member_pick[group] == 4'(member);
+    end
+  end
+
+  // Groups above the picked one, or every group after group 15
+  for (genvar group = 0; group < 16; group++) begin : g_group_above
+    if (group == 0) begin : g_first
+      assign group_above_next[group] = group_onehot[15];
+    end else begin : g_rest
+      assign group_above_next[group] = group_onehot[15] | (|group_onehot[group-1:0]);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The one-hot group equals the rotating first-from choice.
+  logic [3:0] group_start_model;
+  logic [4:0] group_first_model;
+
+  assign group_start_model = 4'(16 - $countones(group_above));
+  assign group_first_model = first_from(group_request, group_start_model);
+
+  always_ff @(posedge clk) begin
+    if (~rst & (group_above != ~((16'd1 << group_start_model) - 16'd1)))
+      $error("tfe_sched: group start mask is not a thermometer");
+    if (~rst & (group_onehot != ({16{group_first_model[4]}} & (16'd1 << group_first_model[3:0]))))
+      $error("tfe_sched: one-hot group differs from the first-from choice");
+  end
+`endif
 
   // The open probe borrows the lane query port every other cycle.
   always_ff @(posedge clk) begin
@@ -252,18 +323,22 @@ module tfe_sched #(
   end
 
   assign inhibit    = open_take | (probe_request & probe_phase);
-  assign pick_valid = group_first[4] & ~inhibit;
-  assign pick_next  = {group_first[3:0], member_pick[group_first[3:0]]};
+  assign pick_valid = (|group_request) & ~inhibit;
+  assign pick_next  = {chosen_group, chosen_member};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      group_start <= 4'd0;
-      for (int group = 0; group < 16; group++) begin
+    if (rst)
+      group_above <= 16'hffff;
+    else if (pick_valid)
+      group_above <= group_above_next;
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_member_start
+    always_ff @(posedge clk) begin
+      if (rst)
         member_start[group] <= 4'd0;
-      end
-    end else if (pick_valid) begin
-      group_start                 <= pick_next[7:4] + 4'd1;
-      member_start[pick_next[7:4]] <= pick_next[3:0] + 4'd1;
+      else if (pick_valid & group_onehot[group])
+        member_start[group] <= member_pick[group] + 4'd1;
     end
   end
 
@@ -277,16 +352,22 @@ module tfe_sched #(
                     & ~(p3_valid & (p3_conn == p5_conn))
                     & ~(p4_valid & (p4_conn == p5_conn));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mask <= '0;
-    end else begin
-      if (last_write)
-        mask[p5_conn] <= 1'b0;
-      if (pick_valid)
-        mask[pick_next] <= 1'b1;
-      if (open_take)
-        mask[open_conn] <= 1'b1;
+  // The pick sets its bit from the one-hot group and the member decode.
+  for (genvar conn = 0; conn < 256; conn++) begin : g_mask
+    logic set;
+    logic clear;
+
+    assign set   = (pick_valid & group_onehot[conn / 16] & member_onehot[conn / 16][conn % 16])
+                 | (open_take & (open_conn == 8'(conn)));
+    assign clear = last_write & (p5_conn == 8'(conn));
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        mask[conn] <= 1'b0;
+      else if (set)
+        mask[conn] <= 1'b1;
+      else if (clear)
+        mask[conn] <= 1'b0;
     end
   end
 

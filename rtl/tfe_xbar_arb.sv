@@ -7,8 +7,7 @@ module tfe_xbar_arb #(
   input  logic                          clk,
   input  logic                          rst,
 
-  input  logic                          wr_valid,
-  input  logic [4:0]                    wr_bank,
+  input  logic [NUM_BANKS-1:0]          wr_bank_mask,
   input  logic [7:0]                    wr_row,
 
   input  logic [3:0][NUM_BANKS-1:0]     req_mask,
@@ -32,7 +31,7 @@ module tfe_xbar_arb #(
     logic [1:0] first;
     logic [7:0] lane_row;
 
-    assign writer = wr_valid & (wr_bank == 5'(bank));
+    assign writer = wr_bank_mask[bank];
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_request
       assign request[lane] = req_mask[lane][bank];
