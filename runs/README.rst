@@ -151,6 +151,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R015
+     - 8b65701
+     - clock tree on R012, stopped in setup repair (scan enable timed at 1 GHz)
+     - -2,022
+     - -
+     - -
+     - -
+     - -
+     - 48,615
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
