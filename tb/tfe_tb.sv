@@ -423,8 +423,18 @@ module tfe_tb;
     check_reg(REG_PROTOCOL_ERRORS, model.protocol_errors, '1, "PROTOCOL_ERRORS");
   endtask
 
+  // An open clears rewind_gen and the first rewind after it always steps it,
+  // so rewind_gen is checked as 0 or 1 until a second rewind, which may merge.
   task automatic check_status(input int id);
-    check_reg(REG_CONN_STATUS + 22'(id), model.status_word(id), 32'hC3FF_FFFF, $sformatf("CONN_STATUS[%0d]", id));
+    logic [31:0] expected;
+    logic [31:0] mask;
+    expected = model.status_word(id);
+    mask     = 32'hCFFF_FFFF;
+    if (model.conns[id] != null && model.conns[id].rewinds <= 1) begin
+      expected[29:28] = 2'(model.conns[id].rewinds);
+      mask[29:28]     = 2'b11;
+    end
+    check_reg(REG_CONN_STATUS + 22'(id), expected, mask, $sformatf("CONN_STATUS[%0d]", id));
   endtask
 
   // ==========================================================================
