@@ -103,14 +103,16 @@ supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
 90% of lines and branches: on commit d5b5b6d it reached 100% of lines (1,062)
 and 98.9% of branches (437 of 442).
 
-The mutants check passed on commit 36598db. It caught 28 of the 30 mutants
-drawn over all modules, with 2 more proved equivalent, and 20 of 20 in control
-logic. The two survivors change no port, by the following reasoning.
+The mutants check passed on commit bf26187. It caught 29 of the 30 mutants
+drawn over all modules, with 2 more proved equivalent, and 20 of 20 in
+control logic. A mutant that left an open's `rewind_gen` at 2 in one table
+entry was caught by the `CONN_STATUS` reads of the lap and sweep runs, which
+check `rewind_gen` until the second rewind after an open. The survivor changes
+no port, by the following reasoning.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
-| 5 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open enters P1 three cycles after a pick of it. The connection reads closed in the table from the close that starts every open until the open's table write, which lands a cycle after the open's S write. The early release therefore lets no pick read S. |
-| 24 | bit 2 of `k4_kind` at 0 in the open decode of K4 | Kind 7 would then decode as an open. Every kind register loads a kind of 0 to 5 in every cycle, so kind 7 never reaches K4. |
+| 6 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
