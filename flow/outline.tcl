@@ -17,6 +17,13 @@ set rows        [expr {round(sqrt($core_area / $::env(OUTLINE_ASPECT)) / $row_he
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$::env(OUTLINE_ASPECT) * $core_height}]
 
+
+# Once the outline is frozen (OUTLINE_FROZEN, width and height in um, from
+# the specification), it no longer follows the synthesized area, and the
+# start utilization is reported against it.
+if {[info exists ::env(OUTLINE_FROZEN)] && [llength $::env(OUTLINE_FROZEN)] == 2} {
+    lassign $::env(OUTLINE_FROZEN) core_width core_height
+}
 set outline [list 0 0 [format %.3f $core_width] [format %.3f $core_height]]
 set ::env(DIE_AREA)  $outline
 set ::env(CORE_AREA) $outline
