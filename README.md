@@ -102,19 +102,23 @@ the 20-minute aim, mostly in global placement and the mutants.
 The flow step fails on an unconstrained endpoint or a constraint that matches
 nothing (`signoff run --early`), and on an illegal macro or an unconnected
 supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
-90% of lines and branches: on commit d5b5b6d it reached 100% of lines (1,062)
-and 98.9% of branches (437 of 442).
+90% of lines and branches: on commit c783b3e it reached 100% of lines (1,241)
+and 99.1% of branches (525 of 530).
 
-The mutants check passed on commit bf26187. It caught 29 of the 30 mutants
-drawn over all modules, with 2 more proved equivalent, and 20 of 20 in
-control logic. A mutant that left an open's `rewind_gen` at 2 in one table
-entry was caught by the `CONN_STATUS` reads of the lap and sweep runs, which
-check `rewind_gen` until the second rewind after an open. The survivor changes
-no port, by the following reasoning.
+The mutants check passed on commit c783b3e, after the second timing round
+of the RTL. It caught 27 of the 30 mutants drawn over all modules, with 1
+more proved equivalent, and 19 of 20 in control logic. On the RTL before that
+round (commit bf26187) it caught 29 of 30 and 20 of 20; a mutant that left an
+open's `rewind_gen` at 2 in one table entry was caught there by the
+`CONN_STATUS` reads of the lap and sweep runs. Of the three survivors on
+c783b3e, mutants 19 (a bit of the scheduler's group member pick inverted)
+and 101 (the acknowledge processor's probe gating stuck at 1) came with the
+second round and have no test yet; mutant 20 changes no port, by the
+following reasoning.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
-| 6 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
+| 20 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
