@@ -276,8 +276,9 @@ runs on the RTL, and G1 to G3 from the third review.
        released by an S write only when no other stage holds the
        connection (4.6, rule 4).
      - pipeline model (fails with the fault planted), a scheduler
-       assertion that no pick reads S with a write in flight, seen to fire
-       with the mask released from P3 (the patch in tests/cases)
+       assertion that no pick reads S with a write in flight. Every bench
+       run fires it with the mask released from P3 (patch
+       ``sched_mask_release``).
    * - E1
      - A core reset falls in mid-traffic. ``in_ready`` drops after edge 2,
        but ``egN_valid`` stays high one more cycle, and a beat is taken from
