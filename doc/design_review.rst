@@ -341,4 +341,6 @@ runs on the RTL, and G1 to G3 from the third review.
        slot full is retried seven cycles later, which shorter segments do
        not cover. The loop is left as it is.
      - sweep, four backlogged connections of one group at 8 to 91 words,
-       3.73 to 3.92 beats per cycle at 9 to 11 words and 4.00 from 12
+       3.73 to 3.92 beats per cycle at 9 to 11 words and 4.00 from 12; at 8
+       words the sweep's own arrangement gives 4.00, where the review's gave
+       3.62, so the figure below 12 words depends on timing
