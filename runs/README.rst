@@ -160,6 +160,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 48,615
+   * - R016
+     - 307e34d
+     - placement, 16 banks, second timing round, 64 um south strip
+     - -127
+     - -31,645
+     - +10.9 (ideal clocks)
+     - -
+     - -
+     - 48,076 (cells and macros)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

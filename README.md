@@ -13,9 +13,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R012: cell outlines in brown, the sixteen ring banks in one row and the four state macros below them in grey](runs/r012_placed.png)
+![Placed layout of run R016: cell outlines in brown, the sixteen ring banks in one row across the middle and the four state macros in the south strip in grey](runs/r016_placed.png)
 
-The picture is the placement of run R012 (commit 76f23c9), made by
+The picture is the placement of run R016 (commit 307e34d), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen, and the layout has
@@ -36,10 +36,10 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test, after the merge of the bench and RTL changes | met on RTL |
-| Core clock | 1.0 GHz at SS | WNS -186 ps, TNS -252 ns, 4,161 endpoints at placement, ideal clocks (R008: -366 ps) | run R012, 76f23c9 | open |
+| Core clock | 1.0 GHz at SS | WNS -127 ps, TNS -31.6 ns, 939 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps) | run R016, 307e34d | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 71.6 to 94.5 ps at SS, 64.6 to 83.1 ps at FF, placement estimates | run R010 | open until routed |
-| Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 52.01% | run R012 | met, not frozen |
+| Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 51.95% | run R016 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
 | Cell count | about 48,000 | 159,283 at synthesis, 16 banks; the connection table 84,923 | run R012 | open |
