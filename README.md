@@ -126,8 +126,27 @@ apply to it.
 ## Status
 
 What is closed and what is open is given by the table above and by
-`signoff/pending`. Every bench run passes on the RTL. The open work is
-timing (the table's status mux, the K4 write fan-out and the cross-lane bank
-requests of run R008), then the clock tree, routing, GDS, views and the full
-sign-off run, and the cell count against the estimate.
+`signoff/pending`. Every bench run passes on the RTL, and the RTL sign-off
+(lock, design, bench, coverage and mutants) passes on commit c783b3e.
+
+Open, in order:
+
+- Timing at placement: -127 ps against -50 ps (run R016). Two rounds of RTL
+  changes took it from -366 ps; the remaining paths are reclamation's
+  tail-count update and the lanes' read of the table's drop flag. The RTL is
+  therefore not frozen, and the outline, which follows the synthesized area
+  until then, is not frozen either.
+- Routability: the global route of the R008 placement overflowed over the
+  bank row (run R010). The floorplan now has a 64 um south strip that keeps
+  the connection table beside its neighbours (runs R014 and R016); its global
+  route is run R017.
+- Clock tree: the project's clock stage builds the macro branch inside its
+  window (runs R010 and R015) and balances the gated branches; it has not
+  completed with full repair on a placement within 50 ps.
+- Detailed routing, GDS, the hand-off views and the full sign-off run have
+  not been run, and neither have the project's routed-layout checks (reserved
+  M7 tracks, crossbar path).
+- The cell count is 3.3 times the specification's estimate, mostly in the
+  connection table.
+
 The runs are recorded in `runs/`.
