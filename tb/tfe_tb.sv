@@ -1138,6 +1138,34 @@ module tfe_tb;
     check_status(21);
     print_conn(a);
     print_conn(b);
+
+    group_members();
+  endtask
+
+  // Every member of group 10 is backlogged at once, so each pick sets the
+  // pick mask of its own connection while the other fifteen compete. A pick
+  // that masks a neighbour instead leaves that neighbour unpicked for good.
+  task automatic group_members();
+    int      ids[$];
+    tfe_conn conn;
+
+    clean_start();
+    for (int id = 160; id < 176; id++) begin
+      conn_open_here(id, 32'hA000_0000 + (32'(id) << 16), 4095, conn);
+      ids.push_back(id);
+    end
+    send_beats(160, 0);
+    wait_drained(ids, 1500, "group 10 drain");
+    foreach (ids[i]) begin
+      conn = model.conns[ids[i]];
+      if (conn.dropped || conn.aborts != 0 || conn.restarts != 0)
+        fail($sformatf("connection %0d dropped, aborted or rewound in the group drain", ids[i]));
+      if (conn.delivered < 160)
+        fail($sformatf("connection %0d sent %0d words of the 160 written after its open", ids[i],
+                       conn.delivered));
+      check_status(ids[i]);
+    end
+    check_counters();
   endtask
 
   // ==========================================================================

@@ -105,16 +105,23 @@ supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
 90% of lines and branches: on commit d5b5b6d it reached 100% of lines (1,062)
 and 98.9% of branches (437 of 442).
 
-The mutants check passed on commit bf26187. It caught 29 of the 30 mutants
-drawn over all modules, with 2 more proved equivalent, and 20 of 20 in
-control logic. A mutant that left an open's `rewind_gen` at 2 in one table
-entry was caught by the `CONN_STATUS` reads of the lap and sweep runs, which
-check `rewind_gen` until the second rewind after an open. The survivor changes
-no port, by the following reasoning.
+The mutants check passed on commit c783b3e. It caught 27 of the 30 mutants
+drawn over all modules, with 1 more proved equivalent, and 19 of 20 in
+control logic. Of its three survivors, mutant 19 set the pick mask of
+connection 171 when connection 169 was picked, and never its own. Connection
+171 was then never picked again, which the bench missed because a connection
+that never sends has no known start word and so no backlog in the model.
+The order run now backlogs all sixteen connections of group 10 and requires
+each to send every word written after its open. It fails with the mutant
+(connection 171 sends none of its 160 words) and passes without it, on the
+netlist that the mutants check builds. The full check has not been rerun on
+this bench. The other two survivors change no port that the interface
+specifies, by the following reasoning.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
-| 6 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
+| 20 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
+| 101 | the acknowledge processor's probe gate held at 1, so it takes the lane answer to a query made in the last cycle of the wait | The close that starts an open is taken in cycle C and writes the table in K4, in cycle C+6. A pick in P0 to P4 in that cycle reads or tracks the write and loads no lane slot, and every later pick reads the connection closed. A pick that loads a slot does so by cycle C+6, so the slot shows on the lane query from cycle C+7 on, and from then the lanes only drain the connection. The query of cycle C+7, the one the mutant adds, is therefore clear only when no lane holds the connection then or later. The mutant's only port effect is an open taken one cycle earlier, and so possibly at an earlier message start. The interface gives no cycle for that, only the two conditions of the open, and both still hold. |
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
