@@ -105,18 +105,18 @@ supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
 90% of lines and branches: on commit d5b5b6d it reached 100% of lines (1,062)
 and 98.9% of branches (437 of 442).
 
-The mutants check passed on commit c783b3e. It caught 27 of the 30 mutants
+The mutants check passed on commit ad1b70c. It caught 28 of the 30 mutants
 drawn over all modules, with 1 more proved equivalent, and 19 of 20 in
-control logic. Of its three survivors, mutant 19 set the pick mask of
-connection 171 when connection 169 was picked, and never its own. Connection
-171 was then never picked again, which the bench missed because a connection
-that never sends has no known start word and so no backlog in the model.
-The order run now backlogs all sixteen connections of group 10 and requires
-each to send every word written after its open. It fails with the mutant
-(connection 171 sends none of its 160 words) and passes without it, on the
-netlist that the mutants check builds. The full check has not been rerun on
-this bench. The other two survivors change no port that the interface
-specifies, by the following reasoning.
+control logic. On commit c783b3e it had caught 27 and 19. Mutant 19 there
+set the pick mask of connection 171 when connection 169 was picked, and never
+its own, so connection 171 was never picked again. The bench missed it
+because a connection that never sends has no known start word and so no
+backlog in the model. The order run now backlogs all sixteen connections of
+group 10 and requires each to send every word written after its open, which
+catches it (connection 171 sends none of its 160 words). Survivor 18 reads
+the choice of group 8 instead of group 10 in one member compare, and no
+test or reasoning answers it yet. The other two survivors change no port
+that the interface specifies, by the following reasoning.
 
 | Mutant | Change | Why no port shows it |
 |---|---|---|
