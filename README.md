@@ -113,8 +113,8 @@ its own, so connection 171 was never picked again. The bench missed it
 because a connection that never sends has no known start word and so no
 backlog in the model. The order run now backlogs all sixteen connections of
 group 10 and requires each to send every word written after its open, which
-catches it (connection 171 sends none of its 160 words). Survivor 18 reads
-the choice of group 8 instead of group 10 in one member compare, and no
+catches it (connection 171 sends none of its 160 words). Survivor 18 decodes
+member 0 of group 14 (connection 224) from the choice of group 12, and no
 test or reasoning answers it yet. The other two survivors change no port
 that the interface specifies, by the following reasoning.
 
