@@ -169,6 +169,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 48,076 (cells and macros)
+   * - R017
+     - 307e34d
+     - clock tree on R016, setup repair running at the end of the session
+     - -179 (after 500 passes)
+     - -489,093
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -38,7 +38,7 @@ come from `make test` on the stated commit.
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test, after the merge of the bench and RTL changes | met on RTL |
 | Core clock | 1.0 GHz at SS | WNS -127 ps, TNS -31.6 ns, 939 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps) | run R016, 307e34d | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 71.6 to 94.5 ps at SS, 64.6 to 83.1 ps at FF, placement estimates | run R010 | open until routed |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 72.8 to 83.0 ps at SS, 54.5 to 61.1 ps at FF (partly under), placement estimates | run R017 | open |
 | Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 51.95% | run R016 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
