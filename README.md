@@ -96,8 +96,11 @@ times were measured at 4 threads on a shared machine.
 
 The flow step was run end to end by `make ci-place` on commit 5c2bdec in
 53 minutes (the flow 46, `signoff run --early` 6, the floorplan check and its
-selftests 1.5), and passed. CI therefore takes about 75 minutes and exceeds
-the 20-minute aim, mostly in global placement and the mutants.
+selftests 1.5), and passed. Since commit b1ed62a the global-placement hook
+also repairs slew and load with the scan controls free, which took 5.5
+minutes at 8 threads in run R016 and has not been timed at 4 threads. CI
+therefore takes about 85 minutes and exceeds the 20-minute aim, mostly in
+global placement and the mutants.
 
 The flow step fails on an unconstrained endpoint or a constraint that matches
 nothing (`signoff run --early`), and on an illegal macro or an unconnected
