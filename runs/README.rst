@@ -171,7 +171,7 @@ run has a record of its own in this folder.
      - 48,076 (cells and macros)
    * - R017
      - 307e34d
-     - clock tree on R016, setup repair running at the end of the session
+     - clock tree on R016, stopped in setup repair
      - -179 (after 500 passes)
      - -489,093
      - -

@@ -10,10 +10,11 @@ Run
 
 ``make cts TNS_END_PERCENT=5 SKIP_REPORT_METRICS=1`` with
 ``CTS_REPAIR_ARGS="-max_passes 50"``, then ``make grt-probe``, on the placed
-database of run R016 with the flow of commit 307e34d, 8 threads, started at
-07:45. Setup repair was still running when the session ended, so the stage
-wrote no database and the global-route probe did not start. The figures
-below are the stage's own log lines up to 08:13.
+database of run R016 with the flow of commit 307e34d, 8 threads. Setup
+repair was still running 28 minutes into the stage when this record was
+written, and the run was then stopped, so the stage wrote no database and
+the global-route probe did not start. The figures below are the stage's own
+log lines up to then.
 
 Result
 ======
