@@ -489,6 +489,24 @@ one-hot select registered beside its page. Events of consecutive cycles on
 one page each update the registered count, so no merge or bypass is
 needed, and simulation checks every select against its page index.
 
+The registered counts of the tail page, the page after it and the page two
+ahead take the same events without a page compare in K4. In K3, reclamation
+compares the increment and decrement pages with the tail and the three pages
+after it and registers one flag for each. The tail moves at most one page a
+cycle, so in K4 a registered advance of the tail shifts the flags by one
+page, and each count then needs only its flag and the late enable. A lap
+drop is decided only while the tail count is not zero, which also stops the
+advance, so it always clears the tail page it was decided on and never the
+two pages after it. Simulation checks every update of the three counts
+against the full page compare, and the lap page against the tail.
+
+The guard page compare of the writer tests the entered page against a
+register that holds the page before the tail, so the page step lies outside
+the lap drop path. Reclamation also registers, with the lap drop, whether
+its page is the decrement page of the K4 event, from the same K3 page.
+The acknowledge processor takes that flag for its lap drop test in K4, in
+place of a compare of the lap page with the old una page.
+
 A ``CONN_STATUS`` read takes three ``clk`` cycles in the connection table.
 The first registers the connection, with a one-hot decode of its low four
 bits for each group of 16. The second registers the entry of every group,

@@ -409,6 +409,9 @@ module nosean_tfe #(
   logic [7:0]   count_dec_page;
   logic [8*NUM_BANKS-1:0] count_inc_select;
   logic [8*NUM_BANKS-1:0] count_dec_select;
+  logic [7:0]   next_inc_page;
+  logic [7:0]   next_dec_page;
+  logic         lap_drop_dec_page;
   logic         hold;
   logic [7:0]   hold_page;
 
@@ -466,25 +469,28 @@ module nosean_tfe #(
   tfe_reclaim #(
     .NUM_BANKS (NUM_BANKS)
   ) u_reclaim (
-    .clk              (clk),
-    .rst              (rst),
-    .head             (head),
-    .page_enter       (page_enter),
-    .page_enter_page  (page_enter_page),
-    .count_inc        (count_inc),
-    .count_inc_page   (count_inc_page),
-    .count_inc_select (count_inc_select),
-    .count_dec        (count_dec),
-    .count_dec_page   (count_dec_page),
-    .count_dec_select (count_dec_select),
-    .hold             (hold),
-    .hold_page        (hold_page),
-    .tail             (tail),
-    .tail_word        (tail_word),
-    .lap_drop         (lap_drop),
-    .lap_page         (lap_page),
-    .lap_drop_group   (lap_drop_group),
-    .lap_page_group   (lap_page_group)
+    .clk               (clk),
+    .rst               (rst),
+    .head              (head),
+    .page_enter        (page_enter),
+    .page_enter_page   (page_enter_page),
+    .count_inc         (count_inc),
+    .count_inc_page    (count_inc_page),
+    .count_inc_select  (count_inc_select),
+    .count_dec         (count_dec),
+    .count_dec_page    (count_dec_page),
+    .count_dec_select  (count_dec_select),
+    .next_inc_page     (next_inc_page),
+    .next_dec_page     (next_dec_page),
+    .hold              (hold),
+    .hold_page         (hold_page),
+    .tail              (tail),
+    .tail_word         (tail_word),
+    .lap_drop          (lap_drop),
+    .lap_page          (lap_page),
+    .lap_drop_dec_page (lap_drop_dec_page),
+    .lap_drop_group    (lap_drop_group),
+    .lap_page_group    (lap_page_group)
   );
 
   // ==========================================================================
@@ -617,8 +623,7 @@ module nosean_tfe #(
     .drop_valid            (drop_valid),
     .drop_conn             (drop_conn),
     .head                  (head),
-    .lap_drop              (lap_drop),
-    .lap_page              (lap_page),
+    .lap_drop_dec_page     (lap_drop_dec_page),
     .a_rd_en               (a_rd_en),
     .a_rd_addr             (a_rd_addr),
     .a_rd_data_even        (a_rd_data[0]),
@@ -650,6 +655,8 @@ module nosean_tfe #(
     .count_dec             (count_dec),
     .count_dec_page        (count_dec_page),
     .count_dec_select      (count_dec_select),
+    .next_inc_page         (next_inc_page),
+    .next_dec_page         (next_dec_page),
     .hold                  (hold),
     .hold_page             (hold_page),
     .count_ack_ignored     (count_ack_ignored),

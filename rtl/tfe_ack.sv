@@ -39,8 +39,7 @@ module tfe_ack #(
   input  logic [7:0]   drop_conn,
 
   input  logic [12:0]  head,
-  input  logic         lap_drop,
-  input  logic [7:0]   lap_page,
+  input  logic         lap_drop_dec_page,
 
   output logic [1:0]   a_rd_en,
   output logic [6:0]   a_rd_addr,
@@ -75,6 +74,8 @@ module tfe_ack #(
   output logic         count_dec,
   output logic [7:0]   count_dec_page,
   output logic [8*NUM_BANKS-1:0] count_dec_select,
+  output logic [7:0]   next_inc_page,
+  output logic [7:0]   next_dec_page,
   output logic         hold,
   output logic [7:0]   hold_page,
 
@@ -620,6 +621,10 @@ module tfe_ack #(
 
   assign inc_page = (k3_kind == KIND_OPEN) ? k3_base.una_word[12:5] : k3_target[12:5];
 
+  // Reclamation compares the same pages with its tail a cycle ahead
+  assign next_inc_page = inc_page;
+  assign next_dec_page = old_page;
+
   always_ff @(posedge clk) begin
     for (int page = 0; page < NUM_PAGES; page++) begin
       k4_inc_select[page] <= (inc_page == 8'(page));
@@ -704,7 +709,7 @@ module tfe_ack #(
   assign open_now    = (same_ahead & (k5_kind == KIND_OPEN)) | (k4_open & ~(same_ahead & (k5_kind == KIND_CLOSE)));
   assign dropped_now = ~(same_ahead & (k5_kind == KIND_OPEN))
                      & (k4_dropped | (same_ahead & ((k5_kind == KIND_CLOSE) | (k5_kind == KIND_DROP))));
-  assign live        = open_now & ~dropped_now & ~(lap_drop & (lap_page == k4_old_page));
+  assign live        = open_now & ~dropped_now & ~lap_drop_dec_page;
 
   always_comb begin
     apply = 1'b0;

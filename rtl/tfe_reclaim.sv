@@ -17,6 +17,8 @@ module tfe_reclaim #(
   input  logic                   count_dec,
   input  logic [7:0]             count_dec_page,
   input  logic [8*NUM_BANKS-1:0] count_dec_select,
+  input  logic [7:0]             next_inc_page,
+  input  logic [7:0]             next_dec_page,
   input  logic                   hold,
   input  logic [7:0]             hold_page,
 
@@ -24,6 +26,7 @@ module tfe_reclaim #(
   output logic [12:0]            tail_word,
   output logic                   lap_drop,
   output logic [7:0]             lap_page,
+  output logic                   lap_drop_dec_page,
   output logic [15:0]            lap_drop_group,
   output logic [15:0][7:0]       lap_page_group
 );
@@ -34,6 +37,17 @@ module tfe_reclaim #(
   logic [8:0] count_next [NUM_PAGES];
   logic [7:0] tail_plus1;
   logic [7:0] tail_plus2;
+  logic [7:0] tail_plus3;
+  logic [7:0] tail_before;
+  logic       tail_moved;
+  logic [3:0] inc_ahead;
+  logic [3:0] dec_ahead;
+  logic       inc_tail;
+  logic       inc_follow;
+  logic       inc_after;
+  logic       dec_tail;
+  logic       dec_follow;
+  logic       dec_after;
   logic [8:0] tail_count;
   logic [8:0] follow_count;
   logic [8:0] tail_count_next;
@@ -70,19 +84,6 @@ module tfe_reclaim #(
       count_step = value;
   endfunction
 
-  function automatic logic [8:0] page_update(
-    input logic [8:0] value,
-    input logic [7:0] page,
-    input logic       clear,
-    input logic [7:0] clear_page,
-    input logic       inc,
-    input logic [7:0] inc_page,
-    input logic       dec,
-    input logic [7:0] dec_page
-  );
-    page_update = count_step(value, clear & (clear_page == page), inc & (inc_page == page), dec & (dec_page == page));
-  endfunction
-
   // ==========================================================================
   // Page counts
   // ==========================================================================
@@ -112,24 +113,55 @@ module tfe_reclaim #(
   // An open on its way to its first count holds its start page.
   assign advance = (tail_count == 9'd0) & (tail != head[12:5]) & ~(hold & (tail == hold_page));
 
-  assign tail_count_next   = page_update(tail_count, tail, lap_drop, lap_page,
-                                         count_inc, count_inc_page, count_dec, count_dec_page);
-  assign follow_count_next = page_update(follow_count, tail_plus1, lap_drop, lap_page,
-                                         count_inc, count_inc_page, count_dec, count_dec_page);
-  assign after_count_next  = page_update(count[tail_plus2], tail_plus2, lap_drop, lap_page,
-                                         count_inc, count_inc_page, count_dec, count_dec_page);
+  // The K4 pages are compared in K3 with the tail and the three pages after
+  // it. The tail moves at most one page a cycle, so a move registered with
+  // the compares shifts the hits by one page.
+  always_ff @(posedge clk) begin
+    inc_ahead[0] <= (next_inc_page == tail);
+    inc_ahead[1] <= (next_inc_page == tail_plus1);
+    inc_ahead[2] <= (next_inc_page == tail_plus2);
+    inc_ahead[3] <= (next_inc_page == tail_plus3);
+    dec_ahead[0] <= (next_dec_page == tail);
+    dec_ahead[1] <= (next_dec_page == tail_plus1);
+    dec_ahead[2] <= (next_dec_page == tail_plus2);
+    dec_ahead[3] <= (next_dec_page == tail_plus3);
+  end
+
+  assign inc_tail   = tail_moved ? inc_ahead[1] : inc_ahead[0];
+  assign inc_follow = tail_moved ? inc_ahead[2] : inc_ahead[1];
+  assign inc_after  = tail_moved ? inc_ahead[3] : inc_ahead[2];
+  assign dec_tail   = tail_moved ? dec_ahead[1] : dec_ahead[0];
+  assign dec_follow = tail_moved ? dec_ahead[2] : dec_ahead[1];
+  assign dec_after  = tail_moved ? dec_ahead[3] : dec_ahead[2];
+
+  // A lap drop is raised only while the tail count is not zero, which also
+  // stops the advance, so it always clears the tail page it was decided on.
+  assign tail_count_next   = count_step(tail_count, lap_drop, count_inc & inc_tail, count_dec & dec_tail);
+  assign follow_count_next = count_step(follow_count, 1'b0, count_inc & inc_follow, count_dec & dec_follow);
+  assign after_count_next  = count_step(count[tail_plus2], 1'b0, count_inc & inc_after, count_dec & dec_after);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tail_moved <= 1'b0;
+    else
+      tail_moved <= advance;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      tail_before  <= 8'(NUM_PAGES - 1);
       tail         <= 8'd0;
       tail_plus1   <= 8'd1;
       tail_plus2   <= 8'd2;
+      tail_plus3   <= 8'd3;
       tail_count   <= 9'd0;
       follow_count <= 9'd0;
     end else if (advance) begin
+      tail_before  <= tail;
       tail         <= tail_plus1;
       tail_plus1   <= tail_plus2;
-      tail_plus2   <= page_step(tail_plus2);
+      tail_plus2   <= tail_plus3;
+      tail_plus3   <= page_step(tail_plus3);
       tail_count   <= follow_count_next;
       follow_count <= after_count_next;
     end else begin
@@ -138,15 +170,58 @@ module tfe_reclaim #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Update of one count by full page compares
+  function automatic logic [8:0] page_update(
+    input logic [8:0] value,
+    input logic [7:0] page,
+    input logic       clear,
+    input logic [7:0] clear_page,
+    input logic       inc,
+    input logic [7:0] inc_page,
+    input logic       dec,
+    input logic [7:0] dec_page
+  );
+    page_update = count_step(value, clear & (clear_page == page), inc & (inc_page == page), dec & (dec_page == page));
+  endfunction
+
+  // The registered hits give the updates of the full page compares.
+  always_ff @(posedge clk) begin
+    if (~rst & (tail_count_next != page_update(tail_count, tail, lap_drop, lap_page,
+                                               count_inc, count_inc_page, count_dec, count_dec_page)))
+      $error("tfe_reclaim: tail count update differs from the page compare");
+    if (~rst & (follow_count_next != page_update(follow_count, tail_plus1, lap_drop, lap_page,
+                                                 count_inc, count_inc_page, count_dec, count_dec_page)))
+      $error("tfe_reclaim: follow count update differs from the page compare");
+    if (~rst & (after_count_next != page_update(count[tail_plus2], tail_plus2, lap_drop, lap_page,
+                                                count_inc, count_inc_page, count_dec, count_dec_page)))
+      $error("tfe_reclaim: after count update differs from the page compare");
+    if (~rst & lap_drop & (lap_page != tail))
+      $error("tfe_reclaim: lap drop on page %0d away from the tail %0d", lap_page, tail);
+    if (~rst & (lap_drop_dec_page != (lap_drop & (lap_page == count_dec_page))))
+      $error("tfe_reclaim: lap drop decrement page hit differs from the page compare");
+  end
+`endif
+
   assign tail_word = {tail, 5'd0};
 
   // ==========================================================================
   // Guard page
   // ==========================================================================
   // Entering page p frees page p+1 if the tail still holds it. A tail count
-  // of zero means the tail is already leaving that page.
+  // of zero means the tail is already leaving that page. The entered page is
+  // compared with the page before the tail, which keeps the page step off
+  // the lap drop path.
   assign guard_page    = page_step(page_enter_page);
-  assign lap_drop_next = page_enter & (tail == guard_page) & (tail_count != 9'd0);
+  assign lap_drop_next = page_enter & (page_enter_page == tail_before) & (tail_count != 9'd0);
+
+  // Lap drop on the page that the K4 decrement leaves
+  always_ff @(posedge clk) begin
+    if (rst)
+      lap_drop_dec_page <= 1'b0;
+    else
+      lap_drop_dec_page <= lap_drop_next & (next_dec_page == tail);
+  end
 
   // Kept like the copies below, or synthesis merges it into one of them.
   (* keep *)
