@@ -355,6 +355,18 @@ without, and the grant selects between the two results in front of the
 flops. The bank-conflict and priority rules and the six-cycle latency are
 those of an arbiter without this split.
 
+A lane reads the ``dropped`` flag of its connections from flops of the
+connection table, and never through a 256-way select of the table. In
+every cycle the table registers, for each lane, the flag of the lane's
+current connection and of its slot connection, and once for all lanes the
+flag of the connection being loaded into a slot. Each flag is read as the
+entry will stand after that cycle, with the table write, the lap drop and
+the group reset of that cycle applied. The lane selects between them with
+its own registered slot take and slot load, so the flag that the lane sees
+equals the entry in every cycle, and a drop stops the lane's issue in the
+same cycle as a direct read would. A simulation check in the top level
+compares both flags of every lane with the entry in every cycle.
+
 The egress read path sets the fixed latency. Its stages are given in the
 following table. A word issued in cycle 0 is presented on ``egN_*`` in cycle
 5 and is taken at the edge that ends that cycle, so issue to egress beat is
@@ -451,7 +463,13 @@ its own group, in the entries, the pick read and the acknowledge read, so a
 lap drop acts in the same cycle as before. The connections that a lap drop
 takes from the live set are counted into ``LAP_DROPS`` one a cycle, lowest
 first. The lowest one left is found in two levels, the group first and then
-the entry within it, so no borrow chain runs across all 256 entries.
+the entry within it, so no borrow chain runs across all 256 entries. Each
+group's bit for connections left is a flop, loaded from the group's next
+state: a connection taken in that cycle, or more than one left when the
+group is chosen, or any left when it is not. The group choice thus starts
+at flops and is found by a prefix OR tree. The count is the same as with
+the bit formed from the entries, and a simulation check compares the two in
+every cycle.
 
 A configuration or drop event is decided one cycle before its K0 slot and
 waits in a slot register, so ``ack_ready`` is driven from a flop and is low

@@ -214,7 +214,6 @@ module nosean_tfe #(
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  logic [255:0]      dropped;
   logic [12:0]       tail_word;
   logic [3:0]        slot_free;
   logic [3:0]        slot_load;
@@ -226,8 +225,9 @@ module nosean_tfe #(
   logic [3:0]        query_hit;
   logic [3:0][7:0]   cur_conn;
   logic [3:0][7:0]   slot_conn_q;
-  logic [3:0]        cur_dropped;
-  logic [3:0]        slot_dropped;
+  logic [3:0]        table_cur_dropped;
+  logic [3:0]        table_slot_dropped;
+  logic              load_dropped;
   logic [3:0]        eg_valid;
   logic [3:0]        eg_ready;
   logic [3:0][127:0] eg_data;
@@ -241,9 +241,6 @@ module nosean_tfe #(
   assign eg_ready = {eg3_ready, eg2_ready, eg1_ready, eg0_ready};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign cur_dropped[lane]  = dropped[cur_conn[lane]];
-    assign slot_dropped[lane] = dropped[slot_conn_q[lane]];
-
     tfe_lane #(
       .NUM_BANKS (NUM_BANKS)
     ) u_lane (
@@ -260,9 +257,10 @@ module nosean_tfe #(
       .query_conn   (query_conn),
       .query_hit    (query_hit[lane]),
       .cur_conn     (cur_conn[lane]),
-      .cur_dropped  (cur_dropped[lane]),
-      .slot_conn_q  (slot_conn_q[lane]),
-      .slot_dropped (slot_dropped[lane]),
+      .table_cur_dropped  (table_cur_dropped[lane]),
+      .slot_conn_q        (slot_conn_q[lane]),
+      .table_slot_dropped (table_slot_dropped[lane]),
+      .load_dropped       (load_dropped),
       .tail_word    (tail_word),
       .head         (head),
       .req_mask     (req_mask[lane]),
@@ -279,6 +277,19 @@ module nosean_tfe #(
       .eg_abort     (eg_abort[lane]),
       .seg_done     (seg_done[lane])
     );
+
+`ifndef SYNTHESIS
+    // The registered dropped flags give what a direct read of the table would.
+    always_ff @(posedge clk) begin
+      if (~rst & (u_table.open[cur_conn[lane]] !== 1'bx)
+          & (u_lane.cur_dropped !== u_table.dropped[cur_conn[lane]]))
+        $error("nosean_tfe: lane %0d dropped flag of connection %0d differs from the table", lane, cur_conn[lane]);
+      if (~rst & (u_table.open[slot_conn_q[lane]] !== 1'bx)
+          & (u_lane.slot_dropped !== u_table.dropped[slot_conn_q[lane]]))
+        $error("nosean_tfe: lane %0d slot dropped flag of connection %0d differs from the table", lane,
+               slot_conn_q[lane]);
+    end
+`endif
   end
 
   assign eg0_valid = eg_valid[0];
@@ -459,8 +470,13 @@ module nosean_tfe #(
     .status_open_wnd      (status_open_wnd),
     .status_head          (head),
     .status_word          (status_word),
-    .eligible             (eligible),
-    .dropped              (dropped)
+    .lane_cur_conn        (cur_conn),
+    .lane_slot_conn       (slot_conn_q),
+    .load_conn            (slot_conn),
+    .lane_cur_dropped     (table_cur_dropped),
+    .lane_slot_dropped    (table_slot_dropped),
+    .load_dropped         (load_dropped),
+    .eligible             (eligible)
   );
 
   tfe_reclaim #(

@@ -56,11 +56,18 @@ module tfe_conn_table (
   input  logic [12:0]  status_head,
   output logic [31:0]  status_word,
 
-  output logic [255:0] eligible,
-  output logic [255:0] dropped
+  input  logic [3:0][7:0] lane_cur_conn,
+  input  logic [3:0][7:0] lane_slot_conn,
+  input  logic [7:0]   load_conn,
+  output logic [3:0]   lane_cur_dropped,
+  output logic [3:0]   lane_slot_dropped,
+  output logic         load_dropped,
+
+  output logic [255:0] eligible
 );
 
   logic [255:0]       open;
+  logic [255:0]       dropped;
   logic [255:0]       blocked;
   logic [12:0]        una_word    [256];
   logic [12:0]        wnd_words   [256];
@@ -74,6 +81,7 @@ module tfe_conn_table (
   logic [1:0]         seen_next   [256];
   logic [255:0]       open_next;
   logic [255:0]       dropped_next;
+  logic [255:0]       dropped_after;
   logic [12:0]        una_word_next   [256];
   logic [12:0]        wnd_words_next  [256];
   logic [1:0]         rewind_gen_next [256];
@@ -127,6 +135,7 @@ module tfe_conn_table (
     // Entry as it stands after this cycle, for the pick read
     assign open_next[conn]       = write ? wr_group_open[GROUP] : open[conn];
     assign dropped_next[conn]    = write ? wr_group_dropped[GROUP] : dropped[conn] | lap_hit[conn];
+    assign dropped_after[conn]   = ~rst_group[GROUP] & dropped_next[conn];
     assign una_word_next[conn]   = write ? wr_group_una_word[GROUP] : una_word[conn];
     assign wnd_words_next[conn]  = write ? wr_group_wnd_words[GROUP] : wnd_words[conn];
     assign rewind_gen_next[conn] = write ? gen_write : rewind_gen[conn];
@@ -168,30 +177,47 @@ module tfe_conn_table (
   // LAP_DROPS counts connections. The ones a lap drop takes from the live set
   // are counted out one a cycle, well within the 32 cycles to the next drop.
   // The lowest one left is found in two levels, first the group and then the
-  // entry within it, so no borrow runs across all 256 entries.
+  // entry within it, so no borrow runs across all 256 entries. Each group's
+  // any-left bit is registered from its next state, which is built from the
+  // group's own flops and its choice, so the group choice starts at a flop.
+  // The choice takes the lowest group by a prefix OR tree.
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      lap_group_any[group] = |lap_left[group];
+      lap_group_first[group] = lap_group_any[group] & ~|(lap_group_any & ((16'd1 << group) - 16'd1));
     end
   end
-
-  assign lap_group_first = lap_group_any & ~(lap_group_any - 16'd1);
 
   for (genvar group = 0; group < 16; group++) begin : g_lap_left
     logic [15:0] taken;
+    logic [15:0] cleared;
     logic [15:0] kept;
+    logic        multiple;
 
-    assign taken = lap_hit[16*group +: 16] & open[16*group +: 16] & ~dropped[16*group +: 16]
-                 & ~write_mask[16*group +: 16];
-    assign kept  = lap_group_first[group] ? lap_left[group] & (lap_left[group] - 16'd1) : lap_left[group];
+    assign taken    = lap_hit[16*group +: 16] & open[16*group +: 16] & ~dropped[16*group +: 16]
+                    & ~write_mask[16*group +: 16];
+    assign cleared  = lap_left[group] & (lap_left[group] - 16'd1);
+    assign multiple = |cleared;
+    assign kept     = lap_group_first[group] ? cleared : lap_left[group];
 
     always_ff @(posedge clk) begin
-      if (rst_group[group])
-        lap_left[group] <= 16'd0;
-      else
-        lap_left[group] <= kept | taken;
+      if (rst_group[group]) begin
+        lap_left[group]      <= 16'd0;
+        lap_group_any[group] <= 1'b0;
+      end else begin
+        lap_left[group]      <= kept | taken;
+        lap_group_any[group] <= (|taken) | (lap_group_first[group] ? multiple : lap_group_any[group]);
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      if (~rst & (lap_group_any[group] != (|lap_left[group])))
+        $error("tfe_conn_table: lap group %0d any-left bit differs from its entries", group);
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -227,6 +253,25 @@ module tfe_conn_table (
   assign pick_una_word   = column_una_word[pick_group];
   assign pick_wnd_words  = column_wnd_words[pick_group];
   assign pick_rewind_gen = column_rewind_gen[pick_group];
+
+  // ==========================================================================
+  // Lane reads
+  // ==========================================================================
+  // Each lane's dropped flags leave flops. The entry is read as it will stand
+  // after this cycle, with the write, the lap drop and the group reset landing
+  // then, for the connection the lane holds now and for the one it may load.
+  // The lane selects between them with its own registered take and load, so
+  // it sees the same flag in the same cycle as a direct read of the entry.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_cur_dropped[lane]  <= dropped_after[lane_cur_conn[lane]];
+      lane_slot_dropped[lane] <= dropped_after[lane_slot_conn[lane]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_dropped <= dropped_after[load_conn];
+  end
 
   // ==========================================================================
   // Acknowledge read

@@ -20,9 +20,10 @@ module tfe_lane #(
   output logic         query_hit,
 
   output logic [7:0]   cur_conn,
-  input  logic         cur_dropped,
+  input  logic         table_cur_dropped,
   output logic [7:0]   slot_conn_q,
-  input  logic         slot_dropped,
+  input  logic         table_slot_dropped,
+  input  logic         load_dropped,
 
   input  logic [12:0]  tail_word,
   input  logic [12:0]  head,
@@ -86,6 +87,28 @@ module tfe_lane #(
 
   assign slot_free  = ~slot_valid;
   assign slot_ready = slot_valid & slot_age[1];
+
+  // Dropped flags
+  // The table registers the flag of the current connection, of the slot's
+  // and of the one being loaded. The take and load of the last cycle pick
+  // the one that stands for each register now.
+  logic take_q;
+  logic load_q;
+  logic cur_dropped;
+  logic slot_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= 1'b0;
+      load_q <= 1'b0;
+    end else begin
+      take_q <= slot_take;
+      load_q <= slot_load;
+    end
+  end
+
+  assign cur_dropped  = take_q ? table_slot_dropped : table_cur_dropped;
+  assign slot_dropped = load_q ? load_dropped : table_slot_dropped;
 
   // ==========================================================================
   // Bank divider
