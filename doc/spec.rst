@@ -352,8 +352,11 @@ mask too, which is zero in a cycle without a write.
 The grant returns to the lane late in the cycle. The lane builds every
 next-state term twice from its own flops, once for a granted issue and once
 without, and the grant selects between the two results in front of the
-flops. The bank-conflict and priority rules and the six-cycle latency are
-those of an arbiter without this split.
+flops. The segment registers (connection, bank, row, word, sequence
+numbers, words left, length) are built the same way, so the grant drives
+one select in front of each of them and no enable. The bank-conflict and
+priority rules and the six-cycle latency are those of an arbiter without
+this split.
 
 A lane reads the ``dropped`` flag of its connections from flops of the
 connection table, and never through a 256-way select of the table. In
@@ -439,7 +442,10 @@ The group stage of P0 keeps its round-robin start as a registered mask of
 the groups at or above the start, and it chooses the group as a one-hot
 vector. The mask bit of the pick and the S read address are then formed
 from that vector and the registered member choices, without an encode and
-decode of the group number. P2 places una, next and max against a copy of
+decode of the group number. The group and member of the pick are formed for
+both a start at the mask and a wrap to group 0, and the test for a request
+at or above the start selects between them last, ahead of the S read
+enable. P2 places una, next and max against a copy of
 the head register that is placed beside the scheduler. The copy steps with
 the head and equals it in every cycle.
 

@@ -265,27 +265,45 @@ module tfe_lane #(
   end
 `endif
 
-  // The next sequence number is kept ready, so a grant only selects it.
+  // The next sequence number is kept ready. The segment state is built for
+  // both grant values from this lane's own flops, so the grant only selects
+  // between two finished results in front of the flops.
+  typedef struct packed {
+    logic [7:0]  conn;
+    logic [4:0]  bank;
+    logic [7:0]  row;
+    logic [12:0] word;
+    logic [31:0] seq;
+    logic [27:0] seq_step;
+    logic [6:0]  left;
+    logic [10:0] len;
+    logic        started;
+  } segment_t;
+
+  segment_t segment_hold;
+  segment_t segment_load;
+  segment_t segment_advance;
+  segment_t segment_next [2];
+
+  assign segment_hold = '{conn: cur_conn, bank: cur_bank, row: cur_row, word: cur_word, seq: cur_seq,
+                          seq_step: cur_seq_step, left: cur_left, len: cur_len, started: cur_started};
+
+  assign segment_load = '{conn: slot_conn_q, bank: slot_bank, row: slot_row, word: slot_word_q,
+                          seq: slot_seq_q, seq_step: slot_seq_q[31:4] + 28'd1, left: slot_words_q,
+                          len: {slot_words_q, 4'd0}, started: 1'b0};
+
+  assign segment_advance = '{conn: cur_conn, bank: next_bank, row: next_row, word: next_word,
+                             seq: {cur_seq_step, cur_seq[3:0]}, seq_step: cur_seq_step + 28'd1,
+                             left: cur_left - 7'd1, len: cur_len, started: 1'b1};
+
+  assign segment_next[0] = outcome_take[0] ? segment_load : segment_hold;
+  assign segment_next[1] = outcome_take[1] ? segment_load :
+                           req_valid       ? segment_advance :
+                                             segment_hold;
+
   always_ff @(posedge clk) begin
-    if (slot_take) begin
-      cur_conn     <= slot_conn_q;
-      cur_bank     <= slot_bank;
-      cur_row      <= slot_row;
-      cur_word     <= slot_word_q;
-      cur_seq      <= slot_seq_q;
-      cur_seq_step <= slot_seq_q[31:4] + 28'd1;
-      cur_left     <= slot_words_q;
-      cur_len      <= {slot_words_q, 4'd0};
-      cur_started  <= 1'b0;
-    end else if (read_issue) begin
-      cur_bank     <= next_bank;
-      cur_row      <= next_row;
-      cur_word     <= next_word;
-      cur_seq      <= {cur_seq_step, cur_seq[3:0]};
-      cur_seq_step <= cur_seq_step + 28'd1;
-      cur_left     <= cur_left - 7'd1;
-      cur_started  <= 1'b1;
-    end
+    {cur_conn, cur_bank, cur_row, cur_word, cur_seq, cur_seq_step, cur_left, cur_len, cur_started}
+      <= grant ? segment_next[1] : segment_next[0];
   end
 
   // Drop and freed-page tests

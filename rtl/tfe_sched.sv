@@ -271,17 +271,38 @@ module tfe_sched #(
   logic [3:0]        chosen_member;
   logic [15:0]       member_onehot [16];
 
+  // The pick is encoded for both a start at the mask and a wrap to group 0.
+  // The test for a request at or above the start selects between them last,
+  // just ahead of the state RAM read enable.
+  logic        upper_any;
+  logic [15:0] upper_onehot;
+  logic [15:0] wrap_onehot;
+  logic [3:0]  upper_group;
+  logic [3:0]  upper_member;
+  logic [3:0]  wrap_group;
+  logic [3:0]  wrap_member;
+
   assign group_upper  = group_request & group_above;
-  assign group_onehot = (|group_upper) ? lowest_onehot(group_upper) : lowest_onehot(group_request);
+  assign upper_any    = |group_upper;
+  assign upper_onehot = lowest_onehot(group_upper);
+  assign wrap_onehot  = lowest_onehot(group_request);
+  assign group_onehot = upper_any ? upper_onehot : wrap_onehot;
 
   always_comb begin
-    chosen_group  = 4'd0;
-    chosen_member = 4'd0;
+    upper_group  = 4'd0;
+    upper_member = 4'd0;
+    wrap_group   = 4'd0;
+    wrap_member  = 4'd0;
     for (int group = 0; group < 16; group++) begin
-      chosen_group  = chosen_group | ({4{group_onehot[group]}} & 4'(group));
-      chosen_member = chosen_member | ({4{group_onehot[group]}} & member_pick[group]);
+      upper_group  = upper_group | ({4{upper_onehot[group]}} & 4'(group));
+      upper_member = upper_member | ({4{upper_onehot[group]}} & member_pick[group]);
+      wrap_group   = wrap_group | ({4{wrap_onehot[group]}} & 4'(group));
+      wrap_member  = wrap_member | ({4{wrap_onehot[group]}} & member_pick[group]);
     end
   end
+
+  assign chosen_group  = upper_any ? upper_group : wrap_group;
+  assign chosen_member = upper_any ? upper_member : wrap_member;
 
   for (genvar group = 0; group < 16; group++) begin : g_member_onehot
     for (genvar member = 0; member < 16; member++) begin : g_member
