@@ -352,8 +352,23 @@ mask too, which is zero in a cycle without a write.
 The grant returns to the lane late in the cycle. The lane builds every
 next-state term twice from its own flops, once for a granted issue and once
 without, and the grant selects between the two results in front of the
-flops. The bank-conflict and priority rules and the six-cycle latency are
-those of an arbiter without this split.
+flops. The segment registers (connection, bank, row, word, sequence
+numbers, words left, length) are built the same way, so the grant drives
+one select in front of each of them and no enable. The bank-conflict and
+priority rules and the six-cycle latency are those of an arbiter without
+this split.
+
+A lane reads the ``dropped`` flag of its connections from flops of the
+connection table, and never through a 256-way select of the table. In
+every cycle the table registers, for each lane, the flag of the lane's
+current connection and of its slot connection, and once for all lanes the
+flag of the connection being loaded into a slot. Each flag is read as the
+entry will stand after that cycle, with the table write, the lap drop and
+the group reset of that cycle applied. The lane selects between them with
+its own registered slot take and slot load, so the flag that the lane sees
+equals the entry in every cycle, and a drop stops the lane's issue in the
+same cycle as a direct read would. A simulation check in the top level
+compares both flags of every lane with the entry in every cycle.
 
 The egress read path sets the fixed latency. Its stages are given in the
 following table. A word issued in cycle 0 is presented on ``egN_*`` in cycle
@@ -427,7 +442,10 @@ The group stage of P0 keeps its round-robin start as a registered mask of
 the groups at or above the start, and it chooses the group as a one-hot
 vector. The mask bit of the pick and the S read address are then formed
 from that vector and the registered member choices, without an encode and
-decode of the group number. P2 places una, next and max against a copy of
+decode of the group number. The group and member of the pick are formed for
+both a start at the mask and a wrap to group 0, and the test for a request
+at or above the start selects between them last, ahead of the S read
+enable. P2 places una, next and max against a copy of
 the head register that is placed beside the scheduler. The copy steps with
 the head and equals it in every cycle.
 
@@ -451,7 +469,13 @@ its own group, in the entries, the pick read and the acknowledge read, so a
 lap drop acts in the same cycle as before. The connections that a lap drop
 takes from the live set are counted into ``LAP_DROPS`` one a cycle, lowest
 first. The lowest one left is found in two levels, the group first and then
-the entry within it, so no borrow chain runs across all 256 entries.
+the entry within it, so no borrow chain runs across all 256 entries. Each
+group's bit for connections left is a flop, loaded from the group's next
+state: a connection taken in that cycle, or more than one left when the
+group is chosen, or any left when it is not. The group choice thus starts
+at flops and is found by a prefix OR tree. The count is the same as with
+the bit formed from the entries, and a simulation check compares the two in
+every cycle.
 
 A configuration or drop event is decided one cycle before its K0 slot and
 waits in a slot register, so ``ack_ready`` is driven from a flop and is low
