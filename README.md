@@ -105,12 +105,14 @@ global placement and the mutants.
 The flow step fails on an unconstrained endpoint or a constraint that matches
 nothing (`signoff run --early`), and on an illegal macro or an unconnected
 supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
-90% of lines and branches: on commit c783b3e it reached 100% of lines (1,241)
-and 99.1% of branches (525 of 530).
+90% of lines and branches: on commit 62193b1 (the third timing round) it
+reached 100% of lines (1,284) and 99.1% of branches (564 of 569).
 
-The mutants check passed on commit ad1b70c. It caught 28 of the 30 mutants
-drawn over all modules, with 1 more proved equivalent, and 19 of 20 in
-control logic. On commit c783b3e it had caught 27 and 19. Mutant 19 there
+The mutants check passed on commit 62193b1, the third timing round. It
+caught 28 of the 30 mutants drawn over all modules, with 1 more proved
+equivalent, and 19 of 20 in control logic; the survivors are the same three
+faults as on commit ad1b70c before it (numbered 18, 20 and 102 there, 102
+being the one numbered 101 on ad1b70c). On commit c783b3e it had caught 27 and 19. Mutant 19 there
 set the pick mask of connection 171 when connection 169 was picked, and never
 its own, so connection 171 was never picked again. The bench missed it
 because a connection that never sends has no known start word and so no
@@ -124,7 +126,7 @@ that the interface specifies, by the following reasoning.
 | Mutant | Change | Why no port shows it |
 |---|---|---|
 | 20 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
-| 101 | the acknowledge processor's probe gate held at 1, so it takes the lane answer to a query made in the last cycle of the wait | The close that starts an open is taken in cycle C and writes the table in K4, in cycle C+6. A pick in P0 to P4 in that cycle reads or tracks the write and loads no lane slot, and every later pick reads the connection closed. A pick that loads a slot does so by cycle C+6, so the slot shows on the lane query from cycle C+7 on, and from then the lanes only drain the connection. The query of cycle C+7, the one the mutant adds, is therefore clear only when no lane holds the connection then or later. The mutant's only port effect is an open taken one cycle earlier, and so possibly at an earlier message start. The interface gives no cycle for that, only the two conditions of the open, and both still hold. |
+| 102 | the acknowledge processor's probe gate held at 1, so it takes the lane answer to a query made in the last cycle of the wait | The close that starts an open is taken in cycle C and writes the table in K4, in cycle C+6. A pick in P0 to P4 in that cycle reads or tracks the write and loads no lane slot, and every later pick reads the connection closed. A pick that loads a slot does so by cycle C+6, so the slot shows on the lane query from cycle C+7 on, and from then the lanes only drain the connection. The query of cycle C+7, the one the mutant adds, is therefore clear only when no lane holds the connection then or later. The mutant's only port effect is an open taken one cycle earlier, and so possibly at an earlier message start. The interface gives no cycle for that, only the two conditions of the open, and both still hold. |
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
@@ -133,7 +135,7 @@ apply to it.
 
 What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL, and the RTL sign-off
-(lock, design, bench, coverage and mutants) passes on commit c783b3e.
+(lock, design, bench, coverage and mutants) passes on commit 62193b1.
 
 Open, in order:
 
