@@ -118,8 +118,13 @@ set_output_delay {*}$core_clock -min 0   $scan_data_out
 set core_reset [get_ports rst_n]
 set ring_reset [get_ports rr_rst_n]
 
-set_input_delay {*}$core_clock 0 $core_reset
-set_input_delay {*}$ring_clock 0 $ring_reset
+# The resets are asynchronous, so they take no budget from the register
+# arrival: their input delay is zero on the bare clock. Counted from the
+# mean register arrival, as the other ports are, the bound below started
+# 465 ps into the period once the tree was built, and 8,530 endpoints of the
+# reset failed by up to 413 ps that they do not have (run R019).
+set_input_delay -clock clk    0 $core_reset
+set_input_delay -clock rr_clk 0 $ring_reset
 
 # Each reset is asserted asynchronously into its synchronizer and released
 # through it, so only a delay bound is kept on the port and the release is

@@ -106,9 +106,15 @@ estimate_parasitics -placement
 
 # A second clock_tree_synthesis in one session stops with CTS-0065, and the
 # resizer's buffering of one long net gave a 700 ps spread, so the branch is
-# built here. A root buffer at the clk port drives one trunk buffer for each
-# half of the core, and each trunk drives a leaf buffer at every group of
-# macro clock pins, which is a bank pair's channel or a state macro pair.
+# built here. A root buffer at the clk port feeds a repeated trunk that runs
+# north to just south of the bank row and then west and east along it, and
+# each group of macro clock pins (a bank pair's channel or a state macro
+# pair) gets a repeated tap from the nearest trunk repeater to a leaf buffer
+# at the group. In run R017 the branch had one trunk buffer for each half of
+# the core driving leaves up to 200 um away: its delay was mostly wire, which
+# does not speed up at FF as the buffered register tree does, and the branch
+# stood only 54.5 ps ahead of the registers at FF. No net of the branch is
+# now longer than one repeater reach.
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 set port_box   [[lindex [$clock_port getBPins] 0] getBBox]
@@ -143,40 +149,92 @@ foreach pin [lsort -integer -index 0 $located] {
     }
 }
 
-# Trunks and leaves
-set trunks [dict create \
-    west [clock_buffer macro_clock_west BUFx12_ASAP7_75t_L $root_x $root_y [$root getNet]] \
-    east [clock_buffer macro_clock_east BUFx12_ASAP7_75t_L $root_x $root_y [$root getNet]]]
-set side_x {west {} east {}}
-set leaves {}
-set index 0
+# Repeaters stand one reach apart. A dictionary keeps each placed repeater by
+# name, so that taps share the trunk's repeaters.
+set reach       [ord::microns_to_dbu 50.0]
+set trunk_cell  BUFx8_ASAP7_75t_L
+set tap_cell    BUFx4_ASAP7_75t_L
+
+# A chain of repeaters from a driving net along a straight run; returns the
+# net at the run's end. Repeaters stand every reach from the start, and the
+# run's end gets none.
+proc repeat_run {prefix master input_net x0 y0 x1 y1 reach} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {$length > 0 ? ($length - 1) / $reach : 0}]
+    set net $input_net
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step * $reach) / $length}]
+        set x [expr {int($x0 + ($x1 - $x0) * $fraction)}]
+        set y [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        set net [[clock_buffer ${prefix}_$step $master $x $y $net] getNet]
+    }
+    return $net
+}
+
+# The trunk's row runs 4 um south of the bank row.
+set row_south {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set y [[$inst getBBox] yMin]
+    if {$row_south eq "" || $y < $row_south} {
+        set row_south $y
+    }
+}
+set trunk_y [expr {$row_south - [ord::microns_to_dbu 4.0]}]
+
+# North from the root to the trunk's row, then a repeater at the corner
+set corner_net [repeat_run macro_clock_north $trunk_cell [$root getNet] \
+    $root_x $root_y $root_x $trunk_y $reach]
+set corner [clock_buffer macro_clock_corner $trunk_cell $root_x $trunk_y $corner_net]
+
+# The trunk's repeaters west and east of the corner, as far as the furthest
+# group, each known by its distance from the corner in reaches
+set group_x {}
 foreach group $groups {
     set xs [lmap pin $group {lindex $pin 0}]
+    lappend group_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+set trunk_nets [dict create 0 [$corner getNet]]
+foreach side {west east} sign {-1 1} {
+    set furthest 0
+    foreach x $group_x {
+        if {($x - $root_x) * $sign > $furthest} {
+            set furthest [expr {($x - $root_x) * $sign}]
+        }
+    }
+    set net [$corner getNet]
+    for {set step 1} {$step * $reach <= $furthest} {incr step} {
+        set x [expr {$root_x + $sign * $step * $reach}]
+        set net [[clock_buffer macro_clock_${side}_$step $trunk_cell $x $trunk_y $net] getNet]
+        dict set trunk_nets [expr {$sign * $step}] $net
+    }
+}
+
+# Taps: from the trunk repeater at or short of the group's x, along the trunk
+# row and then north or south to the group, ending in the leaf buffer.
+set leaves {}
+set index 0
+foreach group $groups x $group_x {
     set ys [lmap pin $group {lindex $pin 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set side [expr {$x < $root_x ? "west" : "east"}]
-    dict lappend side_x $side $x $y
-    set leaf [clock_buffer macro_clock_leaf_$index BUFx4_ASAP7_75t_L $x $y \
-        [[dict get $trunks $side] getNet]]
+    set steps [expr {int(abs($x - $root_x) / $reach)}]
+    set sign [expr {$x < $root_x ? -1 : 1}]
+    set tap_x [expr {$root_x + $sign * $steps * $reach}]
+    set net [dict get $trunk_nets [expr {$sign * $steps}]]
+    set net [repeat_run macro_clock_tap_${index}_x $tap_cell $net $tap_x $trunk_y $x $trunk_y $reach]
+    if {abs($x - $tap_x) >= $reach / 2} {
+        set net [[clock_buffer macro_clock_tap_${index}_turn $tap_cell $x $trunk_y $net] getNet]
+    }
+    set net [repeat_run macro_clock_tap_${index}_y $tap_cell $net $x $trunk_y $x $y $reach]
+    set leaf [clock_buffer macro_clock_leaf_$index BUFx4_ASAP7_75t_L $x $y $net]
     foreach pin $group {
         [lindex $pin 2] connect [$leaf getNet]
     }
     lappend leaves [list [$leaf getInst] [lmap pin $group {[lindex $pin 2] getName}]]
     incr index
 }
-
-# Each trunk buffer stands at the centre of its leaves.
-dict for {side trunk} $trunks {
-    set points [dict get $side_x $side]
-    if {![llength $points]} continue
-    set xs [lmap {x y} $points {set x}]
-    set ys [lmap {x y} $points {set y}]
-    [$trunk getInst] setLocation \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-}
-puts "cts: macro branch with [llength $groups] leaf buffers for [llength $macro_clock_pins] pins"
+set repeaters [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_clock_*]]
+puts "cts: macro branch with [llength $groups] leaf buffers for [llength $macro_clock_pins] pins, $repeaters buffers in all"
 detailed_placement
 estimate_parasitics -placement
 
@@ -256,6 +314,9 @@ puts [format "cts: branch with %d delay buffers, slow %6.1f to %6.1f ps, fast %6
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# The tree before repair is kept for reading skew and paths.
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
 
 # CTS_REPAIR_ARGS, from make's command line, bounds the setup repair of a
 # run whose placement misses by too much for repair at this stage (run
