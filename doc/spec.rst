@@ -825,17 +825,28 @@ they took 12,800 um2 (the connection table alone 8,800 um2), which a 40 um
 strip (about 12,700 um2 outside the macros and their keep-outs) could not
 hold: 84% of the table went north of the bank row, and its nets to the
 acknowledge processor crossed the row, where only M5 and M7 run vertically
-over the banks (run R010). The strip is therefore 64 um high. It offers
-about 24,200 um2 beside the state macros, which the control units fill to
-about 55%, and the placement target density is set to that fill.
+over the banks (run R010). A 64 um strip (run R016) still left 35% of the
+table in the row's channels and north of it: 12,711 nets then spanned the
+row's middle against about 5,000 vertical tracks there, and the global
+route overflowed by 1,123,765 over the row (run R019).
 
-The north strip takes the rest of the height, about 56 um at 16 banks, and
-never less than 20 um. It holds the lane collection registers and the four
-output FIFOs under their pins, lane 0 to lane 3 from west to east. Their
-5,600 flops with the FIFO multiplexers come to about 3,100 um2. At 12 banks
-the macros take 17,977 um2 and the logic about 8,400 um2, so the core is near
-318 x 159 um and the north strip near 35 um. A 20 um strip along a 318 um
-edge would still be under 50% full.
+The strip is therefore 88 um high, and the bank row stands 32 um below the
+north edge. At the R016 placement's areas (connection table 9,700 um2, the
+other control units 4,200 um2, their repeaters about 1,500 um2) the strip
+offers about 35,000 um2 beside the state macros and is about 45% full. The
+placement target density is 0.50, just above the north strip's fill, so
+that the table stays in one piece south of the row and only its ports to
+the lanes cross it.
+
+The north strip takes the rest of the height, 32 um at 16 banks, and never
+less than 20 um. It holds the lane collection registers and the four
+output FIFOs under their pins, lane 0 to lane 3 from west to east, with the
+slices' share and the arbiter: about 5,800 um2 of the strip's 13,200 um2
+(44%) on the R016 placement. The floorplan script stops when the north
+strip would be under 20 um. At 12 banks the core derived at 52% would be
+near 318 x 159 um, which cannot hold an 88 um south strip, the 84 um bank
+row and a north strip; the strip heights are sized for 16 banks only, and a
+12-bank floorplan has not been made.
 
 Pins
 ----

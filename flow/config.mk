@@ -87,13 +87,14 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ------------------------------------------------------------------------------
 
-# Standard cells take about 37% of the space beside the macros. The target
-# density matches the south strip's fill (about 55% of its free area, see
-# flow/floorplan.tcl), so the control units stay in it instead of spreading
-# over the bank row as at 0.50 with a 40 um strip (runs R008 and R012). At
-# 0.70 the placer packed a bank channel so full of repeaters that detailed
-# placement failed there (run R014).
-export PLACE_DENSITY         = 0.55
+# Standard cells take about 40% of the space beside the macros. The target
+# density of 0.50 is just above the north strip's fill by the lanes (about
+# 44% of its free area, see flow/floorplan.tcl), so that the strip has no
+# room for connection-table cells, which in run R016 spread over both strips
+# and filled the row's vertical tracks (run R019). At 0.70 the placer packed
+# a bank channel so full of repeaters that detailed placement failed there
+# (run R014).
+export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 

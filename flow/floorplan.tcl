@@ -6,13 +6,18 @@ namespace eval ::floorplan {
     variable block [ord::get_db_block]
 
     # Strips, channels and spine in um. The south strip holds the control
-    # units: 12,800 um2 of cells on the R008 placement (the connection table
-    # alone 8,800), which a 40 um strip could not hold, so 84% of the table
-    # went north of the bank row and its nets to the acknowledge processor
-    # crossed the row (run R010). At 64 um the strip offers 24,200 um2 beside
-    # the state macros, 55% full; the north strip keeps 53 um for the lanes'
-    # 4,200 um2.
-    variable south_strip   64.0
+    # units with the whole connection table, and the north strip only the
+    # lanes under their pins. With a 64 um south strip (run R016) 35% of the
+    # table went north of the bank row, and 12,711 nets spanned the row's
+    # middle, against about 5,000 vertical tracks there on M3 in the channels
+    # and M5 and unreserved M7 over the banks; its global route overflowed by
+    # 1,123,765, nearly all vertical over the row (run R019). At 88 um the
+    # strip offers 35,000 um2 beside the state macros, which the control
+    # units and the table (about 15,000 um2 with their buffers) fill to
+    # about 45%; the north strip keeps 32 um, 13,200 um2, for the lanes,
+    # slices and arbiter (about 6,300 um2, 48%), so that it has no room for
+    # table cells.
+    variable south_strip   88.0
     variable north_minimum 20.0
     variable channel        8.0
     variable spine         10.0

@@ -178,6 +178,24 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R018
+     - 62193b1
+     - placement, third timing round, stopped in detailed placement (49 repeaters in a channel)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R019
+     - b06aec0
+     - clock tree on R016 and global-route probe, stopped in setup repair
+     - -155 (tree, before repair)
+     - -65,728
+     - -
+     - 1,123,765 (probe)
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
