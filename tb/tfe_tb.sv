@@ -1166,6 +1166,33 @@ module tfe_tb;
       check_status(ids[i]);
     end
     check_counters();
+
+    lone_connections();
+  endtask
+
+  // A connection alone in the scheduler requests again two cycles after its
+  // pick, while its send state write is still in flight, so only its own
+  // pick mask keeps it from a second pick of the same words. Member 0 of
+  // every group is backlogged alone in turn and must send each word once.
+  // Messages of four beats keep every open at a message start.
+  task automatic lone_connections();
+    tfe_conn conn;
+    int      id;
+
+    clean_start();
+    for (int group = 0; group < 16; group++) begin
+      id = group * 16;
+      conn_open_here(id, 32'hB000_0000 + (32'(id) << 16), 4095, conn);
+      send_beats(100, 4);
+      wait_drained('{id}, 600, $sformatf("lone connection %0d drain", id));
+      if (conn.dropped || conn.aborts != 0 || conn.restarts != 0)
+        fail($sformatf("lone connection %0d dropped, aborted or rewound", id));
+      if (conn.delivered != 104)
+        fail($sformatf("lone connection %0d sent %0d words of the 104 written after its open", id, conn.delivered));
+      check_status(id);
+      conn_close(id);
+    end
+    check_counters();
   endtask
 
   // ==========================================================================
