@@ -105,22 +105,32 @@ global placement and the mutants.
 The flow step fails on an unconstrained endpoint or a constraint that matches
 nothing (`signoff run --early`), and on an illegal macro or an unconnected
 supply pin (`check-floorplan`). Coverage is in the RTL sign-off step, at
-90% of lines and branches: on commit 62193b1 (the third timing round) it
-reached 100% of lines (1,284) and 99.1% of branches (564 of 569).
+90% of lines and branches: on commit 9727303 (the RTL of the third timing
+round) it reached 100% of lines (1,284) and 99.1% of branches (564 of 569),
+as on commit 62193b1.
 
-The mutants check passed on commit 62193b1, the third timing round. It
-caught 28 of the 30 mutants drawn over all modules, with 1 more proved
-equivalent, and 19 of 20 in control logic; the survivors are the same three
-faults as on commit ad1b70c before it (numbered 18, 20 and 102 there, 102
-being the one numbered 101 on ad1b70c). On commit c783b3e it had caught 27 and 19. Mutant 19 there
-set the pick mask of connection 171 when connection 169 was picked, and never
-its own, so connection 171 was never picked again. The bench missed it
-because a connection that never sends has no known start word and so no
-backlog in the model. The order run now backlogs all sixteen connections of
-group 10 and requires each to send every word written after its open, which
-catches it (connection 171 sends none of its 160 words). Survivor 18 decodes
-member 0 of group 14 (connection 224) from the choice of group 12, and no
-test or reasoning answers it yet. The other two survivors change no port
+The mutants check passed on commit 9727303, which adds one bench case to the
+RTL of commit 62193b1 (the third timing round). It caught 29 of the 30
+mutants drawn over all modules, with 1 more proved equivalent, and 19 of 20
+in control logic. On commit 62193b1 it had caught 28 and 19, and on commit
+c783b3e 27 and 19. Mutant 19 of c783b3e set the pick mask of connection 171
+when connection 169 was picked, and never its own, so connection 171 was
+never picked again. The bench missed it because a connection that never
+sends has no known start word and so no backlog in the model. The order run
+therefore backlogs all sixteen connections of group 10 and requires each to
+send every word written after its open, which catches it (connection 171
+sends none of its 160 words). Mutant 18 decoded member 0 of group 14
+(connection 224) from the choice of group 12, so a pick of connection 224
+set its mask only when group 12 had chosen its member 0. A connection alone
+in the scheduler requests again two cycles after its pick, so connection 224
+was picked a second time before its send state write landed and sent the
+same words again. The order run now also backlogs member 0 of every group
+alone in turn and requires each word to be sent once, which catches it
+(connection 224 starts a second segment at word 0 on another lane). The new
+case adds 9,600 cycles to the order run, about 3% of the simulated time of
+all runs. In that sign-off run the nine runs took 43 s together on a shared
+machine, over the 40 s that the sign-off asks of them, and they have not
+been timed on an idle one. The other two survivors, 20 and 102, change no port
 that the interface specifies, by the following reasoning.
 
 | Mutant | Change | Why no port shows it |
@@ -135,7 +145,9 @@ apply to it.
 
 What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL, and the RTL sign-off
-(lock, design, bench, coverage and mutants) passes on commit 62193b1.
+(design, bench, coverage and mutants) passes on commit 9727303. The lock
+comparison found no locked limits beside that checkout and did not run
+there.
 
 Open, in order:
 
