@@ -196,6 +196,15 @@ run has a record of its own in this folder.
      - 1,123,765 (probe)
      - -
      - -
+   * - R020
+     - 3cfc6f6
+     - placement, bank row moved north, stopped in detailed placement (12 repeaters in a channel)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
