@@ -19,9 +19,11 @@ The picture is the placement of run R016 (commit 307e34d), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen, and the layout has
-been built to placement, a clock tree with bounded setup repair and a trial
-global route, which overflowed over the bank row. Detailed routing, GDS, the
-hand-off views and the full sign-off run have not been run.
+been built to placement, a clock tree before repair and a trial global
+route, which overflowed over the bank row (run R019). The placements of the
+third timing round (runs R018 and R020) stopped in detailed placement on
+repeaters in a bank channel. Detailed routing, GDS, the hand-off views and
+the full sign-off run have not been run.
 
 ## Targets
 
@@ -35,16 +37,16 @@ come from `make test` on the stated commit.
 | Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
-| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test, after the merge of the bench and RTL changes | met on RTL |
-| Core clock | 1.0 GHz at SS | WNS -127 ps, TNS -31.6 ns, 939 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps) | run R016, 307e34d | open |
+| Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
+| Core clock | 1.0 GHz at SS | WNS -127 ps, TNS -31.6 ns, 939 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps); -155 ps on the clock tree of the same placement before repair | runs R016 (307e34d) and R019 (b06aec0) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 72.8 to 83.0 ps at SS, 54.5 to 61.1 ps at FF (partly under), placement estimates | run R017 | open |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 69.8 to 82.9 ps at SS, 65.5 to 78.3 ps at FF, placement estimates before repair | run R019, b06aec0 | met before repair |
 | Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 51.95% | run R016 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
 | Cell count | about 48,000 | 159,283 at synthesis, 16 banks; the connection table 84,923 | run R012 | open |
 | Full scan | 17 chains, every flop | 22,273 flops on 17 chains, shift simulation clean | run R006 | met at placement |
-| Global route | no overflow | 384,260 over the bank row on the R008 placement | run R010 | open |
+| Global route | no overflow | 1,123,765, nearly all vertical over the bank row, on the R016 placement with its clock tree (R008: 384,260) | run R019, b06aec0 | open |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
@@ -151,22 +153,31 @@ there.
 
 Open, in order:
 
-- Timing at placement: -127 ps against -50 ps (run R016). Two rounds of RTL
-  changes took it from -366 ps; the remaining paths are reclamation's
-  tail-count update and the lanes' read of the table's drop flag. The RTL is
+- Timing at placement: -127 ps against -50 ps on the last completed
+  placement (run R016). A third RTL round (reclamation's tail counts, the
+  lanes' drop-flag read, the lap count) is merged and passes the bench and
+  the RTL sign-off, but its placements (runs R018 and R020) stopped in
+  detailed placement, so its timing has not been measured. The RTL is
   therefore not frozen, and the outline, which follows the synthesized area
   until then, is not frozen either.
-- Routability: the global route of the R008 placement overflowed over the
-  bank row (run R010). The floorplan now has a 64 um south strip that keeps
-  the connection table beside its neighbours (runs R014 and R016); its global
-  route is run R017.
-- Clock tree: the project's clock stage builds the macro branch inside its
-  window (runs R010 and R015) and balances the gated branches; it has not
-  completed with full repair on a placement within 50 ps.
+- Routability: the global route of the R016 placement overflowed by
+  1,123,765 over the bank row, where 12,711 nets crossed about 5,000
+  vertical tracks (run R019). The bank row now stands north, with an 88 um
+  south strip that holds the whole connection table (run R020), but 11,635
+  nets still cross the row, and detailed placement stopped on 12 repeaters
+  in a bank channel. Not yet tried: a blockage over the channels outside the
+  banks' pin band, and one buffer for each of the lanes' table addresses at
+  the row's south edge.
+- Clock tree: the macro branch stands inside its window at both corners
+  before repair, and setup on the tree before repair is -155 ps once the
+  reset's budget no longer counts the tree (run R019). Setup and hold repair
+  after the tree, the port-register skew and the clock-pin slew have not
+  been measured on a complete run.
 - Detailed routing, GDS, the hand-off views and the full sign-off run have
   not been run, and neither have the project's routed-layout checks (reserved
   M7 tracks, crossbar path).
 - The cell count is 3.3 times the specification's estimate, mostly in the
-  connection table.
+  connection table, whose per-entry logic and 256-way selects also make the
+  crossing traffic above.
 
 The runs are recorded in `runs/`.
