@@ -792,8 +792,11 @@ Total                                                     223
 
 An 8 um channel along the 84 um bank leaves 6 um for cells after a 1 um
 keep-out at each macro edge for the M4 pin access of the 267 pins of each
-bank. Its 504 um2 are then about 44% full, which leaves room for the buffers
-that placement adds.
+bank, and its 504 um2 would be about 44% full. Placement, however, also
+puts repeaters of the nets that cross the row into the channels, and with
+8 um channels detailed placement stopped on repeaters in one channel (runs
+R018 and R020). The channels are therefore 10 um wide, which offers 672 um2
+for cells and widens the row to 357.5 um (run R021 placed legally).
 
 The spine is 10 um wide. It holds the 512 OR gates that join the west and
 east halves of the lane buses with their repeaters (about 100 um2), and it
@@ -801,9 +804,10 @@ carries the clock trunk, the resets and the sideband of the four lanes from
 the issue logic to the north strip (about 230 wires). Its 10 um offer about
 200 M5 tracks and about 100 unreserved M7 tracks.
 
-The row width is 41.44 um for each pair (two banks and a channel) plus the
-spine, 341.5 um at 16 banks. This fits the 354 um core with about 6 um at
-each end. At 18 banks the row would need 383 um against a core of about
+The row width is 43.44 um for each pair (two banks and a channel) plus the
+spine, 357.5 um at 16 banks. This fits the 409.3 um core of the synthesized
+netlist (run R021) with about 26 um at each end; the plan's core of 354 um
+came from the estimated area. At 18 banks the row would need 383 um against a core of about
 370 um, so a single row fits at 52% only up to 16 banks. If trial synthesis
 sets ``NUM_BANKS`` above 16, the banks go into two rows along the north and
 south edges with wide pair channels that hold the logic, and that floorplan

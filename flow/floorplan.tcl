@@ -19,7 +19,9 @@ namespace eval ::floorplan {
     # table cells.
     variable south_strip   88.0
     variable north_minimum 20.0
-    variable channel        8.0
+    # Channels are 10 um: at 8 um, repeaters of nets crossing the row filled
+    # one channel and detailed placement stopped (runs R018 and R020).
+    variable channel       10.0
     variable spine         10.0
     variable state_offset  40.0
     variable state_pitch   20.0

@@ -205,6 +205,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R021
+     - 05cd316+
+     - placement, bank row north, 10 um channels, third timing round
+     - -68
+     - -6,900
+     - +7.7 (ideal clocks)
+     - -
+     - -
+     - 45,859 (cells and macros)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -13,16 +13,17 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R016: cell outlines in brown, the sixteen ring banks in one row across the middle and the four state macros in the south strip in grey](runs/r016_placed.png)
+![Placed layout of run R021: cell outlines in brown, the sixteen ring banks in one row near the north edge and the four state macros in the south strip in grey](runs/r021_placed.png)
 
-The picture is the placement of run R016 (commit 307e34d), made by
+The picture is the placement of run R021 (commit 05cd316 with 10 um channels), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen, and the layout has
 been built to placement, a clock tree before repair and a trial global
 route, which overflowed over the bank row (run R019). The placements of the
-third timing round (runs R018 and R020) stopped in detailed placement on
-repeaters in a bank channel. Detailed routing, GDS, the hand-off views and
+third timing round with 8 um bank channels (runs R018 and R020) stopped in
+detailed placement on repeaters in a channel; with 10 um channels it
+places legally (run R021). Detailed routing, GDS, the hand-off views and
 the full sign-off run have not been run.
 
 ## Targets
@@ -38,7 +39,7 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | WNS -127 ps, TNS -31.6 ns, 939 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps); -155 ps on the clock tree of the same placement before repair | runs R016 (307e34d) and R019 (b06aec0) | open |
+| Core clock | 1.0 GHz at SS | WNS -68 ps, TNS -6.9 ns, 255 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps, R016: -127 ps); on R016's clock tree before repair -155 ps | runs R021 (05cd316+) and R019 (b06aec0) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 69.8 to 82.9 ps at SS, 65.5 to 78.3 ps at FF, placement estimates before repair | run R019, b06aec0 | met before repair |
 | Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 51.95% | run R016 | met, not frozen |
@@ -153,11 +154,10 @@ there.
 
 Open, in order:
 
-- Timing at placement: -127 ps against -50 ps on the last completed
-  placement (run R016). A third RTL round (reclamation's tail counts, the
-  lanes' drop-flag read, the lap count) is merged and passes the bench and
-  the RTL sign-off, but its placements (runs R018 and R020) stopped in
-  detailed placement, so its timing has not been measured. The RTL is
+- Timing at placement: -68 ps, 255 endpoints, against -50 ps (run R021,
+  the third RTL round with the bank row north and 10 um channels). What
+  remains is the table's column status and the lanes' connection and word
+  registers. The RTL is
   therefore not frozen, and the outline, which follows the synthesized area
   until then, is not frozen either.
 - Routability: the global route of the R016 placement overflowed by
@@ -165,7 +165,8 @@ Open, in order:
   vertical tracks (run R019). The bank row now stands north, with an 88 um
   south strip that holds the whole connection table (run R020), but 11,635
   nets still cross the row, and detailed placement stopped on 12 repeaters
-  in a bank channel. Not yet tried: a blockage over the channels outside the
+  in a bank channel; with 10 um channels it places (run R021), and its
+  global route has not been measured yet. Not yet tried: a blockage over the channels outside the
   banks' pin band, and one buffer for each of the lanes' table addresses at
   the row's south edge.
 - Clock tree: the macro branch stands inside its window at both corners
