@@ -214,6 +214,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 45,859 (cells and macros)
+   * - R022
+     - b56c232
+     - clock tree on R021 and global-route probe, stopped before repair
+     - -108 (tree, before repair)
+     - -20,594
+     - -
+     - 852,719 (probe)
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

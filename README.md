@@ -166,7 +166,9 @@ Open, in order:
   south strip that holds the whole connection table (run R020), but 11,635
   nets still cross the row, and detailed placement stopped on 12 repeaters
   in a bank channel; with 10 um channels it places (run R021), and its
-  global route has not been measured yet. Not yet tried: a blockage over the channels outside the
+  global route probe on its clock tree overflowed by 852,719, still over the
+  bank row, with one congestion iteration that overstates a full route's
+  overflow by an unmeasured amount (run R022). Not yet tried: a blockage over the channels outside the
   banks' pin band, and one buffer for each of the lanes' table addresses at
   the row's south edge.
 - Clock tree: the macro branch stands inside its window at both corners
