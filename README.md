@@ -41,13 +41,13 @@ come from `make test` on the stated commit.
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
 | Core clock | 1.0 GHz at SS | WNS -68 ps, TNS -6.9 ns, 255 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps, R016: -127 ps); on R016's clock tree before repair -155 ps | runs R021 (05cd316+) and R019 (b06aec0) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 69.8 to 82.9 ps at SS, 65.5 to 78.3 ps at FF, placement estimates before repair | run R019, b06aec0 | met before repair |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 54.0 to 69.0 ps at SS (partly under), 61.2 to 73.5 ps at FF on the R021 placement; 69.8 to 82.9 and 65.5 to 78.3 ps on R016; placement estimates before repair | runs R022 (b56c232) and R019 (b06aec0) | open |
 | Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 51.95% | run R016 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
 | Cell count | about 48,000 | 159,283 at synthesis, 16 banks; the connection table 84,923 | run R012 | open |
 | Full scan | 17 chains, every flop | 22,273 flops on 17 chains, shift simulation clean | run R006 | met at placement |
-| Global route | no overflow | 1,123,765, nearly all vertical over the bank row, on the R016 placement with its clock tree (R008: 384,260) | run R019, b06aec0 | open |
+| Global route | no overflow | probe with one congestion iteration: 852,719 on the R021 placement's clock tree, nearly all vertical over the bank row (R016: 1,123,765; R008: 384,260) | run R022, b56c232 | open |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
