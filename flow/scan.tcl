@@ -130,7 +130,10 @@ proc ::scan::first_stage {inst root} {
 proc ::scan::build_chain {flops root input_name output_name} {
     set block [ord::get_db_block]
 
-    # Serpentine order by row, so each link is short.
+    # Serpentine order by row, so each link is short. The row is the first
+    # key and x, reversed on odd rows, the second. Run R023 found the keys
+    # the other way round: chains ran by x and jumped between rows at every
+    # link, and 4,500 links crossed the bank row.
     set keyed {}
     foreach inst $flops {
         set box [$inst getBBox]
@@ -138,7 +141,7 @@ proc ::scan::build_chain {flops root input_name output_name} {
         set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
         lappend keyed [list $row $x $inst]
     }
-    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
     if {[llength $ordered] > 1 && [first_stage [lindex $ordered end] $root]} {
         for {set i [expr {[llength $ordered] - 2}]} {$i >= 0} {incr i -1} {
             if {![first_stage [lindex $ordered $i] $root]} {

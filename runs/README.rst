@@ -223,6 +223,15 @@ run has a record of its own in this folder.
      - 852,719 (probe)
      - -
      - -
+   * - R023
+     - 4da0e39+
+     - placement, scan chains ordered by row (the rebuild of R021 stopped before detailed placement)
+     - +6.6
+     - 0
+     - -14.9 (ideal clocks)
+     - -
+     - -
+     - 21,309 (cells)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
