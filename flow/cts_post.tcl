@@ -154,6 +154,9 @@ foreach pin [lsort -integer -index 0 $located] {
 set reach       [ord::microns_to_dbu 50.0]
 set trunk_cell  BUFx8_ASAP7_75t_L
 set tap_cell    BUFx4_ASAP7_75t_L
+# A BUFx4 leaf drove its group's pins at 335 ps at SS (run R024), over the
+# limit of 320.
+set leaf_cell   BUFx12_ASAP7_75t_L
 
 # A chain of repeaters from a driving net along a straight run; returns the
 # net at the run's end. Repeaters stand every reach from the start, and the
@@ -226,7 +229,7 @@ foreach group $groups x $group_x {
         set net [[clock_buffer macro_clock_tap_${index}_turn $tap_cell $x $trunk_y $net] getNet]
     }
     set net [repeat_run macro_clock_tap_${index}_y $tap_cell $net $x $trunk_y $x $y $reach]
-    set leaf [clock_buffer macro_clock_leaf_$index BUFx4_ASAP7_75t_L $x $y $net]
+    set leaf [clock_buffer macro_clock_leaf_$index $leaf_cell $x $y $net]
     foreach pin $group {
         [lindex $pin 2] connect [$leaf getNet]
     }
@@ -282,6 +285,7 @@ estimate_parasitics -placement
 # only about half the delay of the slow one.
 set slow_aim 120.0
 set fast_aim 65.0
+set low_aim  75.0
 set head [$root getInst]
 set delays 0
 
@@ -306,10 +310,47 @@ if {$slow_high > $window_high && $fast_low > $window_low} {
         incr delays
     }
     estimate_parasitics -placement
+} elseif {$slow_low < $low_aim || $fast_low < $low_aim} {
+    # A branch that stands too late cannot be sped up by buffers at its
+    # root, so the register tree is delayed instead: buffers go in between
+    # the clk port and every load of the port's net other than the branch.
+    # Run R022 had the branch only 54.0 ps ahead at SS. The port budgets
+    # follow the registers' new mean once the constraints are read again.
+    set register_delays 0
+    while {$register_delays < 8} {
+        set delay [clock_buffer clock_register_delay_$register_delays BUFx4_ASAP7_75t_L \
+            $root_x $root_y $clock_net]
+        foreach iterm [$clock_net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[string match macro_clock_* $name] || $iterm eq [[$delay getInst] findITerm A]} continue
+            $iterm disconnect
+            $iterm connect [$delay getNet]
+        }
+        incr register_delays
+        estimate_parasitics -placement
+        set after [macro_offsets $macro_clock_pins]
+        lassign [offset_range $after slow] slow_low slow_high
+        lassign [offset_range $after fast] fast_low fast_high
+        puts [format "cts: %d register delay buffers, slow %6.1f to %6.1f ps, fast %6.1f to %6.1f ps" \
+            $register_delays $slow_low $slow_high $fast_low $fast_high]
+        if {($slow_low >= $low_aim && $fast_low >= $low_aim) || $slow_high > $slow_aim || $fast_high > $slow_aim} break
+    }
+    detailed_placement
+    source $::env(FLOW_SDC)
+    estimate_parasitics -placement
 }
 set offsets [macro_offsets $macro_clock_pins]
 puts [format "cts: branch with %d delay buffers, slow %6.1f to %6.1f ps, fast %6.1f to %6.1f ps" \
     $delays {*}[offset_range $offsets slow] {*}[offset_range $offsets fast]]
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/port_balance.tcl
+::port_balance::run
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -1,0 +1,228 @@
+# ==============================================================================
+# port_balance.tcl : port register leaves brought to the register mean
+# ==============================================================================
+
+# The tree builder feeds some leaves north of the bank row from buffers south
+# of it, over nets of up to 180 um that repair then buffers. On the tree of
+# run R024 the egress registers under 37 such leaves stood 35 to 97 ps behind
+# the mean register at SS, where sign-off allows 30. Each late leaf is fed
+# instead from the nearest tree net that arrives early enough, and each early
+# leaf gets delay buffers ahead of it. Sourced in the clock stage after the
+# macro branch, and usable on any database with a built tree.
+
+source /opt/signoff/sdc.tcl
+
+namespace eval ::port_balance {
+    variable limit      20.0
+    variable reach      60.0
+    variable wire_delay 0.15
+    variable step       18.0
+}
+
+# Latency of a pin at each corner, in ps
+proc ::port_balance::latency {name} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
+        return ""
+    }
+    return [dict map {corner seconds} [dict get $found clk] {expr {$seconds * 1e12}}]
+}
+
+proc ::port_balance::means {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    return [dict map {corner seconds} $means {expr {$seconds * 1e12}}]
+}
+
+# Registers on port paths, found from each port through buffers and
+# inverters only, since every port register stands next to its pin
+proc ::port_balance::port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[string match scan_* [$bterm getName]]} continue
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master findMTerm CLK] ne "NULL"} {
+                    # Only the data pins count: scan enable and scan input
+                    # reach every flop, and are shift-mode paths.
+                    if {[[$iterm getMTerm] getName] in {D QN Q}} {
+                        dict set found [$inst getName] $inst
+                    }
+                    continue
+                }
+                if {![regexp {^(BUF|INV)} [$master getName]]} continue
+                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+                if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                    lappend nets [[$inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The buffer that drives a net, or NULL
+proc ::port_balance::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc ::port_balance::timer_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Offsets of each leaf's port registers from the mean, by corner: the latest
+# one when late and the earliest when early
+proc ::port_balance::leaf_offsets {leaves means} {
+    set offsets {}
+    dict for {leaf registers} $leaves {
+        dict for {corner mean} $means {
+            set low ""
+            set high ""
+            foreach inst $registers {
+                set found [latency [timer_name $inst]/CLK]
+                if {$found eq ""} continue
+                set value [expr {[dict get $found $corner] - $mean}]
+                if {$low eq "" || $value < $low} { set low $value }
+                if {$high eq "" || $value > $high} { set high $value }
+            }
+            dict set offsets $leaf $corner [list $low $high]
+        }
+    }
+    return $offsets
+}
+
+proc ::port_balance::worst {offsets} {
+    set worst 0.0
+    dict for {leaf corners} $offsets {
+        dict for {corner range} $corners {
+            foreach value $range {
+                if {$value eq ""} continue
+                set worst [expr {max($worst, abs($value))}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc ::port_balance::run {} {
+    variable limit
+    variable reach
+    variable wire_delay
+    variable step
+    set block [ord::get_db_block]
+
+    # Port registers grouped by the clock buffer that drives them
+    set leaves {}
+    dict for {name inst} [port_registers] {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set leaf [driver $net]
+        if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        dict lappend leaves [$leaf getName] $inst
+    }
+    set means [means]
+    set offsets [leaf_offsets $leaves $means]
+    puts [format "cts: %d port register leaves, worst %.1f ps from the mean" [dict size $leaves] [worst $offsets]]
+
+    # A move can overshoot, so each pass reads the offsets again and later
+    # passes correct with delay buffers or another move, looking further
+    # for an early net each time.
+    set moved 0
+    set delayed 0
+    for {set pass 0} {$pass < 3 && [worst $offsets] > $limit} {incr pass} {
+        # Tree nets that can feed a late leaf, with their driver's place and
+        # output latency at SS
+        set sources {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            if {[string match macro_clock_* [$inst getName]] || [string match port_clock_delay_* [$inst getName]]} continue
+            set arrival [latency [timer_name $inst]/Y]
+            if {$arrival eq ""} continue
+            lassign [$inst getLocation] x y
+            lappend sources [list $inst $net $x $y [dict get $arrival slow]]
+        }
+
+        dict for {leaf corners} $offsets {
+            if {![dict exists $corners slow]} continue
+            lassign [dict get $corners slow] low high
+            if {$low eq ""} continue
+            set inst [$block findInst $leaf]
+            if {$inst eq "NULL"} {
+                error "port_balance: no leaf $leaf"
+            }
+            set input [$inst findITerm A]
+            if {$high > $limit} {
+                # The net whose estimated arrival at this leaf's input is
+                # nearest to the wanted one, among nets within reach
+                set found [latency [timer_name $inst]/A]
+                if {$found eq ""} continue
+                set wanted [expr {[dict get $found slow] - $high}]
+                lassign [$inst getLocation] leaf_x leaf_y
+                set best ""
+                set best_error ""
+                foreach source $sources {
+                    lassign $source driver net x y arrival
+                    if {$net eq [$input getNet] || $driver eq $inst} continue
+                    set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+                    if {$distance > $reach * (2 + $pass) / 2.0} continue
+                    set estimate [expr {$arrival + $wire_delay * $distance}]
+                    if {$estimate > $wanted + $limit / 2} continue
+                    set error [expr {abs($estimate - $wanted)}]
+                    if {$best_error eq "" || $error < $best_error} {
+                        set best $net
+                        set best_error $error
+                    }
+                }
+                if {$best eq ""} continue
+                $input disconnect
+                $input connect $best
+                incr moved
+            } elseif {$low < -$limit} {
+                set count [expr {int(round(-$low / $step))}]
+                set net [$input getNet]
+                lassign [$inst getLocation] x y
+                for {set index 0} {$index < $count} {incr index} {
+                    set name port_clock_delay_${delayed}
+                    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    [$buffer findITerm A] connect $net
+                    set net [odb::dbNet_create $block $name]
+                    $net setSigType CLOCK
+                    [$buffer findITerm Y] connect $net
+                    incr delayed
+                }
+                $input disconnect
+                $input connect $net
+            }
+        }
+        estimate_parasitics -placement
+        set offsets [leaf_offsets $leaves [means]]
+        puts [format "cts: port balance pass %d, worst %.1f ps from the mean" $pass [worst $offsets]]
+    }
+    puts [format "cts: %d port register leaves moved to earlier nets, %d delay buffers, worst now %.1f ps from the mean" \
+        $moved $delayed [worst $offsets]]
+    return $offsets
+}
