@@ -110,8 +110,12 @@ grt-probe: $(LEVEL_DIR)/cts.odb
 # Detailed route and fill cells
 $(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk
 
+# Detailed routing has the machine to itself and runs at a pinned 12 threads,
+# so that a rerun repeats it exactly.
+ROUTE_CORES := 12
+
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(LEVEL_DIR)/route.sdc
 

@@ -133,6 +133,9 @@ export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+# Setup and hold are judged on extracted parasitics after detailed routing,
+# so the stock repair of this stage is left out (flow/grt_post.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Finish

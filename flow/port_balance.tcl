@@ -6,9 +6,9 @@
 # of it, over nets of up to 180 um that repair then buffers. On the tree of
 # run R024 the egress registers under 37 such leaves stood 35 to 97 ps behind
 # the mean register at SS, where sign-off allows 30. Each late leaf is fed
-# instead from the nearest tree net that arrives early enough, and each early
-# leaf gets delay buffers ahead of it. Sourced in the clock stage after the
-# macro branch, and usable on any database with a built tree.
+# instead from the nearest tree net under the same clock gate that arrives
+# early enough, and each early leaf gets delay buffers ahead of it. Sourced
+# in the clock stage after the macro branch.
 
 source /opt/signoff/sdc.tcl
 
@@ -82,6 +82,27 @@ proc ::port_balance::driver {net} {
         }
     }
     return NULL
+}
+
+# The clock gate above a tree buffer, or the clock port
+proc ::port_balance::domain {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        if {[llength [[$input getNet] getBTerms]]} {
+            return port
+        }
+        set inst [driver [$input getNet]]
+        if {$inst eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
 }
 
 proc ::port_balance::timer_name {inst} {
@@ -161,7 +182,7 @@ proc ::port_balance::run {} {
             set arrival [latency [timer_name $inst]/Y]
             if {$arrival eq ""} continue
             lassign [$inst getLocation] x y
-            lappend sources [list $inst $net $x $y [dict get $arrival slow]]
+            lappend sources [list $inst $net $x $y [dict get $arrival slow] [domain $inst]]
         }
 
         dict for {leaf corners} $offsets {
@@ -174,17 +195,19 @@ proc ::port_balance::run {} {
             }
             set input [$inst findITerm A]
             if {$high > $limit} {
-                # The net whose estimated arrival at this leaf's input is
-                # nearest to the wanted one, among nets within reach
+                # The net under the same clock gate whose estimated arrival
+                # at this leaf's input is nearest to the wanted one, among
+                # nets within reach
                 set found [latency [timer_name $inst]/A]
                 if {$found eq ""} continue
                 set wanted [expr {[dict get $found slow] - $high}]
+                set leaf_domain [domain $inst]
                 lassign [$inst getLocation] leaf_x leaf_y
                 set best ""
                 set best_error ""
                 foreach source $sources {
-                    lassign $source driver net x y arrival
-                    if {$net eq [$input getNet] || $driver eq $inst} continue
+                    lassign $source driver net x y arrival source_domain
+                    if {$net eq [$input getNet] || $driver eq $inst || $source_domain ne $leaf_domain} continue
                     set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
                     if {$distance > $reach * (2 + $pass) / 2.0} continue
                     set estimate [expr {$arrival + $wire_delay * $distance}]

@@ -232,6 +232,24 @@ run has a record of its own in this folder.
      - -
      - -
      - 21,309 (cells)
+   * - R024
+     - ccf04e0+
+     - clock tree and global route of R023; repair at global route stopped
+     - met (flow constraints); -32.0 (tree before repair, functional)
+     - 0
+     - +7.0
+     - 0
+     - -
+     - -
+   * - R025
+     - 4fec429
+     - clock tree of R023 with port-register balance and BUFx12 macro leaves
+     - met (flow constraints)
+     - 0
+     - +8.5
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
