@@ -90,7 +90,25 @@ bank 7, where the clock stage had read it as met::
          240 |       0 |     310 | ... | -126.492 | -36767.367 | g_bank[7].u_bank/rd_data[9]$_DFF_P_/D
 
 These figures include the scan-input paths, which the flow's constraints
-time at 1 GHz. The cause was read in a session of its own (record R025).
+time at 1 GHz. The global route was repeated in a timing session of its
+own and read with the functional constraints: -250.5 ps, -62.5 ns and 829
+failing endpoints at SS. The worst path runs from a bank's read register
+through its slice to a lane's collection register, and its launch clock
+comes 263 ps after the capture clock::
+
+   clock network delay (propagated)   721.1   (g_bank[12].u_bank/rd_lane_q[1], launch)
+   clock network delay (propagated)   458.0   (g_lane[0].u_lane/collect_data[87], capture)
+
+With placement estimates the same launch clock arrives at 558.6 ps. Most of
+the difference lies in two tree nets, whose delay doubles at global-route
+parasitics::
+
+   net of                       placement   global route
+   clkbuf_1_0_1_clk_regs/Y        36.2 ps        75.3 ps
+   clkbuf_leaf_479_clk_regs/Y    108.7 ps       214.1 ps   (the net from clkbuf_7_60, 16 leaves)
+
+The second net runs from a buffer in a bank channel to 16 leaves in the
+spine, 60 to 70 um away, and its guides hold 152 um of M4 and 162 um of M5.
 
 Not run
 =======

@@ -73,5 +73,10 @@ every flop's clock up to its gate or the port found the same gate for all
 25,751 flops in runs R024 and R025.
 
 A global route of this tree with the stock repair after it was started and
-stopped unfinished; run R026 routes it with the leaves balanced again at
-global route.
+stopped unfinished. A second one, which balanced every leaf again with
+global-route parasitics, stopped in the balance on a name clash of its
+delay buffers. On the R024 tree with global-route parasitics, that balance
+took the worst leaf from 198.9 to 145.7 ps off the mean and the port leaves
+from 154.3 to 95.2 ps, which showed that no tree net near the late leaves
+is early enough at those parasitics. It was therefore left out, and run
+R026 routes this tree as the clock stage left it.
