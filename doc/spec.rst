@@ -834,7 +834,13 @@ table in the row's channels and north of it: 12,711 nets then spanned the
 row's middle against about 5,000 vertical tracks there, and the global
 route overflowed by 1,123,765 over the row (run R019).
 
-The strip is therefore 88 um high, and the bank row stands 32 um below the
+Those crossing counts included the scan links, which jumped between the
+strips at nearly every flop while the chains were ordered by x rather than
+by row: about 4,500 links with 18,414 repeaters on the R021 placement. With
+the chains ordered by row, 1,766 nets cross the row's middle and the global
+route has no overflow at 30% of the resources (runs R023 and R024).
+
+The strip is 88 um high, and the bank row stands 32 um below the
 north edge. At the R016 placement's areas (connection table 9,700 um2, the
 other control units 4,200 um2, their repeaters about 1,500 um2) the strip
 offers about 35,000 um2 beside the state macros and is about 45% full. The

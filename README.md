@@ -13,18 +13,15 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R021: cell outlines in brown, the sixteen ring banks in one row near the north edge and the four state macros in the south strip in grey](runs/r021_placed.png)
+![Placed layout of run R023: cell outlines in brown, the sixteen ring banks in one row near the north edge and the four state macros in the south strip in grey](runs/r023_placed.png)
 
-The picture is the placement of run R021 (commit 05cd316 with 10 um channels), made by
-`scripts/layout_picture.py`.
+The picture is the placement of run R023 (commit 4da0e39 with the scan
+chains ordered by row), made by `scripts/layout_picture.py`.
 
-**The block is not signed off.** The RTL is not frozen, and the layout has
-been built to placement, a clock tree before repair and a trial global
-route, which overflowed over the bank row (run R019). The placements of the
-third timing round with 8 um bank channels (runs R018 and R020) stopped in
-detailed placement on repeaters in a channel; with 10 um channels it
-places legally (run R021). Detailed routing, GDS, the hand-off views and
-the full sign-off run have not been run.
+**The block is not signed off.** The RTL is not frozen. The layout has
+been built through placement, the clock stage and a global route without
+overflow (runs R023 to R025). Detailed routing, GDS, the hand-off views and
+the full sign-off run are in progress or not yet run, as the table says.
 
 ## Targets
 
@@ -39,15 +36,15 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | WNS -68 ps, TNS -6.9 ns, 255 endpoints at placement, ideal clocks (R008: -366 ps, R012: -186 ps, R016: -127 ps); on R016's clock tree before repair -155 ps | runs R021 (05cd316+) and R019 (b06aec0) | open |
+| Core clock | 1.0 GHz at SS | setup met at placement with ideal clocks (+6.6 ps, 0 failing endpoints; R021: -68 ps) and after the clock stage with placement estimates; with global-route parasitics the R024 tree read -250.5 ps | runs R023 (4da0e39+), R025 (4fec429), R024 | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 54.0 to 69.0 ps at SS (partly under), 61.2 to 73.5 ps at FF on the R021 placement; 69.8 to 82.9 and 65.5 to 78.3 ps on R016; placement estimates before repair | runs R022 (b56c232) and R019 (b06aec0) | open |
-| Outline | 2:1 at 52% start utilization | core 408.78 x 204.39 um, 51.95% | run R016 | met, not frozen |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 89.1 to 104.9 ps at SS, 74.0 to 86.6 ps at FF, placement estimates after repair | run R025 (4fec429) | met at the clock stage, not yet on a routed layout |
+| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
-| Cell count | about 48,000 | 159,283 at synthesis, 16 banks; the connection table 84,923 | run R012 | open |
+| Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 143,771 standard cells placed | runs R012, R023 | open |
 | Full scan | 17 chains, every flop | 22,273 flops on 17 chains, shift simulation clean | run R006 | met at placement |
-| Global route | no overflow | probe with one congestion iteration: 852,719 on the R021 placement's clock tree, nearly all vertical over the bank row (R016: 1,123,765; R008: 384,260) | run R022, b56c232 | open |
+| Global route | no overflow | 0 overflow, 30.2% of the resources (R022 probe: 852,719, from scan links across the bank row) | runs R024 (ccf04e0+), R025 tree | met |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
@@ -152,35 +149,23 @@ What is closed and what is open is given by the table above and by
 comparison found no locked limits beside that checkout and did not run
 there.
 
+The overflow over the bank row in runs R019 to R022 came from the scan
+stitch, whose sort keys were reversed, so that chains jumped across the row
+at nearly every link (about 4,500 crossings with 18,414 repeaters). With the
+chains ordered by row (run R023), 1,766 nets cross the row, placement meets
+setup with ideal clocks, and the global route has no overflow.
+
 Open, in order:
 
-- Timing at placement: -68 ps, 255 endpoints, against -50 ps (run R021,
-  the third RTL round with the bank row north and 10 um channels). What
-  remains is the table's column status and the lanes' connection and word
-  registers. The RTL is
-  therefore not frozen, and the outline, which follows the synthesized area
-  until then, is not frozen either.
-- Routability: the global route of the R016 placement overflowed by
-  1,123,765 over the bank row, where 12,711 nets crossed about 5,000
-  vertical tracks (run R019). The bank row now stands north, with an 88 um
-  south strip that holds the whole connection table (run R020), but 11,635
-  nets still cross the row, and detailed placement stopped on 12 repeaters
-  in a bank channel; with 10 um channels it places (run R021), and its
-  global route probe on its clock tree overflowed by 852,719, still over the
-  bank row, with one congestion iteration that overstates a full route's
-  overflow by an unmeasured amount (run R022). Not yet tried: a blockage over the channels outside the
-  banks' pin band, and one buffer for each of the lanes' table addresses at
-  the row's south edge.
-- Clock tree: the macro branch stands inside its window at both corners
-  before repair, and setup on the tree before repair is -155 ps once the
-  reset's budget no longer counts the tree (run R019). Setup and hold repair
-  after the tree, the port-register skew and the clock-pin slew have not
-  been measured on a complete run.
-- Detailed routing, GDS, the hand-off views and the full sign-off run have
-  not been run, and neither have the project's routed-layout checks (reserved
-  M7 tracks, crossbar path).
-- The cell count is 3.3 times the specification's estimate, mostly in the
-  connection table, whose per-entry logic and 256-way selects also make the
-  crossing traffic above.
+- Timing on a routed layout: the tree meets setup and hold with placement
+  estimates, but with global-route parasitics its leaves in the bank row
+  spread by up to 199 ps and setup read -250 ps (run R024). The routed,
+  extracted figures decide, with the last misses for the ECO stage.
+- Detailed routing, GDS, the hand-off views, the full sign-off run and the
+  project's routed-layout checks (reserved M7 tracks, crossbar path).
+- RTL freeze and the frozen outline follow a routed layout that meets
+  timing.
+- The cell count is about 3 times the specification's estimate, mostly in
+  the connection table.
 
 The runs are recorded in `runs/`.
