@@ -1,5 +1,5 @@
 # ==============================================================================
-# final_post.tcl : extracted slack read at each corner
+# final_post.tcl : extracted slack with each corner's parasitics
 # ==============================================================================
 
 # The stock report reads the SPEF once, which leaves the fast corner a few
@@ -7,8 +7,6 @@
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-foreach corner $::env(CORNERS) {
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -36,8 +36,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
