@@ -250,6 +250,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R026
+     - b7c69df
+     - global route of R025 without overflow; detailed route stopped in its first iteration (DRT-0255 at the outer state macros' pins)
+     - -186.5 (global-route parasitics, functional)
+     - -24,761
+     - -101.0
+     - 0
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -20,8 +20,10 @@ chains ordered by row), made by `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen. The layout has
 been built through placement, the clock stage and a global route without
-overflow (runs R023 to R025). Detailed routing, GDS, the hand-off views and
-the full sign-off run are in progress or not yet run, as the table says.
+overflow (runs R023 to R026). The first detailed route stopped on the pins
+of two state macros, whose pin edges faced a gap filled with cells (run
+R026); the floorplan now keeps that gap free and is being placed again.
+GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
 
@@ -161,8 +163,12 @@ Open, in order:
   estimates, but with global-route parasitics its leaves in the bank row
   spread by up to 199 ps and setup read -250 ps (run R024). The routed,
   extracted figures decide, with the last misses for the ECO stage.
-- Detailed routing, GDS, the hand-off views, the full sign-off run and the
-  project's routed-layout checks (reserved M7 tracks, crossbar path).
+- Detailed routing: the route of run R026 stopped in its first iteration
+  with no path from the pins of the outer state macros (DRT-0255), which
+  faced the inner macros' backs across an 11.6 um gap full of cells. The
+  macros now stand 28 um apart with the gap blocked for placement.
+- GDS, the hand-off views, the full sign-off run and the project's
+  routed-layout checks (reserved M7 tracks, crossbar path).
 - RTL freeze and the frozen outline follow a routed layout that meets
   timing.
 - The cell count is about 3 times the specification's estimate, mostly in
