@@ -73,6 +73,7 @@ export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export KEEP_VARS           = 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/pin_gaps.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pdn_edits.tcl
 

@@ -27,7 +27,8 @@ namespace eval ::floorplan {
     # The outer state macro's pins face the inner one's back across the gap
     # between them. With a 20 um pitch the gap was 11.6 um and full of cells,
     # and detailed routing found no path from those pins (DRT-0255, run
-    # R026), so the pitch is 28 um and the gap is kept free of cells.
+    # R026), so the pitch is 28 um and the gap is kept free of cells
+    # (flow/pin_gaps.tcl).
     variable state_pitch   28.0
     variable state_lift     2.0
 }
@@ -179,19 +180,6 @@ set offset $::floorplan::state_offset
 foreach inst $ack_state {
     ::floorplan::place $inst [expr {$middle + $offset}] $state_y R0
     set offset [expr {$offset + $::floorplan::state_pitch}]
-}
-
-# Pin escape gaps
-set state_height [ord::dbu_to_microns [[[lindex $states 0] getMaster] getHeight]]
-set gap_top [expr {$state_y + $state_height + 2.0}]
-foreach {west east} [list \
-    [expr {$middle - $::floorplan::state_offset - $::floorplan::state_pitch}] \
-    [expr {$middle - $::floorplan::state_offset - $state_width}] \
-    [expr {$middle + $::floorplan::state_offset + $state_width}] \
-    [expr {$middle + $::floorplan::state_offset + $::floorplan::state_pitch}]] {
-    odb::dbBlockage_create $::floorplan::block [::floorplan::um $west] [::floorplan::um $core_y0] \
-        [::floorplan::um $east] [::floorplan::um $gap_top]
-    puts [format "floorplan: pin escape gap %.2f to %.2f um, up to %.2f um" $west $east $gap_top]
 }
 
 # ------------------------------------------------------------------------------
