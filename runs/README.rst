@@ -259,6 +259,15 @@ run has a record of its own in this folder.
      - 0
      - -
      - -
+   * - R027
+     - ea4ac99
+     - placement, state macros 28 um apart with free pin gaps
+     - -70.5
+     - -330
+     - -16.2 (ideal clocks)
+     - -
+     - -
+     - 21,351 (cells)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
