@@ -13,16 +13,16 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R023: cell outlines in brown, the sixteen ring banks in one row near the north edge and the four state macros in the south strip in grey](runs/r023_placed.png)
+![Placed layout of run R027: cell outlines in brown, the sixteen ring banks in one row near the north edge and the four state macros in the south strip in grey, with the gaps in front of the outer macros' pins empty](runs/r027_placed.png)
 
-The picture is the placement of run R023 (commit 4da0e39 with the scan
-chains ordered by row), made by `scripts/layout_picture.py`.
+The picture is the placement of run R027 (commit ea4ac99), made by
+`scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen. The layout has
 been built through placement, the clock stage and a global route without
 overflow (runs R023 to R026). The first detailed route stopped on the pins
 of two state macros, whose pin edges faced a gap filled with cells (run
-R026); the floorplan now keeps that gap free and is being placed again.
+R026); the floorplan now keeps that gap free, and run R027 placed it.
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
@@ -38,7 +38,7 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | setup met at placement with ideal clocks (+6.6 ps, 0 failing endpoints; R021: -68 ps) and after the clock stage with placement estimates; with global-route parasitics the R024 tree read -250.5 ps | runs R023 (4da0e39+), R025 (4fec429), R024 | open |
+| Core clock | 1.0 GHz at SS | with ideal clocks +6.6 ps at placement in run R023 and -70.5 ps, 18 endpoints in run R027 (the scheduler's probe of lane 3); met after the clock stage with placement estimates (R025); with global-route parasitics -186.5 ps setup and -101.0 ps hold (R026) | runs R023 (4da0e39+), R025 (4fec429), R026 (b7c69df), R027 (ea4ac99) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 89.1 to 104.9 ps at SS, 74.0 to 86.6 ps at FF, placement estimates after repair | run R025 (4fec429) | met at the clock stage, not yet on a routed layout |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
@@ -166,7 +166,8 @@ Open, in order:
 - Detailed routing: the route of run R026 stopped in its first iteration
   with no path from the pins of the outer state macros (DRT-0255), which
   faced the inner macros' backs across an 11.6 um gap full of cells. The
-  macros now stand 28 um apart with the gap blocked for placement.
+  macros now stand 28 um apart with the gap blocked for placement, and
+  run R027 places that floorplan with the gaps empty.
 - GDS, the hand-off views, the full sign-off run and the project's
   routed-layout checks (reserved M7 tracks, crossbar path).
 - RTL freeze and the frozen outline follow a routed layout that meets
