@@ -159,10 +159,13 @@ setup with ideal clocks, and the global route has no overflow.
 
 Open, in order:
 
-- Timing on a routed layout: the tree meets setup and hold with placement
-  estimates, but with global-route parasitics its leaves in the bank row
-  spread by up to 199 ps and setup read -250 ps (run R024). The routed,
-  extracted figures decide, with the last misses for the ECO stage.
+- Timing: the tree meets setup and hold with placement estimates, but with
+  global-route parasitics its leaves in the bank row spread by up to 199 ps
+  and setup read -250 ps (run R024) and -186.5 ps with -101.0 ps of hold
+  (run R026). The routed, extracted figures decide, with the last misses
+  for the ECO stage. At placement the scheduler's probe of the lanes, which
+  crosses the bank row twice in one cycle, missed by 70.5 ps in run R027
+  (+6.6 ps in run R023).
 - Detailed routing: the route of run R026 stopped in its first iteration
   with no path from the pins of the outer state macros (DRT-0255), which
   faced the inner macros' backs across an 11.6 um gap full of cells. The
