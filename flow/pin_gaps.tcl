@@ -3,12 +3,13 @@
 # ==============================================================================
 
 # A state macro whose pin edge faces another macro's back within 30 um gets a
-# hard placement blockage over the gap, up to 2 um above the macros, so that
-# its M4 pins can leave across it. The taps and end caps that the tap stage
-# put into the gap go with it, since the gap holds no cells.
+# hard placement blockage over the gap, so that its M4 pins can leave across
+# it. The gap holds no cells, so its row segments go too, with the taps and
+# end caps that the tap stage put on them. Run R027 kept the segments and
+# removed only their taps, and sign-off then found 2.2% of the rows over
+# 30 um from a tap (at most 2%).
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 30.0]
-set above [ord::microns_to_dbu 2.0]
 
 set states {}
 foreach inst [$block getInsts] {
@@ -26,15 +27,16 @@ foreach inst $states {
         if {$other eq $inst} continue
         set other_box [$other getBBox]
         if {[$inst getOrient] eq "MY" && [$other_box xMin] >= $pin_x && [$other_box xMin] - $pin_x < $reach} {
-            lappend gaps [list $pin_x [$box yMin] [$other_box xMin] [expr {[$box yMax] + $above}]]
+            lappend gaps [list $pin_x [$box yMin] [$other_box xMin] [$box yMax]]
         }
         if {[$inst getOrient] ne "MY" && [$other_box xMax] <= $pin_x && $pin_x - [$other_box xMax] < $reach} {
-            lappend gaps [list [$other_box xMax] [$box yMin] $pin_x [expr {[$box yMax] + $above}]]
+            lappend gaps [list [$other_box xMax] [$box yMin] $pin_x [$box yMax]]
         }
     }
 }
 
 set removed 0
+set rows    0
 foreach gap $gaps {
     lassign $gap x0 y0 x1 y1
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
@@ -46,10 +48,17 @@ foreach gap $gaps {
             incr removed
         }
     }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbRow_destroy $row
+            incr rows
+        }
+    }
     puts [format "pin gaps: %.2f to %.2f um, up to %.2f um" \
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 }
-puts "pin gaps: [llength $gaps] gaps, $removed taps and end caps removed from them"
+puts "pin gaps: [llength $gaps] gaps, $rows row segments and $removed taps and end caps removed from them"
 if {[llength $gaps] != 2} {
     error "pin gaps: [llength $gaps] gaps found, the floorplan has 2"
 }

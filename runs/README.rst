@@ -268,6 +268,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 21,351 (cells)
+   * - R028
+     - e74fbd5
+     - clock tree of R027; port balance did not converge
+     - -26.0 (flow constraints)
+     - -641
+     - +7.9
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

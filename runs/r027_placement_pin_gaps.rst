@@ -65,8 +65,22 @@ open and pick has to allow first.
    :alt: Placement of run R027: as R023, with the gaps between the two
          state macros of each pair empty
 
+Checks
+======
+
+The scan shift simulation passes on this placement (17 chains whole,
+25,747 flops). The early sign-off run fails one item::
+
+   FAIL  placement    1 of 2 items passed, 22 s
+           fail tapped_rows: 2.1743 % (at most 2), of the rows lie over 30 um from a tap, as a row at (137.7, 1.89)
+
+The hook removed the taps in the gaps but left their row segments. It now
+removes the segments too (commit after this record); on the floorplan with
+taps, that version passed the early run's placement check (2 of 2 items),
+but no placement has been made with it.
+
 Not run
 =======
 
-The early sign-off checks and the scan shift simulation on this placement.
-The clock stage and the global route follow in the run table.
+The clock stage follows in run R028. The global route of this placement
+was not run.
