@@ -40,7 +40,7 @@ come from `make test` on the stated commit.
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
 | Core clock | 1.0 GHz at SS | with ideal clocks +6.6 ps at placement in run R023 and -70.5 ps, 18 endpoints in run R027 (the scheduler's probe of lane 3); met after the clock stage with placement estimates (R025); with global-route parasitics -186.5 ps setup and -101.0 ps hold (R026) | runs R023 (4da0e39+), R025 (4fec429), R026 (b7c69df), R027 (ea4ac99) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 89.1 to 104.9 ps at SS, 74.0 to 86.6 ps at FF, placement estimates after repair | run R025 (4fec429) | met at the clock stage, not yet on a routed layout |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 100.1 to 114.1 ps at SS, 82.4 to 92.1 ps at FF (R025: 89.1 to 104.9 and 74.0 to 86.6), placement estimates after repair | runs R028 (e74fbd5), R025 (4fec429) | met at the clock stage, not yet on a routed layout |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
@@ -173,6 +173,10 @@ Open, in order:
   run R027 places that floorplan with the gaps empty.
 - GDS, the hand-off views, the full sign-off run and the project's
   routed-layout checks (reserved M7 tracks, crossbar path).
+- Port-register skew: the clock stage's port balance held the port
+  registers within 19.7 ps of the mean on run R025 but did not converge on
+  run R028 (69.5 ps against 30), since each pass moves every late leaf at
+  once. It needs to keep only the moves that help.
 - RTL freeze and the frozen outline follow a routed layout that meets
   timing.
 - The cell count is about 3 times the specification's estimate, mostly in
