@@ -143,6 +143,34 @@ proc ::port_balance::worst {offsets} {
     return $worst
 }
 
+# Worst offset of one leaf over both corners and both ends
+proc ::port_balance::leaf_worst {corners} {
+    set worst 0.0
+    dict for {corner range} $corners {
+        foreach value $range {
+            if {$value eq ""} continue
+            set worst [expr {max($worst, abs($value))}]
+        }
+    }
+    return $worst
+}
+
+# Puts a leaf back on the net it had before a pass and removes the delay
+# buffers that the pass gave it
+proc ::port_balance::restore {inst net buffers} {
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $net
+    foreach name [lreverse $buffers] {
+        set buffer [[ord::get_db_block] findInst $name]
+        set output_net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0} {
+            odb::dbNet_destroy $output_net
+        }
+    }
+}
+
 proc ::port_balance::run {} {
     variable limit
     variable reach
@@ -161,14 +189,18 @@ proc ::port_balance::run {} {
     }
     set means [means]
     set offsets [leaf_offsets $leaves $means]
-    puts [format "cts: %d port register leaves, worst %.1f ps from the mean" [dict size $leaves] [worst $offsets]]
+    set best [worst $offsets]
+    puts [format "cts: %d port register leaves, worst %.1f ps from the mean" [dict size $leaves] $best]
 
-    # A move can overshoot, so each pass reads the offsets again and later
-    # passes correct with delay buffers or another move, looking further
-    # for an early net each time.
+    # A move adds load to the net it joins and so delays that net's other
+    # leaves, and it can overshoot. All moves of a pass are made together
+    # and timed once; each leaf that came out further from the mean than it
+    # was then goes back to its net, and a pass that leaves the worst leaf
+    # worse than before is undone whole, which ends the balance. In run
+    # R028 the passes without this went 74.9, 52.4, 63.7 and 71.4 ps.
     set moved 0
     set delayed 0
-    for {set pass 0} {$pass < 3 && [worst $offsets] > $limit} {incr pass} {
+    for {set pass 0} {$pass < 4 && $best > $limit} {incr pass} {
         # Tree nets that can feed a late leaf, with their driver's place and
         # output latency at SS
         set sources {}
@@ -185,6 +217,8 @@ proc ::port_balance::run {} {
             lappend sources [list $inst $net $x $y [dict get $arrival slow] [domain $inst]]
         }
 
+        # Each changed leaf with its net before the pass and its new buffers
+        set changes {}
         dict for {leaf corners} $offsets {
             if {![dict exists $corners slow]} continue
             lassign [dict get $corners slow] low high
@@ -203,8 +237,8 @@ proc ::port_balance::run {} {
                 set wanted [expr {[dict get $found slow] - $high}]
                 set leaf_domain [domain $inst]
                 lassign [$inst getLocation] leaf_x leaf_y
-                set best ""
-                set best_error ""
+                set chosen ""
+                set chosen_error ""
                 foreach source $sources {
                     lassign $source driver net x y arrival source_domain
                     if {$net eq [$input getNet] || $driver eq $inst || $source_domain ne $leaf_domain} continue
@@ -213,18 +247,20 @@ proc ::port_balance::run {} {
                     set estimate [expr {$arrival + $wire_delay * $distance}]
                     if {$estimate > $wanted + $limit / 2} continue
                     set error [expr {abs($estimate - $wanted)}]
-                    if {$best_error eq "" || $error < $best_error} {
-                        set best $net
-                        set best_error $error
+                    if {$chosen_error eq "" || $error < $chosen_error} {
+                        set chosen $net
+                        set chosen_error $error
                     }
                 }
-                if {$best eq ""} continue
+                if {$chosen eq ""} continue
+                dict set changes $leaf [list [$input getNet] {}]
                 $input disconnect
-                $input connect $best
-                incr moved
+                $input connect $chosen
             } elseif {$low < -$limit} {
                 set count [expr {int(round(-$low / $step))}]
                 set net [$input getNet]
+                set before $net
+                set buffers {}
                 lassign [$inst getLocation] x y
                 for {set index 0} {$index < $count} {incr index} {
                     set name port_clock_delay_${delayed}
@@ -235,17 +271,55 @@ proc ::port_balance::run {} {
                     set net [odb::dbNet_create $block $name]
                     $net setSigType CLOCK
                     [$buffer findITerm Y] connect $net
+                    lappend buffers $name
                     incr delayed
                 }
+                dict set changes $leaf [list $before $buffers]
                 $input disconnect
                 $input connect $net
             }
         }
+        if {[dict size $changes] == 0} break
         estimate_parasitics -placement
-        set offsets [leaf_offsets $leaves [means]]
-        puts [format "cts: port balance pass %d, worst %.1f ps from the mean" $pass [worst $offsets]]
+        set trial [leaf_offsets $leaves [means]]
+
+        # Leaves that came out worse go back
+        set kept 0
+        dict for {leaf change} $changes {
+            lassign $change net buffers
+            if {[leaf_worst [dict get $trial $leaf]] >= [leaf_worst [dict get $offsets $leaf]]} {
+                restore [$block findInst $leaf] $net $buffers
+                dict unset changes $leaf
+            } else {
+                incr kept
+            }
+        }
+        estimate_parasitics -placement
+        set trial [leaf_offsets $leaves [means]]
+        set trial_worst [worst $trial]
+        if {$trial_worst > $best || $kept == 0} {
+            dict for {leaf change} $changes {
+                lassign $change net buffers
+                restore [$block findInst $leaf] $net $buffers
+            }
+            estimate_parasitics -placement
+            set offsets [leaf_offsets $leaves [means]]
+            puts [format "cts: port balance pass %d undone (worst %.1f ps with its %d kept changes), worst %.1f ps" \
+                $pass $trial_worst $kept [worst $offsets]]
+            break
+        }
+        dict for {leaf change} $changes {
+            if {[llength [lindex $change 1]] == 0} {
+                incr moved
+            }
+        }
+        set offsets $trial
+        set best $trial_worst
+        puts [format "cts: port balance pass %d kept %d of its changes, worst %.1f ps from the mean" \
+            $pass $kept $best]
     }
+    set buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] port_clock_delay_*]]
     puts [format "cts: %d port register leaves moved to earlier nets, %d delay buffers, worst now %.1f ps from the mean" \
-        $moved $delayed [worst $offsets]]
+        $moved $buffers [worst $offsets]]
     return $offsets
 }
