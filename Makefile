@@ -72,7 +72,7 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc &:
 
 # Clock tree
 $(LEVEL_DIR)/cts.inputs: $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk \
-                         flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/port_balance.tcl \
+                         flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/port_balance.tcl flow/clock_regions.tcl \
                          constraints/func.sdc constraints/flow.sdc
 
 $(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.inputs

@@ -81,7 +81,11 @@ proc add_delay {head suffix x y input_net} {
 
 # The registers behind the RTL's clock gates are brought to the ungated
 # registers' latency before the mean is taken.
-source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+if {[info exists ::env(CLOCK_REGIONS)] && $::env(CLOCK_REGIONS)} {
+    ::clock_regions::balance
+} else {
+    source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets

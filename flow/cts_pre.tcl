@@ -35,3 +35,15 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the register t
 if {[llength $macro_clock_pins] == 0} {
     error "cts: no macro clock pin found"
 }
+
+# ------------------------------------------------------------------------------
+# Register tree by region
+# ------------------------------------------------------------------------------
+
+# With CLOCK_REGIONS set to 1 the register tree is grown from one root for
+# each side of the bank row, one for the row itself and one for the clock
+# gates (flow/clock_regions.tcl).
+if {[info exists ::env(CLOCK_REGIONS)] && $::env(CLOCK_REGIONS)} {
+    source $::env(PROJECT_DIR)/flow/clock_regions.tcl
+    ::clock_regions::split
+}
