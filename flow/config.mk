@@ -106,6 +106,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 # Timing is repaired in POST_CTS_TCL instead, after the macro branch is built
 # and the port delays are read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The register tree grows from one root for each side of the bank row, one
+# for the row and one for the clock gates (flow/clock_regions.tcl; runs R030
+# and R031 compare it with one tree at global route).
+export CLOCK_REGIONS ?= 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/func.sdc
