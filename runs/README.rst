@@ -277,6 +277,33 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R029
+     - 7a03ed0
+     - placement with the pin gaps' rows removed; early sign-off run passes
+     - +5.4
+     - 0
+     - -14.9 (ideal clocks)
+     - -
+     - -
+     - 21,339 (cells)
+   * - R030
+     - 8a0820c
+     - clock tree of R029 (one register tree) and global route
+     - -89.6 (global route, flow constraints)
+     - -6,570
+     - -98.4
+     - 0
+     - -
+     - -
+   * - R031
+     - 136c5c3
+     - register tree by region on R029, and global route
+     - -124.0 (global route, flow constraints)
+     - -4,591
+     - -59.9
+     - 0
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
