@@ -109,6 +109,20 @@ almost no clock path, so no reconvergence credit comes back: at about
 550 ps of latency that alone costs about 55 ps on every path between
 trees. The rest is skew between the trees with global-route parasitics.
 
+A balance of the group means at global-route parasitics
+=======================================================
+
+On R031's global-route database, with global-route parasitics, the mean SS
+latency of the three regions' registers was 541.8 ps (south), 551.4
+(middle) and 580.8 (north), and that of the gates' registers 535 to
+615 ps. A trial that delayed every region root and gate to the latest mean
+(a side session on that database, not committed) brought the means to
+636 to 659 ps with 180 delay buffers, but moved setup only from -124.0 to
+-113.5 ps, and hold went from -59.9 to -119.4 ps (TNS -4,591 to -6,180).
+Group means are too coarse: the misses come from single registers' skew
+inside and across the trees, and the latency grew by 100 ps with its
+derate. The trial was dropped, and the ECO stage keeps to timing repair.
+
 Decision
 ========
 
