@@ -48,7 +48,14 @@ set edits $::env(PROJECT_DIR)/eco/edits.tcl
 if {[file exists $edits]} {
     source $edits
 } else {
-    repair_timing_helper -setup
+    # ECO_REPAIR_ARGS, from make's command line, bounds the setup repair
+    # (for example -max_passes) on a layout that misses by more than an ECO
+    # can mend.
+    set repair_args {}
+    if {[info exists ::env(ECO_REPAIR_ARGS)]} {
+        set repair_args $::env(ECO_REPAIR_ARGS)
+    }
+    repair_timing_helper -setup {*}$repair_args
     repair_timing_helper -hold
 }
 
