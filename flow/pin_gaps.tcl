@@ -1,5 +1,5 @@
 # ==============================================================================
-# pin_gaps.tcl : state macro pin gaps kept free of cells
+# pin_gaps.tcl : state macro pin gaps and aprons kept free of cells
 # ==============================================================================
 
 # A state macro whose pin edge faces another macro's back within 30 um gets a
@@ -61,4 +61,49 @@ foreach gap $gaps {
 puts "pin gaps: [llength $gaps] gaps, $rows row segments and $removed taps and end caps removed from them"
 if {[llength $gaps] != 2} {
     error "pin gaps: [llength $gaps] gaps found, the floorplan has 2"
+}
+
+# A state macro whose pins face the logic gets an apron: a hard placement
+# blockage of apron_width in front of its pin edge, over its height. In run
+# R032 detailed routing stopped in its first iteration with no path from the
+# inner macros' pins (DRT-0255), whose edges faced placed cells across the
+# 1 um halo. The apron's taps go, since the placement check fails on a
+# cell under a hard blockage (as in the first attempt at run R027); its rows
+# stay, and run on to taps beyond it.
+set apron_width [ord::microns_to_dbu 12.0]
+set aprons 0
+foreach inst $states {
+    set box [$inst getBBox]
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set gapped 0
+    foreach gap $gaps {
+        lassign $gap x0 y0 x1 y1
+        if {$pin_x == $x0 || $pin_x == $x1} {
+            set gapped 1
+        }
+    }
+    if {$gapped} continue
+    if {[$inst getOrient] eq "MY"} {
+        set x0 $pin_x
+        set x1 [expr {$pin_x + $apron_width}]
+    } else {
+        set x0 [expr {$pin_x - $apron_width}]
+        set x1 $pin_x
+    }
+    odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+    foreach tap [$block getInsts] {
+        if {![string match TAP* [$tap getName]] && ![string match PHY_EDGE* [$tap getName]]} continue
+        set tap_box [$tap getBBox]
+        if {[$tap_box xMax] > $x0 && [$tap_box xMin] < $x1 && [$tap_box yMax] > [$box yMin] && [$tap_box yMin] < [$box yMax]} {
+            odb::dbInst_destroy $tap
+            incr removed
+        }
+    }
+    incr aprons
+    puts [format "pin gaps: apron %.2f to %.2f um, up to %.2f um" \
+        [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns [$box yMax]]]
+}
+puts "pin gaps: $aprons aprons, $removed taps and end caps removed from gaps and aprons"
+if {$aprons != 2} {
+    error "pin gaps: $aprons aprons made, the floorplan has 2 state macros whose pins face the logic"
 }

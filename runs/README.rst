@@ -304,6 +304,15 @@ run has a record of its own in this folder.
      - 0
      - -
      - -
+   * - R032
+     - 6d55579
+     - detailed route of R031 stopped in its first iteration (DRT-0255 at the inner state macros' pins)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
