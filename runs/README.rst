@@ -313,6 +313,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R034
+     - 8444356
+     - placement with the state macros' pin aprons; early sign-off run passes
+     - -33.7
+     - -33.7
+     - -15.5 (ideal clocks)
+     - -
+     - -
+     - 21,349 (cells)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
