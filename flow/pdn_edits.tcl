@@ -112,3 +112,35 @@ puts "pdn: $stacks M6 to M8 via stacks on free M7 tracks"
 if {$stacks == 0} {
     error "pdn: no M6 to M8 via stacks; the upper grid is not connected"
 }
+
+# ------------------------------------------------------------------------------
+# No rail stacks under the state macros' aprons
+# ------------------------------------------------------------------------------
+
+# The rails of the rows under a state macro's pin apron (flow/pin_gaps.tcl)
+# reach the M5 straps through M2 to M5 via stacks, one at each rail, whose
+# M3 and M4 pads stand a few um in front of the macro's M4 pins as a wall.
+# With them, detailed routing found no way out of the inner macros' pins
+# even with the apron free of cells (runs R032 and R033, DRT-0255). The
+# apron holds no cell, so its stacks go; its rails stay joined to the grid
+# through the stacks beyond it.
+set cleared 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set area [$blockage getBBox]
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} continue
+                set layers [via_layers $box]
+                if {[lindex $layers 0] ni {M2 M3 M4}} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x < [$area xMin] || $x > [$area xMax] || $y < [$area yMin] || $y > [$area yMax]} continue
+                odb::dbSBox_destroy $box
+                incr cleared
+            }
+        }
+    }
+}
+puts "pdn: $cleared M2 to M5 stack vias removed under placement blockages"

@@ -313,6 +313,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R033
+     - 8444356
+     - R031's clock stage with aprons legalized, global route; detailed route stopped again (DRT-0255, inner state macros' pins)
+     - -167.5 (global route, flow constraints)
+     - -7,184
+     - -48.7
+     - 0
+     - -
+     - -
    * - R034
      - 8444356
      - placement with the state macros' pin aprons; early sign-off run passes
