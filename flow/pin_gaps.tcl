@@ -64,13 +64,16 @@ if {[llength $gaps] != 2} {
 }
 
 # A state macro whose pins face the logic gets an apron: a hard placement
-# blockage of apron_width in front of its pin edge, over its height. In run
-# R032 detailed routing stopped in its first iteration with no path from the
-# inner macros' pins (DRT-0255), whose edges faced placed cells across the
-# 1 um halo. The apron's taps go, since the placement check fails on a
-# cell under a hard blockage (as in the first attempt at run R027); its rows
-# stay, and run on to taps beyond it.
-set apron_width [ord::microns_to_dbu 12.0]
+# blockage of apron_width in front of its pin edge, over its height, with no
+# row, tap or end cap under it. In run R032 detailed routing stopped in its
+# first iteration with no path from the inner macros' pins (DRT-0255), whose
+# edges faced placed cells across the 1 um halo. A 12 um apron free of cells
+# but with its rows, their rails and the rails' via stacks (run R033), and
+# then without the stacks (run R035), stopped the same way. The outer
+# macros, whose pins face a 19.64 um gap with no rows, routed in all three,
+# so the apron is now as wide as that gap and has no rows either: the rows
+# that reach into it are cut back to its edge.
+set apron_width [ord::microns_to_dbu 19.64]
 set aprons 0
 foreach inst $states {
     set box [$inst getBBox]
@@ -99,11 +102,42 @@ foreach inst $states {
             incr removed
         }
     }
+    # Rows that reach into the apron are cut back to its edge: each is
+    # replaced by the parts of it outside the apron.
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+        if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set name [$row getName]
+        set parts {}
+        if {[$row_box xMin] < $x0} {
+            set sites [expr {($x0 - [$row_box xMin]) / $site_width}]
+            lappend parts [list [$row_box xMin] $sites]
+        }
+        if {[$row_box xMax] > $x1} {
+            set start [expr {[$row_box xMin] + (($x1 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+            set sites [expr {([$row_box xMax] - $start) / $site_width}]
+            lappend parts [list $start $sites]
+        }
+        odb::dbRow_destroy $row
+        incr rows
+        set index 0
+        foreach part $parts {
+            lassign $part start sites
+            if {$sites <= 0} continue
+            odb::dbRow_create $block ${name}_apron_$index $site $start $origin_y $orient HORIZONTAL $sites $site_width
+            incr index
+        }
+    }
     incr aprons
     puts [format "pin gaps: apron %.2f to %.2f um, up to %.2f um" \
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns [$box yMax]]]
 }
-puts "pin gaps: $aprons aprons, $removed taps and end caps removed from gaps and aprons"
+puts "pin gaps: $aprons aprons, $rows row segments cut and $removed taps and end caps removed in gaps and aprons"
 if {$aprons != 2} {
     error "pin gaps: $aprons aprons made, the floorplan has 2 state macros whose pins face the logic"
 }
