@@ -331,6 +331,15 @@ run has a record of its own in this folder.
      - -
      - -
      - 21,349 (cells)
+   * - R035
+     - a1fd4f0
+     - detailed route of R033 with the aprons' rail stacks removed; stopped again (DRT-0255, inner state macros' pins)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
