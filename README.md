@@ -19,10 +19,11 @@ The picture is the placement of run R027 (commit ea4ac99), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen. The layout has
-been built through placement, the clock stage and a global route without
-overflow (runs R023 to R026). The first detailed route stopped on the pins
-of two state macros, whose pin edges faced a gap filled with cells (run
-R026); the floorplan now keeps that gap free, and run R027 placed it.
+been built through placement, the clock stage and global routes without
+overflow (runs R029 to R033). No detailed route has completed: every one so
+far stopped in its first iteration with no path from a state macro's pins
+(DRT-0255), first the outer macros' (run R026, mended by blocking and
+emptying their pin gaps) and then the inner ones' (runs R032, R033, R035).
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
@@ -38,15 +39,16 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | with ideal clocks +6.6 ps at placement in run R023 and -70.5 ps, 18 endpoints in run R027 (the scheduler's probe of lane 3); met after the clock stage with placement estimates (R025); with global-route parasitics -186.5 ps setup and -101.0 ps hold (R026) | runs R023 (4da0e39+), R025 (4fec429), R026 (b7c69df), R027 (ea4ac99) | open |
+| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031); no extracted timing of a routed layout | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 100.1 to 114.1 ps at SS, 82.4 to 92.1 ps at FF (R025: 89.1 to 104.9 and 74.0 to 86.6), placement estimates after repair | runs R028 (e74fbd5), R025 (4fec429) | met at the clock stage, not yet on a routed layout |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 87.4 to 100.1 ps at SS, 71.6 to 81.1 ps at FF, placement estimates after repair | run R031 (136c5c3) | met at the clock stage, not yet on a routed layout |
+| Port registers | within 30 ps of the mean register arrival | 21.8 ps at SS and 21.7 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R031 (136c5c3) | met at the clock stage, not yet on a routed layout |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
-| Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 143,771 standard cells placed | runs R012, R023 | open |
-| Full scan | 17 chains, every flop | 22,273 flops on 17 chains, shift simulation clean | run R006 | met at placement |
-| Global route | no overflow | 0 overflow, 30.2% of the resources (R022 probe: 852,719, from scan links across the bank row) | runs R024 (ccf04e0+), R025 tree | met |
+| Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 144,138 standard cells placed | runs R012, R034 | open |
+| Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
+| Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033) | runs R031 (136c5c3), R033 (8444356) | met |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
@@ -159,27 +161,27 @@ setup with ideal clocks, and the global route has no overflow.
 
 Open, in order:
 
-- Timing: the tree meets setup and hold with placement estimates, but with
-  global-route parasitics its leaves in the bank row spread by up to 199 ps
-  and setup read -250 ps (run R024) and -186.5 ps with -101.0 ps of hold
-  (run R026). The routed, extracted figures decide, with the last misses
-  for the ECO stage. At placement the scheduler's probe of the lanes, which
-  crosses the bank row twice in one cycle, missed by 70.5 ps in run R027
-  (+6.6 ps in run R023).
-- Detailed routing: the route of run R026 stopped in its first iteration
-  with no path from the pins of the outer state macros (DRT-0255), which
-  faced the inner macros' backs across an 11.6 um gap full of cells. The
-  macros now stand 28 um apart with the gap blocked for placement, and
-  run R027 places that floorplan with the gaps empty.
+- Detailed routing: the inner state macros' 212 M4 pins, 0.144 um apart on
+  the edge that faces the logic, found no path in runs R032 (cells up to
+  the 1 um halo), R033 (a 12 um apron free of cells) and R035 (the same
+  without the rails' via stacks). The outer macros, whose pins face a
+  19.64 um gap with no rows, route. The flow now gives the inner macros
+  19.64 um aprons with their rows cut back (commit of run R036); the cause
+  inside the 12 um apron is not proved.
+- Timing: setup is met at placement but for the scheduler's probe round
+  trip through the lanes' query compare (-33.7 ps, run R034), which calls
+  for a registered query connection in each lane. The trees meet setup and
+  hold with placement estimates, but with global-route parasitics the
+  registers' clocks spread: -89.6 ps setup and -98.4 ps hold with one
+  register tree (R030), -124.0 and -59.9 ps with the trees by region
+  (R031), whose worst path launches 113 ps after its capture register and
+  gets no reconvergence credit between trees. The routed, extracted figures
+  decide, with the last misses for the ECO stage.
 - GDS, the hand-off views, the full sign-off run and the project's
   routed-layout checks (reserved M7 tracks, crossbar path).
-- Port-register skew: the clock stage's port balance held the port
-  registers within 19.7 ps of the mean on run R025 but did not converge on
-  run R028 (69.5 ps against 30), since each pass moves every late leaf at
-  once. It needs to keep only the moves that help.
-- RTL freeze and the frozen outline follow a routed layout that meets
-  timing.
+- RTL freeze and the frozen outline follow the query change and a routed
+  layout that meets timing.
 - The cell count is about 3 times the specification's estimate, mostly in
-  the connection table.
+  the connection table and the clock stage's hold buffers.
 
 The runs are recorded in `runs/`.
