@@ -340,6 +340,15 @@ run has a record of its own in this folder.
      - -
      - -
      - -
+   * - R036
+     - fa37bdb
+     - placement with 19.64 um aprons without rows (clock stage, global and detailed route follow in the same run)
+     - -36.2
+     - -44.6
+     - -15.0 (ideal clocks)
+     - -
+     - -
+     - 21,344 (cells)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -13,9 +13,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R027: cell outlines in brown, the sixteen ring banks in one row near the north edge and the four state macros in the south strip in grey, with the gaps in front of the outer macros' pins empty](runs/r027_placed.png)
+![Placed layout of run R036: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip in grey, with the pin gap between each pair of state macros and the apron in front of each inner macro's pins empty](runs/r036_placed.png)
 
-The picture is the placement of run R027 (commit ea4ac99), made by
+The picture is the placement of run R036 (commit fa37bdb), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen. The layout has
@@ -166,7 +166,7 @@ Open, in order:
   the 1 um halo), R033 (a 12 um apron free of cells) and R035 (the same
   without the rails' via stacks). The outer macros, whose pins face a
   19.64 um gap with no rows, route. The flow now gives the inner macros
-  19.64 um aprons with their rows cut back (commit of run R036); the cause
+  19.64 um aprons with their rows cut back (commit fa37bdb, run R036); the cause
   inside the 12 um apron is not proved.
 - Timing: setup is met at placement but for the scheduler's probe round
   trip through the lanes' query compare (-33.7 ps, run R034), which calls
