@@ -342,13 +342,13 @@ run has a record of its own in this folder.
      - -
    * - R036
      - fa37bdb
-     - placement with 19.64 um aprons without rows (clock stage, global and detailed route follow in the same run)
-     - -36.2
-     - -44.6
-     - -15.0 (ideal clocks)
+     - placement with 19.64 um aprons without rows (-36.2 ps, ideal clocks); clock stage; global route; detailed route stopped again (DRT-0255, inner state macros' pins)
+     - -184.1 (global route, flow constraints)
+     - -38,937
+     - -91.9
+     - 0
      - -
-     - -
-     - 21,344 (cells)
+     - 21,344 (cells, placed)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
