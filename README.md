@@ -23,7 +23,8 @@ been built through placement, the clock stage and global routes without
 overflow (runs R029 to R033). No detailed route has completed: every one so
 far stopped in its first iteration with no path from a state macro's pins
 (DRT-0255), first the outer macros' (run R026, mended by blocking and
-emptying their pin gaps) and then the inner ones' (runs R032, R033, R035).
+emptying their pin gaps) and then the inner ones' (runs R032, R033, R035,
+R036).
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
@@ -163,11 +164,13 @@ Open, in order:
 
 - Detailed routing: the inner state macros' 212 M4 pins, 0.144 um apart on
   the edge that faces the logic, found no path in runs R032 (cells up to
-  the 1 um halo), R033 (a 12 um apron free of cells) and R035 (the same
-  without the rails' via stacks). The outer macros, whose pins face a
-  19.64 um gap with no rows, route. The flow now gives the inner macros
-  19.64 um aprons with their rows cut back (commit fa37bdb, run R036); the cause
-  inside the 12 um apron is not proved.
+  the 1 um halo), R033 (a 12 um apron free of cells), R035 (the same
+  without the rails' via stacks) and R036 (a 19.64 um apron without rows,
+  as the outer macros' gaps). The outer macros route. In R036 the failing
+  nets' guides run north along the pin edge, inside one gcell column, to
+  tie cells (68 tied pins a macro) and the pair's clock leaf that placement
+  put at the macro's pin-side corner; that is the likely cause, read from
+  the guides and not proved.
 - Timing: setup is met at placement but for the scheduler's probe round
   trip through the lanes' query compare (-33.7 ps, run R034), which calls
   for a registered query connection in each lane. The trees meet setup and
