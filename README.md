@@ -40,7 +40,7 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031); no extracted timing of a routed layout | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356) | open |
+| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031), -184.1 and -91.9 ps (R036); no extracted timing of a routed layout | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356), R036 (fa37bdb) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 87.4 to 100.1 ps at SS, 71.6 to 81.1 ps at FF, placement estimates after repair | run R031 (136c5c3) | met at the clock stage, not yet on a routed layout |
 | Port registers | within 30 ps of the mean register arrival | 21.8 ps at SS and 21.7 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R031 (136c5c3) | met at the clock stage, not yet on a routed layout |
@@ -49,7 +49,7 @@ come from `make test` on the stated commit.
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
 | Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 144,138 standard cells placed | runs R012, R034 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
-| Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033) | runs R031 (136c5c3), R033 (8444356) | met |
+| Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033), 30.56% (R036) | runs R031 (136c5c3), R033 (8444356), R036 (fa37bdb) | met |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
