@@ -349,6 +349,15 @@ run has a record of its own in this folder.
      - 0
      - -
      - 21,344 (cells, placed)
+   * - R037
+     - 4bd2309
+     - R036's clock stage with tie cells and clock leaves moved off the inner macros' pin-side corners; global route; detailed route stopped again (DRT-0255)
+     - -157.3 (global route, flow constraints)
+     - -30,753
+     - -150.1
+     - 0
+     - -
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -123,3 +123,6 @@ cells and the pair's clock leaf out of the macros' pin-side corners (or
 to feed the tied pins from a few shared tie cells in the apron's reach),
 and to read the guides of the pin nets at global route before starting
 detailed routing.
+
+Run R037 moved those tie cells and clock leaves off the corners, and the
+route stopped in the same place, so this reading is refuted.

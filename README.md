@@ -24,7 +24,7 @@ overflow (runs R029 to R033). No detailed route has completed: every one so
 far stopped in its first iteration with no path from a state macro's pins
 (DRT-0255), first the outer macros' (run R026, mended by blocking and
 emptying their pin gaps) and then the inner ones' (runs R032, R033, R035,
-R036).
+R036, R037).
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
@@ -167,10 +167,11 @@ Open, in order:
   the 1 um halo), R033 (a 12 um apron free of cells), R035 (the same
   without the rails' via stacks) and R036 (a 19.64 um apron without rows,
   as the outer macros' gaps). The outer macros route. In R036 the failing
-  nets' guides run north along the pin edge, inside one gcell column, to
-  tie cells (68 tied pins a macro) and the pair's clock leaf that placement
-  put at the macro's pin-side corner; that is the likely cause, read from
-  the guides and not proved.
+  nets' guides ran north along the pin edge to tie cells and the pair's
+  clock leaf at the macro's pin-side corner; with those moved away (run
+  R037) the route stopped in the same place. The cause is not known; next
+  are the router's dump of a failing worker, and the inner macros turned to
+  face the gap as the outer ones do.
 - Timing: setup is met at placement but for the scheduler's probe round
   trip through the lanes' query compare (-33.7 ps, run R034), which calls
   for a registered query connection in each lane. The trees meet setup and
