@@ -127,6 +127,13 @@ export HOLD_SLACK_MARGIN = 10
 # without moving the worst path, so it is left out.
 export SKIP_LAST_GASP = 1
 
+# Setup repair at the clock stage works on the worst 5% of the endpoints and
+# stops after five passes: the trees drift with global-route parasitics
+# (runs R031 and R036), so the last setup misses are repaired by the ECO on
+# the routed database, where the slack is the extracted one.
+export CTS_TNS_END_PERCENT ?= 5
+export CTS_REPAIR_ARGS ?= -max_passes 5
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -370,6 +370,11 @@ set repair_args {}
 if {[info exists ::env(CTS_REPAIR_ARGS)]} {
     set repair_args $::env(CTS_REPAIR_ARGS)
 }
+# CTS_TNS_END_PERCENT bounds the share of endpoints that this repair works
+# on; placement keeps the flow's own TNS_END_PERCENT.
+if {[info exists ::env(CTS_TNS_END_PERCENT)]} {
+    set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
+}
 repair_timing_helper {*}$repair_args
 
 # A hold-only pass follows when misses remain: in run R010 the combined

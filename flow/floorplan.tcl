@@ -68,11 +68,96 @@ proc ::floorplan::by_index {instances} {
     return $sorted
 }
 
+# Whether a track of the pin's layer runs through the pin shape, across the
+# layer's preferred direction.
+proc ::floorplan::pin_on_track {iterm} {
+    variable block
+    set box [$iterm getBBox]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set grid [$block findTrackGrid $layer]
+            if {$grid eq "NULL"} {
+                continue
+            }
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set low [$box yMin]
+                set high [$box yMax]
+                set pattern [$grid getGridPatternY 0]
+            } else {
+                set low [$box xMin]
+                set high [$box xMax]
+                set pattern [$grid getGridPatternX 0]
+            }
+            lassign $pattern origin count step
+            set first [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]
+            return [expr {$first <= $high}]
+        }
+    }
+    return 1
+}
+
+# A macro's signal pins must each be crossed by a track of their layer, or
+# detailed routing has no on-grid access to them (DRT-0418) and stops with
+# DRT-0255 at the pin edge. The 24 nm pins of fakeregfile_128x64 fall between
+# the 48 nm M4 tracks wherever the macro's y is not a multiple of 48 nm (run
+# R038). A macro whose pins miss is raised by the smallest step that puts
+# its first signal pin's centre on a track.
+proc ::floorplan::onto_tracks {inst} {
+    variable block
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+            lappend pins $iterm
+        }
+    }
+    set missing 0
+    foreach iterm $pins {
+        if {![pin_on_track $iterm]} {
+            incr missing
+        }
+    }
+    if {$missing == 0} {
+        return 0
+    }
+    set first [lindex $pins 0]
+    set layer [[lindex [[lindex [[$first getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set box [$first getBBox]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set shift [expr {($step - (($centre - $origin) % $step)) % $step}]
+    set location [$inst getLocation]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + $shift}]
+    } else {
+        $inst setLocation [expr {[lindex $location 0] + $shift}] [lindex $location 1]
+    }
+    foreach iterm $pins {
+        if {![pin_on_track $iterm]} {
+            error "floorplan: [$inst getName] pin [[$iterm getMTerm] getName] is off the [$layer getName] tracks after a $shift nm shift"
+        }
+    }
+    puts "floorplan: [$inst getName] moved [ord::dbu_to_microns $shift] um so that its $missing pins off the [$layer getName] tracks are on them"
+    return $shift
+}
+
 proc ::floorplan::place {inst x y orientation} {
     $inst setOrient $orientation
     $inst setLocation [um $x] [um $y]
+    onto_tracks $inst
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %-40s %-5s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+    set location [$inst getLocation]
+    puts [format "floorplan: %-40s %-5s at %8.3f %8.3f" [$inst getName] $orientation \
+        [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
 
 # ------------------------------------------------------------------------------

@@ -157,6 +157,59 @@ judge macro_grid [expr {[llength $off_grid] == 0}] \
 judge macro_status [expr {[llength $unplaced] == 0}] \
     "[llength $unplaced] macros neither PLACED, FIRM nor LOCKED [lrange $unplaced 0 4]"
 
+# Every macro signal pin is crossed by a track of its layer across the
+# layer's direction; otherwise detailed routing reports the pin off the
+# routing grid (DRT-0418) and can stop there (DRT-0255, run R038).
+set off_track {}
+set pins_seen 0
+foreach inst $macros {
+    set missing 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set layer {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getType] eq "ROUTING"} {
+                    set layer [$geometry getTechLayer]
+                    break
+                }
+            }
+        }
+        if {$layer eq ""} {
+            error "check_floorplan: [$inst getName] pin [[$iterm getMTerm] getName] has no routing-layer shape"
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+            error "check_floorplan: no track grid on [$layer getName]"
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            lassign [$grid getGridPatternY 0] origin count step
+            set low [$box yMin]
+            set high [$box yMax]
+        } else {
+            lassign [$grid getGridPatternX 0] origin count step
+            set low [$box xMin]
+            set high [$box xMax]
+        }
+        incr pins_seen
+        set first [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]
+        if {$first > $high} {
+            incr missing
+        }
+    }
+    if {$missing} {
+        lappend off_track "[$inst getName]:$missing"
+    }
+}
+if {$pins_seen == 0} {
+    error "check_floorplan: no macro signal pins found"
+}
+judge macro_pins_on_tracks [expr {[llength $off_track] == 0}] \
+    "$pins_seen macro signal pins, [llength $off_track] macros with pins between their layer's tracks [lrange $off_track 0 4]"
+
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------

@@ -59,8 +59,9 @@ ci-early:
 ci-floorplan:
 	$(SELF_MAKE) check-floorplan CHECK_DB=$(CI_DB)
 
-# One bank pushed onto its neighbour, one state macro below the core and
-# one bank unplaced. Each of the three items must miss.
+# One bank pushed onto its neighbour, one state macro below the core, one
+# state macro raised off the M4 tracks and one bank unplaced. Each of the
+# four items must miss.
 check-floorplan-legal-selftest: $(SYNTH_DB)
 	@mkdir -p $(CHECKS_DIR)
 	GOOD_DB=$(SELFTEST_DB) BAD_DB=$(CHECKS_DIR)/bad_macro.odb \
@@ -68,7 +69,7 @@ check-floorplan-legal-selftest: $(SYNTH_DB)
 	@CHECK_DB=$(CHECKS_DIR)/bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/bad_macro.result 2>&1; \
 	grep '^MISS macro_' $(CHECKS_DIR)/bad_macro.result; \
 	passed=""; \
-	for item in macro_inside_core macro_overlap macro_status; do \
+	for item in macro_inside_core macro_overlap macro_status macro_pins_on_tracks; do \
 	    grep -q "^MISS $$item " $(CHECKS_DIR)/bad_macro.result || passed="$$passed $$item"; \
 	done; \
 	if [ -n "$$passed" ]; then \

@@ -1,5 +1,6 @@
 # ==============================================================================
-# make_bad_macro.tcl : macros overlapped, outside the core and unplaced
+# make_bad_macro.tcl : macros overlapped, outside the core, unplaced and
+#                      with pins between the routing tracks
 # ==============================================================================
 
 # The manufacturing grid of the kit is one database unit, so no edit can
@@ -39,6 +40,15 @@ $lowered setPlacementStatus PLACED
 $lowered setLocation $x [expr {$y - $drop}]
 $lowered setPlacementStatus FIRM
 puts "make_bad_macro: [$lowered getName] moved 1 um below the core"
+
+# Eastmost state macro raised 16 nm, which puts its 24 nm M4 pins between
+# the 48 nm M4 tracks, as they were in run R036
+set raised [lindex $states end]
+lassign [$raised getLocation] x y
+$raised setPlacementStatus PLACED
+$raised setLocation $x [expr {$y + 16}]
+$raised setPlacementStatus FIRM
+puts "make_bad_macro: [$raised getName] raised 0.016 um"
 
 # Eastmost bank left unplaced
 set loose [lindex $banks end]
