@@ -157,21 +157,23 @@ $(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
 
 eco: $(ECO_DIR)/$(DESIGN).odb
 
-# Hand-off views, one timing session for each corner
+# Hand-off views of the ECO's database, which is the signed-off one, one
+# timing session for each corner
 VIEWS_DIR := $(LEVEL_DIR)/views
 
-$(LEVEL_DIR)/views.inputs: $(FINAL_DIR)/$(DESIGN).odb flow/config.mk flow/views.tcl \
+$(LEVEL_DIR)/views.inputs: $(ECO_DIR)/$(DESIGN).odb flow/config.mk flow/views.tcl \
                            flow/pin_order.tcl constraints/func.sdc
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(LEVEL_DIR)/views.inputs
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	        RUN_LOG_NAME_STEM=7_views_$$corner \
 	        VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/pin_order.tcl) RUN_LOG_NAME_STEM=7_pin_order \
-	    VIEWS_DIR=$(abspath $(VIEWS_DIR))
-	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/pin_order.tcl) \
+	    RUN_LOG_NAME_STEM=7_pin_order VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	cp $(ECO_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN).sdc
 	test -s $(VIEWS_DIR)/$(DESIGN).lef
 

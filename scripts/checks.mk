@@ -16,7 +16,7 @@ RESULTS    ?= $(abspath $(BUILD)/orfs)/results/asap7/nosean_tfe/banks$(NUM_BANKS
 
 SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
 SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
-ROUTED_DB     ?= $(LEVEL_DIR)/final/nosean_tfe.odb
+ROUTED_DB     ?= $(LEVEL_DIR)/eco/nosean_tfe.odb
 XBAR_SPEF     ?=
 CELLS_DB      ?= $(firstword $(wildcard $(ROUTED_DB)) $(LEVEL_DIR)/placed.odb)
 

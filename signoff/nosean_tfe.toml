@@ -10,10 +10,12 @@ patience = 4
 # Built files
 # ------------------------------------------------------------------------------
 
+# The ECO stage's database (make eco) is the one signed off; with no edit
+# to make it is the routed database again, filled.
 [files]
 synth = "build/nosean_tfe/synth.v"
-odb   = "build/nosean_tfe/final/nosean_tfe.odb"
-gds   = "build/nosean_tfe/final/nosean_tfe.gds"
+odb   = "build/nosean_tfe/eco/nosean_tfe.odb"
+gds   = "build/nosean_tfe/eco/nosean_tfe.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
