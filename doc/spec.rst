@@ -823,6 +823,14 @@ logic, S0 and S1 to the west at MY and A0 and A1 to the east at R0. The
 ingress writer and the ring node sit at the west end of the south strip,
 next to their pins.
 
+Every macro signal pin is crossed by a track of its layer. The state
+macros' pins are 24 nm M4 squares 0.144 um apart, and the M4 tracks run
+every 0.048 um from 0.012 um, so a state macro's y is a multiple of
+0.048 um: the floorplan places them at 2.016 um above the core's edge
+(at 2.000 um no track crossed any pin, and detailed routing found no path
+from the inner macros' pins, runs R032 to R037; run R038 records the
+diagnosis).
+
 The strip's height follows from the measured area of those units. The plan
 gave them about 6,600 um2 and the strip 40 um. On the placement of run R008
 they took 12,800 um2 (the connection table alone 8,800 um2), which a 40 um

@@ -358,6 +358,15 @@ run has a record of its own in this folder.
      - 0
      - -
      - -
+   * - R038
+     - b2866c7
+     - state macros raised 16 nm onto the M4 tracks; placement (-20.0 ps, ideal clocks); clock stage; global route; detailed route passed the old stop without DRT-0255 but was killed at 90% of iteration 0 (machine memory); second attempt running
+     - -202.9 (global route, flow constraints)
+     - -62,331
+     - -94.9
+     - 0
+     - 46,998 (iteration 0 at 90%)
+     - 21,358 (cells, placed)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -13,18 +13,20 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R036: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip in grey, with the pin gap between each pair of state macros and the apron in front of each inner macro's pins empty](runs/r036_placed.png)
+![Placed layout of run R038: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip in grey, with the pin gap between each pair of state macros and the apron in front of each inner macro's pins empty](runs/r038_placed.png)
 
-The picture is the placement of run R036 (commit fa37bdb), made by
+The picture is the placement of run R038 (commit b2866c7), made by
 `scripts/layout_picture.py`.
 
 **The block is not signed off.** The RTL is not frozen. The layout has
 been built through placement, the clock stage and global routes without
-overflow (runs R029 to R033). No detailed route has completed: every one so
-far stopped in its first iteration with no path from a state macro's pins
-(DRT-0255), first the outer macros' (run R026, mended by blocking and
-emptying their pin gaps) and then the inner ones' (runs R032, R033, R035,
-R036, R037).
+overflow (runs R029 to R038). No detailed route has completed. Runs R032
+to R037 stopped in their first iteration with no path from the inner state
+macros' pins (DRT-0255); the cause was that the state macros' 24 nm pins lay
+between the 48 nm M4 tracks (DRT-0418 on all 840 of them), and the
+floorplan now puts them on the tracks (run R038). R038's detailed route
+then passed that point without DRT-0255, and was stopped by the machine's
+memory at 90% of its first iteration; it has been started again.
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
@@ -40,16 +42,16 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031), -184.1 and -91.9 ps (R036); no extracted timing of a routed layout | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356), R036 (fa37bdb) | open |
+| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034), -20.0 ps (R038); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031), -184.1 and -91.9 ps (R036), -202.9 and -94.9 ps (R038); no extracted timing of a routed layout | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356), R036 (fa37bdb), R038 (b2866c7) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 87.4 to 100.1 ps at SS, 71.6 to 81.1 ps at FF, placement estimates after repair | run R031 (136c5c3) | met at the clock stage, not yet on a routed layout |
-| Port registers | within 30 ps of the mean register arrival | 21.8 ps at SS and 21.7 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R031 (136c5c3) | met at the clock stage, not yet on a routed layout |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 92.2 to 104.4 ps at SS, 74.5 to 83.8 ps at FF, placement estimates after repair | run R038 (b2866c7) | met at the clock stage, not yet on a routed layout |
+| Port registers | within 30 ps of the mean register arrival | 19.5 ps at SS and 20.3 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R038 (b2866c7) | met at the clock stage, not yet on a routed layout |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
 | Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 144,138 standard cells placed | runs R012, R034 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
-| Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033), 30.56% (R036) | runs R031 (136c5c3), R033 (8444356), R036 (fa37bdb) | met |
+| Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033), 30.56% (R036), 30.64% (R038) | runs R031 (136c5c3), R033 (8444356), R036 (fa37bdb), R038 (b2866c7) | met |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
 | DRC, LVS, hand-off views | clean, delivered | not built | none | open |
 
@@ -162,19 +164,26 @@ setup with ideal clocks, and the global route has no overflow.
 
 Open, in order:
 
-- Detailed routing: the inner state macros' 212 M4 pins, 0.144 um apart on
-  the edge that faces the logic, found no path in runs R032 (cells up to
-  the 1 um halo), R033 (a 12 um apron free of cells), R035 (the same
-  without the rails' via stacks) and R036 (a 19.64 um apron without rows,
-  as the outer macros' gaps). The outer macros route. In R036 the failing
-  nets' guides ran north along the pin edge to tie cells and the pair's
-  clock leaf at the macro's pin-side corner; with those moved away (run
-  R037) the route stopped in the same place. The cause is not known; next
-  are the router's dump of a failing worker, and the inner macros turned to
-  face the gap as the outer ones do.
-- Timing: setup is met at placement but for the scheduler's probe round
-  trip through the lanes' query compare (-33.7 ps, run R034), which calls
-  for a registered query connection in each lane. The trees meet setup and
+- Detailed routing: the inner state macros' pins found no path in runs
+  R032 to R037 because the macros stood 16 nm off the M4 track grid, so no
+  track crossed any of their pins (the router's DRT-0418 on all 840 state
+  macro pins, read only in this session). The floorplan raises them onto
+  the tracks and `make check-floorplan` holds every macro pin to its
+  layer's tracks (run R038). R038's route passed the old stop, reached 90%
+  of iteration 0 with 46,998 violations at 44.8 GB, and was killed by the
+  kernel (the machine has 47 GB and a timing session ran beside it). No
+  detailed route has completed yet.
+- Clock trees: at global route the region trees' group means spread over
+  570 to 650 ps (553 to 576 ps at the clock stage), and the worst path
+  loses 94 ps to skew inside one lane (R038). The middle tree's leaf
+  buffers see up to 385 ps of slew against the flow's 320 ps limit, where
+  one level-4 net crosses the west banks. These set the global-route
+  figure more than the logic does.
+- Timing: setup at placement missed on the scheduler's probe round trip
+  through the lanes' query compare (-33.7 ps, run R034; -36.2 ps, R036),
+  which calls for a registered query connection in each lane; in R038 the
+  worst placed endpoint is a lane register (-20.0 ps) and the probe round
+  trip is not among the worst. The trees meet setup and
   hold with placement estimates, but with global-route parasitics the
   registers' clocks spread: -89.6 ps setup and -98.4 ps hold with one
   register tree (R030), -124.0 and -59.9 ps with the trees by region
