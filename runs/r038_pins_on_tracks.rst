@@ -166,4 +166,23 @@ Second attempt
 --------------
 
 Started again alone at 12 threads, with 16 GB of swap added to the machine
-(outside the project). Its result is recorded below when it has one.
+(outside the project). Iteration 0 completed, every worker with a path, so
+no pin of the block is without access any more::
+
+   [INFO DRT-0199]   Number of violations = 79234.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    670      0    408      0    267      0      8      0
+   EOL                  0      0   4988      0    818      0    468      0     76      0      6      0      0
+   Metal Spacing      405      0   1936      0   3483      0   1570      0    202      0     30      0      2
+   Recheck             51      0   9870      0   6246      0   1802      0    513      0    164      0     11
+   Rect Only            0      0      0      0      0      0   1844      0      0      0      0      0      0
+   Short                0      3   7693    251   1655     23   1663    529    567     47    471     10      0
+   eolKeepOut           0      0  24858      0   2825      0   2374      0    391      0     33      0      0
+   [INFO DRT-0267] cpu time = 06:01:18, elapsed time = 00:32:41, memory = 43722.39 (MB), peak = 47791.32 (MB)
+   Total wire length = 1674745 um.
+
+Most of them are on M2 (end-of-line keep-out, shorts, spacing), as is
+usual for the router's first pass on this kit; 1,844 "Rect Only" marks on
+M4 were not located in this session. The later iterations were running
+when the session ended; whether they converge is not known. The peak,
+47.8 GB, went past the machine's memory into the swap.
