@@ -26,7 +26,9 @@ macros' pins (DRT-0255); the cause was that the state macros' 24 nm pins lay
 between the 48 nm M4 tracks (DRT-0418 on all 840 of them), and the
 floorplan now puts them on the tracks (run R038). R038's detailed route
 then passed that point without DRT-0255, and was stopped by the machine's
-memory at 90% of its first iteration; it has been started again.
+memory at 90% of its first iteration; started again alone, it completed
+iteration 0 with every pin reached and 79,234 violations, mostly on M2, and
+its later iterations had not finished when this was written.
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
