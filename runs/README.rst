@@ -360,12 +360,12 @@ run has a record of its own in this folder.
      - -
    * - R038
      - b2866c7
-     - state macros raised 16 nm onto the M4 tracks; placement (-20.0 ps, ideal clocks); clock stage; global route; detailed route passed the old stop without DRT-0255 but was killed at 90% of iteration 0 (machine memory); second attempt completed iteration 0 with every pin reached, later iterations not finished in the session
+     - state macros raised 16 nm onto the M4 tracks; placement (-20.0 ps, ideal clocks); clock stage; global route; detailed route passed the old stop without DRT-0255 but was killed at 90% of iteration 0 (machine memory); second attempt completed iteration 0 with every pin reached and reached 1,593 violations at iteration 8, not finished in the session
      - -202.9 (global route, flow constraints)
      - -62,331
      - -94.9
      - 0
-     - 79,234 (after iteration 0)
+     - 1,593 (after iteration 8; 79,234 after iteration 0)
      - 21,358 (cells, placed)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were

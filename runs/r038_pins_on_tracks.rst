@@ -183,6 +183,16 @@ no pin of the block is without access any more::
 
 Most of them are on M2 (end-of-line keep-out, shorts, spacing), as is
 usual for the router's first pass on this kit; 1,844 "Rect Only" marks on
-M4 were not located in this session. The later iterations were running
-when the session ended; whether they converge is not known. The peak,
-47.8 GB, went past the machine's memory into the swap.
+M4 were not located in this session. The later iterations, read from the
+same log while the run went on::
+
+   [INFO DRT-0199]   Number of violations = 15957.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 12928.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 2377.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 1593.     (iteration 8)
+
+Iterations 4 to 8 gave 1,730, 1,660, 1,617, 1,610 and 1,593, about two
+minutes each. The run was still in iteration 9 when the session ended, so
+the route did not finish and no routed database was written; whether the
+last 1,600 violations clear is not known. The peak, 47.8 GB, went past the
+machine's memory into the swap.

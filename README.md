@@ -28,7 +28,7 @@ floorplan now puts them on the tracks (run R038). R038's detailed route
 then passed that point without DRT-0255, and was stopped by the machine's
 memory at 90% of its first iteration; started again alone, it completed
 iteration 0 with every pin reached and 79,234 violations, mostly on M2, and
-its later iterations had not finished when this was written.
+was down to 1,593 after iteration 8, but did not finish in the session.
 GDS, the hand-off views and the full sign-off run have not been run.
 
 ## Targets
