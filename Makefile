@@ -108,14 +108,19 @@ grt-probe: $(LEVEL_DIR)/cts.odb
 	    $$(cat $(PROBE_DIR)/die_um.txt)
 
 # Detailed route and fill cells
-$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk
+$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk flow/pdn_clear.tcl
 
 # Detailed routing has the machine to itself and runs at a pinned 12 threads,
 # so that a rerun repeats it exactly.
 ROUTE_CORES := 12
 
+# Before detailed routing the M5 straps are cut clear of the macros' pin
+# edges and the M5 ports (flow/pdn_clear.tcl, run R039). The floorplan does
+# the same, so on a database from a later floorplan this finds nothing to
+# cut. It is set here rather than in flow/config.mk, whose content is an
+# input of the clock and global-route stages.
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pdn_clear.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(LEVEL_DIR)/route.sdc
 

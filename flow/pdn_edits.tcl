@@ -144,3 +144,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "pdn: $cleared M2 to M5 stack vias removed under placement blockages"
+
+# ------------------------------------------------------------------------------
+# Pin access clear of the M5 straps
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/pdn_clear.tcl

@@ -434,6 +434,39 @@ foreach name {VDD VSS} {
 judge grid_off_reserved [expr {$trespass == 0}] "$trespass grid shapes on reserved M7 tracks"
 
 # ------------------------------------------------------------------------------
+# Pin access clear of the M5 straps
+# ------------------------------------------------------------------------------
+
+# No M5 supply metal lies within 0.3 um of a macro's signal pin edge over the
+# macro's height, or within 0.1 um of a port on M5 within 1.5 um of the die
+# edge (flow/pdn_clear.tcl; in run R038 a VSS strap over bank 14's pin edge
+# left 1,312 detailed-route violations there). Skipped where no grid exists
+# yet, which is written out.
+namespace eval ::pdn_clear { variable procedures_only 1 }
+source [file dirname [info script]]/../flow/pdn_clear.tcl
+set strap_count 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach wire [$net getSWires] {
+        incr strap_count [llength [$wire getWires]]
+    }
+}
+if {$strap_count == 0} {
+    judge pins_clear_of_straps 0 "no supply grid in the database, so pin access cannot be judged"
+} else {
+    set clear_zones [::pdn_clear::zones $block]
+    set blocking [::pdn_clear::conflicts $block $clear_zones]
+    set where {}
+    foreach pair [lrange $blocking 0 3] {
+        lassign $pair box zone
+        lappend where [format "(%.3f %.3f)" [um [$box xMin]] [um [lindex $zone 1]]]
+    }
+    judge pins_clear_of_straps [expr {[llength $clear_zones] > 0 && [llength $blocking] == 0}] \
+        "[llength $blocking] M5 supply shapes in [llength $clear_zones] pin-access zones $where"
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

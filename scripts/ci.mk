@@ -60,16 +60,16 @@ ci-floorplan:
 	$(SELF_MAKE) check-floorplan CHECK_DB=$(CI_DB)
 
 # One bank pushed onto its neighbour, one state macro below the core, one
-# state macro raised off the M4 tracks and one bank unplaced. Each of the
-# four items must miss.
+# state macro raised off the M4 tracks, one bank unplaced and a VSS strap
+# over a bank's pin edge. Each of the five items must miss.
 check-floorplan-legal-selftest: $(SYNTH_DB)
 	@mkdir -p $(CHECKS_DIR)
 	GOOD_DB=$(SELFTEST_DB) BAD_DB=$(CHECKS_DIR)/bad_macro.odb \
 	    $(OPENROAD) tests/cases/make_bad_macro.tcl > $(CHECKS_DIR)/bad_macro.log 2>&1
 	@CHECK_DB=$(CHECKS_DIR)/bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/bad_macro.result 2>&1; \
-	grep '^MISS macro_' $(CHECKS_DIR)/bad_macro.result; \
+	grep -E '^MISS (macro_|pins_clear)' $(CHECKS_DIR)/bad_macro.result; \
 	passed=""; \
-	for item in macro_inside_core macro_overlap macro_status macro_pins_on_tracks; do \
+	for item in macro_inside_core macro_overlap macro_status macro_pins_on_tracks pins_clear_of_straps; do \
 	    grep -q "^MISS $$item " $(CHECKS_DIR)/bad_macro.result || passed="$$passed $$item"; \
 	done; \
 	if [ -n "$$passed" ]; then \

@@ -1,6 +1,7 @@
 # ==============================================================================
-# make_bad_macro.tcl : macros overlapped, outside the core, unplaced and
-#                      with pins between the routing tracks
+# make_bad_macro.tcl : macros overlapped, outside the core, unplaced,
+#                      with pins between the routing tracks and with a
+#                      strap over a pin edge
 # ==============================================================================
 
 # The manufacturing grid of the kit is one database unit, so no edit can
@@ -54,5 +55,23 @@ puts "make_bad_macro: [$raised getName] raised 0.016 um"
 set loose [lindex $banks end]
 $loose setPlacementStatus UNPLACED
 puts "make_bad_macro: [$loose getName] set UNPLACED"
+
+# A VSS strap on M5 laid over the pin edge of the second bank from the west,
+# as one lay over bank 14's pin edge in run R038
+set covered [lindex $banks 1]
+set edge_x {}
+foreach iterm [$covered getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set edge_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    break
+}
+if {$edge_x eq {}} {
+    error "make_bad_macro: [$covered getName] has no signal pin"
+}
+set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
+set box [$covered getBBox]
+odb::dbSBox_create $vss_wire [[ord::get_db_tech] findLayer M5] \
+    [expr {$edge_x - 60}] [$box yMin] [expr {$edge_x + 60}] [$box yMax] STRIPE
+puts "make_bad_macro: VSS strap laid over the pin edge of [$covered getName]"
 
 write_db $::env(BAD_DB)
