@@ -147,15 +147,32 @@ ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_DIR     := $(LEVEL_DIR)/eco
 
-$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
-                         flow/final_pre.tcl flow/final_post.tcl $(wildcard eco/*)
+# ECO_REPAIR names what the ECO repairs when eco/edits.tcl is absent:
+# "setup hold" (the default), "hold", or "none", which writes the routed
+# database again, filled, with no edit. ECO_REPAIR_ARGS bounds the setup
+# repair (for example -max_passes 5). Both are kept in eco.settings, so a
+# change of either runs the stage again.
+ECO_REPAIR      ?= setup hold
+ECO_REPAIR_ARGS ?=
+export ECO_REPAIR ECO_REPAIR_ARGS
 
+$(LEVEL_DIR)/eco.settings: FORCE
+	@mkdir -p $(@D)
+	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: settings changed"; fi
+
+$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
+                         flow/final_pre.tcl flow/final_post.tcl $(wildcard eco/*) \
+                         $(LEVEL_DIR)/eco.settings
+
+# The ECO's router runs at the route stage's pinned thread count, and the
+# report and GDS steps at 8.
 $(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/$(DESIGN).sdc
 	cp $(ECO_RESULTS)/6_final.odb $@
@@ -191,7 +208,7 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 # The project's own checks of the targets that the sign-off command does not
 # measure are in scripts/checks.mk, included at the end.
 
-signoff: finish eco views
+signoff: eco views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks
 

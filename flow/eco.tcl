@@ -45,18 +45,32 @@ remove_fillers
 global_route -start_incremental
 
 set edits $::env(PROJECT_DIR)/eco/edits.tcl
+set repair {setup hold}
+if {[info exists ::env(ECO_REPAIR)]} {
+    set repair $::env(ECO_REPAIR)
+}
+foreach item $repair {
+    if {$item ni {setup hold none}} {
+        error "eco: ECO_REPAIR holds '$item'; it takes setup, hold or none"
+    }
+}
 if {[file exists $edits]} {
     source $edits
 } else {
-    # ECO_REPAIR_ARGS, from make's command line, bounds the setup repair
-    # (for example -max_passes) on a layout that misses by more than an ECO
-    # can mend.
+    # ECO_REPAIR_ARGS bounds the setup repair (for example -max_passes) on a
+    # layout that misses by more than an ECO can mend. With ECO_REPAIR set
+    # to none the routed database is written again, filled, with no edit.
     set repair_args {}
     if {[info exists ::env(ECO_REPAIR_ARGS)]} {
         set repair_args $::env(ECO_REPAIR_ARGS)
     }
-    repair_timing_helper -setup {*}$repair_args
-    repair_timing_helper -hold
+    if {"setup" in $repair} {
+        repair_timing_helper -setup {*}$repair_args
+    }
+    if {"hold" in $repair} {
+        repair_timing_helper -hold
+    }
+    puts "eco: repaired [expr {"none" in $repair ? "nothing" : $repair}]"
 }
 
 set_placement_padding -global \

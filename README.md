@@ -77,10 +77,10 @@ known miss and does not fail the command.
 | `make test` | elaboration at 12, 16 and 20 banks, then every bench run on the RTL |
 | `make model` | protocol models with rumur |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
-| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch, global and detailed routing, fill and GDS |
-| `make eco` | the scripted ECO stage on the routed database |
+| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch, global and detailed routing, and fill and GDS of the routed database without the ECO |
+| `make eco` | the scripted ECO stage on the routed database, with its fill and GDS; `ECO_REPAIR` is `setup hold` (default), `hold` or `none` (no edit), `ECO_REPAIR_ARGS` bounds the setup repair |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order for the chip top |
-| `make signoff` | every stage from a clean checkout, `signoff run`, then `make checks` |
+| `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, `signoff run`, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, reserved M7 tracks, crossbar path, SLVT share and cell count |
 | `make check-floorplan` | the floorplan and placement targets on a database |
 | `make ci-place` | the flow to global placement with `signoff run --early` and the floorplan check |
