@@ -15,7 +15,9 @@ NUM_BANKS  ?= 16
 RESULTS    ?= $(abspath $(BUILD)/orfs)/results/asap7/nosean_tfe/banks$(NUM_BANKS)
 
 SYNTH_NETLIST ?= $(LEVEL_DIR)/synth.v
-SCAN_DB       ?= $(LEVEL_DIR)/placed.odb
+# The scan shift and the cell count read the signed-off database once it
+# exists, and the placed one before.
+SCAN_DB       ?= $(firstword $(wildcard $(ROUTED_DB)) $(LEVEL_DIR)/placed.odb)
 ROUTED_DB     ?= $(LEVEL_DIR)/eco/nosean_tfe.odb
 XBAR_SPEF     ?=
 CELLS_DB      ?= $(firstword $(wildcard $(ROUTED_DB)) $(LEVEL_DIR)/placed.odb)
