@@ -114,13 +114,21 @@ $(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk flow/pdn_clear.tc
 # so that a rerun repeats it exactly.
 ROUTE_CORES := 12
 
+# The router stops after ten iterations. In run R039 it reached 245
+# violations at iteration 10 and 234 at 16, all at the banks' pin edges and
+# the north ports, while its iterations grew from 1 to 9 minutes; after 16
+# the count rose again (528) and stayed above 300 to iteration 20. The
+# remaining violations are left to the layout checks and the next floorplan.
+ROUTE_END_ITERATION := 10
+
 # Before detailed routing the M5 straps are cut clear of the macros' pin
 # edges and the M5 ports (flow/pdn_clear.tcl, run R039). The floorplan does
 # the same, so on a database from a later floorplan this finds nothing to
 # cut. It is set here rather than in flow/config.mk, whose content is an
 # input of the clock and global-route stages.
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pdn_clear.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pdn_clear.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(LEVEL_DIR)/route.sdc
 
