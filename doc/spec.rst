@@ -951,9 +951,10 @@ from M6 to M8 avoid the reserved M7 tracks. The M9 straps are the block's
 supply pins.
 
 No M5 strap lies within 0.3 um of a macro's signal pin edge over the macro's
-height, nor within 0.1 um of a port on M5 within 1.5 um of the die edge: the
-straps are cut there, with their vias, and each piece stays joined to the
-grid through its other vias. A strap over a pin edge leaves the pins no M5
+height, nor within 0.1 um of a port on M5 within 1.5 um of the die edge, and
+no M6 strap within 1 um of a macro's signal pin edge: the straps are cut
+there, with their vias, and each piece stays joined to the grid through its
+other vias. A strap over a pin edge leaves the pins no M5
 track for their vias and no room for an M4 stub; in run R038 one over bank
 14's pin edge held most of the detailed-route violations.
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn_clear.tcl : M5 supply straps kept clear of pin access
+# pdn_clear.tcl : M5 and M6 supply straps kept clear of pin access
 # ==============================================================================
 
 # Sourced after the grid is built (flow/pdn_edits.tcl) and again before
@@ -17,14 +17,25 @@
 #
 # Each M5 supply shape that comes within the clearance of a macro's signal
 # pin edge, over the macro's height, or within the clearance of a port on M5,
-# over the port's depth from the die edge, loses that stretch: the shape is
-# replaced by its parts outside the stretch, and the vias whose centre lies
-# in the removed stretch go with it. Each piece keeps its other vias, so the
+# from 1.5 um inside the die to beyond its edge, loses that stretch: the
+# shape is replaced by its parts outside the stretch, and the vias whose
+# centre lies in the removed stretch go with it, as do the pads of other
+# layers that lie wholly inside it. Each piece keeps its other vias, so the
 # macro rails and the row rails stay joined through the straps next to it.
+#
+# The M6 straps that cross a macro's pin edge lose the stretch within 1 um
+# of it in the same way. In run R039, with the M5 straps cut, the 192
+# violations left at the banks' pin edges after 15 iterations stood in four
+# bands, at y 92.5, 114.1, 135.7 and 157.3 um: the M6 strap pairs kept over
+# the bank row every 21.6 um, under which the pins had no M6 to turn onto.
+# The port pieces beyond the die edge (23 nm of M5 above the top rail) left
+# the 43 end-of-line marks at the north ports.
 
 namespace eval ::pdn_clear {
-    # Room on either side of a macro's pin edge: six M5 tracks.
+    # Room on either side of a macro's pin edge: six M5 tracks, and 1 um of
+    # M6 on either side.
     variable macro_clearance 0.300
+    variable m6_clearance    1.000
     # Room on either side of a port on M5, and how far from the die edge the
     # strap ends.
     variable port_clearance 0.100
@@ -41,14 +52,16 @@ proc ::pdn_clear::via_layers {box} {
     return {}
 }
 
-# Zones, each {x0 y0 x1 y1} in database units, in which no M5 supply metal
-# may lie.
+# Zones, each {layer x0 y0 x1 y1} in database units, in which no supply
+# metal of that layer may lie.
 proc ::pdn_clear::zones {block} {
     variable macro_clearance
+    variable m6_clearance
     variable port_clearance
     variable port_reach
     set zones {}
     set margin [ord::microns_to_dbu $macro_clearance]
+    set m6_margin [ord::microns_to_dbu $m6_clearance]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set edge {}
@@ -66,8 +79,10 @@ proc ::pdn_clear::zones {block} {
         if {$edge eq {}} continue
         lassign $edge x0 y0 x1 y1
         set inst_box [$inst getBBox]
-        lappend zones [list [expr {$x0 - $margin}] [expr {[$inst_box yMin] - $margin}] \
-                            [expr {$x1 + $margin}] [expr {[$inst_box yMax] + $margin}]]
+        lappend zones [list M5 [expr {$x0 - $margin}] [expr {[$inst_box yMin] - $margin}] \
+                               [expr {$x1 + $margin}] [expr {[$inst_box yMax] + $margin}]]
+        lappend zones [list M6 [expr {$x0 - $m6_margin}] [expr {[$inst_box yMin] - $margin}] \
+                               [expr {$x1 + $m6_margin}] [expr {[$inst_box yMax] + $margin}]]
     }
     set die    [$block getDieArea]
     set margin [ord::microns_to_dbu $port_clearance]
@@ -78,11 +93,11 @@ proc ::pdn_clear::zones {block} {
             foreach box [$pin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "M5"} continue
                 if {[$box yMax] == [$die yMax]} {
-                    lappend zones [list [expr {[$box xMin] - $margin}] [expr {[$die yMax] - $reach}] \
-                                        [expr {[$box xMax] + $margin}] [$die yMax]]
+                    lappend zones [list M5 [expr {[$box xMin] - $margin}] [expr {[$die yMax] - $reach}] \
+                                           [expr {[$box xMax] + $margin}] [expr {[$die yMax] + $reach}]]
                 } elseif {[$box yMin] == [$die yMin]} {
-                    lappend zones [list [expr {[$box xMin] - $margin}] [$die yMin] \
-                                        [expr {[$box xMax] + $margin}] [expr {[$die yMin] + $reach}]]
+                    lappend zones [list M5 [expr {[$box xMin] - $margin}] [expr {[$die yMin] - $reach}] \
+                                           [expr {[$box xMax] + $margin}] [expr {[$die yMin] + $reach}]]
                 }
             }
         }
@@ -90,17 +105,19 @@ proc ::pdn_clear::zones {block} {
     return $zones
 }
 
-# The M5 supply shapes that lie within a zone, as {box zone} pairs. Shared
-# with the floorplan check, which must find none.
+# The supply shapes that lie within a zone of their layer, as {box zone}
+# pairs. Shared with the floorplan check, which must find none.
 proc ::pdn_clear::conflicts {block zones} {
-    set m5 [[ord::get_db_tech] findLayer M5]
     set found {}
     foreach net_name {VDD VSS} {
         foreach wire [[$block findNet $net_name] getSWires] {
             foreach box [$wire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M5 M6}} continue
                 foreach zone $zones {
-                    lassign $zone zx0 zy0 zx1 zy1
+                    lassign $zone zone_layer zx0 zy0 zx1 zy1
+                    if {$zone_layer ne $layer} continue
                     if {[$box xMin] < $zx1 && [$box xMax] > $zx0 && [$box yMin] < $zy1 && [$box yMax] > $zy0} {
                         lappend found [list $box $zone]
                     }
@@ -112,13 +129,13 @@ proc ::pdn_clear::conflicts {block zones} {
 }
 
 proc ::pdn_clear::run {block} {
-    set m5    [[ord::get_db_tech] findLayer M5]
     set zones [::pdn_clear::zones $block]
     if {[llength $zones] == 0} {
         error "pdn clear: no macro pin edge and no port on M5 found"
     }
     set cut   0
     set vias  0
+    set pads  0
     # A strap can meet several zones; each pass cuts one stretch of it and
     # the pieces are judged again.
     for {set pass 0} {$pass < 100} {incr pass} {
@@ -129,38 +146,55 @@ proc ::pdn_clear::run {block} {
             lassign $pair box zone
             if {[dict exists $done $box]} continue
             dict set done $box 1
-            lassign $zone zx0 zy0 zx1 zy1
-            set wire [$box getSWire]
-            set type [$box getWireShapeType]
+            lassign $zone zone_layer zx0 zy0 zx1 zy1
+            set wire  [$box getSWire]
+            set type  [$box getWireShapeType]
+            set layer [$box getTechLayer]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
-            # The straps run north and south: the stretch is the zone's height
-            # over the strap's width.
-            set gone [list $bx0 [expr {max($by0, $zy0)}] $bx1 [expr {min($by1, $zy1)}]]
             odb::dbSBox_destroy $box
-            if {$by0 < $zy0} {
-                odb::dbSBox_create $wire $m5 $bx0 $by0 $bx1 $zy0 $type
-            }
-            if {$by1 > $zy1} {
-                odb::dbSBox_create $wire $m5 $bx0 $zy1 $bx1 $by1 $type
+            if {$zone_layer eq "M5"} {
+                # The M5 straps run north and south: the stretch is the
+                # zone's height over the strap's width.
+                set gone [list $bx0 [expr {max($by0, $zy0)}] $bx1 [expr {min($by1, $zy1)}]]
+                if {$by0 < $zy0} {
+                    odb::dbSBox_create $wire $layer $bx0 $by0 $bx1 $zy0 $type
+                }
+                if {$by1 > $zy1} {
+                    odb::dbSBox_create $wire $layer $bx0 $zy1 $bx1 $by1 $type
+                }
+            } else {
+                # The M6 straps run east and west.
+                set gone [list [expr {max($bx0, $zx0)}] $by0 [expr {min($bx1, $zx1)}] $by1]
+                if {$bx0 < $zx0} {
+                    odb::dbSBox_create $wire $layer $bx0 $by0 $zx0 $by1 $type
+                }
+                if {$bx1 > $zx1} {
+                    odb::dbSBox_create $wire $layer $zx1 $by0 $bx1 $by1 $type
+                }
             }
             lassign $gone gx0 gy0 gx1 gy1
             foreach other [[$wire getNet] getSWires] {
-                foreach via [$other getWires] {
-                    if {![$via isVia]} continue
-                    set x [expr {([$via xMin] + [$via xMax]) / 2}]
-                    set y [expr {([$via yMin] + [$via yMax]) / 2}]
-                    if {$x < $gx0 || $x > $gx1 || $y < $gy0 || $y > $gy1} continue
-                    odb::dbSBox_destroy $via
-                    incr vias
+                foreach shape [$other getWires] {
+                    if {[$shape isVia]} {
+                        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                        if {$x < $gx0 || $x > $gx1 || $y < $gy0 || $y > $gy1} continue
+                        odb::dbSBox_destroy $shape
+                        incr vias
+                    } elseif {[$shape xMin] >= $gx0 && [$shape xMax] <= $gx1 && [$shape yMin] >= $gy0 && [$shape yMax] <= $gy1} {
+                        # A via stack's pad left inside the stretch
+                        odb::dbSBox_destroy $shape
+                        incr pads
+                    }
                 }
             }
             incr cut
         }
     }
     set left [llength [::pdn_clear::conflicts $block $zones]]
-    puts "pdn clear: [llength $zones] zones, $cut M5 strap stretches and $vias vias removed"
+    puts "pdn clear: [llength $zones] zones, $cut M5 and M6 strap stretches, $vias vias and $pads pads removed"
     if {$left} {
-        error "pdn clear: $left M5 supply shapes still lie in a pin zone"
+        error "pdn clear: $left M5 or M6 supply shapes still lie in a pin zone"
     }
     return $cut
 }

@@ -463,7 +463,7 @@ if {$strap_count == 0} {
         lappend where [format "(%.3f %.3f)" [um [$box xMin]] [um [lindex $zone 1]]]
     }
     judge pins_clear_of_straps [expr {[llength $clear_zones] > 0 && [llength $blocking] == 0}] \
-        "[llength $blocking] M5 supply shapes in [llength $clear_zones] pin-access zones $where"
+        "[llength $blocking] M5 and M6 supply shapes in [llength $clear_zones] pin-access zones $where"
 }
 
 # ------------------------------------------------------------------------------
