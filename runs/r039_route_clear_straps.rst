@@ -1,0 +1,160 @@
+=====================================================================
+R039 Detailed route of R038 with the M5 straps clear of pin access
+=====================================================================
+
+.. sectnum::
+   :suffix: .
+
+Run
+===
+
+From run R038's global-route database (the RTL, the placement, the clock
+trees and the global route are R038's): ``make route`` at 12 threads,
+alone on the machine. The route stage sources ``flow/pdn_clear.tcl``
+before detailed routing (``PRE_DETAIL_ROUTE_TCL``, set in the Makefile's
+route recipe). The floorplan sources the same file after the grid is
+built, so a flow from the floorplan gets the cut grid from the start; this
+run gets it at the route stage only, which is the one difference from a
+rebuild by ``make`` from committed files (placement and global route saw
+the uncut straps).
+
+Two attempts: the first (commit 4c8fa55) with the M5 straps cut and the
+router's 64 iterations, stopped by hand in iteration 21; the second
+(commit 74a2a23) with the M6 straps cut too and the router stopped after
+ten iterations.
+
+Diagnosis of R038's remaining violations
+=========================================
+
+The router writes a violation report every five iterations. R038's
+second attempt left the one of iteration 5 (1,660 violations) before the
+session ended. Read by position and by source:
+
+==========================================  ===========
+Where                                       Violations
+==========================================  ===========
+bank 14's pin edge, x 356.6 to 356.8 um     1,312
+north and south ports (y > 200, y < 1 um)   101
+other banks' pin edges, about 8 to 27 each  the rest
+==========================================  ===========
+
+At bank 14 they are M4 Rect Only (592), M5 shorts to VSS (267), M4 shorts
+to the macro (148), V4 cut shorts (148) and M4 spacing (149)::
+
+   violation type: Short
+        srcs: net:net26219 net:VSS
+        bbox = (356.6880, 129.5810) - (356.7120, 129.6650) on Layer M5
+
+The grid was read from R038's floorplan database:
+
+==========================================  =============================
+Item                                        Value
+==========================================  =============================
+bank 14 (R180), pin edge                    east, pins x 356.676 to 356.700 um
+VSS strap on M5 there                       x 356.652 to 356.772 um, over the bank's height
+bank 12 (R180), pin edge                    east, pins x 313.236 to 313.260 um
+VDD strap on M5 there                       starts at x 313.260 um, on the edge
+strap pitch, width                          5.4 um, two straps of 0.12 um 0.072 um apart
+==========================================  =============================
+
+The M5 straps repeat every 5.4 um and the bank pairs every 43.44 um, so
+the straps fall on each bank's pin edge at a different place. On bank 14
+the VSS strap covers the pins: no M5 track is left over them for the V4
+that each pin needs, and the M4 stubs that the router drew instead break
+the Rect Only and spacing rules. On bank 12 a strap begins at the edge.
+At the north and south edges the ports sit on M5, and a strap that ends
+0.247 um inside the die shares the port's column (for example
+``eg0_data[108]`` at x 97.728 to 97.752 um over the VDD strap at 97.632
+to 97.752 um).
+
+Fix
+===
+
+``flow/pdn_clear.tcl`` cuts each M5 supply shape that comes within 0.3 um
+of a macro's signal pin edge, over the macro's height, or within 0.1 um of
+a port on M5, within 1.5 um of the die edge. The shape is replaced by its
+parts outside that stretch and the vias whose centre lies in the stretch
+go with it; each piece keeps its other vias. On R038's grid::
+
+   pdn clear: 820 zones, 105 M5 strap stretches and 918 vias removed
+
+Run again on its own output it cuts nothing. ``scripts/check_floorplan.tcl``
+gained the item ``pins_clear_of_straps``, which misses on R038's placement,
+the bad input that the layout itself gave::
+
+   MISS pins_clear_of_straps   111 M5 supply shapes in 820 pin-access zones {(389.232 203.160)} ...
+
+and on the legal-macro selftest's database, where a VSS strap is laid
+over the second bank's pin edge (``tests/cases/make_bad_macro.tcl``); on
+the floorplan with the cut grid it passes, as does ``supply_connected``
+(0 of 335,370 supply pins unconnected).
+
+First attempt: M5 cut, 64 iterations
+====================================
+
+::
+
+   pdn clear: 820 zones, 105 M5 strap stretches and 918 vias removed
+
+=========  ==========  ===========  =========
+Iteration  Violations  R038 (uncut)  Minutes
+=========  ==========  ===========  =========
+0          77,318      79,234       30.0
+1          14,234      15,957       34.3
+2          11,010      12,928       24.1
+3          946         2,377        13.5
+4          381         1,730        2.7
+5          325         1,660        1.4
+8          256         1,593        1.3
+10         245                      1.8
+16         234                      9.4
+17         528                      1.4
+20         327                      9.5
+=========  ==========  ===========  =========
+
+Iteration 0 still has 984 M4 Rect Only marks (1,844 in R038) and iteration
+1 has 44. From iteration 10 to 16 the count stood at 245 to 234 while each
+iteration took longer (1.8 to 9.4 minutes); iteration 17 began the router's
+next rip-up scheme at 528, and iterations 18 to 20 took 5 to 9.5 minutes
+each for 386 to 327. With 43 iterations left at that pace the route would
+not have ended in the session, so it was stopped in iteration 21 and
+started again with a bound of ten iterations (``ROUTE_END_ITERATION`` in
+the Makefile), at which this attempt stood at 245.
+
+Diagnosis of the remaining 235
+------------------------------
+
+The report of iteration 15 (235 violations), read by position:
+
+==========================================  ===========
+Where                                       Violations
+==========================================  ===========
+within 0.5 um of a bank's pin edge          192
+north ports, at the die edge                43
+elsewhere                                   0
+==========================================  ===========
+
+The 192 at the banks stand in four bands of y, about 92.0 to 93.2,
+113.7 to 114.7, 135.1 to 136.3 and 156.8 to 157.8 um, on every bank. These
+are the M6 strap pairs that ``flow/pdn_edits.tcl`` keeps over the bank row,
+one in four, 21.6 um apart (VSS at y 92.169 to 92.457 um and VDD at 92.553
+to 92.841 um, crossing the whole row). Under them the pins have no M6 to
+turn onto, and the M5 stubs of neighbouring pins on the edge track short
+each other (M4 shorts to the macro 57, M5 shorts 44, M5 end-of-line 55, M6
+spacing 25). The 43 at the north ports are end-of-line marks between a
+port and a 23 nm piece of the VSS strap left beyond the die edge (y 204.660
+to 204.683 um), since the port zones ended at the edge.
+
+Second attempt: M5 and M6 cut, ten iterations
+=============================================
+
+``flow/pdn_clear.tcl`` now also cuts each M6 strap within 1 um of a macro's
+signal pin edge, removes the via-stack pads left wholly inside a removed
+stretch, and carries the port zones 1.5 um past the die edge::
+
+   pdn clear: 840 zones, 281 M5 and M6 strap stretches, 1066 vias and 298 pads removed
+
+``check_power_grid`` reports unconnected supply pins of the state macros
+both on R038's uncut floorplan and on the cut one (the message limit of
+1,000 is reached in both, so the counts were not compared); the sign-off
+grid check judges the routed layout.
