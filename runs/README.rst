@@ -367,6 +367,15 @@ run has a record of its own in this folder.
      - 0
      - 1,593 (after iteration 8; 79,234 after iteration 0)
      - 21,358 (cells, placed)
+   * - R039
+     - 4c8fa55, 74a2a23
+     - R038's global route; detailed route with the M5 straps cut clear of the macros' pin edges and the M5 ports (234 violations at iteration 16, stopped in iteration 21), then with the M6 straps cut too and a bound of ten iterations: clean after iteration 7, no antenna violation
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

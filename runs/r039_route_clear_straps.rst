@@ -158,3 +158,44 @@ stretch, and carries the port zones 1.5 um past the die edge::
 both on R038's uncut floorplan and on the cut one (the message limit of
 1,000 is reached in both, so the counts were not compared); the sign-off
 grid check judges the routed layout.
+
+=========  ==========  ==================  =========
+Iteration  Violations  First attempt       Minutes
+=========  ==========  ==================  =========
+0          76,722      77,318              31.6
+1          13,704      14,234              32.6
+2          10,806      11,010              26.3
+3          539         946                 14.0
+4          55          381                 3.1
+5 (guides tiles)    17                     0.9
+6 (guides tiles)    17                     0.4
+7 (stubborn tiles)  0                      4.4
+=========  ==========  ==================  =========
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:52:46, elapsed time = 01:53:30, memory = 39065.58 (MB), peak = 47772.81 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Elapsed time: 2:01:15[h:]min:sec. CPU time: user 72779.05 sys 2474.28 (1034%). Peak memory: 48919356KB.
+
+The router ended at iteration 7 with no violation, inside the bound of ten,
+and the router's antenna check found none. Total wire length 1,668,648 um
+(M2 321,961, M3 499,660, M4 397,201, M5 136,786, M6 299,435, M7 13,603),
+2,075,598 vias. This is the block's first completed detailed route.
+
+.. image:: r039_routed.png
+   :alt: Routed layout of run R039 with fill cells: the core is covered by
+         cell outlines, the sixteen banks in one row and the four state
+         macros in the south strip in grey
+
+The picture is drawn by ``scripts/layout_picture.py`` from a DEF of the
+routed database; it shows cell and macro outlines, not wires.
+
+Not run in this record
+======================
+
+The fill, GDS and sign-off of this route are run by the ECO stage (with
+``ECO_REPAIR=none``, no edit) and the full ``signoff run``; their figures
+go in the record that follows them.
