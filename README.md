@@ -20,16 +20,15 @@ The picture is the placement of run R038 (commit b2866c7), made by
 
 **The block is not signed off.** The RTL is not frozen. The layout has
 been built through placement, the clock stage and global routes without
-overflow (runs R029 to R038). No detailed route has completed. Runs R032
-to R037 stopped in their first iteration with no path from the inner state
-macros' pins (DRT-0255); the cause was that the state macros' 24 nm pins lay
-between the 48 nm M4 tracks (DRT-0418 on all 840 of them), and the
-floorplan now puts them on the tracks (run R038). R038's detailed route
-then passed that point without DRT-0255, and was stopped by the machine's
-memory at 90% of its first iteration; started again alone, it completed
-iteration 0 with every pin reached and 79,234 violations, mostly on M2, and
-was down to 1,593 after iteration 8, but did not finish in the session.
-GDS, the hand-off views and the full sign-off run have not been run.
+overflow (runs R029 to R038), and run R039 completed the block's first
+detailed route, clean by the router after seven iterations with no antenna
+violation. Runs R032 to R037 had stopped in their first iteration because
+the state macros' pins lay between the M4 tracks (fixed in R038), and R038's
+route was left with 1,593 violations, 1,312 of them at one bank's pin edge
+under an M5 supply strap. The M5 and M6 straps are now cut clear of the
+macros' pin edges and of the M5 ports (`flow/pdn_clear.tcl`, checked by
+`make check-floorplan`). The fill, GDS, full sign-off run and hand-off
+views of that route follow in the ECO stage's record.
 
 ## Targets
 
@@ -55,7 +54,7 @@ come from `make test` on the stated commit.
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
 | Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033), 30.56% (R036), 30.64% (R038) | runs R031 (136c5c3), R033 (8444356), R036 (fa37bdb), R038 (b2866c7) | met |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
-| DRC, LVS, hand-off views | clean, delivered | not built | none | open |
+| DRC, LVS, hand-off views | clean, delivered | detailed route clean by the router (0 violations after iteration 7, 0 antenna violations); DRC and LVS by sign-off not yet run; views not built | run R039 (74a2a23) | open |
 
 The open items with their figures are listed in `signoff/pending`.
 
@@ -166,15 +165,12 @@ setup with ideal clocks, and the global route has no overflow.
 
 Open, in order:
 
-- Detailed routing: the inner state macros' pins found no path in runs
-  R032 to R037 because the macros stood 16 nm off the M4 track grid, so no
-  track crossed any of their pins (the router's DRT-0418 on all 840 state
-  macro pins, read only in this session). The floorplan raises them onto
-  the tracks and `make check-floorplan` holds every macro pin to its
-  layer's tracks (run R038). R038's route passed the old stop, reached 90%
-  of iteration 0 with 46,998 violations at 44.8 GB, and was killed by the
-  kernel (the machine has 47 GB and a timing session ran beside it). No
-  detailed route has completed yet.
+- Detailed routing completed clean in run R039 (0 violations after
+  iteration 7) once the M5 and M6 supply straps were cut clear of the
+  macros' pin edges and the M5 ports. R039 took the cut at the route stage
+  on R038's global route; a flow from the floorplan takes it after the grid
+  is built. The route uses up to 48.9 GB at 12 threads on a 47 GB machine
+  with 16 GB of swap, so nothing runs beside it.
 - Clock trees: at global route the region trees' group means spread over
   570 to 650 ps (553 to 576 ps at the clock stage), and the worst path
   loses 94 ps to skew inside one lane (R038). The middle tree's leaf
