@@ -199,3 +199,54 @@ Not run in this record
 The fill, GDS and sign-off of this route are run by the ECO stage (with
 ``ECO_REPAIR=none``, no edit) and the full ``signoff run``; their figures
 go in the record that follows them.
+
+Extracted timing of the route
+=============================
+
+The ECO stage, run without edits (``make eco ECO_REPAIR=none``), extracted
+the routed database with the kit's rules (1,819,957 wires) and read the
+flow's constraints at both corners in one session::
+
+   worst slack max -192.8
+   worst slack min -148.0
+   tns max -54057.1
+   failing endpoints max 697 min 2511
+
+(global route of R038: -202.9, -94.9 and -62,331 ps). A second session on
+the same parasitics with ``constraints/func.sdc`` gave the same worst
+slacks; its paths:
+
+- Setup, -192.8 ps at SS: from ``g_lane[0].u_lane/req_mask[10]`` through
+  the arbiter to ``g_lane[1].u_lane/cur_seq_step[1]``. The launch clock,
+  on the middle region's tree, arrives at 617.4 ps and the capture clock,
+  on the north tree, at 520.8 ps, so 96.6 ps of the miss is skew between
+  two region trees; the data path takes 1,042 ps, with two placement
+  buffers (52 ps each) and an inverter of 126 ps before the arbiter.
+- Hold, -148.0 ps at SS: bank 14's read data, from the macro (clock at
+  333.1 ps through the macro branch, 196.2 ps clock to output) to
+  ``g_bank[14].u_bank/rd_data[63]``, whose clock arrives through the bank's
+  read clock gate at 666.8 ps. The branch is meant to run 60 to 130 ps
+  ahead of the registers; here it runs 334 ps ahead, since the register
+  trees came out about 100 ps later with routed parasitics than with the
+  clock stage's estimates (570.2 ps mean at SS there), and the branch did
+  not. The gate's group also carries six delay buffers from the clock
+  stage's balance, the first of them 161.7 ps on its long input wire.
+
+Both misses are set by the clock trees, not by the logic: the clock stage
+balances its groups and places the macro branch with an estimate of the
+clock wires (M5 resistance) that the routed trees do not follow. This is
+the next work: balance the groups and the branch on global-route
+parasitics, or on an estimate calibrated against this extraction, before
+the ECO repairs what remains.
+
+The stock final report of the ECO stage stopped on its own drop analysis::
+
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Its connectivity check lists the M1 and M2 rails and the state macros'
+supply pins as unconnected from the M9 pins. The same check on R038's
+floorplan, before any strap was cut, reports the same kinds and counts up
+to its limit of 20,000 entries (10,000 instances, 5,720 M3, 2,171 M1 and
+2,109 M2 shapes), so it is not caused by the cut; it has not been
+explained. The ECO stage's report now leaves out the stock drop analysis,
+and the sign-off run judges the grid.
