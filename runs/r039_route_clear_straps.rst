@@ -244,9 +244,10 @@ The stock final report of the ECO stage stopped on its own drop analysis::
    [ERROR PSM-0069] Check connectivity failed on VDD.
 
 Its connectivity check lists the M1 and M2 rails and the state macros'
-supply pins as unconnected from the M9 pins. The same check on R038's
-floorplan, before any strap was cut, reports the same kinds and counts up
-to its limit of 20,000 entries (10,000 instances, 5,720 M3, 2,171 M1 and
-2,109 M2 shapes), so it is not caused by the cut; it has not been
-explained. The ECO stage's report now leaves out the stock drop analysis,
+supply pins as unconnected from the M9 pins. Run to its limit of 20,000
+entries, the check gives on the filled routed database 10,000 instances and
+5,782 M3, 2,109 M1 and 2,109 M2 shapes; on R038's floorplan before any
+strap was cut, and on the same floorplan after the cut, it gives the same
+kinds with identical counts in the two (10,000, 5,720, 2,171 and 2,109).
+So it is not caused by the cut; it has not been explained. The ECO stage's report now leaves out the stock drop analysis,
 and the sign-off run judges the grid.
