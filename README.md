@@ -43,9 +43,9 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034), -20.0 ps (R038); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031), -184.1 and -91.9 ps (R036), -202.9 and -94.9 ps (R038); no extracted timing of a routed layout | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356), R036 (fa37bdb), R038 (b2866c7) | open |
+| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034), -20.0 ps (R038); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031), -184.1 and -91.9 ps (R036), -202.9 and -94.9 ps (R038); routed and extracted, with the flow's constraints: -192.8 ps setup (96.6 ps of it skew between two region trees), -148.0 ps hold at SS (a bank's macro branch 334 ps ahead of its read registers), TNS -54,057 ps, 697 setup and 2,511 hold endpoints failing (R039), before any ECO | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356), R036 (fa37bdb), R038 (b2866c7), R039 (74a2a23) | open |
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 92.2 to 104.4 ps at SS, 74.5 to 83.8 ps at FF, placement estimates after repair | run R038 (b2866c7) | met at the clock stage, not yet on a routed layout |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 92.2 to 104.4 ps at SS, 74.5 to 83.8 ps at FF, placement estimates after repair (R038); on the routed layout bank 14's macro clock runs 334 ps ahead of its read registers at SS (R039) | runs R038 (b2866c7), R039 (74a2a23) | met at the clock stage, missed on the routed layout |
 | Port registers | within 30 ps of the mean register arrival | 19.5 ps at SS and 20.3 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R038 (b2866c7) | met at the clock stage, not yet on a routed layout |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
 | Static IR drop | at most 3% per rail | not built | none | open |
