@@ -251,3 +251,31 @@ strap was cut, and on the same floorplan after the cut, it gives the same
 kinds with identical counts in the two (10,000, 5,720, 2,171 and 2,109).
 So it is not caused by the cut; it has not been explained. The ECO stage's report now leaves out the stock drop analysis,
 and the sign-off run judges the grid.
+
+Sign-off run, partial at the time of this record
+================================================
+
+``signoff run signoff/nosean_tfe.toml`` (all checks, 8 cores) on the ECO
+stage's database without edits was still running when this was written.
+Its first results::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  bench        13 of 13 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  placement    4 of 4 items passed, 197 s
+   FAIL  grid         5 of 7 items passed, 225 s
+           fail connected/VDD: 2000 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_758/VDD, ... and 1995 more
+           fail connected/VSS: 457 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_758/VSS, FILLER_0_2/VSS, ... and 452 more
+   FAIL  gatesim      0 of 10 items passed, 315 s
+           fail synth/test=workload: fails from seed1, seed2, ones: BENCH FAIL, after: ERROR 7.000 ns cycle 7 [workload]: register ring beat 0d9664c8821c8842 with no request outstanding
+
+The grid check confirms the connectivity failure of the stock report: the
+west end caps of the rows and cells near the west edge and along the south
+rail are cut off from the supply pins. The gate simulation fails in every
+run at the first ``rr_clk`` edge, before the ring's reset: the bench judges
+``rr_out_valid`` from time 0, and the sign-off's gate simulation starts the
+flops random or all ones, so the ring node's output register is high until
+the reset reaches it. That is a weakness of the bench's ring monitor, not a
+finding about the netlist; the rest of each run was not judged.
