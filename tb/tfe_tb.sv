@@ -328,11 +328,18 @@ module tfe_tb;
   logic [63:0] rr_answer;
   realtime     rr_answer_time;
 
+  // Before the ring's first reset its flops hold whatever they powered up
+  // with (random or all ones in the sign-off's gate simulation), so beats
+  // are judged only once rr_rst_n has been seen low at an rr_clk edge.
+  bit          rr_reset_done;
+
   always @(posedge rr_clk) begin
     rr_low = rr_rst_n ? 0 : rr_low + 1;
+    if (!rr_rst_n)
+      rr_reset_done = 1;
     if (rr_low > 3 && rr_out_valid)
       fail("rr_out_valid high while rr_rst_n is held low");
-    if (rr_out_valid) begin
+    if (rr_out_valid && rr_reset_done) begin
       if (rr_waiting && !rr_got) begin
         rr_got         = 1;
         rr_answer      = rr_out_data;
