@@ -81,17 +81,27 @@ foreach track_x [$m7_grid getGridX] {
 }
 set stack_step 28
 
+# Every special wire of the net is searched: the grid keeps the straps of a
+# net in more than one. Reading only the first, as until run R039, found
+# the VSS straps but none of VDD's, so the VDD grid below M8 had no path to
+# its M9 pins; the sign-off grid check on R039's routed layout found it.
 set stacks 0
 foreach net_name {VDD VSS} {
     set net  [$block findNet $net_name]
-    set wire [lindex [$net getSWires] 0]
     set lower {}
     set upper {}
-    foreach box [$wire getWires] {
-        if {[$box isVia]} continue
-        if {[$box getTechLayer] eq $m6} { lappend lower $box }
-        if {[$box getTechLayer] eq $m8} { lappend upper $box }
+    foreach strap_wire [$net getSWires] {
+        foreach box [$strap_wire getWires] {
+            if {[$box isVia]} continue
+            if {[$box getTechLayer] eq $m6} { lappend lower $box }
+            if {[$box getTechLayer] eq $m8} { lappend upper $box }
+        }
     }
+    if {![llength $lower] || ![llength $upper]} {
+        error "pdn: $net_name has [llength $lower] M6 and [llength $upper] M8 straps"
+    }
+    set wire [[lindex $lower 0] getSWire]
+    set net_stacks 0
     foreach strap $upper {
         foreach rail $lower {
             set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
@@ -104,13 +114,14 @@ foreach net_name {VDD VSS} {
                 odb::dbSBox_create $wire $via67 $x $y STRIPE
                 odb::dbSBox_create $wire $via78 $x $y STRIPE
                 incr stacks
+                incr net_stacks
             }
         }
     }
-}
-puts "pdn: $stacks M6 to M8 via stacks on free M7 tracks"
-if {$stacks == 0} {
-    error "pdn: no M6 to M8 via stacks; the upper grid is not connected"
+    puts "pdn: $net_stacks M6 to M8 via stacks of $net_name on free M7 tracks"
+    if {$net_stacks == 0} {
+        error "pdn: no M6 to M8 via stack on $net_name; its upper grid is not connected"
+    }
 }
 
 # ------------------------------------------------------------------------------
