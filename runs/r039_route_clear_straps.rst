@@ -279,3 +279,25 @@ run at the first ``rr_clk`` edge, before the ring's reset: the bench judges
 flops random or all ones, so the ring node's output register is high until
 the reset reaches it. That is a weakness of the bench's ring monitor, not a
 finding about the netlist; the rest of each run was not judged.
+
+Cause of the cut-off supplies
+-----------------------------
+
+Counting the special wires of the routed database: VSS has 1,092 M6 to M8
+via stacks (VIA67 and VIA78), VDD none. ``flow/pdn_edits.tcl`` looked for
+the M6 and M8 straps only in each net's first special wire, which for VDD
+held neither; and the M8 VDD straps (y 9.857 to 11.457 um and every
+10.8 um) lay over VSS M6 straps (11.169 to 11.457 um) and ended below the
+VDD ones (11.553 to 11.841 um), so even a full search found none. VDD below
+M8 therefore had no path to its M9 pins. The M8 straps now sit at an offset
+of 6.105 um, over a whole M6 pair, and every special wire is searched, with
+an error when a net gets no stack. Run on R038's tapcell database with the
+grid built again::
+
+   pdn: 836 M6 to M8 via stacks of VDD on free M7 tracks
+   pdn: 1140 M6 to M8 via stacks of VSS on free M7 tracks
+
+``check_power_grid`` then lists 374 VDD and 394 VSS entries instead of
+reaching its limit of 20,000: the state macros' own M1 supply shapes, 22 M6
+pieces per net left between cuts, and M1 shapes at the west edge. These are
+open. No layout with this grid has been built.
