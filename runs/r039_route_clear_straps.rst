@@ -301,3 +301,36 @@ grid built again::
 reaching its limit of 20,000: the state macros' own M1 supply shapes, 22 M6
 pieces per net left between cuts, and M1 shapes at the west edge. These are
 open. No layout with this grid has been built.
+
+Sign-off run, later results
+---------------------------
+
+Read from the same run's log while it went on (the run had not ended when
+this was written)::
+
+   PASS  lvs          7 of 7 items passed, 1163 s
+   PASS  macros       11 of 11 items passed, 1189 s
+   FAIL  electrical   6 of 13 items passed, 1474 s
+           fail slew/func/SS: 148 pins over; worst g_bank[3].u_bank/_219_/A 0.5927 ns (at most 0.32), ...
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[15]
+   FAIL  parasitics   0 of 3 items passed, 1481 s
+           fail SS: 406 of 166815 loaded nets have no or partial parasitics (unrouted or open?): clock_region_delay_1_66_1, ...
+   FAIL  slack        29 of 45 items passed, 1486 s
+           fail setup/func/SS: -0.19282 ns ... 683 of 54037 endpoints miss, by 53.97 ns in all
+           fail hold/func/SS: -0.14802 ns, g_bank[14].u_bank/u_array/rd_out[63] to g_bank[14].u_bank/rd_data[63]$_DFF_P_/D; 2151 of 54034 endpoints miss
+           fail hold/func/FF: -0.11812 ns, u_ingress/beat_data[16]$_DFF_P_/QN to u_ingress/wr_data_right[16]$_DFF_P_/D; 1234 of 54034 endpoints miss
+           fail setup/shift/SS: -3.8824 ns (at least 0), scan_in[16] to u_rr_node/rr_out_data[23]$_SDFFE_PP0P_/SI
+           fail removal/shift/SS: -0.050809 ns (at least 0), rst_n to u_core_reset/release_meta$_DFF_PN0_/RESETN
+   PASS  corners      11 of 11 items passed, 1486 s
+   FAIL  drc          3 of 4 items passed, 1686 s
+           fail rule/M6.W.5: 4 of 'Min. horizontal width of M6 : 44nm' at (409.29, 108.51) in nosean_tfe, ...
+           note: the deck ran on 173 of the die's 861 windows; --seed draws others
+
+LVS passes on the first routed layout. The sign-off slack agrees with the
+flow's extracted figures (setup -192.8 ps, hold -148.0 ps at SS). The DRC
+sample has four M6 width marks at the east die edge, not yet located. The
+406 nets without parasitics are the clock stage's delay-buffer chains,
+whose buffers are all placed at one point (``::clock_regions::delay_ahead``)
+so that the nets between them may have no wire; not yet confirmed. The
+ring chain's scan input (-3.88 ns in shift mode) is the 330 um link of
+R038's record.

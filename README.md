@@ -54,7 +54,7 @@ come from `make test` on the stated commit.
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
 | Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033), 30.56% (R036), 30.64% (R038) | runs R031 (136c5c3), R033 (8444356), R036 (fa37bdb), R038 (b2866c7) | met |
 | Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
-| DRC, LVS, hand-off views | clean, delivered | detailed route clean by the router (0 violations after iteration 7, 0 antenna violations); DRC and LVS by sign-off not yet run; views not built | run R039 (74a2a23) | open |
+| DRC, LVS, hand-off views | clean, delivered | detailed route clean by the router (0 violations after iteration 7, 0 antenna violations); sign-off LVS passes; sign-off DRC sample (173 of 861 windows) finds 4 M6 width marks at the east edge; the grid check finds the VDD grid cut off from its pins (cause found and fixed in the floorplan, not yet rebuilt); views not built | run R039 (74a2a23), sign-off run of 2026-12-24 | open |
 
 The open items with their figures are listed in `signoff/pending`.
 
