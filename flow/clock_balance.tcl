@@ -52,7 +52,7 @@ proc delay_ahead {iterm count master_name prefix} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }

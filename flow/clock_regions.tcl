@@ -75,7 +75,7 @@ proc ::clock_regions::split {} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $clock_net
-        set net [odb::dbNet_create $block clock_root_$name]
+        set net [odb::dbNet_create $block clock_root_${name}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         foreach iterm [dict get $loads $name] {
@@ -87,7 +87,7 @@ proc ::clock_regions::split {} {
     }
 
     # One tree from each root, from each gate and from rr_clk
-    set nets [lmap name [dict keys $roots] {string cat clock_root_$name}]
+    set nets [lmap name [dict keys $roots] {string cat clock_root_${name}_out}]
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set gated [[$inst findITerm GCLK] getNet]
@@ -168,7 +168,7 @@ proc ::clock_regions::delay_ahead {iterm count prefix} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }

@@ -60,7 +60,7 @@ proc clock_buffer {name master_name x y input_net} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return [$inst findITerm Y]

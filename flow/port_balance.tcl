@@ -268,7 +268,7 @@ proc ::port_balance::run {} {
                     $buffer setLocation $x $y
                     $buffer setPlacementStatus PLACED
                     [$buffer findITerm A] connect $net
-                    set net [odb::dbNet_create $block $name]
+                    set net [odb::dbNet_create $block ${name}_out]
                     $net setSigType CLOCK
                     [$buffer findITerm Y] connect $net
                     lappend buffers $name
