@@ -334,3 +334,36 @@ whose buffers are all placed at one point (``::clock_regions::delay_ahead``)
 so that the nets between them may have no wire; not yet confirmed. The
 ring chain's scan input (-3.88 ns in shift mode) is the 330 um link of
 R038's record.
+
+Verdict and the project's checks
+--------------------------------
+
+The run ended::
+
+   SIGNOFF FAIL nosean_tfe (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, grid, power, ir, drc, parasitics, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing, constraints, sdc, exceptions, mutants and goals pass as well. The
+checks rtl, structure, crossings, equiv, power and ir, and the final gate
+simulation, stopped in the sign-off's Yosys on the layout's netlist::
+
+   ERROR: Cannot add cell `\clock_region_delay_0_0_0' because a signal with the same name was already created
+
+The clock scripts named each buffer they add and its output net alike.
+They now name the net apart (``name_out``, commit 1248754); no clock
+stage has run with that yet. The clock check fails on port-register skew
+(82 ps at SS against 50, 43 of 1,124 registers) and on clock-pin slew at TT
+(269 ps against 60, 70 pins). The record check asks for a run with
+``--record``; this run was not one.
+
+``make checks`` on the same database:
+
+============================  ======  =============================================
+Check                         Result  Figure
+============================  ======  =============================================
+scan shift                    FAIL    Verilator refused the netlist: an instance and a variable share the name ``clock_region_delay_0_0_0``
+four-state reset              PASS    0 unknown in 1,843 control samples (synthesized netlist)
+reserved M7 tracks            PASS    0 signal nets and 0 special shapes on 2,132 reserved tracks; 0 of 166,815 signal nets unrouted
+crossbar path                 FAIL    the script stopped: ``dbWire getLength`` returns an unconverted 64-bit value in Tcl, so the route length is not read
+SLVT share                    PASS    16.1% of 165,878 cells
+cell count                    FAIL    165,878 cells, 3.46 times the estimate of 48,000
+============================  ======  =============================================
