@@ -27,8 +27,13 @@ the state macros' pins lay between the M4 tracks (fixed in R038), and R038's
 route was left with 1,593 violations, 1,312 of them at one bank's pin edge
 under an M5 supply strap. The M5 and M6 straps are now cut clear of the
 macros' pin edges and of the M5 ports (`flow/pdn_clear.tcl`, checked by
-`make check-floorplan`). The fill, GDS, full sign-off run and hand-off
-views of that route follow in the ECO stage's record.
+`make check-floorplan`). The first full sign-off run on that layout (ECO
+stage without edits) ended SIGNOFF FAIL: LVS, routing, placement, macros,
+constraints and the RTL checks pass; timing misses by -192.8 ps setup and
+-148.0 ps hold at SS, set by the clock trees; the VDD grid below M8 had no
+path to its pins, and the layout's netlist gave a buffer and its net one
+name, which stopped the netlist checks. Both causes are fixed in the flow
+and not yet rebuilt (record R039).
 
 ## Targets
 
