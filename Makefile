@@ -84,7 +84,9 @@ cts: $(LEVEL_DIR)/cts.odb
 
 # Global route
 $(LEVEL_DIR)/grt.inputs: $(LEVEL_DIR)/cts.odb flow/config.mk \
-                         flow/grt_pre.tcl flow/grt_post.tcl
+                         flow/grt_pre.tcl flow/grt_post.tcl flow/clock_rebalance.tcl \
+                         flow/clock_regions.tcl flow/port_balance.tcl \
+                         constraints/func.sdc constraints/flow.sdc
 
 $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
 	$(ORFS) do-5_1_grt

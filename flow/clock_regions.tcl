@@ -156,16 +156,20 @@ proc ::clock_regions::group_means {groups} {
     return $result
 }
 
-# A chain of delay buffers ahead of a pin
+# A chain of delay buffers ahead of a pin. The buffers stand 2 um apart west
+# of the pin's cell, so that each net of the chain has a wire of its own: run
+# R039's chains, stacked on one spot, left 406 nets that extraction gave no
+# or partial parasitics.
 proc ::clock_regions::delay_ahead {iterm count prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     lassign [[$iterm getInst] getLocation] x y
+    set spacing [ord::microns_to_dbu 2.0]
     set net [$iterm getNet]
     for {set step 0} {$step < $count} {incr step} {
         set name ${prefix}_$step
         set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {max(0, $x - ($count - $step) * $spacing)}] $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block ${name}_out]

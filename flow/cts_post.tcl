@@ -67,8 +67,12 @@ proc clock_buffer {name master_name x y input_net} {
 }
 
 # A delay buffer between a net and the head of a branch; returns the new
-# head.
+# head. Each buffer stands 2 um west of the head, so that the chain's nets
+# have wires of their own (run R039's stacked chains left nets that
+# extraction gave no or partial parasitics).
 proc add_delay {head suffix x y input_net} {
+    lassign [$head getLocation] head_x head_y
+    set x [expr {max(0, $head_x - [ord::microns_to_dbu 2.0])}]
     set delay [clock_buffer macro_clock_delay_$suffix BUFx2_ASAP7_75t_L $x $y $input_net]
     [$head findITerm A] disconnect
     [$head findITerm A] connect [$delay getNet]

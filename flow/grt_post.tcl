@@ -1,5 +1,5 @@
 # ==============================================================================
-# grt_post.tcl : antenna repair and slack at global route
+# grt_post.tcl : clock balance, repair, antennas and slack at global route
 # ==============================================================================
 
 # Global routing stops the stage on any overflow, since GLOBAL_ROUTE_ARGS
@@ -7,21 +7,42 @@
 # database without overflow.
 
 # ------------------------------------------------------------------------------
-# Slew and load
+# Clock balance, slew and load, and timing
 # ------------------------------------------------------------------------------
 
-# Only slew, load and fan-out are repaired here (SKIP_INCREMENTAL_REPAIR
-# leaves out the stock step). With global-route parasitics the tree of run
-# R024, which met setup with placement estimates, read -250 ps, with a
-# bank's read registers clocked 263 ps behind the lane registers that they
-# feed, and setup repair against those figures ran for 40 minutes without
-# passing -126 ps. Run R026 routes the tree as the clock stage left it and
-# judges timing on extracted parasitics, with the last misses left to the
-# ECO stage.
+# The trees were balanced on placement estimates, which read the register
+# trees of run R039 about 100 ps early and unevenly. They are balanced again
+# here on global-route parasitics (flow/clock_rebalance.tcl): on run R038's
+# global route that took the group means from 570-655 ps to 452-477 ps at
+# SS, with the macro offsets at 78 to 117 ps (SS) and 52 to 92 ps (FF), and
+# the worst setup and hold from -202.9 and -94.9 ps to -163.6 and -68.8 ps,
+# before any repair (a scratch run on that database). The port
+# budgets count from the register mean, so the constraints are read again.
 global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/clock_rebalance.tcl
+::clock_rebalance::run
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+
+# Slew, load and fan-out, then setup and hold on global-route parasitics.
+# Setup repair is bounded as in the clock stage (GRT_REPAIR_ARGS, worst 5%
+# of the endpoints): in run R024, against trees 263 ps out of balance, it
+# ran for 40 minutes without passing -126 ps. The ECO stage repairs what is
+# left on extracted parasitics.
 repair_design_helper
+set grt_repair_args {-max_passes 5}
+if {[info exists ::env(GRT_REPAIR_ARGS)]} {
+    set grt_repair_args $::env(GRT_REPAIR_ARGS)
+}
+set ::env(TNS_END_PERCENT) 5
+repair_timing_helper -setup {*}$grt_repair_args
+repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
 # Antennas

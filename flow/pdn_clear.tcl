@@ -40,6 +40,11 @@ namespace eval ::pdn_clear {
     # strap ends.
     variable port_clearance 0.100
     variable port_reach     1.500
+    # A piece left shorter than this beside a stretch goes too: R039's cuts
+    # at the state macros' pin edges, 1 um from the die edge, left M6 pieces
+    # 32 nm long there that broke the minimum width (M6.W.5) and joined
+    # nothing (check_power_grid).
+    variable min_piece      2.000
 }
 
 proc ::pdn_clear::via_layers {box} {
@@ -136,6 +141,7 @@ proc ::pdn_clear::run {block} {
     set cut   0
     set vias  0
     set pads  0
+    set short 0
     # A strap can meet several zones; each pass cuts one stretch of it and
     # the pieces are judged again.
     for {set pass 0} {$pass < 100} {incr pass} {
@@ -152,25 +158,50 @@ proc ::pdn_clear::run {block} {
             set layer [$box getTechLayer]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
             odb::dbSBox_destroy $box
+            set shortest [ord::microns_to_dbu $::pdn_clear::min_piece]
             if {$zone_layer eq "M5"} {
                 # The M5 straps run north and south: the stretch is the
                 # zone's height over the strap's width.
-                set gone [list $bx0 [expr {max($by0, $zy0)}] $bx1 [expr {min($by1, $zy1)}]]
+                set gy0 [expr {max($by0, $zy0)}]
+                set gy1 [expr {min($by1, $zy1)}]
                 if {$by0 < $zy0} {
-                    odb::dbSBox_create $wire $layer $bx0 $by0 $bx1 $zy0 $type
+                    if {$zy0 - $by0 >= $shortest} {
+                        odb::dbSBox_create $wire $layer $bx0 $by0 $bx1 $zy0 $type
+                    } else {
+                        set gy0 $by0
+                        incr short
+                    }
                 }
                 if {$by1 > $zy1} {
-                    odb::dbSBox_create $wire $layer $bx0 $zy1 $bx1 $by1 $type
+                    if {$by1 - $zy1 >= $shortest} {
+                        odb::dbSBox_create $wire $layer $bx0 $zy1 $bx1 $by1 $type
+                    } else {
+                        set gy1 $by1
+                        incr short
+                    }
                 }
+                set gone [list $bx0 $gy0 $bx1 $gy1]
             } else {
                 # The M6 straps run east and west.
-                set gone [list [expr {max($bx0, $zx0)}] $by0 [expr {min($bx1, $zx1)}] $by1]
+                set gx0 [expr {max($bx0, $zx0)}]
+                set gx1 [expr {min($bx1, $zx1)}]
                 if {$bx0 < $zx0} {
-                    odb::dbSBox_create $wire $layer $bx0 $by0 $zx0 $by1 $type
+                    if {$zx0 - $bx0 >= $shortest} {
+                        odb::dbSBox_create $wire $layer $bx0 $by0 $zx0 $by1 $type
+                    } else {
+                        set gx0 $bx0
+                        incr short
+                    }
                 }
                 if {$bx1 > $zx1} {
-                    odb::dbSBox_create $wire $layer $zx1 $by0 $bx1 $by1 $type
+                    if {$bx1 - $zx1 >= $shortest} {
+                        odb::dbSBox_create $wire $layer $zx1 $by0 $bx1 $by1 $type
+                    } else {
+                        set gx1 $bx1
+                        incr short
+                    }
                 }
+                set gone [list $gx0 $by0 $gx1 $by1]
             }
             lassign $gone gx0 gy0 gx1 gy1
             foreach other [[$wire getNet] getSWires] {
@@ -192,7 +223,7 @@ proc ::pdn_clear::run {block} {
         }
     }
     set left [llength [::pdn_clear::conflicts $block $zones]]
-    puts "pdn clear: [llength $zones] zones, $cut M5 and M6 strap stretches, $vias vias and $pads pads removed"
+    puts "pdn clear: [llength $zones] zones, $cut M5 and M6 strap stretches, $short short pieces beside them, $vias vias and $pads pads removed"
     if {$left} {
         error "pdn clear: $left M5 or M6 supply shapes still lie in a pin zone"
     }

@@ -17,6 +17,11 @@ namespace eval ::port_balance {
     variable reach      60.0
     variable wire_delay 0.15
     variable step       18.0
+    # Parasitics that the balance reads: placement estimates in the clock
+    # stage, global routes when flow/clock_rebalance.tcl runs it again
+    variable estimate   -placement
+    # Name of the delay buffers that a run adds, before their number
+    variable prefix     port_clock_delay
 }
 
 # Latency of a pin at each corner, in ps
@@ -107,6 +112,19 @@ proc ::port_balance::domain {inst} {
 
 proc ::port_balance::timer_name {inst} {
     return [string map {\\ {}} [$inst getName]]
+}
+
+# The port delay buffers directly ahead of a leaf's input, nearest first
+proc ::port_balance::delays_ahead {input} {
+    set chain {}
+    set net [$input getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        set inst [driver $net]
+        if {$inst eq "NULL" || ![string match port_clock_delay_* [$inst getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
 }
 
 # Offsets of each leaf's port registers from the mean, by corner: the latest
@@ -200,6 +218,7 @@ proc ::port_balance::run {} {
     # R028 the passes without this went 74.9, 52.4, 63.7 and 71.4 ps.
     set moved 0
     set delayed 0
+    set removed 0
     for {set pass 0} {$pass < 4 && $best > $limit} {incr pass} {
         # Tree nets that can feed a late leaf, with their driver's place and
         # output latency at SS
@@ -228,7 +247,22 @@ proc ::port_balance::run {} {
                 error "port_balance: no leaf $leaf"
             }
             set input [$inst findITerm A]
-            if {$high > $limit} {
+            set ahead [::port_balance::delays_ahead $input]
+            if {$high > $limit && [llength $ahead]} {
+                # A late leaf behind delay buffers of an earlier pass loses
+                # them first; that change is not undone.
+                set count [expr {min([llength $ahead], max(1, int(round($high / $step))))}]
+                for {set index 0} {$index < $count} {incr index} {
+                    set buffer [lindex $ahead $index]
+                    set output [[$buffer findITerm Y] getNet]
+                    set upstream [[$buffer findITerm A] getNet]
+                    $input disconnect
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output
+                    $input connect $upstream
+                }
+                incr removed $count
+            } elseif {$high > $limit} {
                 # The net under the same clock gate whose estimated arrival
                 # at this leaf's input is nearest to the wanted one, among
                 # nets within reach
@@ -263,9 +297,10 @@ proc ::port_balance::run {} {
                 set buffers {}
                 lassign [$inst getLocation] x y
                 for {set index 0} {$index < $count} {incr index} {
-                    set name port_clock_delay_${delayed}
+                    set name ${::port_balance::prefix}_${delayed}
                     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-                    $buffer setLocation $x $y
+                    # 2 um apart, so that each net of the chain has a wire
+                    $buffer setLocation [expr {max(0, $x - ($count - $index) * [ord::microns_to_dbu 2.0])}] $y
                     $buffer setPlacementStatus PLACED
                     [$buffer findITerm A] connect $net
                     set net [odb::dbNet_create $block ${name}_out]
@@ -280,7 +315,7 @@ proc ::port_balance::run {} {
             }
         }
         if {[dict size $changes] == 0} break
-        estimate_parasitics -placement
+        estimate_parasitics $::port_balance::estimate
         set trial [leaf_offsets $leaves [means]]
 
         # Leaves that came out worse go back
@@ -294,7 +329,7 @@ proc ::port_balance::run {} {
                 incr kept
             }
         }
-        estimate_parasitics -placement
+        estimate_parasitics $::port_balance::estimate
         set trial [leaf_offsets $leaves [means]]
         set trial_worst [worst $trial]
         if {$trial_worst > $best || $kept == 0} {
@@ -302,7 +337,7 @@ proc ::port_balance::run {} {
                 lassign $change net buffers
                 restore [$block findInst $leaf] $net $buffers
             }
-            estimate_parasitics -placement
+            estimate_parasitics $::port_balance::estimate
             set offsets [leaf_offsets $leaves [means]]
             puts [format "cts: port balance pass %d undone (worst %.1f ps with its %d kept changes), worst %.1f ps" \
                 $pass $trial_worst $kept [worst $offsets]]
@@ -319,7 +354,7 @@ proc ::port_balance::run {} {
             $pass $kept $best]
     }
     set buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] port_clock_delay_*]]
-    puts [format "cts: %d port register leaves moved to earlier nets, %d delay buffers, worst now %.1f ps from the mean" \
-        $moved $buffers [worst $offsets]]
+    puts [format "cts: %d port register leaves moved to earlier nets, %d delay buffers taken out and %d in place, worst now %.1f ps from the mean" \
+        $moved $removed $buffers [worst $offsets]]
     return $offsets
 }

@@ -222,6 +222,47 @@ if {$reached == 0} {
 # Route length
 # ------------------------------------------------------------------------------
 
+# dbWire getLength returns an unconverted 64-bit value in Tcl, so each wire
+# is decoded and the lengths between its successive points are summed. A new
+# path, junction, short or virtual wire starts from no point; a via keeps its
+# point. Opcodes as in OpenDB's dbWireDecoder: 0 PATH, 1 JUNCTION, 2 SHORT,
+# 3 VWIRE, 4 POINT, 5 POINT_EXT, 6 VIA, 7 TECH_VIA, 8 RECT, 9 ITERM,
+# 10 BTERM, 11 RULE, 12 END_DECODE.
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous ""
+    for {set count 0} {1} {incr count} {
+        if {$count > 10000000} {
+            give_up "wire decoding did not end"
+        }
+        set opcode [$decoder next]
+        switch -- $opcode {
+            0 - 1 - 2 - 3 {
+                set previous ""
+            }
+            4 - 5 {
+                lassign [$decoder getPoint] x y
+                if {$previous ne ""} {
+                    lassign $previous x0 y0
+                    incr length [expr {abs($x - $x0) + abs($y - $y0)}]
+                }
+                set previous [list $x $y]
+            }
+            6 - 7 - 8 - 9 - 10 - 11 {
+            }
+            12 {
+                break
+            }
+            default {
+                give_up "unknown wire opcode $opcode"
+            }
+        }
+    }
+    return $length
+}
+
 set length 0
 set unrouted 0
 dict for {net unused} $path_nets {
@@ -229,7 +270,7 @@ dict for {net unused} $path_nets {
     if {$wire eq "NULL"} {
         incr unrouted
     } else {
-        incr length [$wire getLength]
+        incr length [wire_length $wire]
     }
 }
 set net_count [dict size $path_nets]

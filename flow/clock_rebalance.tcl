@@ -1,0 +1,341 @@
+# ==============================================================================
+# clock_rebalance.tcl : clock groups, macro leaves and port leaves balanced
+#                       again on global-route parasitics
+# ==============================================================================
+
+# The clock stage balances its trees on placement estimates. On run R039's
+# routed layout the register trees came out about 100 ps later than that
+# estimate and unevenly so: the read registers of bank 14 stood 334 ps behind
+# their macro's clock pin (the window is 60 to 130), and two region trees 97
+# ps apart on the worst setup path. Global-route parasitics came within about
+# 10 ps of the extraction on the register trees of run R038. Here, in the
+# global-route stage, each tree is measured again on those parasitics and
+# delay buffers are added to early groups and taken out of late ones:
+#   1. each region tree and each clock gate's registers to a common mean,
+#   2. each macro leaf to the window ahead of the register mean,
+#   3. the port registers' leaves to the register mean.
+# Each round's edits are routed (global_route -end_incremental) before the
+# next measurement. Sourced by flow/grt_post.tcl inside an incremental global
+# route.
+
+source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/clock_regions.tcl
+source $::env(PROJECT_DIR)/flow/port_balance.tcl
+
+namespace eval ::clock_rebalance {
+    # Delay of one chain buffer at SS, ps: BUFx4 in the group chains and
+    # BUFx2 in the macro branch (measured again each round)
+    variable group_step  25.0
+    variable macro_step  17.0
+    variable macro_fast  10.0
+    # Macro window ahead of the register mean, ps, and the aim inside it
+    variable window_low  60.0
+    variable window_high 130.0
+    variable slow_aim    105.0
+    # Groups within this of the target are left alone, ps
+    variable tolerance   8.0
+    variable added       0
+}
+
+# The cell that drives a net, or NULL
+proc ::clock_rebalance::driver {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# The delay buffers directly ahead of a pin whose names match one of the
+# patterns, nearest first. Each must drive nothing but the next one.
+proc ::clock_rebalance::chain_ahead {iterm patterns} {
+    set chain {}
+    set net [$iterm getNet]
+    while {1} {
+        set inst [driver $net]
+        if {$inst eq "NULL"} break
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} break
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Takes the nearest count buffers of a chain out from ahead of a pin
+proc ::clock_rebalance::remove_ahead {iterm count patterns} {
+    set chain [chain_ahead $iterm $patterns]
+    set count [expr {min($count, [llength $chain])}]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [lindex $chain $index]
+        set output [[$buffer findITerm Y] getNet]
+        set input [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $iterm connect $input
+    }
+    return $count
+}
+
+# Adds a chain of delay buffers ahead of a pin. The buffers stand 2 um apart
+# west of the pin's cell, so that every net of the chain has a wire of its
+# own: run R039's chains, stacked on one spot, left 406 nets that extraction
+# gave no or partial parasitics.
+proc ::clock_rebalance::add_ahead {iterm count master_name prefix} {
+    variable added
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    lassign [[$iterm getInst] getLocation] x y
+    set spacing [ord::microns_to_dbu 2.0]
+    set net [$iterm getNet]
+    for {set step 0} {$step < $count} {incr step} {
+        set name ${prefix}_$added
+        incr added
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {max(0, $x - ($count - $step) * $spacing)}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $iterm disconnect
+    $iterm connect $net
+    return $count
+}
+
+# Routes the round's edits and estimates parasitics from the routes
+proc ::clock_rebalance::route_round {} {
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
+
+# ------------------------------------------------------------------------------
+# 1. Region and gate groups
+# ------------------------------------------------------------------------------
+
+proc ::clock_rebalance::groups {} {
+    set block [ord::get_db_block]
+    set groups {}
+    set heads {}
+    foreach name {south middle north} {
+        set buffer [$block findInst clock_root_$name]
+        if {$buffer eq "NULL"} {
+            error "clock_rebalance: no root buffer clock_root_$name"
+        }
+        dict set groups $name [::clock_regions::registers_below [[$buffer findITerm Y] getNet] 0]
+        dict set heads $name [$buffer findITerm A]
+    }
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        dict set groups [$inst getName] [::clock_regions::registers_below [[$inst findITerm GCLK] getNet] 0]
+        dict set heads [$inst getName] [$inst findITerm CLK]
+    }
+    return [list $groups $heads]
+}
+
+proc ::clock_rebalance::balance_groups {} {
+    variable group_step
+    variable tolerance
+    set patterns {clock_region_delay_* clock_rebalance_group_*}
+    lassign [groups] groups heads
+    for {set round 0} {$round < 3} {incr round} {
+        set means [::clock_regions::group_means $groups]
+        # The lowest common target that every group can reach by losing
+        # chain buffers or gaining new ones
+        set target ""
+        set latest ""
+        dict for {group value} $means {
+            set removable [llength [chain_ahead [dict get $heads $group] $patterns]]
+            set reachable [expr {$value - $removable * $group_step}]
+            if {$target eq "" || $reachable > $target} { set target $reachable }
+            if {$latest eq "" || $value > $latest} { set latest $value }
+        }
+        set target [expr {min($target, $latest)}]
+        set values [dict values $means]
+        puts [format "grt: clock round %d, group means %.1f to %.1f ps at slow, target %.1f" \
+            $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+        set changed {}
+        dict for {group value} $means {
+            set offset [expr {$target - $value}]
+            if {abs($offset) <= $tolerance} continue
+            set count [expr {int(round($offset / $group_step))}]
+            if {$count > 0} {
+                add_ahead [dict get $heads $group] $count BUFx4_ASAP7_75t_L clock_rebalance_group
+            } elseif {$count < 0} {
+                set count [expr {-[remove_ahead [dict get $heads $group] [expr {-$count}] $patterns]}]
+            }
+            if {$count != 0} {
+                dict set changed $group [list $value $count]
+            }
+        }
+        if {![dict size $changed]} break
+        route_round
+        # The step is measured again on the groups that changed.
+        set steps {}
+        set means [::clock_regions::group_means $groups]
+        dict for {group change} $changed {
+            lassign $change before count
+            lappend steps [expr {([dict get $means $group] - $before) / $count}]
+        }
+        set measured [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+        puts [format "grt: %d groups changed, one buffer measured %.1f ps" [dict size $changed] $measured]
+        if {$measured > 5.0 && $measured < 60.0} {
+            set group_step $measured
+        }
+    }
+    set values [dict values [::clock_regions::group_means $groups]]
+    puts [format "grt: region and gate means %.1f to %.1f ps at slow after balance" \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# ------------------------------------------------------------------------------
+# 2. Macro leaves
+# ------------------------------------------------------------------------------
+
+proc ::clock_rebalance::register_means {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    return [dict map {corner seconds} $means {expr {$seconds * 1e12}}]
+}
+
+# Offsets of each macro leaf's pins ahead of the register mean: the least
+# and the most, by corner
+proc ::clock_rebalance::leaf_offsets {} {
+    set block [ord::get_db_block]
+    set means [register_means]
+    set offsets {}
+    sta::worst_slack_cmd max
+    foreach inst [$block getInsts] {
+        if {![string match macro_clock_leaf_* [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [sta::find_pin [$iterm getName]]
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $found clk]} {
+                error "clock_rebalance: [$iterm getName] is not reached by clk"
+            }
+            dict for {corner seconds} [dict get $found clk] {
+                set offset [expr {[dict get $means $corner] - $seconds * 1e12}]
+                if {[dict exists $offsets [$inst getName] $corner]} {
+                    lassign [dict get $offsets [$inst getName] $corner] low high
+                    set low [expr {min($low, $offset)}]
+                    set high [expr {max($high, $offset)}]
+                } else {
+                    set low $offset
+                    set high $offset
+                }
+                dict set offsets [$inst getName] $corner [list $low $high]
+            }
+        }
+    }
+    return $offsets
+}
+
+proc ::clock_rebalance::offset_span {offsets corner} {
+    set values {}
+    dict for {leaf corners} $offsets {
+        lappend values {*}[dict get $corners $corner]
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Buffers to add (positive) or take out (negative) ahead of one leaf, so that
+# its offsets come inside the window at both corners, nearest the aim at SS
+proc ::clock_rebalance::leaf_count {corners} {
+    variable macro_step
+    variable macro_fast
+    variable window_low
+    variable window_high
+    variable slow_aim
+    lassign [dict get $corners slow] slow_low slow_high
+    lassign [dict get $corners fast] fast_low fast_high
+    # Each buffer lowers the offsets by one step.
+    set least [expr {int(ceil(max(($slow_high - $window_high) / $macro_step, ($fast_high - $window_high) / $macro_fast)))}]
+    set most  [expr {int(floor(min(($slow_low - $window_low) / $macro_step, ($fast_low - $window_low) / $macro_fast)))}]
+    set wanted [expr {int(round((($slow_low + $slow_high) / 2.0 - $slow_aim) / $macro_step))}]
+    if {$least > $most} {
+        # No count fits both corners: the SS window's middle is taken.
+        return [expr {int(round((($slow_low + $slow_high) / 2.0 - ($window_low + $window_high) / 2.0) / $macro_step))}]
+    }
+    return [expr {max($least, min($most, $wanted))}]
+}
+
+proc ::clock_rebalance::balance_macros {} {
+    variable macro_step
+    variable macro_fast
+    set block [ord::get_db_block]
+    set root_patterns {macro_clock_delay_[0-9]* clock_rebalance_root_*}
+    set leaf_patterns {macro_clock_delay_balance_* clock_rebalance_leaf_*}
+    set root_head [[$block findInst macro_clock_root] findITerm A]
+    for {set round 0} {$round < 3} {incr round} {
+        set offsets [leaf_offsets]
+        puts [format "grt: macro round %d, offsets slow %.1f to %.1f, fast %.1f to %.1f ps" \
+            $round {*}[offset_span $offsets slow] {*}[offset_span $offsets fast]]
+        set counts {}
+        dict for {leaf corners} $offsets {
+            dict set counts $leaf [leaf_count $corners]
+        }
+        if {[llength [lsearch -all -not -exact [dict values $counts] 0]] == 0} break
+        # A leaf can lose only the buffers of its own chain, which most
+        # leaves lack. The most that any leaf must lose comes out of the
+        # root's chain, and the other leaves get buffers back; when every
+        # leaf wants more, the fewest go in at the root.
+        set least [tcl::mathfunc::min {*}[dict values $counts]]
+        set root_change 0
+        if {$least < 0} {
+            set root_change [expr {-[remove_ahead $root_head [expr {-$least}] $root_patterns]}]
+        } elseif {$least > 0} {
+            set root_change [add_ahead $root_head $least BUFx2_ASAP7_75t_L clock_rebalance_root]
+        }
+        set before [dict map {leaf corners} $offsets {dict get $corners slow}]
+        dict for {leaf count} $counts {
+            set count [expr {$count - $root_change}]
+            set head [[$block findInst $leaf] findITerm A]
+            if {$count > 0} {
+                add_ahead $head $count BUFx2_ASAP7_75t_L clock_rebalance_leaf
+            } elseif {$count < 0} {
+                remove_ahead $head [expr {-$count}] $leaf_patterns
+            }
+        }
+        route_round
+    }
+    set offsets [leaf_offsets]
+    puts [format "grt: macro offsets slow %.1f to %.1f, fast %.1f to %.1f ps after balance (window %.0f to %.0f)" \
+        {*}[offset_span $offsets slow] {*}[offset_span $offsets fast] \
+        $::clock_rebalance::window_low $::clock_rebalance::window_high]
+    dict for {leaf corners} $offsets {
+        puts [format "grt:   %-22s slow %6.1f to %6.1f  fast %6.1f to %6.1f" $leaf \
+            {*}[dict get $corners slow] {*}[dict get $corners fast]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+proc ::clock_rebalance::run {} {
+    estimate_parasitics -global_routing
+    balance_groups
+    balance_macros
+    set ::port_balance::estimate -global_routing
+    set ::port_balance::prefix port_clock_delay_grt
+    ::port_balance::run
+    route_round
+    set means [register_means]
+    puts [format "grt: register mean %.1f ps at slow, %.1f ps at fast after the balance" \
+        [dict get $means slow] [dict get $means fast]]
+}
