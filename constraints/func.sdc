@@ -98,18 +98,30 @@ set_output_delay {*}$ring_clock -max 4000 $ring_out
 set_output_delay {*}$ring_clock -min 0    $ring_out
 
 # ------------------------------------------------------------------------------
-# Scan data, clk
+# Scan data: chains 0 to 15 on clk, chain 16 on rr_clk
 # ------------------------------------------------------------------------------
 
 # The chains carry no traffic in this mode and the chip top holds the ports
 # static, so they take a small outside budget of 100 ps.
-set scan_data_in  [get_ports {scan_in[*]}]
-set scan_data_out [get_ports {scan_out[*]}]
+# Chain 16 shifts the register ring's flops on rr_clk, so its ports count
+# from rr_clk.
+set ring_scan_in  [get_ports {scan_in[16]}]
+set ring_scan_out [get_ports {scan_out[16]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in  {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
 
-set_input_delay  {*}$core_clock -max 100 $scan_data_in
-set_input_delay  {*}$core_clock -min 0   $scan_data_in
-set_output_delay {*}$core_clock -max 100 $scan_data_out
-set_output_delay {*}$core_clock -min 0   $scan_data_out
+set_input_delay  {*}$core_clock -max 100 $core_scan_in
+set_input_delay  {*}$core_clock -min 0   $core_scan_in
+set_output_delay {*}$core_clock -max 100 $core_scan_out
+set_output_delay {*}$core_clock -min 0   $core_scan_out
+set_input_delay  {*}$ring_clock -max 100 $ring_scan_in
+set_input_delay  {*}$ring_clock -min 0   $ring_scan_in
+set_output_delay {*}$ring_clock -max 100 $ring_scan_out
+set_output_delay {*}$ring_clock -min 0   $ring_scan_out
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -98,16 +98,29 @@ set_output_delay {*}$ring_clock -max 4000 $ring_out
 set_output_delay {*}$ring_clock -min 0    $ring_out
 
 # ------------------------------------------------------------------------------
-# Scan data, clk
+# Scan data: chains 0 to 15 on clk, chain 16 on rr_clk
 # ------------------------------------------------------------------------------
 
-set scan_data_in  [get_ports {scan_in[*]}]
-set scan_data_out [get_ports {scan_out[*]}]
+# Chain 16 shifts the register ring's flops on rr_clk. Counted from clk, as
+# all chains were until run R039, its ports took the crossing's 1 ns bound
+# and missed by 3.9 ns at SS in this mode.
+set ring_scan_in  [get_ports {scan_in[16]}]
+set ring_scan_out [get_ports {scan_out[16]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in  {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
 
-set_input_delay  {*}$core_clock -max 4000 $scan_data_in
-set_input_delay  {*}$core_clock -min 0 $scan_data_in
-set_output_delay {*}$core_clock -max 4000 $scan_data_out
-set_output_delay {*}$core_clock -min 0 $scan_data_out
+set_input_delay  {*}$core_clock -max 4000 $core_scan_in
+set_input_delay  {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 4000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay  {*}$ring_clock -max 4000 $ring_scan_in
+set_input_delay  {*}$ring_clock -min 0 $ring_scan_in
+set_output_delay {*}$ring_clock -max 4000 $ring_scan_out
+set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
 # ------------------------------------------------------------------------------
 # Resets
@@ -122,6 +135,19 @@ set_input_delay {*}$core_clock -max 4000 $core_reset
 set_input_delay {*}$core_clock -min 0    $core_reset
 set_input_delay {*}$ring_clock -max 4000 $ring_reset
 set_input_delay {*}$ring_clock -min 0    $ring_reset
+
+# Each reset also clears its two-flop synchronizer asynchronously, in this
+# mode as in func.sdc, and removal is not timed there. The argument: while
+# the reset is low both flops hold 0. If its release falls near a clock edge,
+# the first flop, whose data input is 1, may resolve late; the second flop's
+# data input is the first flop's output, still 0 at that edge, so it takes 0
+# whether or not its own reset had ended, and the released value reaches
+# the core one edge later at worst, from a settled first flop. The only
+# asynchronous pins of the design are these four (no scan flop of the
+# library has one). In run R039 removal missed by 51 ps at SS here. The
+# bypass into the synchronous resets stays timed, hold included.
+set_false_path -hold -from $core_reset -to [all_registers -async_pins]
+set_false_path -hold -from $ring_reset -to [all_registers -async_pins]
 
 # ------------------------------------------------------------------------------
 # Register ring crossing, clk and rr_clk

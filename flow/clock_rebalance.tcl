@@ -11,6 +11,8 @@
 # 10 ps of the extraction on the register trees of run R038. Here, in the
 # global-route stage, each tree is measured again on those parasitics and
 # delay buffers are added to early groups and taken out of late ones:
+#   0. leaves whose far registers see more clock slew than sign-off allows
+#      get a buffer for each far cluster,
 #   1. each region tree and each clock gate's registers to a common mean,
 #   2. each macro leaf to the window ahead of the register mean,
 #   3. the port registers' leaves to the register mean.
@@ -324,11 +326,128 @@ proc ::clock_rebalance::balance_macros {} {
 }
 
 # ------------------------------------------------------------------------------
+# 0. Slow leaves
+# ------------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 60 ps of slew at TT. On run R039 70
+# pins missed it, up to 269 ps, nearly all under the ingress write-data
+# gates, whose registers stand along the bank row; the tree builder's
+# clusters there drove 8 to 14 registers over up to 110 um. On global-route
+# parasitics such a leaf's registers whose slew at SS passes the limit are
+# gathered into clusters of at most cluster_span um, and each cluster that
+# lies away from the leaf's driver gets a buffer of its own at its centre.
+namespace eval ::clock_rebalance {
+    variable slew_limit   60.0
+    variable cluster_span 15.0
+    variable driver_reach 10.0
+}
+
+proc ::clock_rebalance::slow_pins {} {
+    variable slew_limit
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [string map {\\ {}} [$iterm getName]]]
+        if {$pin eq "NULL"} continue
+        if {[get_property $pin slew_max] > $slew_limit} {
+            dict lappend found [[$iterm getNet] getName] $iterm
+        }
+    }
+    return $found
+}
+
+proc ::clock_rebalance::split_leaves {} {
+    variable cluster_span
+    variable driver_reach
+    variable added
+    set block [ord::get_db_block]
+    set span  [ord::microns_to_dbu $cluster_span]
+    set reach [ord::microns_to_dbu $driver_reach]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set slow [slow_pins]
+    set pins 0
+    dict for {name iterms} $slow {
+        incr pins [llength $iterms]
+    }
+    puts "grt: [dict size $slow] clock leaves with $pins register clock pins over $::clock_rebalance::slew_limit ps at SS"
+    set buffers 0
+    dict for {name iterms} $slow {
+        set net [$block findNet $name]
+        set driver [driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] dx dy
+        # Every register of the leaf is clustered, not only the slow ones,
+        # so that near neighbours stay together.
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+        set sinks [lsort -integer -index 0 $sinks]
+        while {[llength $sinks]} {
+            set sinks [lassign $sinks first]
+            lassign $first fx fy
+            set cluster [list $first]
+            set rest {}
+            foreach sink $sinks {
+                lassign $sink x y
+                if {abs($x - $fx) <= $span && abs($y - $fy) <= $span} {
+                    lappend cluster $sink
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set sinks $rest
+            set near 0
+            set sx 0
+            set sy 0
+            foreach sink $cluster {
+                lassign $sink x y
+                if {abs($x - $dx) + abs($y - $dy) <= $reach} { set near 1 }
+                incr sx $x
+                incr sy $y
+            }
+            if {$near} continue
+            set count [llength $cluster]
+            set bname clock_rebalance_split_$added
+            incr added
+            set buffer [odb::dbInst_create $block $master $bname]
+            $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set out [odb::dbNet_create $block ${bname}_out]
+            $out setSigType CLOCK
+            [$buffer findITerm Y] connect $out
+            foreach sink $cluster {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $out
+            }
+            incr buffers
+        }
+    }
+    if {$buffers} {
+        route_round
+    }
+    set slow [slow_pins]
+    set pins 0
+    dict for {name iterms} $slow {
+        incr pins [llength $iterms]
+    }
+    puts "grt: $buffers leaf buffers added; $pins register clock pins left over $::clock_rebalance::slew_limit ps at SS"
+}
+
+# ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
 
 proc ::clock_rebalance::run {} {
     estimate_parasitics -global_routing
+    split_leaves
     balance_groups
     balance_macros
     set ::port_balance::estimate -global_routing
