@@ -117,12 +117,22 @@ proc ::clock_rebalance::add_ahead {iterm count master_name prefix} {
     return $count
 }
 
-# Routes the round's edits and estimates parasitics from the routes
+# Routes the whole design again with the stage's arguments after a round of
+# edits and estimates parasitics from the routes. Incremental global routes
+# between rounds failed in scratch runs on R038's global route: with
+# overflow at 8 threads (GRT-0116), with a heap underflow in maze routing
+# (GRT-0183), and a timing report after edits to routed nets stopped on a
+# pin the timer no longer knew (ORD-2018). So every measurement is taken on
+# a complete route, all edits of a round follow its measurements, and the
+# stage stops if a route ends with overflow.
 proc ::clock_rebalance::route_round {} {
+    set route_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+    if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+        set route_args $::env(GLOBAL_ROUTE_ARGS)
+    }
     global_connect
     detailed_placement
-    global_route -end_incremental
-    global_route -start_incremental
+    global_route {*}$route_args
     estimate_parasitics -global_routing
 }
 
@@ -150,59 +160,49 @@ proc ::clock_rebalance::groups {} {
     return [list $groups $heads]
 }
 
-proc ::clock_rebalance::balance_groups {} {
+proc ::clock_rebalance::group_means {} {
+    lassign [groups] groups heads
+    return [::clock_regions::group_means $groups]
+}
+
+proc ::clock_rebalance::span {values} {
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Edits from means measured before any edit of the round: each group goes to
+# the lowest common target that every group can reach by losing chain
+# buffers or gaining new ones. Returns the number of groups changed.
+proc ::clock_rebalance::group_edits {means} {
     variable group_step
     variable tolerance
     set patterns {clock_region_delay_* clock_rebalance_group_*}
     lassign [groups] groups heads
-    for {set round 0} {$round < 3} {incr round} {
-        set means [::clock_regions::group_means $groups]
-        # The lowest common target that every group can reach by losing
-        # chain buffers or gaining new ones
-        set target ""
-        set latest ""
-        dict for {group value} $means {
-            set removable [llength [chain_ahead [dict get $heads $group] $patterns]]
-            set reachable [expr {$value - $removable * $group_step}]
-            if {$target eq "" || $reachable > $target} { set target $reachable }
-            if {$latest eq "" || $value > $latest} { set latest $value }
+    set target ""
+    set latest ""
+    dict for {group value} $means {
+        set removable [llength [chain_ahead [dict get $heads $group] $patterns]]
+        set reachable [expr {$value - $removable * $group_step}]
+        if {$target eq "" || $reachable > $target} { set target $reachable }
+        if {$latest eq "" || $value > $latest} { set latest $value }
+    }
+    set target [expr {min($target, $latest)}]
+    puts [format "grt: group means %.1f to %.1f ps at slow, target %.1f" {*}[span [dict values $means]] $target]
+    set changed 0
+    dict for {group value} $means {
+        set offset [expr {$target - $value}]
+        if {abs($offset) <= $tolerance} continue
+        set count [expr {int(round($offset / $group_step))}]
+        if {$count > 0} {
+            add_ahead [dict get $heads $group] $count BUFx4_ASAP7_75t_L clock_rebalance_group
+        } elseif {$count < 0} {
+            set count [remove_ahead [dict get $heads $group] [expr {-$count}] $patterns]
         }
-        set target [expr {min($target, $latest)}]
-        set values [dict values $means]
-        puts [format "grt: clock round %d, group means %.1f to %.1f ps at slow, target %.1f" \
-            $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
-        set changed {}
-        dict for {group value} $means {
-            set offset [expr {$target - $value}]
-            if {abs($offset) <= $tolerance} continue
-            set count [expr {int(round($offset / $group_step))}]
-            if {$count > 0} {
-                add_ahead [dict get $heads $group] $count BUFx4_ASAP7_75t_L clock_rebalance_group
-            } elseif {$count < 0} {
-                set count [expr {-[remove_ahead [dict get $heads $group] [expr {-$count}] $patterns]}]
-            }
-            if {$count != 0} {
-                dict set changed $group [list $value $count]
-            }
-        }
-        if {![dict size $changed]} break
-        route_round
-        # The step is measured again on the groups that changed.
-        set steps {}
-        set means [::clock_regions::group_means $groups]
-        dict for {group change} $changed {
-            lassign $change before count
-            lappend steps [expr {([dict get $means $group] - $before) / $count}]
-        }
-        set measured [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-        puts [format "grt: %d groups changed, one buffer measured %.1f ps" [dict size $changed] $measured]
-        if {$measured > 5.0 && $measured < 60.0} {
-            set group_step $measured
+        if {$count != 0} {
+            incr changed
         }
     }
-    set values [dict values [::clock_regions::group_means $groups]]
-    puts [format "grt: region and gate means %.1f to %.1f ps at slow after balance" \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    puts "grt: $changed groups changed"
+    return $changed
 }
 
 # ------------------------------------------------------------------------------
@@ -276,53 +276,99 @@ proc ::clock_rebalance::leaf_count {corners} {
     return [expr {max($least, min($most, $wanted))}]
 }
 
-proc ::clock_rebalance::balance_macros {} {
-    variable macro_step
-    variable macro_fast
-    set block [ord::get_db_block]
-    set root_patterns {macro_clock_delay_[0-9]* clock_rebalance_root_*}
-    set leaf_patterns {macro_clock_delay_balance_* clock_rebalance_leaf_*}
-    set root_head [[$block findInst macro_clock_root] findITerm A]
-    for {set round 0} {$round < 3} {incr round} {
-        set offsets [leaf_offsets]
-        puts [format "grt: macro round %d, offsets slow %.1f to %.1f, fast %.1f to %.1f ps" \
-            $round {*}[offset_span $offsets slow] {*}[offset_span $offsets fast]]
-        set counts {}
-        dict for {leaf corners} $offsets {
-            dict set counts $leaf [leaf_count $corners]
-        }
-        if {[llength [lsearch -all -not -exact [dict values $counts] 0]] == 0} break
-        # A leaf can lose only the buffers of its own chain, which most
-        # leaves lack. The most that any leaf must lose comes out of the
-        # root's chain, and the other leaves get buffers back; when every
-        # leaf wants more, the fewest go in at the root.
-        set least [tcl::mathfunc::min {*}[dict values $counts]]
-        set root_change 0
-        if {$least < 0} {
-            set root_change [expr {-[remove_ahead $root_head [expr {-$least}] $root_patterns]}]
-        } elseif {$least > 0} {
-            set root_change [add_ahead $root_head $least BUFx2_ASAP7_75t_L clock_rebalance_root]
-        }
-        set before [dict map {leaf corners} $offsets {dict get $corners slow}]
-        dict for {leaf count} $counts {
-            set count [expr {$count - $root_change}]
-            set head [[$block findInst $leaf] findITerm A]
-            if {$count > 0} {
-                add_ahead $head $count BUFx2_ASAP7_75t_L clock_rebalance_leaf
-            } elseif {$count < 0} {
-                remove_ahead $head [expr {-$count}] $leaf_patterns
-            }
-        }
-        route_round
-    }
-    set offsets [leaf_offsets]
-    puts [format "grt: macro offsets slow %.1f to %.1f, fast %.1f to %.1f ps after balance (window %.0f to %.0f)" \
+proc ::clock_rebalance::report_macros {offsets} {
+    puts [format "grt: macro offsets slow %.1f to %.1f, fast %.1f to %.1f ps (window %.0f to %.0f)" \
         {*}[offset_span $offsets slow] {*}[offset_span $offsets fast] \
         $::clock_rebalance::window_low $::clock_rebalance::window_high]
     dict for {leaf corners} $offsets {
         puts [format "grt:   %-22s slow %6.1f to %6.1f  fast %6.1f to %6.1f" $leaf \
             {*}[dict get $corners slow] {*}[dict get $corners fast]]
     }
+}
+
+# Edits from offsets measured before any edit of the round, with the
+# register mean expected to move by shift ps. A leaf can lose only the
+# buffers of its own chain, which most leaves lack: the most that any leaf
+# must lose comes out of the root's chain and the other leaves get buffers
+# back; when every leaf wants more, the fewest go in at the root.
+proc ::clock_rebalance::macro_edits {offsets} {
+    set block [ord::get_db_block]
+    set root_patterns {macro_clock_delay_[0-9]* clock_rebalance_root_*}
+    set leaf_patterns {macro_clock_delay_balance_* clock_rebalance_leaf_*}
+    set root_head [[$block findInst macro_clock_root] findITerm A]
+    report_macros $offsets
+    set counts {}
+    dict for {leaf corners} $offsets {
+        dict set counts $leaf [leaf_count $corners]
+    }
+    if {[llength [lsearch -all -not -exact [dict values $counts] 0]] == 0} {
+        return 0
+    }
+    set least [tcl::mathfunc::min {*}[dict values $counts]]
+    set root_change 0
+    if {$least < 0} {
+        set root_change [expr {-[remove_ahead $root_head [expr {-$least}] $root_patterns]}]
+    } elseif {$least > 0} {
+        set root_change [add_ahead $root_head $least BUFx2_ASAP7_75t_L clock_rebalance_root]
+    }
+    set changed 0
+    dict for {leaf count} $counts {
+        set count [expr {$count - $root_change}]
+        set head [[$block findInst $leaf] findITerm A]
+        if {$count > 0} {
+            add_ahead $head $count BUFx2_ASAP7_75t_L clock_rebalance_leaf
+            incr changed
+        } elseif {$count < 0} {
+            remove_ahead $head [expr {-$count}] $leaf_patterns
+            incr changed
+        }
+    }
+    puts "grt: macro root chain changed by $root_change buffers, $changed leaves changed"
+    return [expr {$changed + abs($root_change)}]
+}
+
+# ------------------------------------------------------------------------------
+# 3. Port leaves
+# ------------------------------------------------------------------------------
+
+# Port registers grouped by the clock buffer that drives them, as in
+# flow/port_balance.tcl
+proc ::clock_rebalance::port_leaves {} {
+    set leaves {}
+    dict for {name inst} [::port_balance::port_registers] {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set leaf [::port_balance::driver $net]
+        if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        dict lappend leaves [$leaf getName] $inst
+    }
+    return $leaves
+}
+
+# A late leaf loses delay buffers of the clock stage's port balance and an
+# early one gets new ones; leaves are not moved between nets here.
+proc ::clock_rebalance::port_edits {offsets} {
+    set block [ord::get_db_block]
+    set limit $::port_balance::limit
+    set step  $::port_balance::step
+    puts [format "grt: port register leaves, worst %.1f ps from the mean" [::port_balance::worst $offsets]]
+    set changed 0
+    dict for {leaf corners} $offsets {
+        lassign [dict get $corners slow] low high
+        if {$low eq ""} continue
+        set input [[$block findInst $leaf] findITerm A]
+        if {$high > $limit} {
+            set count [expr {max(1, int(round($high / $step)))}]
+            if {[remove_ahead $input $count {port_clock_delay_*}]} {
+                incr changed
+            }
+        } elseif {$low < -$limit} {
+            add_ahead $input [expr {max(1, int(round(-$low / $step)))}] BUFx2_ASAP7_75t_L port_clock_delay_grt
+            incr changed
+        }
+    }
+    puts "grt: $changed port register leaves changed"
+    return $changed
 }
 
 # ------------------------------------------------------------------------------
@@ -430,15 +476,16 @@ proc ::clock_rebalance::split_leaves {} {
             incr buffers
         }
     }
-    if {$buffers} {
-        route_round
-    }
-    set slow [slow_pins]
+    puts "grt: $buffers leaf buffers added"
+    return $buffers
+}
+
+proc ::clock_rebalance::report_slow_pins {} {
     set pins 0
-    dict for {name iterms} $slow {
+    dict for {name iterms} [slow_pins] {
         incr pins [llength $iterms]
     }
-    puts "grt: $buffers leaf buffers added; $pins register clock pins left over $::clock_rebalance::slew_limit ps at SS"
+    puts "grt: $pins register clock pins over $::clock_rebalance::slew_limit ps at SS"
 }
 
 # ------------------------------------------------------------------------------
@@ -447,13 +494,25 @@ proc ::clock_rebalance::split_leaves {} {
 
 proc ::clock_rebalance::run {} {
     estimate_parasitics -global_routing
+    # Round 1: slow leaves and groups, both from one measurement
+    set means [group_means]
     split_leaves
-    balance_groups
-    balance_macros
-    set ::port_balance::estimate -global_routing
-    set ::port_balance::prefix port_clock_delay_grt
-    ::port_balance::run
+    group_edits $means
     route_round
+    # Round 2: groups again, macro leaves and port leaves, all measured first
+    set means [group_means]
+    set offsets [leaf_offsets]
+    set port_offsets [::port_balance::leaf_offsets [port_leaves] [::port_balance::means]]
+    group_edits $means
+    macro_edits $offsets
+    port_edits $port_offsets
+    route_round
+    # Result
+    puts [format "grt: group means %.1f to %.1f ps at slow after the balance" {*}[span [dict values [group_means]]]]
+    report_macros [leaf_offsets]
+    puts [format "grt: port register leaves within %.1f ps of the mean" \
+        [::port_balance::worst [::port_balance::leaf_offsets [port_leaves] [::port_balance::means]]]]
+    report_slow_pins
     set means [register_means]
     puts [format "grt: register mean %.1f ps at slow, %.1f ps at fast after the balance" \
         [dict get $means slow] [dict get $means fast]]

@@ -18,7 +18,6 @@
 # the worst setup and hold from -202.9 and -94.9 ps to -163.6 and -68.8 ps,
 # before any repair (a scratch run on that database). The port
 # budgets count from the register mean, so the constraints are read again.
-global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_rebalance.tcl
 ::clock_rebalance::run
 set ::clock_tree_built 1
@@ -38,9 +37,10 @@ if {[info exists ::env(GRT_REPAIR_ARGS)]} {
 set ::env(TNS_END_PERCENT) 5
 repair_timing_helper -setup {*}$grt_repair_args
 repair_timing_helper -hold
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# The repair's edits are routed by a complete global route, as the
+# balance's are (flow/clock_rebalance.tcl says why); the stage stops if it
+# ends with overflow.
+::clock_rebalance::route_round
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
