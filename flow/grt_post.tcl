@@ -24,23 +24,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 
-# Slew, load and fan-out, then setup and hold on global-route parasitics.
-# Setup repair is bounded as in the clock stage (GRT_REPAIR_ARGS, worst 5%
-# of the endpoints): in run R024, against trees 263 ps out of balance, it
-# ran for 40 minutes without passing -126 ps. The ECO stage repairs what is
-# left on extracted parasitics.
-repair_design_helper
-set grt_repair_args {-max_passes 5}
-if {[info exists ::env(GRT_REPAIR_ARGS)]} {
-    set grt_repair_args $::env(GRT_REPAIR_ARGS)
-}
-set ::env(TNS_END_PERCENT) 5
-repair_timing_helper -setup {*}$grt_repair_args
-repair_timing_helper -hold
-# The repair's edits are routed by a complete global route, as the
-# balance's are (flow/clock_rebalance.tcl says why); the stage stops if it
-# ends with overflow.
-::clock_rebalance::route_round
+# No slew, setup or hold repair follows here. In a scratch run on R038's
+# global route, the first repair after the balance's edits stopped with
+# EST-0104 (inconsistent parasitics state), the parasitics estimator still
+# holding edits of nets that the balance had removed. Setup and hold are
+# repaired by the ECO stage on the routed database with extracted
+# parasitics; the clock stage already repaired slew, load and hold on
+# placement estimates.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
