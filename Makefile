@@ -184,7 +184,8 @@ $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
 $(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) SIGNOFF_DIR=$(abspath $(BUILD))/signoff/full \
+	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
 	    do-6_final.sdc do-6_report do-gds

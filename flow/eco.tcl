@@ -15,6 +15,9 @@ set block [ord::get_db_block]
 # the database is extracted here otherwise. The one rule set serves both
 # corners.
 set signoff_parasitics $::env(PROJECT_DIR)/build/signoff/full/parasitics
+if {[info exists ::env(SIGNOFF_DIR)]} {
+    set signoff_parasitics $::env(SIGNOFF_DIR)/parasitics
+}
 foreach corner $::env(CORNERS) {
     set spef $signoff_parasitics/$corner.spef
     if {![file exists $spef]} {
