@@ -222,6 +222,45 @@ proc ::pdn_clear::run {block} {
             incr cut
         }
     }
+    # Supply pin shapes on M5 to M8 that no strap of their net touches any
+    # more go too: the grid gives each strap that reaches the die edge a pin
+    # shape there, and the M6 straps that the grid edits remove over the bank
+    # row left theirs (32 nm wide at x 0 and 409.288 um), which joined
+    # nothing (check_power_grid on R039: 22 shapes a net) and broke the
+    # minimum width (M6.W.5 at the east edge).
+    set pins 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        set strays {}
+        foreach bpin [$bterm getBPins] {
+            foreach pin_box [$bpin getBoxes] {
+                set layer [$pin_box getTechLayer]
+                if {[$layer getName] ni {M5 M6 M7 M8}} continue
+                set touched 0
+                foreach wire [$net getSWires] {
+                    foreach box [$wire getWires] {
+                        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                        if {[$box xMin] <= [$pin_box xMax] && [$box xMax] >= [$pin_box xMin] &&
+                            [$box yMin] <= [$pin_box yMax] && [$box yMax] >= [$pin_box yMin]} {
+                            set touched 1
+                            break
+                        }
+                    }
+                    if {$touched} break
+                }
+                if {!$touched} {
+                    lappend strays $pin_box
+                }
+            }
+        }
+        foreach pin_box $strays {
+            odb::dbBox_destroy $pin_box
+            incr pins
+        }
+    }
+    puts "pdn clear: $pins supply pin shapes on M5 to M8 that no strap reaches removed"
+
     set left [llength [::pdn_clear::conflicts $block $zones]]
     puts "pdn clear: [llength $zones] zones, $cut M5 and M6 strap stretches, $short short pieces beside them, $vias vias and $pads pads removed"
     if {$left} {
