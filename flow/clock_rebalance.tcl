@@ -492,22 +492,22 @@ proc ::clock_rebalance::report_slow_pins {} {
 # Run
 # ------------------------------------------------------------------------------
 
-# One later round: groups again, macro leaves and port leaves, all measured
-# before any edit, then a complete route. Returns the number of changes.
-proc ::clock_rebalance::later_round {} {
+proc ::clock_rebalance::run {} {
+    estimate_parasitics -global_routing
+    # Round 1: slow leaves and groups, both from one measurement
+    set means [group_means]
+    split_leaves
+    group_edits $means
+    route_round
+    # Round 2: groups again, macro leaves and port leaves, all measured first
     set means [group_means]
     set offsets [leaf_offsets]
     set port_offsets [::port_balance::leaf_offsets [port_leaves] [::port_balance::means]]
-    set changes [group_edits $means]
-    incr changes [macro_edits $offsets]
-    incr changes [port_edits $port_offsets]
-    if {$changes} {
-        route_round
-    }
-    return $changes
-}
-
-proc ::clock_rebalance::report {} {
+    group_edits $means
+    macro_edits $offsets
+    port_edits $port_offsets
+    route_round
+    # Result
     puts [format "grt: group means %.1f to %.1f ps at slow after the balance" {*}[span [dict values [group_means]]]]
     report_macros [leaf_offsets]
     puts [format "grt: port register leaves within %.1f ps of the mean" \
@@ -516,23 +516,4 @@ proc ::clock_rebalance::report {} {
     set means [register_means]
     puts [format "grt: register mean %.1f ps at slow, %.1f ps at fast after the balance" \
         [dict get $means slow] [dict get $means fast]]
-}
-
-# Three rounds. On R040's global route the second round left the bank read
-# groups 50 to 113 ps below the other groups (432 to 497 ps against 527 to
-# 570 ps at SS), each complete route moving the trees again, so a third
-# round follows.
-proc ::clock_rebalance::run {} {
-    estimate_parasitics -global_routing
-    # Round 1: slow leaves and groups, both from one measurement
-    set means [group_means]
-    split_leaves
-    group_edits $means
-    route_round
-    # Rounds 2 and 3
-    for {set round 2} {$round <= 3} {incr round} {
-        puts "grt: balance round $round"
-        if {[later_round] == 0} break
-    }
-    report
 }
