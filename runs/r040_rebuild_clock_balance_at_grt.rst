@@ -1,0 +1,168 @@
+=====================================================================
+R040 Rebuild from the floorplan with the clock trees balanced at global route
+=====================================================================
+
+.. sectnum::
+   :suffix: .
+
+Run
+===
+
+A flow from the floorplan on the RTL of run R039 (RTL last changed in
+commit 62193b1), in a new build folder, each stage by ``make`` at 8 threads
+(detailed routing at 12), alone on the machine except where a scratch run is
+named. It takes together the fixes that run R039's sign-off run called for:
+
+========================================  ==================================  ======
+Fix                                       Where                               Commit
+========================================  ==================================  ======
+VDD M6 to M8 via stacks                   ``flow/pdn_edits.tcl``, ``pdn.tcl``  461208e
+buffers' nets named apart from them       clock scripts (``*_out`` nets)      1248754
+bench ring monitor after ``rr_rst_n``     ``tb/``                             6c27c12
+strap pieces under 2 um beside cuts       ``flow/pdn_clear.tcl``              f6d168a
+delay chains spread 2 um apart            ``clock_regions.tcl``,              f6d168a
+                                          ``cts_post.tcl``, ``port_balance``
+clock balance at global route             ``flow/clock_rebalance.tcl``,       f6d168a to
+                                          ``flow/grt_post.tcl``               c65c893
+chain 16's scan ports on ``rr_clk``       ``constraints/func.sdc``,           66e4c3d
+                                          ``shift.sdc``
+removal at the reset synchronizers        ``constraints/shift.sdc``           66e4c3d
+stray supply pin shapes removed           ``flow/pdn_clear.tcl``              da956ec
+                                          (route stage only in this run)
+========================================  ==================================  ======
+
+Stages: floorplan and placement (commit f6d168a), clock stage (66e4c3d),
+global route (its clock balance from c65c893's ``clock_rebalance.tcl``,
+identical to 75bfa32's, and ``grt_post.tcl`` of 7103cc8), detailed route
+(c65c893, whose ``pdn_clear.tcl`` removes the stray pin shapes before
+detailed routing).
+
+Floorplan and placement
+=======================
+
+``pdn clear: 840 zones, 281 M5 and M6 strap stretches, 0 short pieces beside
+them, 1066 vias and 298 pads removed``; the grid edits give VDD 836 and VSS
+1,140 M6 to M8 via stacks. ``check_power_grid`` on the placed database
+(scratch run, read only):
+
+========================================  ======  ======
+Entry                                     VDD     VSS
+========================================  ======  ======
+M6 pin shapes at the die edges, 32 nm     22      22
+row 0 cells and rail (y 0)                0       40
+========================================  ======  ======
+
+The M6 shapes are pieces of the grid's one supply pin, left where the grid
+edits remove the M6 straps over the bank row; with ``pdn_clear.tcl`` of
+commit da956ec they go (44 shapes), after which VDD passes
+``check_power_grid`` and VSS keeps only row 0. Row 0's VSS rail (y -0.009
+to 0.009 um, on the die edge) has no via stack to the M5 straps, where every
+other rail has one at each strap; its 40 cells reach VSS through nothing
+else. This stays open: a fix needs a stack at the die edge or a core inset
+from the die, both floorplan changes (section Open).
+
+Placement took 16 minutes, the clock stage 17, the global-route stage 46.
+
+Clock stage
+===========
+
+Placement estimates, after repair::
+
+   cts: region and gate means 531.2 to 555.4 ps at slow after balance
+   cts: branch with 6 delay buffers, slow   85.1 to  102.8 ps, fast   74.0 to   81.6 ps
+   cts: 0 macro offsets outside 60.0 to 130.0 ps
+   cts: clk    slow mean register latency  545.9 ps,   838 port registers within  16.9 ps (limit 30)
+   cts: clk    fast mean register latency  331.2 ps,   838 port registers within  19.3 ps (limit 30)
+   [INFO RSZ-0032] Inserted 9001 hold buffers.
+   [INFO RSZ-0032] Inserted 7474 hold buffers.
+   worst slack min 9.44
+
+Clock balance at global route
+=============================
+
+Diagnosis
+---------
+
+Run R039's extracted timing missed by -192.8 ps setup and -148.0 ps hold,
+both set by the trees: the clock stage balances on placement estimates,
+which read R039's register trees about 100 ps early and unevenly (bank 14's
+read registers 334 ps behind their macro's clock pin, against a window of
+60 to 130 ps). On R038's global route, global-route parasitics had read the
+worst setup within 10 ps of the extraction.
+
+Change
+------
+
+``flow/clock_rebalance.tcl``, sourced by ``flow/grt_post.tcl``, measures
+each tree again on global-route parasitics and adds delay buffers to early
+groups or takes out chain buffers of late ones: region trees and clock-gate
+groups to a common mean, each macro leaf into the window, the port
+registers' leaves to the register mean, and a buffer for each far cluster
+of a leaf whose registers see more than 60 ps of clock slew at SS. Each
+round takes all its measurements before its edits and ends with a complete
+global route.
+
+Scratch runs on R038's global-route database found:
+
+- With incremental global routes between rounds (commit f6d168a), one
+  round at 4 threads took the group means from 570-655 to 452-477 ps, the
+  macro offsets to 78-117 ps at SS and 52-92 ps at FF, and the worst setup
+  and hold from -202.9 and -94.9 to -163.6 and -68.8 ps. At 8 threads the
+  same rounds stopped on ``GRT-0116`` (overflow) and once on ``GRT-0183``
+  (heap underflow in maze routing), so the rounds now route completely.
+- A timing report after the leaf buffers stopped with ``ORD-2018`` in one
+  scratch run that had loaded R038's written constraints before the new
+  ones; with those lines left out it did not recur.
+- The repair that followed the balance stopped with ``EST-0104``
+  (inconsistent parasitics state). A further scratch run on the placed
+  database stopped the same way after one buffer was added by odb and the
+  parasitics estimated again. The global-route stage therefore repairs
+  nothing; setup and hold are left to the ECO stage on extracted
+  parasitics.
+
+Result in this run
+------------------
+
+From the stage log (global-route parasitics, SS unless named)::
+
+   grt: 12 clock leaves with 58 register clock pins over 60.0 ps at SS
+   grt: 20 leaf buffers added
+   grt: group means 556.0 to 644.4 ps at slow, target 521.7
+   grt: group means 490.8 to 570.0 ps at slow, target 545.0
+   grt: group means 432.1 to 569.7 ps at slow after the balance
+   grt: macro offsets slow 99.4 to 132.1, fast 70.2 to 106.1 ps (window 60 to 130)
+   grt: port register leaves within 46.2 ps of the mean
+   grt: 25 register clock pins over 60.0 ps at SS
+   grt: register mean 548.0 ps at slow, 335.8 ps at fast after the balance
+   worst slack max -149.4
+   worst slack min -115.6
+
+Global route: 0 overflow, 30.78% of the resources after the last complete
+route. A read-only timing session on the stage's database: 714 setup and
+1,027 hold endpoints failing. The worst hold endpoints are the ingress
+write-data registers (``u_ingress/wr_data_right[33]``, -115.6 ps) and bank
+read-lane registers; the worst setup endpoints are lane registers
+(``g_lane[3].u_lane/collect_data[121]``, -149.4 ps). The bank read groups
+ended 50 to 113 ps earlier than the other groups (432 to 497 ps against 527
+to 570 ps); three macro leaves ended up to 2.1 ps past the window's upper
+bound at SS.
+
+A third round, run on the stage's database by a scratch script (the same
+procedure with one more measurement, edits and complete route), made it
+worse: group means 494.6 to 677.1 ps, port leaves within 70.1 ps, setup
+-239.3 ps, hold -135.9 ps, TNS -67,794 ps, 1,068 setup and 2,640 hold
+endpoints failing. Each complete global route moves the clock nets by tens
+of ps, so the rounds do not converge; the flow keeps two rounds and detailed
+routing started from the stage's own database.
+
+Open
+====
+
+- Row 0's VSS rail has no via stack to the straps (40 cells); the grid
+  check fails on it.
+- The global-route balance does not converge with complete routes between
+  rounds; the clock nets need routes that the later rounds keep
+  (incremental routing once its failures are understood, or the trees'
+  nets routed first and held).
+- Setup and hold at global route (-149.4 and -115.6 ps) are left to the ECO
+  stage.
