@@ -224,8 +224,11 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 # The project's own checks of the targets that the sign-off command does not
 # measure are in scripts/checks.mk, included at the end.
 
+# SIGNOFF_ARGS adds options of the command, for example --record.
+SIGNOFF_ARGS ?=
+
 signoff: eco views
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
 
 # ------------------------------------------------------------------------------
