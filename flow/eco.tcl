@@ -76,6 +76,11 @@ if {[file exists $edits]} {
     puts "eco: repaired [expr {"none" in $repair ? "nothing" : $repair}]"
 }
 
+# The grid fixes of flow/pdn_clear.tcl are applied again, so that a layout
+# routed before a fix gets it (R040 was routed before the bottom rail got
+# its via stacks); the router below mends any wire they meet.
+source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
+
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

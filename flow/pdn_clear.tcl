@@ -1,10 +1,13 @@
 # ==============================================================================
-# pdn_clear.tcl : M5 and M6 supply straps kept clear of pin access
+# pdn_clear.tcl : M5 and M6 supply straps kept clear of pin access, and the
+#                 grid's edge repairs
 # ==============================================================================
 
-# Sourced after the grid is built (flow/pdn_edits.tcl) and again before
-# detailed routing, where it finds nothing left to cut on a database whose
-# floorplan ran it.
+# Sourced after the grid is built (flow/pdn_edits.tcl), again before
+# detailed routing and in the ECO stage, where it finds nothing left to do on
+# a database whose floorplan ran it. Besides the cuts it gives a rail on the
+# die edge the via stacks that the grid left out, and removes supply pin
+# shapes that no strap reaches any more.
 #
 # The M5 straps repeat every 5.4 um and ignore the macros' pin edges and the
 # ports. In run R038 the VSS strap of one pair lay over bank 14's pin edge
@@ -133,6 +136,115 @@ proc ::pdn_clear::conflicts {block zones} {
     return $found
 }
 
+# Rails on the die edge without a via stack. The grid stacks each M1 and M2
+# rail to the M5 straps of its net (M1 to M2 array, VIA23, an M3 pad, VIA34,
+# VIA45) at every strap, the top rail too, but gave the bottom rail (VSS, y
+# 0) none, so row 0's cells reached VSS through nothing (check_power_grid on
+# R040's placement: 40 cells). A rail without a VIA23 gets the stack of a
+# rail of its net that has them, at each strap of its net that covers it,
+# and the M1 to M2 array of that rail. Returns the number of stacks added.
+proc ::pdn_clear::edge_rail_stacks {block} {
+    set added 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set rails {}
+        set straps {}
+        set vias {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    lappend vias [list $wire $box]
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                    dict set rails [expr {([$box yMin] + [$box yMax]) / 2}] $wire
+                } elseif {$layer eq "M5"} {
+                    lappend straps $box
+                }
+            }
+        }
+        # Stack parts by the rail they sit on
+        set by_rail {}
+        foreach entry $vias {
+            lassign $entry wire box
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[dict exists $rails $y]} {
+                dict lappend by_rail $y $box
+            }
+        }
+        # A template: the parts of one stack of a rail with stacks
+        set template {}
+        set array {}
+        dict for {y boxes} $by_rail {
+            foreach box $boxes {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} continue
+                if {[string match via1_2_* [$via getName]]} {
+                    set array [list $via [expr {[lindex [$box getViaXY] 0]}]]
+                } elseif {$template eq {} && [string match VIA45_* [$via getName]]} {
+                    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+                    foreach other $boxes {
+                        set ox [expr {([$other xMin] + [$other xMax]) / 2}]
+                        if {$ox != $cx} continue
+                        set other_via [$other getBlockVia]
+                        if {$other_via eq "NULL" || [string match via1_2_* [$other_via getName]]} continue
+                        lassign [$other getViaXY] vx vy
+                        lappend template [list $other_via [expr {$vx - $cx}] [expr {$vy - $y}]]
+                    }
+                    # Only a full stack serves: some rails have VIA45 alone.
+                    set names [lmap part $template {[lindex $part 0] getName}]
+                    if {[llength [lsearch -all -glob $names VIA23_*]] != 1 || [llength [lsearch -all -glob $names VIA34_*]] != 1} {
+                        set template {}
+                        continue
+                    }
+                    # The M3 pad between VIA23 and VIA34
+                    foreach wire [$net getSWires] {
+                        foreach pad [$wire getWires] {
+                            if {[$pad isVia] || [[$pad getTechLayer] getName] ne "M3"} continue
+                            if {([$pad xMin] + [$pad xMax]) / 2 != $cx || ([$pad yMin] + [$pad yMax]) / 2 != $y} continue
+                            set pad_box [list [expr {[$pad xMin] - $cx}] [expr {[$pad yMin] - $y}] \
+                                              [expr {[$pad xMax] - $cx}] [expr {[$pad yMax] - $y}] [$pad getWireShapeType]]
+                        }
+                    }
+                }
+            }
+        }
+        if {$template eq {}} continue
+        set m3 [[ord::get_db_tech] findLayer M3]
+        dict for {y wire} $rails {
+            set stacked 0
+            if {[dict exists $by_rail $y]} {
+                foreach box [dict get $by_rail $y] {
+                    set via [$box getBlockVia]
+                    if {$via ne "NULL" && [string match VIA23_* [$via getName]]} {
+                        set stacked 1
+                    }
+                }
+            }
+            if {$stacked} continue
+            if {$array ne {}} {
+                odb::dbSBox_create $wire [lindex $array 0] [lindex $array 1] $y STRIPE
+            }
+            foreach strap $straps {
+                if {[$strap yMin] > $y || [$strap yMax] < $y} continue
+                set cx [expr {([$strap xMin] + [$strap xMax]) / 2}]
+                foreach part $template {
+                    lassign $part via dx dy
+                    odb::dbSBox_create $wire $via [expr {$cx + $dx}] [expr {$y + $dy}] STRIPE
+                }
+                if {[info exists pad_box]} {
+                    lassign $pad_box x0 y0 x1 y1 type
+                    odb::dbSBox_create $wire $m3 [expr {$cx + $x0}] [expr {$y + $y0}] \
+                        [expr {$cx + $x1}] [expr {$y + $y1}] $type
+                }
+                incr added
+            }
+        }
+    }
+    return $added
+}
+
 proc ::pdn_clear::run {block} {
     set zones [::pdn_clear::zones $block]
     if {[llength $zones] == 0} {
@@ -222,6 +334,9 @@ proc ::pdn_clear::run {block} {
             incr cut
         }
     }
+    set stacks [::pdn_clear::edge_rail_stacks $block]
+    puts "pdn clear: $stacks via stacks added on rails that had none"
+
     # Supply pin shapes on M5 to M8 that no strap of their net touches any
     # more go too: the grid gives each strap that reaches the die edge a pin
     # shape there, and the M6 straps that the grid edits remove over the bank
