@@ -743,6 +743,22 @@ margin, because the block has no power ring and its pins sit on the edge. It is 
 the trial synthesis and frozen at RTL freeze. It never grows afterwards, and
 the frozen figure joins the specification's limits.
 
+The outline is frozen with the RTL (RTL as of commit 62193b1):
+
+===================================================  ==================
+Item                                                 Frozen figure
+===================================================  ==================
+Die and core width                                   409.32 um
+Die and core height                                  204.66 um
+Die and core area                                    83,771.4 um2
+Aspect ratio                                         2.0 : 1
+===================================================  ==================
+
+It is larger than the planned 62,490 um2 because the synthesized logic came
+out larger than the plan's estimate (the cell count stands at about three
+times the estimate, see the README's targets); runs R040 and later place
+the same netlist in it at 54% utilization.
+
 The planned figure is derived in the following table at ``NUM_BANKS`` = 16.
 
 ===================================================  ==============

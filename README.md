@@ -18,7 +18,11 @@ notes for the chip top are in `doc/integration.rst`.
 The picture is the placement of run R038 (commit b2866c7), made by
 `scripts/layout_picture.py`.
 
-**The block is not signed off.** The RTL is not frozen. The layout has
+**The block is not signed off.** RTL freeze: the RTL under `rtl/` as of
+commit 62193b1 (its last change, 2026-12-23) is frozen, and the outline with
+it (409.32 x 204.66 um, `doc/spec.rst`, Outline). After freeze an RTL change
+needs a reason from a report, a review or a failing test; the routed misses
+so far come from the clock trees, not from the RTL. The layout has
 been built through placement, the clock stage and global routes without
 overflow (runs R029 to R038), and run R039 completed the block's first
 detailed route, clean by the router after seven iterations with no antenna
@@ -52,7 +56,7 @@ come from `make test` on the stated commit.
 | Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 92.2 to 104.4 ps at SS, 74.5 to 83.8 ps at FF, placement estimates after repair (R038); on the routed layout bank 14's macro clock runs 334 ps ahead of its read registers at SS (R039) | runs R038 (b2866c7), R039 (74a2a23) | met at the clock stage, missed on the routed layout |
 | Port registers | within 30 ps of the mean register arrival | 19.5 ps at SS and 20.3 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R038 (b2866c7) | met at the clock stage, not yet on a routed layout |
-| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um | run R021 | met, not frozen |
+| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
 | Static IR drop | at most 3% per rail | not built | none | open |
 | SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
 | Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 144,138 standard cells placed | runs R012, R034 | open |
