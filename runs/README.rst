@@ -376,6 +376,15 @@ run has a record of its own in this folder.
      - 0
      - 0 (router)
      - -
+   * - R040
+     - f6d168a to c65c893
+     - rebuild from the floorplan with R039's fixes (VDD stacks, named buffer nets, strap cuts in the floorplan); clock stage; global route with the trees balanced again on its parasitics (two rounds; a third made it worse); detailed route
+     - -149.4 (global route, flow constraints)
+     - -
+     - -115.6
+     - 0
+     - pending
+     - 45,288 um2 placed (54%)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
