@@ -383,7 +383,7 @@ run has a record of its own in this folder.
      - -
      - -115.6
      - 0
-     - pending
+     - 0 (router, after iteration 8; 77,015 after iteration 0)
      - 45,288 um2 placed (54%)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were

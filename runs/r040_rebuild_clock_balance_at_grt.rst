@@ -155,6 +155,40 @@ endpoints failing. Each complete global route moves the clock nets by tens
 of ps, so the rounds do not converge; the flow keeps two rounds and detailed
 routing started from the stage's own database.
 
+Detailed route
+==============
+
+``make route`` at 12 threads (commit c65c893), alone on the machine. Before
+detailed routing ``pdn_clear.tcl`` removed the 44 stray M6 pin shapes::
+
+   pdn clear: 44 supply pin shapes on M5 to M8 that no strap reaches removed
+
+The bottom rail's via stacks (commit 85ff528) came after this stage started
+and are applied by the ECO stage.
+
+==========  ==========
+Iteration   Violations
+==========  ==========
+0           77,015
+1           13,791
+2           11,262
+3           445
+4           33
+5           10
+6           6
+7           6
+8           0
+==========  ==========
+
+Clean by the router after iteration 8, with no antenna violation
+(``ANT-0002 Found 0 net violations``). Detailed routing took 2 h 07 min at
+a peak of 48.97 GB (4 GB of swap in use).
+
+.. image:: r040_routed.png
+   :alt: Routed layout of run R040: cell outlines in brown, the sixteen ring
+         banks in one row in the northern half and the four state macros in
+         the south strip
+
 Open
 ====
 
