@@ -164,7 +164,13 @@ detailed routing ``pdn_clear.tcl`` removed the 44 stray M6 pin shapes::
    pdn clear: 44 supply pin shapes on M5 to M8 that no strap reaches removed
 
 The bottom rail's via stacks (commit 85ff528) came after this stage started
-and are applied by the ECO stage.
+and are applied by the ECO stage. Since ``flow/pdn_clear.tcl`` is an input
+of the route stage, ``make eco`` then started the detailed route again; it
+was stopped in its first minute, and the route stage's input record was
+left at the new content (with the database's date after it) so that the ECO
+stage ran on this route. A rebuild by ``make`` from committed files gets the
+stacks before detailed routing instead, so its route differs from this one
+there.
 
 ==========  ==========
 Iteration   Violations
