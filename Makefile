@@ -164,11 +164,12 @@ ECO_DIR     := $(LEVEL_DIR)/eco
 # change of either runs the stage again.
 ECO_REPAIR      ?= setup hold
 ECO_REPAIR_ARGS ?=
-export ECO_REPAIR ECO_REPAIR_ARGS
+ECO_GRID_FIX    ?= 1
+export ECO_REPAIR ECO_REPAIR_ARGS ECO_GRID_FIX
 
 $(LEVEL_DIR)/eco.settings: FORCE
 	@mkdir -p $(@D)
-	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" > $@.new
+	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\nECO_GRID_FIX=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" "$(ECO_GRID_FIX)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: settings changed"; fi
 
 $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \

@@ -78,8 +78,15 @@ if {[file exists $edits]} {
 
 # The grid fixes of flow/pdn_clear.tcl are applied again, so that a layout
 # routed before a fix gets it (R040 was routed before the bottom rail got
-# its via stacks); the router below mends any wire they meet.
-source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
+# its via stacks), and the router then runs to mend any wire they meet.
+# ECO_GRID_FIX = 0 leaves them out. R040's hold ECO was killed in that
+# router's first iteration by the machine's memory (extraction and both
+# corners' parasitics still loaded), so its sign-off layout was written
+# with ECO_REPAIR = none and ECO_GRID_FIX = 0.
+set grid_fix [expr {![info exists ::env(ECO_GRID_FIX)] || $::env(ECO_GRID_FIX)}]
+if {$grid_fix} {
+    source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
+}
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -113,7 +120,7 @@ global_route -end_incremental
 
 # A database with no touched net is already routed, so the router is not run
 # again.
-if {[dict size $touched] > 0} {
+if {[dict size $touched] > 0 || $grid_fix} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
         -droute_end_iter 64 -verbose 1
 }
