@@ -24,20 +24,18 @@ it (409.32 x 204.66 um, `doc/spec.rst`, Outline). After freeze an RTL change
 needs a reason from a report, a review or a failing test; the routed misses
 so far come from the clock trees, not from the RTL. The layout has
 been built through placement, the clock stage and global routes without
-overflow (runs R029 to R038), and run R039 completed the block's first
-detailed route, clean by the router after seven iterations with no antenna
-violation. Runs R032 to R037 had stopped in their first iteration because
-the state macros' pins lay between the M4 tracks (fixed in R038), and R038's
-route was left with 1,593 violations, 1,312 of them at one bank's pin edge
-under an M5 supply strap. The M5 and M6 straps are now cut clear of the
-macros' pin edges and of the M5 ports (`flow/pdn_clear.tcl`, checked by
-`make check-floorplan`). The first full sign-off run on that layout (ECO
-stage without edits) ended SIGNOFF FAIL: LVS, routing, placement, macros,
-constraints and the RTL checks pass; timing misses by -192.8 ps setup and
--148.0 ps hold at SS, set by the clock trees; the VDD grid below M8 had no
-path to its pins, and the layout's netlist gave a buffer and its net one
-name, which stopped the netlist checks. Both causes are fixed in the flow
-and not yet rebuilt (record R039).
+overflow (runs R029 to R040). Run R039 completed the block's first detailed
+route; run R040 rebuilt the layout from the floorplan with R039's fixes
+(VDD via stacks, buffer nets named apart, strap cuts in the floorplan) and
+the clock trees balanced again on global-route parasitics
+(`flow/clock_rebalance.tcl`), and routed clean by the router after eight
+iterations with no antenna violation. Its extracted timing, before any ECO
+and with the flow's constraints, misses by -173.3 ps setup and -126.9 ps
+hold at SS (R039: -192.8 and -148.0). A hold ECO on it repaired 2,562 hold
+endpoints with 636 buffers on extracted parasitics, but its router was
+killed by the machine's memory, so the sign-off layout of R040 is the route
+without edits (record R040). The first sign-off run of R039's layout ended
+SIGNOFF FAIL; R040's sign-off run is recorded in `runs/` when it lands.
 
 ## Targets
 
