@@ -195,8 +195,35 @@ a peak of 48.97 GB (4 GB of swap in use).
          banks in one row in the northern half and the four state macros in
          the south strip
 
+ECO stage
+=========
+
+First attempt, ``make eco ECO_REPAIR=hold`` (commit 3bd9db7) at 12
+threads. The ECO extracts the routed database (166,400 nets) and reads the
+result for both corners; with the flow's constraints::
+
+   worst slack max -173.3
+   worst slack min -126.9
+   [INFO RSZ-0046] Found 2562 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 636 hold buffers.
+   (final row: hold WNS +10.0 ps, the flow's 10 ps margin, TNS 0)
+   eco: 10682 nets touched by the edits
+
+Detailed placement moved enough cells to touch 10,682 nets, and the ECO's
+router was killed in its first iteration (exit 137) with the extraction and
+both corners' parasitics still loaded in the session. Nothing of this
+attempt is in the layout.
+
+Second attempt, ``make eco ECO_REPAIR=none ECO_GRID_FIX=0``: the route
+written again with fill and GDS, without the hold buffers and without the
+bottom rail's via stacks, for the sign-off run. The ECO's repair and its
+router are to run in separate sessions (open).
+
 Open
 ====
+
+- The hold ECO: repair and routing in separate sessions, so that the
+  router does not share the memory with the parasitics.
 
 - Row 0's VSS rail has no via stack to the straps (40 cells); the grid
   check fails on it.
