@@ -52,6 +52,49 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by placement, after synthesis"
 
 # ------------------------------------------------------------------------------
+# Clock crossings
+# ------------------------------------------------------------------------------
+
+# The register ring crossing of the specification (Clocking, Register ring
+# crossing): a request toggle from rr_clk to clk, an acknowledge toggle back,
+# and each half's reset state as a level, each through tfe_sync.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_toggle", "u_regs.core_down", "u_rr_node.req_toggle", "u_rr_node.ring_down", "u_rr_node.ring_up"]
+reason = "the ring crossing's request and acknowledge toggles and the two halves' reset levels, each into a tfe_sync two-flop synchronizer"
+
+# Each reset is asserted asynchronously into its synchronizer and released
+# through it (tfe_reset_sync).
+[[crossing]]
+scheme = "reset"
+from   = ["rr_rst_n"]
+to     = ["u_ring_reset.release_meta", "u_ring_reset.release_sync"]
+reason = "ring reset into its tfe_reset_sync chain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.release_meta", "u_core_reset.release_sync"]
+reason = "core reset into its tfe_reset_sync chain"
+
+# The request's address, data and write flag are held in the ring node from
+# the request toggle until the acknowledge toggle returns, and the answer's
+# data and status are held in the register block until the ring node has
+# seen the acknowledge toggle; each side takes them on the enable that its
+# synchronized toggle gives.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rr_node.req_data", "u_rr_node.req_write", "u_rr_node.req_address"]
+to     = ["u_regs.write_data", "u_regs.write", "u_regs.address"]
+reason = "request fields held by the ring node until acknowledged, taken by the core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_data", "u_regs.ack_status"]
+to     = ["u_rr_node.answer_data", "u_rr_node.answer_status"]
+reason = "answer fields held by the register block until the ring node has seen the acknowledge toggle, taken on the synchronized acknowledge toggle"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -330,13 +330,14 @@ module tfe_tb;
 
   // Before the ring's first reset its flops hold whatever they powered up
   // with (random or all ones in the sign-off's gate simulation), so beats
-  // are judged only once rr_rst_n has been seen low at an rr_clk edge.
+  // are judged only from the rr_clk edge after the first edge that saw
+  // rr_rst_n low: the value sampled at that first edge is still the
+  // power-up one (the sign-off's gate simulation failed there at 7 ns when
+  // the flag was set before the judgement, run R040).
   bit          rr_reset_done;
 
   always @(posedge rr_clk) begin
     rr_low = rr_rst_n ? 0 : rr_low + 1;
-    if (!rr_rst_n)
-      rr_reset_done = 1;
     if (rr_low > 3 && rr_out_valid)
       fail("rr_out_valid high while rr_rst_n is held low");
     if (rr_out_valid && rr_reset_done) begin
@@ -348,6 +349,8 @@ module tfe_tb;
       else
         fail($sformatf("register ring beat %016h with no request outstanding", rr_out_data));
     end
+    if (!rr_rst_n)
+      rr_reset_done = 1;
   end
 
   // One beat on rr_in, at once or after the next rr_clk edge. Returns the
