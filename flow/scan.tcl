@@ -163,10 +163,32 @@ proc ::scan::build_chain {flops root input_name output_name} {
         }
     }
 
-    # The output port was tied low in the RTL until now.
+    # The output port was tied low in the RTL until now. The tie cell and
+    # its net go with the port's old connection: left in place, the net kept
+    # the port's name without the port, and the written netlist then drove
+    # the port from the tie and from the chain at once (sign-off structure
+    # check on R040: 17 scan outputs with drivers that can fight).
     set output [$block findBTerm $output_name]
+    set old_net [$output getNet]
     $output disconnect
     $output connect $previous
+    if {$old_net ne "NULL" && $old_net ne $previous && [llength [$old_net getBTerms]] == 0} {
+        set others 0
+        set ties {}
+        foreach iterm [$old_net getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ties [$iterm getInst]
+            } else {
+                incr others
+            }
+        }
+        if {$others == 0} {
+            foreach tie $ties {
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
 }
 
 proc ::scan::stitch_chains {} {
