@@ -52,6 +52,26 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by placement, after synthesis"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# The interface gives each egress segment's length in bytes as 16 times its
+# word count (Egress sideband), so its four low bits are always zero.
+[[allow]]
+what   = "constant_output"
+names  = ["eg0_len[0]", "eg0_len[1]", "eg0_len[2]", "eg0_len[3]",
+          "eg1_len[0]", "eg1_len[1]", "eg1_len[2]", "eg1_len[3]",
+          "eg2_len[0]", "eg2_len[1]", "eg2_len[2]", "eg2_len[3]",
+          "eg3_len[0]", "eg3_len[1]", "eg3_len[2]", "eg3_len[3]"]
+reason = "byte length of whole 16-byte words: the low four bits are zero by the interface"
+
+# Bits 53:52 of an acknowledgment are reserved and ignored by the interface.
+[[allow]]
+what   = "unread_input"
+names  = ["ack_data[52]", "ack_data[53]"]
+reason = "reserved acknowledgment bits, ignored by the interface"
+
+# ------------------------------------------------------------------------------
 # Clock crossings
 # ------------------------------------------------------------------------------
 
