@@ -35,7 +35,12 @@ hold at SS (R039: -192.8 and -148.0). A hold ECO on it repaired 2,562 hold
 endpoints with 636 buffers on extracted parasitics, but its router was
 killed by the machine's memory, so the sign-off layout of R040 is the route
 without edits (record R040). The first sign-off run of R039's layout ended
-SIGNOFF FAIL; R040's sign-off run is recorded in `runs/` when it lands.
+SIGNOFF FAIL, and so did R040's (record R040): lock, design, bench,
+coverage, mutants, size, placement, macros, power, DRC, LVS, parasitics,
+corners, sdc, constrained and exceptions pass; slack, clocks, electrical,
+IR, grid, equivalence, structure, gate simulation and crossings fail, and
+the RTL check was stopped by the machine's memory. Each miss stands in
+`signoff/pending` with its figure.
 
 ## Targets
 
@@ -50,18 +55,18 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | with ideal clocks at placement: +5.4 ps (R029), -33.7 ps on one endpoint, the scheduler's probe round trip (R034), -20.0 ps (R038); met after the clock stage with placement estimates (R030, R031); with global-route parasitics and the flow's constraints -89.6 ps setup and -98.4 ps hold with one register tree (R030), -124.0 and -59.9 ps with the trees by region (R031), -184.1 and -91.9 ps (R036), -202.9 and -94.9 ps (R038); routed and extracted, with the flow's constraints: -192.8 ps setup (96.6 ps of it skew between two region trees), -148.0 ps hold at SS (a bank's macro branch 334 ps ahead of its read registers), TNS -54,057 ps, 697 setup and 2,511 hold endpoints failing (R039), before any ECO | runs R029 (7a03ed0), R030 (8a0820c), R031 (136c5c3), R034 (8444356), R036 (fa37bdb), R038 (b2866c7), R039 (74a2a23) | open |
-| Register ring and scan shift | 100 MHz | rr_clk and shift not yet timed with a clock tree | run R008 | open |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 92.2 to 104.4 ps at SS, 74.5 to 83.8 ps at FF, placement estimates after repair (R038); on the routed layout bank 14's macro clock runs 334 ps ahead of its read registers at SS (R039) | runs R038 (b2866c7), R039 (74a2a23) | met at the clock stage, missed on the routed layout |
-| Port registers | within 30 ps of the mean register arrival | 19.5 ps at SS and 20.3 ps at FF with the trees by region, placement estimates (one tree: 67.5 ps, R030) | run R038 (b2866c7) | met at the clock stage, not yet on a routed layout |
+| Core clock | 1.0 GHz at SS | sign-off run on R040's routed layout (no ECO edits): setup -173.3 ps at SS (751 endpoints, scheduler and lane paths), hold -126.9 ps at SS and -124.9 ps at TT and FF (ingress write-data registers); at global route after the clock balance -149.4 ps and -115.6 ps; R039 routed: -192.8 and -148.0 ps; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R040 (layout of c65c893, configuration of f4f3756); runs R038 (b2866c7), R039 (74a2a23), R040 | open |
+| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R040's layout; shift-mode hold misses with the core's hold misses (-126.9 ps); the scan shift simulation of the layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R040 | open (hold) |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 99.4 to 132.1 ps at SS and 70.2 to 106.1 ps at FF on global-route parasitics after the clock balance (three leaves up to 2.1 ps past 130); 85.1 to 102.8 ps at SS at the clock stage; on R039's routed layout bank 14's macro clock ran 334 ps ahead | run R040 (global-route stage log), R039 | nearly met at global route, not measured on the routed layout |
+| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R040: 59.0 ps at SS, 65.8 ps at TT, 69.4 ps at FF (R039: 82 ps at SS); 46.2 ps on global-route parasitics | sign-off run of R040 | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
-| Static IR drop | at most 3% per rail | not built | none | open |
-| SLVT share | at most 28% of cells | 13.5% placed | run R008 | met at placement |
-| Cell count | about 48,000 | 159,283 at synthesis, 16 banks (the connection table 84,923); 144,138 standard cells placed | runs R012, R034 | open |
+| Static IR drop | at most 3% per rail | VDD 18.5% (117 mV) in the bank row; VSS not judged (not in one piece: row 0) | sign-off run of R040 | open |
+| SLVT share | at most 28% of cells | 16.1% of 165,444 cells, routed | make checks on R040 | met |
+| Cell count | about 48,000 | 165,444 cells in the routed layout, 3.45 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R040, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
-| Global route | no overflow | 0 overflow, 29.86% of the resources (R031), 30.31% (R033), 30.56% (R036), 30.64% (R038) | runs R031 (136c5c3), R033 (8444356), R036 (fa37bdb), R038 (b2866c7) | met |
-| Crossbar path to the farthest bank | route length and slack recorded | not routed | none | open |
-| DRC, LVS, hand-off views | clean, delivered | detailed route clean by the router (0 violations after iteration 7, 0 antenna violations); sign-off LVS passes; sign-off DRC sample (173 of 861 windows) finds 4 M6 width marks at the east edge; the grid check finds the VDD grid cut off from its pins (cause found and fixed in the floorplan, not yet rebuilt); views not built | run R039 (74a2a23), sign-off run of 2026-12-24 | open |
+| Global route | no overflow | 0 overflow, 30.78% of the resources after the clock balance (R040); 30.64% (R038) | runs R038 (b2866c7), R040 | met |
+| Crossbar path to the farthest bank | route length and slack recorded | bank 15 to lane 0's collection, 342.9 um apart: 48,909.9 um of route over the path's 1,057 nets, all routed, setup slack 325 ps at SS (parasitics estimated from placement, propagated clocks) | make checks on R040 | recorded |
+| DRC, LVS, hand-off views | clean, delivered | R040: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views (LEF, Liberty at SS and FF, each in a session of its own) built by make views | sign-off run and make views of R040 | met for this layout; the layout itself is not signed off |
 
 The open items with their figures are listed in `signoff/pending`.
 
@@ -170,36 +175,30 @@ at nearly every link (about 4,500 crossings with 18,414 repeaters). With the
 chains ordered by row (run R023), 1,766 nets cross the row, placement meets
 setup with ideal clocks, and the global route has no overflow.
 
-Open, in order:
+Open, in order (figures from run R040's sign-off run and make checks):
 
-- Detailed routing completed clean in run R039 (0 violations after
-  iteration 7) once the M5 and M6 supply straps were cut clear of the
-  macros' pin edges and the M5 ports. R039 took the cut at the route stage
-  on R038's global route; a flow from the floorplan takes it after the grid
-  is built. The route uses up to 48.9 GB at 12 threads on a 47 GB machine
-  with 16 GB of swap, so nothing runs beside it.
-- Clock trees: at global route the region trees' group means spread over
-  570 to 650 ps (553 to 576 ps at the clock stage), and the worst path
-  loses 94 ps to skew inside one lane (R038). The middle tree's leaf
-  buffers see up to 385 ps of slew against the flow's 320 ps limit, where
-  one level-4 net crosses the west banks. These set the global-route
-  figure more than the logic does.
-- Timing: setup at placement missed on the scheduler's probe round trip
-  through the lanes' query compare (-33.7 ps, run R034; -36.2 ps, R036),
-  which calls for a registered query connection in each lane; in R038 the
-  worst placed endpoint is a lane register (-20.0 ps) and the probe round
-  trip is not among the worst. The trees meet setup and
-  hold with placement estimates, but with global-route parasitics the
-  registers' clocks spread: -89.6 ps setup and -98.4 ps hold with one
-  register tree (R030), -124.0 and -59.9 ps with the trees by region
-  (R031), whose worst path launches 113 ps after its capture register and
-  gets no reconvergence credit between trees. The routed, extracted figures
-  decide, with the last misses for the ECO stage.
-- GDS, the hand-off views, the full sign-off run and the project's
-  routed-layout checks (reserved M7 tracks, crossbar path).
-- RTL freeze and the frozen outline follow the query change and a routed
-  layout that meets timing.
-- The cell count is about 3 times the specification's estimate, mostly in
-  the connection table and the clock stage's hold buffers.
+- Timing: setup -173.3 ps and hold -126.9 ps at SS on the routed layout
+  without ECO edits. The global-route stage balances the trees again on
+  its parasitics (`flow/clock_rebalance.tcl`), which brought the macro
+  offsets and the port leaves near their windows, but complete global
+  routes between its rounds move the clock nets by tens of ps, so the
+  bank read groups ended 50 to 113 ps early and a third round made it
+  worse. The balance needs routes that later rounds keep.
+- ECO: the hold repair (2,562 endpoints, 636 buffers) ran, but its router
+  was killed by the machine's memory with the extraction still loaded; the
+  repair and the router are to run in separate sessions, with setup and
+  slew repair as well (578 pins over the slew limit since the
+  global-route stage no longer repairs after its balance, EST-0104).
+- Power grid: VDD drops 18.5% in the bank row, against 3%; row 0's VSS
+  rail had no via stacks (fixed in the flow, not rebuilt).
+- Equivalence: 10 registers of the reclamation unit differ between the
+  synthesized and the layout netlists; cause not found.
+- Scan outputs driven by their chains and by the RTL's tie cells at once in
+  the layout netlist (fixed in the scan stitch, not rebuilt); three scan
+  ports without a port buffer.
+- The gate simulation's ring-monitor fix, the crossing entries and the
+  structure allowances have not been judged by a full sign-off run.
+- The cell count is about 3.45 times the specification's estimate, mostly
+  in the connection table and the clock stage's hold buffers.
 
 The runs are recorded in `runs/`.
