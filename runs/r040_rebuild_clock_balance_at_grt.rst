@@ -219,6 +219,93 @@ written again with fill and GDS, without the hold buffers and without the
 bottom rail's via stacks, for the sign-off run. The ECO's repair and its
 router are to run in separate sessions (open).
 
+Sign-off run
+============
+
+``signoff run signoff/nosean_tfe.toml --record -j 12`` on the ECO stage's
+database without edits (configuration of commit 3e9b870; ``make views`` and
+the bench ran beside it for part of the run). The last line::
+
+   SIGNOFF FAIL nosean_tfe (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, grid, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Checks::
+
+   N/A    antenna      the kit has no antenna rules
+   N/A    faults       no [[fault]] is listed for this run
+   N/A    frozen       the configuration freezes nothing
+   N/A    levels       no macro is a hardened block with a gds and no netlist
+   N/A    rebuilt      no [[rebuilt]] view is listed
+   N/A    record       25 figures were written to runs/signoff.csv, not compared
+   PASS   bench        13 of 13 items passed, 69 s
+   FAIL   clocks       11 of 16 items passed, 2237 s
+   PASS   constrained  19 of 19 items passed, 2237 s
+   PASS   corners      11 of 11 items passed, 1409 s
+   PASS   coverage     3 of 3 items passed, 236 s
+   FAIL   crossings    1 of 2 items passed, 602 s
+   PASS   design       14 of 14 items passed, 3 s
+   PASS   drc          3 of 3 items passed, 1354 s
+   FAIL   electrical   6 of 13 items passed, 1398 s
+   FAIL   equiv        5 of 6 items passed, 493 s
+   PASS   exceptions   3 of 3 items passed, 2236 s
+   FAIL   gatesim      0 of 18 items passed, 574 s
+   PASS   goals        4 of 4 items passed, 0 s
+   FAIL   grid         6 of 7 items passed, 204 s
+   FAIL   ir           0 of 2 items passed, 1515 s
+   PASS   lock         2 of 2 items passed, 0 s
+   PASS   lvs          7 of 7 items passed, 1454 s
+   PASS   macros       11 of 11 items passed, 2189 s
+   PASS   mutants      2 of 2 items passed, 1405 s
+   PASS   parasitics   3 of 3 items passed, 1405 s
+   PASS   placement    4 of 4 items passed, 168 s
+   PASS   power        4 of 4 items passed, 1346 s
+   PASS   routing      6 of 6 items passed, 3216 s
+   PASS   sdc          23 of 23 items passed, 2237 s
+   PASS   size         2 of 2 items passed, 72 s
+   FAIL   slack        35 of 42 items passed, 1409 s
+   FAIL   structure    3 of 6 items passed, 81 s
+   ERROR  rtl          0 of 1 items passed, 494 s
+
+The failing items, from the run's own lines:
+
+- slack: ``setup/func/SS: -0.17334 ns``, u_sched/p1_valid to
+  u_sched/probe_clear, 751 endpoints; ``hold/func/SS: -0.12694 ns``,
+  u_ingress/beat_data[32] to wr_data_right[32]; shift-mode setup and the
+  reset removal, which missed on R039, pass.
+- clocks: ``port_skew/func/SS/clk: 0.058997 ns (at most 0.05)`` (TT 0.0658,
+  FF 0.0694); ``slew/func/TT: 217.24 ps (at most 60)``, 21 of 25,751 pins.
+- electrical: ``slew/func/SS: 578 pins over``, worst
+  u_ingress/wr_data_right[73]/D at 0.6546 ns; ``port_buffers``: scan_in[12],
+  scan_in[13], scan_out[15].
+- ir: ``drop/VDD: 18.533 % (at most 3), 117 mV at place26683 (87.399,
+  122.85)``; ``drop/VSS``: not in one piece.
+- grid: ``connected/VSS: 444 pins and shapes are cut off`` (row 0).
+- equiv: ``10 of 25751 registers' next states differ``, u_reclaim
+  count[17][4:8] and follow_count[4:8].
+- structure: 16 constant outputs (the egress lengths' low bits), 2 unread
+  inputs (reserved acknowledgment bits), 17 scan outputs with drivers that
+  can fight (the RTL's tie cells left by the scan stitch).
+- gatesim: every run fails at 7 ns on the bench's ring monitor.
+- crossings: 162 crossings with no ``[[crossing]]`` entry.
+- rtl: ``read_slang: yosys exited with -9`` (killed while the machine's
+  memory was short).
+
+Passes that R039 did not have: parasitics (every net annotated, with the
+delay chains spread), DRC on the sampled windows (the M6 width marks gone),
+structure and equivalence now read the netlist (the names apart), and
+crossings, power and IR ran.
+
+Project checks (``make checks``): scan shift PASS (17 chains, 25,747 flops,
+1,855 shift cycles, 0 mismatches), four-state reset PASS, reserved M7
+tracks PASS (0 signal nets, 0 special shapes on 2,132 tracks), crossbar path
+PASS (bank 15 to lane 0, 342.9 um apart, 48,909.9 um of route over 1,057
+nets, setup slack 325 ps at SS, parasitics estimated from placement), SLVT
+16.1% PASS, cell count 165,444 FAIL (3.45 times the estimate).
+
+A run of crossings, rtl, gatesim and structure alone on the same layout
+(``--only``, so no sign-off) with the fixes of commits f4f3756 and 96707b5:
+crossings pass with the new entries; the others are given in section Later
+checks when they end.
+
 Open
 ====
 
