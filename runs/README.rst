@@ -379,11 +379,11 @@ run has a record of its own in this folder.
    * - R040
      - f6d168a to c65c893
      - rebuild from the floorplan with R039's fixes (VDD stacks, named buffer nets, strap cuts in the floorplan); clock stage; global route with the trees balanced again on its parasitics (two rounds; a third made it worse); detailed route
-     - -149.4 (global route, flow constraints)
-     - -
-     - -115.6
+     - -173.3 (routed, sign-off, SS; -149.4 at global route)
+     - -41,990 (sign-off, SS)
+     - -126.9 (sign-off, SS)
      - 0
-     - 0 (router, after iteration 8; 77,015 after iteration 0)
+     - 0 (router, after iteration 8; 77,015 after iteration 0); sign-off DRC sample and LVS pass
      - 45,288 um2 placed (54%)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
