@@ -2420,11 +2420,8 @@ module tfe_tb;
   initial begin
     logic [31:0] id;
 
-    // Both resets fall 1 ns in, so that the synchronizers' asynchronous
-    // clears see an edge: with the resets low from time 0, the sign-off's
-    // gate simulation started from all ones never cleared them (R040).
-    rst_n         = 1;
-    rr_rst_n      = 1;
+    rst_n         = 0;
+    rr_rst_n      = 0;
     in_valid      = 0;
     in_data       = '0;
     in_last       = 0;
@@ -2439,10 +2436,7 @@ module tfe_tb;
       eg_ready[l]  = 1;
       ready_pct[l] = 100;
     end
-    #(1.0);
-    rst_n    = 0;
-    rr_rst_n = 0;
-    #(19.3);
+    #(20.3);
     rr_rst_n = 1;
     #(5.4);
     rst_n = 1;
