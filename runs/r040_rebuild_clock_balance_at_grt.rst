@@ -304,7 +304,38 @@ nets, setup slack 325 ps at SS, parasitics estimated from placement), SLVT
 A run of crossings, rtl, gatesim and structure alone on the same layout
 (``--only``, so no sign-off) with the fixes of commits f4f3756 and 96707b5:
 crossings pass with the new entries; the others are given in section Later
-checks when they end.
+checks.
+
+Later checks
+============
+
+Runs with ``--only`` on R040's layout (no sign-off), after the full run:
+
+- crossings (configuration of f4f3756): pass, 7 of 8 items; the eighth is
+  the pending row that no longer had a miss under it, since removed.
+- structure (96707b5): the egress lengths' low bits and the reserved
+  acknowledgment bits pass as listed under ``[[allow]]``; the 17 scan
+  outputs with two drivers remain in this layout (fixed in
+  ``flow/scan.tcl``, commit 894a4a8; a global placement of the current
+  flow, made by a local run of the CI's placement steps, has one driver
+  on each scan output net).
+- rtl, run alone (2,135 s, no memory shortage): 4 of 6 items pass;
+  ``registers: 5610 of 24608 registers' next states differ from the RTL``,
+  u_reclaim count[17][4:8] first, with 1,434 RTL and 1,328 netlist
+  registers without a partner; ``macros: 10 of 2808 macro inputs differ``
+  (g_state[1].u_send's read address, read enable and write data bits).
+  Not analysed further.
+- gatesim (bench of f4f3756): the synthesized netlist passes the ring
+  monitor's start from the random starting states and fails from all ones
+  at 17 ns (``register ring beat 80ffffffffffffff with no request
+  outstanding``); the layout netlist fails from all ones and from some
+  random starts. A bench start with falling resets (commit ce6026e) gave
+  the same results and was reverted.
+
+The local run of the CI's placement steps (``make ci-place``, current
+commit, 4 threads): flow to global placement 1,421 s, early sign-off,
+floorplan check and the three floorplan selftests all passed; its floorplan
+log shows the 74 bottom-rail stacks and the 44 stray pin shapes removed.
 
 Open
 ====
