@@ -196,8 +196,13 @@ Open, in order (figures from run R040's sign-off run and make checks):
 - Scan outputs driven by their chains and by the RTL's tie cells at once in
   the layout netlist (fixed in the scan stitch, not rebuilt); three scan
   ports without a port buffer.
-- The gate simulation's ring-monitor fix, the crossing entries and the
-  structure allowances have not been judged by a full sign-off run.
+- Gate simulation: with the ring monitor's fix the synthesized netlist
+  still fails from an all-ones start, and the layout netlist from some
+  random starts too (first error at 17 ns on a ring beat); the ring's
+  reset path from such starts is not traced. The RTL check, run alone,
+  reports 5,610 registers differing with 1,434 unpartnered, not analysed.
+- The crossing entries (crossings pass in a run alone) and the structure
+  allowances have not been through a full sign-off run.
 - The cell count is about 3.45 times the specification's estimate, mostly
   in the connection table and the clock stage's hold buffers.
 
