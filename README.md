@@ -13,10 +13,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Placed layout of run R038: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip in grey, with the pin gap between each pair of state macros and the apron in front of each inner macro's pins empty](runs/r038_placed.png)
+![Routed layout of run R040: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r040_routed.png)
 
-The picture is the placement of run R038 (commit b2866c7), made by
-`scripts/layout_picture.py`.
+The picture is the detailed route of run R040 (layout of commit c65c893),
+made by `scripts/layout_picture.py` from its DEF.
 
 **The block is not signed off.** RTL freeze: the RTL under `rtl/` as of
 commit 62193b1 (its last change, 2026-12-23) is frozen, and the outline with
