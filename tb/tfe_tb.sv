@@ -328,13 +328,13 @@ module tfe_tb;
   logic [63:0] rr_answer;
   realtime     rr_answer_time;
 
-  // Before the ring's first reset its flops hold whatever they powered up
-  // with (random or all ones in the sign-off's gate simulation), so beats
-  // are judged only from the rr_clk edge after the first edge that saw
-  // rr_rst_n low: the value sampled at that first edge is still the
-  // power-up one (the sign-off's gate simulation failed there at 7 ns when
-  // the flag was set before the judgement, run R040).
+  // Before the ring's first reset its flops hold their power-up values
+  // (random or all ones in gate simulation). The node takes its reset values
+  // only at the third rr_clk edge after rr_rst_n falls, and until then it
+  // can still send a power-up answer, so beats are judged from the fourth
+  // edge on.
   bit          rr_reset_done;
+  int          rr_reset_edges;
 
   always @(posedge rr_clk) begin
     rr_low = rr_rst_n ? 0 : rr_low + 1;
@@ -349,7 +349,9 @@ module tfe_tb;
       else
         fail($sformatf("register ring beat %016h with no request outstanding", rr_out_data));
     end
-    if (!rr_rst_n)
+    if (!rr_reset_done && (rr_reset_edges > 0 || !rr_rst_n))
+      rr_reset_edges++;
+    if (rr_reset_edges == 3)
       rr_reset_done = 1;
   end
 
