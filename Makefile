@@ -61,10 +61,12 @@ place: floorplan
 
 # Each stage writes its database under $(LEVEL_DIR) and runs again only when
 # the content of one of its inputs changes. A stage's .inputs file holds the
-# checksums of its inputs and is rewritten only when they differ.
+# checksums of its inputs with their file names (not their folders, so that
+# a checkout or build folder elsewhere runs nothing again) and is rewritten
+# only when they differ.
 $(LEVEL_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | awk '{n = split($$2, p, "/"); print $$1, p[n]}' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc &:
@@ -157,24 +159,50 @@ ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_DIR     := $(LEVEL_DIR)/eco
 
-# ECO_REPAIR names what the ECO repairs when eco/edits.tcl is absent:
-# "setup hold" (the default), "hold", or "none", which writes the routed
-# database again, filled, with no edit. ECO_REPAIR_ARGS bounds the setup
-# repair (for example -max_passes 5). Both are kept in eco.settings, so a
-# change of either runs the stage again.
-ECO_REPAIR      ?= setup hold
+# ECO_REPAIR names the repairs of the ECO, which run in this order: ports (a
+# buffer at each port that meets logic directly), design (repair_design),
+# slew (a stronger driver on each net still over the slew limit), clock
+# (clock-pin slew), setup, skew (clock delay at registers still short of
+# setup) and hold; none writes the routed database again, filled, with no
+# edit. ECO_REPAIR_ARGS bounds the setup repair (for example -max_passes 5).
+# ECO_GRID_FIX = 0 leaves out the grid fixes of flow/pdn_clear.tcl.
+# ECO_ROUTE is all (every signal net routed again from its guides) or
+# touched (only the nets that the edits touched). All are kept in
+# eco.settings, so a change of any runs the stage again.
+ECO_REPAIR      ?= ports design slew clock setup skew hold
 ECO_REPAIR_ARGS ?=
 ECO_GRID_FIX    ?= 1
-export ECO_REPAIR ECO_REPAIR_ARGS ECO_GRID_FIX
+ECO_ROUTE       ?= all
+export ECO_REPAIR ECO_REPAIR_ARGS ECO_GRID_FIX ECO_ROUTE
 
 $(LEVEL_DIR)/eco.settings: FORCE
 	@mkdir -p $(@D)
-	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\nECO_GRID_FIX=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" "$(ECO_GRID_FIX)" > $@.new
+	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\nECO_GRID_FIX=%s\nECO_ROUTE=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" "$(ECO_GRID_FIX)" "$(ECO_ROUTE)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: settings changed"; fi
 
-$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
-                         flow/final_pre.tcl flow/final_post.tcl $(wildcard eco/*) \
-                         $(LEVEL_DIR)/eco.settings
+# The ECO runs in two sessions with a database between them: the repair
+# (flow/eco_repair.tcl: extraction, edits, legalization, global routing of
+# the touched nets) and the routing (flow/eco.tcl). The router then has the
+# machine's memory to itself (run R040's single-session ECO was killed by
+# memory in its router with the parasitics loaded).
+$(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl \
+                                flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
+                                flow/eco_skew.tcl flow/pdn_clear.tcl \
+                                $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
+
+# The extraction is kept beside the routed database's copy with that
+# database's checksum, and made again when the checksum differs.
+$(LEVEL_DIR)/eco_repair.odb: $(LEVEL_DIR)/eco_repair.inputs
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cd $(ECO_RESULTS) && if ! sha256sum -c --status 6_0_eco.spef.route 2>/dev/null; then \
+	    rm -f 6_0_eco.spef; sha256sum 5_route.odb > 6_0_eco.spef.route; fi
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 \
+	    run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco_repair
+	cp $(ECO_RESULTS)/6_0_repair.odb $@
+
+$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/eco_repair.odb flow/config.mk flow/eco.tcl \
+                         flow/final_pre.tcl flow/final_post.tcl $(LEVEL_DIR)/eco.settings
 
 # The ECO's router runs at the route stage's pinned thread count, and the
 # report and GDS steps at 8. The stock report's own drop analysis is left
@@ -184,8 +212,8 @@ $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco.tcl \
 # the grid, the drop and the supply connections of the layout (run R039).
 $(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) SIGNOFF_DIR=$(abspath $(BUILD))/signoff/full \
+	cp $(LEVEL_DIR)/eco_repair.odb $(ECO_RESULTS)/6_0_repair.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
 	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \

@@ -1,0 +1,175 @@
+# ==============================================================================
+# eco_repair.tcl : the ECO's repair session on the routed database
+# ==============================================================================
+
+# The detailed router runs in a session of its own (flow/eco.tcl), since
+# with the parasitics still loaded it ran out of memory (run R040).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# One extraction serves both corners. The make recipe deletes it when the
+# routed database changes.
+set spef $::env(RESULTS_DIR)/6_0_eco.spef
+if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
+foreach corner $::env(CORNERS) {
+    puts "eco: parasitics of corner $corner from $spef"
+    read_spef -corner $corner $spef
+}
+
+proc ::eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+::eco_report "before the edits"
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+# Masters and locations before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set repair {ports design slew clock setup skew hold}
+if {[info exists ::env(ECO_REPAIR)]} {
+    set repair $::env(ECO_REPAIR)
+}
+foreach item $repair {
+    if {$item ni {ports design slew clock setup skew hold none}} {
+        error "eco: ECO_REPAIR holds '$item'; it takes ports, design, slew, clock, setup, skew, hold or none"
+    }
+}
+set repair_args {}
+if {[info exists ::env(ECO_REPAIR_ARGS)]} {
+    set repair_args $::env(ECO_REPAIR_ARGS)
+}
+
+# Repairs
+if {"ports" in $repair} {
+    source $::env(PROJECT_DIR)/flow/eco_ports.tcl
+}
+
+if {"design" in $repair} {
+    repair_design_helper
+    ::eco_report "after repair_design"
+}
+if {"slew" in $repair} {
+    source $::env(PROJECT_DIR)/flow/eco_slew.tcl
+    ::eco_report "after the slew repair"
+}
+if {"clock" in $repair} {
+    source $::env(PROJECT_DIR)/flow/eco_clock_slew.tcl
+    ::eco_report "after the clock-pin slew repair"
+}
+if {"setup" in $repair} {
+    repair_timing_helper -setup {*}$repair_args
+    ::eco_report "after the setup repair"
+}
+if {"skew" in $repair} {
+    source $::env(PROJECT_DIR)/flow/eco_skew.tcl
+    ::eco_report "after the clock delay at short registers"
+}
+if {"hold" in $repair} {
+    repair_timing_helper -hold
+    ::eco_report "after the hold repair"
+}
+puts "eco: repaired [expr {"none" in $repair ? "nothing" : $repair}]"
+
+# The scan stitch of a placement before commit 894a4a8 (R040) left the RTL's
+# tie cells on the scan outputs' old nets, which the written netlist then
+# joins to the ports. Such a net has no port and only tie cells.
+set ties 0
+foreach net [$block getNets] {
+    if {![string match scan_out* [$net getName]]} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set cells {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend cells [$iterm getInst]
+        } else {
+            incr others
+        }
+    }
+    if {$others > 0 || [llength $cells] == 0} continue
+    foreach cell $cells {
+        odb::dbInst_destroy $cell
+        incr ties
+    }
+    odb::dbNet_destroy $net
+}
+puts "eco: $ties stale tie cells on the scan outputs taken out"
+
+# Grid fixes made after the route (R040: the bottom rail's via stacks)
+set grid_fix [expr {![info exists ::env(ECO_GRID_FIX)] || $::env(ECO_GRID_FIX)}]
+if {$grid_fix} {
+    source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
+}
+
+# Legalization of the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set was [dict get $before $name]
+    if {[lindex $was 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "eco: [llength $locked] cells locked for the detailed placement"
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, resized and moved cells lose their wires
+set touched {}
+set new_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq $now} continue
+    } else {
+        incr new_cells
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $new_cells new cells, [dict size $touched] nets touched by the edits"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+::eco_report "after the edits"
+
+orfs_write_db $::env(RESULTS_DIR)/6_0_repair.odb
