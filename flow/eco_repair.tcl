@@ -10,6 +10,12 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The stage scripts of the flow set the platform's barred cells each, and a
+# script run by itself must do so too: without it R041's repairs placed 106
+# HB1xp67 delay cells as wire repeaters, one of which drove 45 fF at 753 ps
+# of slew after routing.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
