@@ -385,6 +385,15 @@ run has a record of its own in this folder.
      - 0
      - 0 (router, after iteration 8; 77,015 after iteration 0); sign-off DRC sample and LVS pass
      - 45,288 um2 placed (54%)
+   * - R041
+     - f944841
+     - ECO on R040's route in two sessions (port buffers, repair_design, slew, clock-pin slew, setup, hold, stale scan ties, row-0 via stacks), every net routed again; the incremental router stopped with DRT-1231 first; the ECO set no barred cells, so delay cells served as repeaters
+     - -367.0 (sign-off, SS; -24.3 at TT)
+     - -78,560 (sign-off, SS)
+     - -28.2 (SS), -44.3 (FF)
+     - 0
+     - 0 (router, after iteration 7; 76,776 after iteration 0); sign-off DRC sample and LVS pass
+     - 47,566 um2 routed (57%)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

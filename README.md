@@ -13,34 +13,31 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Routed layout of run R040: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r040_routed.png)
+![Routed layout of run R041: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r041_routed.png)
 
-The picture is the detailed route of run R040 (layout of commit c65c893),
-made by `scripts/layout_picture.py` from its DEF.
+The picture is the detailed route of run R041 (R040's placement with the
+ECO of commit f944841), made by `scripts/layout_picture.py` from its DEF.
 
 **The block is not signed off.** RTL freeze: the RTL under `rtl/` as of
 commit 62193b1 (its last change, 2026-12-23) is frozen, and the outline with
 it (409.32 x 204.66 um, `doc/spec.rst`, Outline). After freeze an RTL change
 needs a reason from a report, a review or a failing test; the routed misses
-so far come from the clock trees, not from the RTL. The layout has
-been built through placement, the clock stage and global routes without
-overflow (runs R029 to R040). Run R039 completed the block's first detailed
-route; run R040 rebuilt the layout from the floorplan with R039's fixes
-(VDD via stacks, buffer nets named apart, strap cuts in the floorplan) and
-the clock trees balanced again on global-route parasitics
-(`flow/clock_rebalance.tcl`), and routed clean by the router after eight
-iterations with no antenna violation. Its extracted timing, before any ECO
-and with the flow's constraints, misses by -173.3 ps setup and -126.9 ps
-hold at SS (R039: -192.8 and -148.0). A hold ECO on it repaired 2,562 hold
-endpoints with 636 buffers on extracted parasitics, but its router was
-killed by the machine's memory, so the sign-off layout of R040 is the route
-without edits (record R040). The first sign-off run of R039's layout ended
-SIGNOFF FAIL, and so did R040's (record R040): lock, design, bench,
-coverage, mutants, size, placement, macros, power, DRC, LVS, parasitics,
-corners, sdc, constrained and exceptions pass; slack, clocks, electrical,
-IR, grid, equivalence, structure, gate simulation and crossings fail, and
-the RTL check was stopped by the machine's memory. Each miss stands in
-`signoff/pending` with its figure.
+so far come from the clock trees and the flow, not from the RTL. Run R040
+rebuilt the layout from the floorplan with the clock trees balanced again
+on global-route parasitics and routed it clean; its extracted timing
+without ECO edits missed by -173.3 ps setup and -126.9 ps hold at SS. Run
+R041 is the ECO stage on that route, now in two sessions (repair on the
+extraction, then routing alone) with every net routed again: hold came to
+-28.2 ps at SS and -44.3 ps at FF, and the grid, equivalence, structure and
+gate-simulation checks pass, but setup fell to -367.0 ps at SS because the
+ECO script set none of the barred cells and `repair_design` placed delay
+cells as repeaters (fixed in the script, not yet routed). The sign-off run
+of R041 ended SIGNOFF FAIL (record R041): 19 checks pass, among them DRC,
+LVS, power, routing, macros, parasitics, sdc, constrained, exceptions,
+crossings, coverage and mutants; gate simulation, equivalence, structure
+and grid failed only on their stale pending rows, since removed; slack,
+clocks, electrical and IR drop miss, and the RTL check was killed by
+memory. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -55,18 +52,18 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | sign-off run on R040's routed layout (no ECO edits): setup -173.3 ps at SS (751 endpoints, scheduler and lane paths), hold -126.9 ps at SS and -124.9 ps at TT and FF (ingress write-data registers); at global route after the clock balance -149.4 ps and -115.6 ps; R039 routed: -192.8 and -148.0 ps; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R040 (layout of c65c893, configuration of f4f3756); runs R038 (b2866c7), R039 (74a2a23), R040 | open |
-| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R040's layout; shift-mode hold misses with the core's hold misses (-126.9 ps); the scan shift simulation of the layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R040 | open (hold) |
+| Core clock | 1.0 GHz at SS | sign-off run on R041's layout: setup -367.0 ps at SS (778 endpoints; delay cells placed as repeaters by the ECO), -24.3 ps at TT; hold -28.2 ps at SS, -27.2 ps at TT, -44.3 ps at FF; R040 without ECO: -173.3 and -126.9 ps at SS; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R041 (layout of f944841); runs R038 (b2866c7), R040 | open |
+| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R041's layout; shift-mode hold misses with the core's (-44.3 ps at FF); the scan shift simulation of the layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R041 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 99.4 to 132.1 ps at SS and 70.2 to 106.1 ps at FF on global-route parasitics after the clock balance (three leaves up to 2.1 ps past 130); 85.1 to 102.8 ps at SS at the clock stage; on R039's routed layout bank 14's macro clock ran 334 ps ahead | run R040 (global-route stage log), R039 | nearly met at global route, not measured on the routed layout |
-| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R040: 59.0 ps at SS, 65.8 ps at TT, 69.4 ps at FF (R039: 82 ps at SS); 46.2 ps on global-route parasitics | sign-off run of R040 | open |
+| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R041: 59.4 ps at SS, 66.1 ps at TT, 69.7 ps at FF (R040: 59.0, 65.8, 69.4); 46.2 ps on global-route parasitics | sign-off run of R041 | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
-| Static IR drop | at most 3% per rail | VDD 18.5% (117 mV) in the bank row; VSS not judged (not in one piece: row 0) | sign-off run of R040 | open |
-| SLVT share | at most 28% of cells | 16.1% of 165,444 cells, routed | make checks on R040 | met |
-| Cell count | about 48,000 | 165,444 cells in the routed layout, 3.45 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R040, run R012 | open |
+| Static IR drop | at most 3% per rail | VDD 18.7% (118 mV) in the bank row, VSS 4.2% (26.4 mV) at a state macro (R040: VDD 18.5%, VSS not judged) | sign-off run of R041 | open |
+| SLVT share | at most 28% of cells | 16.0% of 168,045 cells, routed | make checks on R041 | met |
+| Cell count | about 48,000 | 168,045 cells in the routed layout, 3.50 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R041, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
 | Global route | no overflow | 0 overflow, 30.78% of the resources after the clock balance (R040); 30.64% (R038) | runs R038 (b2866c7), R040 | met |
-| Crossbar path to the farthest bank | route length and slack recorded | bank 15 to lane 0's collection, 342.9 um apart: 48,909.9 um of route over the path's 1,057 nets, all routed, setup slack 325 ps at SS (parasitics estimated from placement, propagated clocks) | make checks on R040 | recorded |
-| DRC, LVS, hand-off views | clean, delivered | R040: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views (LEF, Liberty at SS and FF, each in a session of its own) built by make views | sign-off run and make views of R040 | met for this layout; the layout itself is not signed off |
+| Crossbar path to the farthest bank | route length and slack recorded | bank 15 to lane 0's collection, 342.9 um apart: 48,765.5 um of route over the path's 1,069 nets, all routed, setup slack 284 ps at SS (parasitics estimated from placement, propagated clocks) | make checks on R041 | recorded |
+| DRC, LVS, hand-off views | clean, delivered | R041: detailed route clean by the router after iteration 7, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's | sign-off run of R041, make views of R040 | met for this layout; the layout itself is not signed off |
 
 The open items with their figures are listed in `signoff/pending`.
 
@@ -89,7 +86,7 @@ known miss and does not fail the command.
 | `make model` | protocol models with rumur |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch, global and detailed routing, and fill and GDS of the routed database without the ECO |
-| `make eco` | the scripted ECO stage on the routed database, with its fill and GDS; `ECO_REPAIR` is `setup hold` (default), `hold` or `none` (no edit), `ECO_REPAIR_ARGS` bounds the setup repair |
+| `make eco` | the scripted ECO stage on the routed database in two sessions (repair on extracted parasitics, then detailed routing), with its fill and GDS; `ECO_REPAIR` lists the repairs (default `ports design slew clock setup skew hold`, or `none`), `ECO_ROUTE` is `all` (default, every net routed again from its guides) or `touched`, `ECO_REPAIR_ARGS` bounds the setup repair |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order for the chip top |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, `signoff run`, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, reserved M7 tracks, crossbar path, SLVT share and cell count |
@@ -175,35 +172,32 @@ at nearly every link (about 4,500 crossings with 18,414 repeaters). With the
 chains ordered by row (run R023), 1,766 nets cross the row, placement meets
 setup with ideal clocks, and the global route has no overflow.
 
-Open, in order (figures from run R040's sign-off run and make checks):
+Open, in order (figures from run R041's sign-off run and make checks):
 
-- Timing: setup -173.3 ps and hold -126.9 ps at SS on the routed layout
-  without ECO edits. The global-route stage balances the trees again on
-  its parasitics (`flow/clock_rebalance.tcl`), which brought the macro
-  offsets and the port leaves near their windows, but complete global
-  routes between its rounds move the clock nets by tens of ps, so the
-  bank read groups ended 50 to 113 ps early and a third round made it
-  worse. The balance needs routes that later rounds keep.
-- ECO: the hold repair (2,562 endpoints, 636 buffers) ran, but its router
-  was killed by the machine's memory with the extraction still loaded; the
-  repair and the router are to run in separate sessions, with setup and
-  slew repair as well (578 pins over the slew limit since the
-  global-route stage no longer repairs after its balance, EST-0104).
-- Power grid: VDD drops 18.5% in the bank row, against 3%; row 0's VSS
-  rail had no via stacks (fixed in the flow, not rebuilt).
-- Equivalence: 10 registers of the reclamation unit differ between the
-  synthesized and the layout netlists; cause not found.
-- Scan outputs driven by their chains and by the RTL's tie cells at once in
-  the layout netlist (fixed in the scan stitch, not rebuilt); three scan
-  ports without a port buffer.
-- Gate simulation: with the ring monitor's fix the synthesized netlist
-  still fails from an all-ones start, and the layout netlist from some
-  random starts too (first error at 17 ns on a ring beat); the ring's
-  reset path from such starts is not traced. The RTL check, run alone,
-  reports 5,610 registers differing with 1,434 unpartnered, not analysed.
-- The crossing entries (crossings pass in a run alone) and the structure
-  allowances have not been through a full sign-off run.
-- The cell count is about 3.45 times the specification's estimate, mostly
+- Timing: setup -367.0 ps at SS (-24.3 ps at TT), hold -28.2 ps at SS and
+  -44.3 ps at FF on R041's layout. The ECO's repair session (on R040's
+  extraction) had estimated +0.1 ps setup, but set none of the platform's
+  barred cells, so `repair_design` took HB1xp67 delay cells as repeaters,
+  and every one of the five worst paths runs through one (753 ps of slew
+  after routing). The ECO now sets them; its repair session, run again on
+  R040's route, estimates +0.1 ps setup and +10.0 ps hold, and its routing
+  is the next step (run R041, section Routing).
+- Slew and capacitance: 369 pins over the slew limit at SS and 66 over the
+  capacitance limit, the repeaters above and the ingress write-data nets,
+  whose wires need repeaters along the route.
+- Port skew 59 to 70 ps against 50, set by late lane request-mask
+  registers, which the ECO does not yet move.
+- Power grid: VDD drops 18.7% in the bank row and VSS 4.2% at the state
+  macros, against 3%. The drop map (`runs/r040_drop.png`) puts the worst
+  points in the channels between bank pairs, which the grid feeds only
+  along M5; a floorplan change.
+- The RTL check is killed by memory beside the run's other checks and needs
+  a run alone; on R040 its differences started at the registers behind the
+  scan outputs' double drivers, which R041 removed (equivalence and
+  structure pass).
+- The ECO router's incremental mode stopped with DRT-1231, so every ECO
+  routes the whole block again (1 h 46 min).
+- The cell count is about 3.50 times the specification's estimate, mostly
   in the connection table and the clock stage's hold buffers.
 
 The runs are recorded in `runs/`.
