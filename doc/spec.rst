@@ -962,8 +962,9 @@ Power grid
 
 The grid has M1 and M2 followpin rails, M5 vertical and M6 horizontal straps,
 and M8 horizontal and M9 vertical straps. M6 straps are sparse over the bank
-row to leave tracks for the lane buses. M7 has no straps, and the via stacks
-from M6 to M8 avoid the reserved M7 tracks. The M9 straps are the block's
+row to leave tracks for the lane buses: two neighbouring pairs in every four
+are kept, so that each net has M6 straps under its own M8 straps there. M7
+has no straps, and the via stacks from M6 to M8 avoid the reserved M7 tracks. The M9 straps are the block's
 supply pins.
 
 No M5 strap lies within 0.3 um of a macro's signal pin edge over the macro's

@@ -6,8 +6,12 @@
 # Sparse M6 over the bank row
 # ------------------------------------------------------------------------------
 
-# Over the banks the lane buses need M6, so only one strap pair in four is
-# kept there, with the M5 vias that land on the removed straps.
+# Over the banks the lane buses need M6, so only two strap pairs in four are
+# kept there, with the M5 vias that land on the removed straps. The M8
+# straps alternate between the nets at the M6 pair pitch, so two
+# neighbouring pairs are kept: keeping one pair in four, as until run R041,
+# kept only pairs under VSS straps, and VDD got no M6 to M8 stack over the
+# whole row (drop 18.7% at sign-off).
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set m6     [$tech findLayer M6]
@@ -19,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 set row_y0 [tcl::mathfunc::min {*}[lmap inst $banks {expr {[[$inst getBBox] yMin]}}]]
 set row_y1 [tcl::mathfunc::max {*}[lmap inst $banks {expr {[[$inst getBBox] yMax]}}]]
-set m6_pitch [ord::microns_to_dbu 21.6]
+set m6_pair_pitch [ord::microns_to_dbu 5.4]
 
 proc via_layers {box} {
     if {[set via [$box getTechVia]] ne "NULL"} {
@@ -40,7 +44,7 @@ foreach net_name {VDD VSS} {
             if {[$box isVia] || [$box getTechLayer] ne $m6} continue
             set centre [expr {([$box yMin] + [$box yMax]) / 2}]
             if {$centre < $row_y0 || $centre > $row_y1} continue
-            if {($centre - $row_y0) % $m6_pitch < [ord::microns_to_dbu 5.4]} continue
+            if {(($centre - $row_y0) / $m6_pair_pitch) % 4 in {0 1}} continue
             lappend dropped [list [$box yMin] [$box yMax]]
             odb::dbSBox_destroy $box
             incr removed
@@ -65,7 +69,9 @@ puts "pdn: $removed M6 straps removed over the bank row"
 
 # Each M8 strap lies over M6 straps of its own net. They are joined by
 # single-cut stacks on the free M7 tracks only, so no power metal lands on
-# a reserved track.
+# a reserved track. A stack on every seventh free track, not every 28th,
+# takes the drop over the bank row under 3% (flow's drop analysis on R040's
+# placement, record R041).
 set via67   [$tech findVia VIA67]
 set via78   [$tech findVia VIA78]
 set m7      [$tech findLayer M7]
@@ -79,7 +85,7 @@ foreach track_x [$m7_grid getGridX] {
     }
     incr track_index
 }
-set stack_step 28
+set stack_step 7
 
 # Every special wire of the net is searched: the grid keeps the straps of a
 # net in more than one. Reading only the first, as until run R039, found

@@ -246,11 +246,47 @@ The drop is confined to the bank row (y 75 to 175 um): worst drop by 50 x
    y  75-100    3.8    9.7   10.4    8.4    7.9    6.4    6.7    4.0    3.7
 
 Outside the row no tile exceeds 4.4%. The worst points lie in the channels
-between bank pairs, where the M1 and M2 rails span only the channel and
-the grid edits leave one M6 strap pair in four over the row, so the
-channel's cells are fed along the M5 straps from the M6 straps above and
-below the row. A fix is a floorplan change: more M6 over the channels, or
-M5 straps kept in every channel away from the macros' pin edges.
+between bank pairs, whose cells sit farthest from the M6 straps above and
+below the row. The cause and the fix are in section Grid experiments after
+the run.
+
+Grid experiments after the run
+==============================
+
+The drop map above and a count of R041's supply shapes show the cause of
+the VDD drop: over the bank row VDD has no M6 to M8 via stack at all (VSS
+has 256 there, VDD 0 of its 836). The M8 straps alternate between VDD and
+VSS at the M6 pair pitch of 5.4 um, so keeping one M6 pair in four over the
+row (``flow/pdn_edits.tcl``) kept only pairs that lie under VSS straps, and
+the row's VDD was fed along the 0.12 um M5 straps from the M6 straps above
+and below it.
+
+Scratch runs on R040's placement rebuilt the grid (``pdngen -ripup``, the
+grid script, ``pdn_edits.tcl`` with the change) and ran the flow's own
+static analysis (``analyze_power_grid`` at the slow corner, all M9 shapes
+as sources, the flow's default activity). With the current grid it read
+18.35% on VDD and 3.60% on VSS, against 18.7% and 4.2% at sign-off, so the
+variants below can be compared with the sign-off's limit of 3%:
+
+=========================================  ==========  ==========  =========
+M6 pairs kept over the row, stack spacing  VDD stacks  VDD drop    VSS drop
+=========================================  ==========  ==========  =========
+one in four (now), every 28th free track   836         18.35%      3.60%
+one in four, alternating nets, 28th        988         5.82%       7.96%
+one in four, alternating nets, 7th         3,952       4.29%       6.10%
+one in three, 28th                         988         5.44%       5.48%
+one in three, 7th                          3,952       3.74%       3.99%
+one in three, 4th                          6,916       3.59%       3.83%
+two neighbouring in four, 7th              4,560       2.79%       2.44%
+two neighbouring in four, 4th              7,980       2.71%       not run
+=========================================  ==========  ==========  =========
+
+``flow/pdn_edits.tcl`` now keeps two neighbouring pairs in four and puts a
+stack on every seventh free M7 track. This doubles the M6 supply metal over
+the banks, from about 2.7% to 5.3% of the layer there. The change is a
+floorplan change, so it enters a layout only with the next rebuild from the
+floorplan. Its routing cost over the banks has not been measured. With it,
+the worst VDD drop moves to the north edge (2.8% in the flow's analysis).
 
 Open
 ====
@@ -262,8 +298,9 @@ Open
   cells set) are needed on the ingress write-data nets.
 - Port skew 59 to 70 ps against 50, set by late lane request-mask
   registers; the ECO does not yet move port registers' clocks.
-- IR drop in the bank row (18.7% VDD) and at the state macros (4.2% VSS),
-  a floorplan change.
+- IR drop in the bank row (18.7% VDD) and at the state macros (4.2% VSS):
+  the grid change above, in the next rebuild from the floorplan, with its
+  routing judged at global route.
 - The RTL check needs a run alone, or a run of the whole set at fewer
   parallel jobs, since ``read_slang`` is killed by memory beside the other
   checks.

@@ -57,7 +57,7 @@ come from `make test` on the stated commit.
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 99.4 to 132.1 ps at SS and 70.2 to 106.1 ps at FF on global-route parasitics after the clock balance (three leaves up to 2.1 ps past 130); 85.1 to 102.8 ps at SS at the clock stage; on R039's routed layout bank 14's macro clock ran 334 ps ahead | run R040 (global-route stage log), R039 | nearly met at global route, not measured on the routed layout |
 | Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R041: 59.4 ps at SS, 66.1 ps at TT, 69.7 ps at FF (R040: 59.0, 65.8, 69.4); 46.2 ps on global-route parasitics | sign-off run of R041 | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
-| Static IR drop | at most 3% per rail | VDD 18.7% (118 mV) in the bank row, VSS 4.2% (26.4 mV) at a state macro (R040: VDD 18.5%, VSS not judged) | sign-off run of R041 | open |
+| Static IR drop | at most 3% per rail | VDD 18.7% (118 mV) in the bank row, VSS 4.2% (26.4 mV) at a state macro (R040: VDD 18.5%, VSS not judged); with the grid change committed after R041, 2.79% and 2.44% in the flow's own analysis of R040's placement, which read 18.35% and 3.60% for R041's grid | sign-off run of R041; scratch analyses in record R041 | open |
 | SLVT share | at most 28% of cells | 16.0% of 168,045 cells, routed | make checks on R041 | met |
 | Cell count | about 48,000 | 168,045 cells in the routed layout, 3.50 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R041, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
@@ -188,9 +188,11 @@ Open, in order (figures from run R041's sign-off run and make checks):
 - Port skew 59 to 70 ps against 50, set by late lane request-mask
   registers, which the ECO does not yet move.
 - Power grid: VDD drops 18.7% in the bank row and VSS 4.2% at the state
-  macros, against 3%. The drop map (`runs/r040_drop.png`) puts the worst
-  points in the channels between bank pairs, which the grid feeds only
-  along M5; a floorplan change.
+  macros, against 3%. Over the bank row VDD had no M6 to M8 via stack,
+  since the M6 pairs kept there all lay under VSS straps. The grid script
+  now keeps two neighbouring pairs in four with four times the stacks; the
+  flow's drop analysis on R040's placement reads 2.79% on VDD and 2.44% on
+  VSS with it (record R041). It enters a layout with the next rebuild.
 - The RTL check is killed by memory beside the run's other checks and needs
   a run alone; on R040 its differences started at the registers behind the
   scan outputs' double drivers, which R041 removed (equivalence and
