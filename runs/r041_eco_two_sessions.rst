@@ -187,7 +187,8 @@ grid                   VSS: 444 pins cut off (row 0)        pass
 equivalence            10 registers differ                  pass
 structure              17 scan outputs double-driven        pass
 gate simulation        fails from some starts               pass (every netlist, every start)
-RTL check              killed by memory                     killed by memory
+RTL check              killed by memory                     killed by memory; alone: 5,605
+                                                            registers, 10 macro inputs differ
 DRC sample, LVS        pass                                 pass
 =====================  ===================================  ===================================
 
@@ -198,8 +199,21 @@ delay cells (section Routing). The port skew is unchanged: the ECO does not
 move the port registers' clocks, and the worst register,
 ``g_lane[2].u_lane/req_mask[2]``, is the one whose hold the repair session
 could not fix. The RTL check's ``read_slang`` was killed (exit -9) again
-while the run's own parallel checks held the memory; it was not run alone
-on this layout.
+while the run's own parallel checks held the memory. Run alone afterwards
+(``--only rtl``, 2,310 s)::
+
+   fail registers: 5605 of 24606 registers' next states differ from the RTL:
+        u_sched.member_pick[1][0], u_sched.member_pick[1][1], ...
+   fail macros: 10 of 2808 macro inputs differ from the RTL:
+        g_state[1].u_send.u_array/raddr_in[0], ...
+   note: 1434 registers of the RTL have no partner: u_sched.member_pick[8][2], ...
+   note: 1330 registers of the final netlist have no partner: ...
+
+The figures equal R040's (5,610 and 10), so the scan outputs' double
+drivers were not their cause; the layout netlist equals the synthesized one
+(equivalence passes), so the differences lie between the RTL and
+synthesis. The registers without a partner leave their fan-out free, which
+can make a register differ that does not; this has not been settled.
 
 The project's checks (``make checks`` on the same database): scan shift
 (17 chains, 25,747 flops, 0 mismatches), four-state reset (0 unknown in
@@ -301,8 +315,8 @@ Open
 - IR drop in the bank row (18.7% VDD) and at the state macros (4.2% VSS):
   the grid change above, in the next rebuild from the floorplan, with its
   routing judged at global route.
-- The RTL check needs a run alone, or a run of the whole set at fewer
-  parallel jobs, since ``read_slang`` is killed by memory beside the other
-  checks.
+- The RTL check: 5,605 registers and 10 state-macro inputs differ from the
+  RTL, with 1,434 RTL registers unpartnered; the cause is not found. In the
+  full run ``read_slang`` is killed by memory beside the other checks.
 - The incremental ECO router's ``DRT-1231`` is not understood; every ECO
   now costs a complete detailed route (1 h 46 min).

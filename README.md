@@ -36,8 +36,8 @@ of R041 ended SIGNOFF FAIL (record R041): 19 checks pass, among them DRC,
 LVS, power, routing, macros, parasitics, sdc, constrained, exceptions,
 crossings, coverage and mutants; gate simulation, equivalence, structure
 and grid failed only on their stale pending rows, since removed; slack,
-clocks, electrical and IR drop miss, and the RTL check was killed by
-memory. Each miss stands in `signoff/pending` with its figure.
+clocks, electrical and IR drop miss, and the RTL check, killed by memory
+in the full run, finds 5,605 registers differing when run alone. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -193,10 +193,12 @@ Open, in order (figures from run R041's sign-off run and make checks):
   now keeps two neighbouring pairs in four with four times the stacks; the
   flow's drop analysis on R040's placement reads 2.79% on VDD and 2.44% on
   VSS with it (record R041). It enters a layout with the next rebuild.
-- The RTL check is killed by memory beside the run's other checks and needs
-  a run alone; on R040 its differences started at the registers behind the
-  scan outputs' double drivers, which R041 removed (equivalence and
-  structure pass).
+- The RTL check is killed by memory beside the run's other checks. Run
+  alone on R041 it finds 5,605 registers and 10 state-macro inputs
+  differing from the RTL, as on R040, while the layout netlist equals the
+  synthesized one (equivalence passes). 1,434 RTL registers have no partner
+  in the netlist, and their fan-out is left free; whether any difference is
+  real has not been found.
 - The ECO router's incremental mode stopped with DRT-1231, so every ECO
   routes the whole block again (1 h 46 min).
 - The cell count is about 3.50 times the specification's estimate, mostly
