@@ -167,17 +167,20 @@ ECO_DIR     := $(LEVEL_DIR)/eco
 # edit. ECO_REPAIR_ARGS bounds the setup repair (for example -max_passes 5).
 # ECO_GRID_FIX = 0 leaves out the grid fixes of flow/pdn_clear.tcl.
 # ECO_ROUTE is all (every signal net routed again from its guides) or
-# touched (only the nets that the edits touched). All are kept in
+# touched (only the nets that the edits touched). ECO_GRID_REBUILD = 1 builds
+# the grid again from flow/pdn.tcl and flow/pdn_edits.tcl and routes every
+# net globally again (flow/eco_repair.tcl). All are kept in
 # eco.settings, so a change of any runs the stage again.
 ECO_REPAIR      ?= ports design slew clock setup skew hold
 ECO_REPAIR_ARGS ?=
 ECO_GRID_FIX    ?= 1
 ECO_ROUTE       ?= all
-export ECO_REPAIR ECO_REPAIR_ARGS ECO_GRID_FIX ECO_ROUTE
+ECO_GRID_REBUILD ?= 0
+export ECO_REPAIR ECO_REPAIR_ARGS ECO_GRID_FIX ECO_ROUTE ECO_GRID_REBUILD
 
 $(LEVEL_DIR)/eco.settings: FORCE
 	@mkdir -p $(@D)
-	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\nECO_GRID_FIX=%s\nECO_ROUTE=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" "$(ECO_GRID_FIX)" "$(ECO_ROUTE)" > $@.new
+	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\nECO_GRID_FIX=%s\nECO_ROUTE=%s\nECO_GRID_REBUILD=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" "$(ECO_GRID_FIX)" "$(ECO_ROUTE)" "$(ECO_GRID_REBUILD)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: settings changed"; fi
 
 # The ECO runs in two sessions with a database between them: the repair
@@ -187,7 +190,7 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # memory in its router with the parasitics loaded).
 $(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
-                                flow/eco_skew.tcl flow/pdn_clear.tcl \
+                                flow/eco_skew.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl \
                                 $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
 
 # The extraction is kept beside the routed database's copy with that

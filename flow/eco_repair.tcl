@@ -174,7 +174,56 @@ foreach {name net} $touched {
 }
 puts "eco: $new_cells new cells, [dict size $touched] nets touched by the edits"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+# ECO_GRID_REBUILD = 1 builds the grid again from the floorplan's grid
+# scripts (flow/pdn.tcl, then flow/pdn_edits.tcl, which ends with
+# flow/pdn_clear.tcl) and routes every signal net globally again over it, so
+# that a grid change made after the routed database's floorplan reaches the
+# layout without a new placement. Run R042 took the grid of commit f41e6b7
+# (two neighbouring M6 pairs in four over the bank row) onto R040's
+# placement this way. The detailed router then routes every net from the new
+# guides, so it needs ECO_ROUTE = all.
+set grid_rebuild [expr {[info exists ::env(ECO_GRID_REBUILD)] && $::env(ECO_GRID_REBUILD)}]
+if {$grid_rebuild} {
+    if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne "all"} {
+        error "eco: ECO_GRID_REBUILD = 1 needs ECO_ROUTE = all, not $::env(ECO_ROUTE)"
+    }
+    global_route -end_incremental
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+    source $::env(PDN_TCL)
+    pdngen
+    source $::env(POST_PDN_TCL)
+    foreach net_name {VDD VSS} {
+        set shapes 0
+        set vias 0
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} { incr vias } else { incr shapes }
+            }
+        }
+        puts "eco: grid built again, $net_name has $shapes shapes and $vias vias"
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "eco: wires of $cleared nets taken off for the new global route"
+    pin_access
+    set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+    if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+        set grt_args $::env(GLOBAL_ROUTE_ARGS)
+    }
+    global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$grt_args
+    estimate_parasitics -global_routing
+    ::eco_report "after the new grid and global route, on global-route parasitics"
+} else {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+}
 
 ::eco_report "after the edits"
 
