@@ -161,7 +161,8 @@ ECO_DIR     := $(LEVEL_DIR)/eco
 
 # ECO_REPAIR names the repairs of the ECO, which run in this order: ports (a
 # buffer at each port that meets logic directly), design (repair_design),
-# slew (a stronger driver on each net still over the slew limit), clock
+# slew (a stronger driver on each net still over the slew limit, then
+# repeaters every ECO_SLEW_STEP_UM, 45 by default, along long nets), clock
 # (clock-pin slew), setup, skew (clock delay at registers still short of
 # setup) and hold; none writes the routed database again, filled, with no
 # edit. ECO_REPAIR_ARGS bounds the setup repair (for example -max_passes 5).

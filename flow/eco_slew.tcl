@@ -59,4 +59,96 @@ proc ::eco_slew_repair {} {
     }
     puts "eco: slew: $resized buffers resized, $added buffers added"
 }
+
+# A stronger driver does not help a net whose wire alone sets the slew. In
+# R040 the ingress write-data nets ran 135 um from a BUFx6f in one bank
+# channel to a register in another, at 541 ps after the step above. Each
+# load still over the limit and farther than step_um from its driver gets a
+# chain of repeaters along the line between them, one every step_um. A
+# repeater that falls on a macro goes to the nearest channel beside it.
+proc ::eco_slew_macro_boxes {block} {
+    set boxes {}
+    set halo [ord::microns_to_dbu 1.0]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    return $boxes
+}
+
+proc ::eco_slew_clear_x {x y boxes} {
+    for {set tries 0} {$tries < 8} {incr tries} {
+        set inside ""
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$y > $y0 && $y < $y1 && $x > $x0 && $x < $x1} {
+                set inside $box
+                break
+            }
+        }
+        if {$inside eq ""} { return $x }
+        lassign $inside x0 y0 x1 y1
+        if {$tries == 0} {
+            set direction [expr {($x - $x0) < ($x1 - $x) ? -1 : 1}]
+        }
+        set x [expr {$direction < 0 ? $x0 - 1 : $x1 + 1}]
+    }
+    return $x
+}
+
+proc ::eco_slew_long_nets {step_um} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set step [expr {$step_um * $units}]
+    set boxes [::eco_slew_macro_boxes $block]
+    set added 0
+    set chains 0
+    foreach name [::eco_slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        set drivers [sta::net_driver_pins $net]
+        if {[llength $drivers] != 1} continue
+        set driver [get_cells -quiet -of_objects [lindex $drivers 0]]
+        if {[llength $driver] == 0} continue
+        set driver_box [[sta::sta_to_db_inst $driver] getBBox]
+        set load_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+        set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+        set x1 [expr {([$load_box xMin] + [$load_box xMax]) / 2.0}]
+        set y1 [expr {([$load_box yMin] + [$load_box yMax]) / 2.0}]
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int(ceil($length / $step)) - 1}]
+        if {$count < 1} continue
+
+        # From the load back to the driver, each repeater driving the last
+        set load_pins [list $pin]
+        set current $net
+        for {set index $count} {$index >= 1} {incr index -1} {
+            set fraction [expr {double($index) / ($count + 1)}]
+            set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+            set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+            set x [::eco_slew_clear_x $x $y $boxes]
+            set buffer eco_wire_$added
+            insert_buffer -net $current -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_L \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name $buffer -net_name eco_wire_net_$added
+            set load_pins [get_pins $buffer/A]
+            set current [get_nets -of_objects $load_pins]
+            incr added
+        }
+        incr chains
+        puts [format "eco:   %s: %d repeaters over %.1f um" $name $count [expr {$length / $units}]]
+    }
+    puts "eco: slew: $added repeaters on $chains long nets"
+}
+
 ::eco_slew_repair
+set step_um 45
+if {[info exists ::env(ECO_SLEW_STEP_UM)]} {
+    set step_um $::env(ECO_SLEW_STEP_UM)
+}
+::eco_slew_long_nets $step_um
