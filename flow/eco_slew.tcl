@@ -66,6 +66,7 @@ proc ::eco_slew_repair {} {
 # load still over the limit and farther than step_um from its driver gets a
 # chain of repeaters along the line between them, one every step_um. A
 # repeater that falls on a macro goes to the nearest channel beside it.
+# Far loads of one net within 20 um of each other share a chain.
 proc ::eco_slew_macro_boxes {block} {
     set boxes {}
     set halo [ord::microns_to_dbu 1.0]
@@ -102,9 +103,11 @@ proc ::eco_slew_long_nets {step_um} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set step [expr {$step_um * $units}]
+    set reach [expr {20.0 * $units}]
     set boxes [::eco_slew_macro_boxes $block]
-    set added 0
-    set chains 0
+
+    # Far loads over the limit, by net
+    set far {}
     foreach name [::eco_slew_violators] {
         set pin [get_pins -quiet $name]
         if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} continue
@@ -121,29 +124,73 @@ proc ::eco_slew_long_nets {step_um} {
         set x1 [expr {([$load_box xMin] + [$load_box xMax]) / 2.0}]
         set y1 [expr {([$load_box yMin] + [$load_box yMax]) / 2.0}]
         set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set count [expr {int(ceil($length / $step)) - 1}]
-        if {$count < 1} continue
-
-        # From the load back to the driver, each repeater driving the last
-        set load_pins [list $pin]
-        set current $net
-        for {set index $count} {$index >= 1} {incr index -1} {
-            set fraction [expr {double($index) / ($count + 1)}]
-            set x [expr {$x0 + $fraction * ($x1 - $x0)}]
-            set y [expr {$y0 + $fraction * ($y1 - $y0)}]
-            set x [::eco_slew_clear_x $x $y $boxes]
-            set buffer eco_wire_$added
-            insert_buffer -net $current -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_L \
-                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-                -buffer_name $buffer -net_name eco_wire_net_$added
-            set load_pins [get_pins $buffer/A]
-            set current [get_nets -of_objects $load_pins]
-            incr added
+        if {$length <= $step} continue
+        set net_name [get_full_name $net]
+        set loads {}
+        if {[dict exists $far $net_name]} {
+            set loads [dict get $far $net_name loads]
         }
-        incr chains
-        puts [format "eco:   %s: %d repeaters over %.1f um" $name $count [expr {$length / $units}]]
+        lappend loads [list $pin $x1 $y1 $length]
+        dict set far $net_name [dict create driver [list $x0 $y0] object $net loads $loads]
     }
-    puts "eco: slew: $added repeaters on $chains long nets"
+
+    # Loads of a net within reach of each other share one chain, which
+    # ends at their centre.
+    set added 0
+    set chains 0
+    dict for {net_name entry} $far {
+        lassign [dict get $entry driver] x0 y0
+        set groups {}
+        foreach load [lsort -real -decreasing -index 3 [dict get $entry loads]] {
+            lassign $load pin x y
+            set joined 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] gx gy pins
+                if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+                    lset groups $index [list $gx $gy [concat $pins [list $pin]]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $x $y [list $pin]]
+            }
+        }
+        foreach group $groups {
+            lassign $group x1 y1 load_pins
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set count [expr {int(ceil($length / $step)) - 1}]
+            if {$count < 1} continue
+
+            # From the loads back to the driver, each repeater driving the last
+            set current [dict get $entry object]
+            for {set index $count} {$index >= 1} {incr index -1} {
+                set fraction [expr {double($index) / ($count + 1)}]
+                set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+                set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+                set x [::eco_slew_clear_x $x $y $boxes]
+                set previous [lindex [sta::net_driver_pins $current] 0]
+                insert_buffer -net $current -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_L \
+                    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                    -buffer_name eco_wire_$added -net_name eco_wire_net_$added
+
+                # The resizer makes the names unique, so the new repeater is
+                # found as the driver of the net that now reaches the loads.
+                set repeater_output [lindex [sta::net_driver_pins [get_nets -of_objects [lindex $load_pins 0]]] 0]
+                if {$repeater_output eq $previous} {
+                    error "eco: no repeater was inserted on $net_name"
+                }
+                set repeater [get_cells -of_objects $repeater_output]
+                set load_pins [get_pins -of_objects $repeater -filter "direction == input"]
+                set current [get_nets -of_objects $load_pins]
+                incr added
+            }
+            incr chains
+            puts [format "eco:   %s: %d repeaters over %.1f um to %d loads" \
+                $net_name $count [expr {$length / $units}] [llength [lindex $group 2]]]
+        }
+    }
+    puts "eco: slew: $added repeaters in $chains chains on [dict size $far] long nets"
 }
 
 ::eco_slew_repair
