@@ -69,10 +69,10 @@ module tfe_conn_table (
   logic [255:0]       open;
   logic [255:0]       dropped;
   logic [255:0]       blocked;
-  logic [12:0]        una_word    [256];
-  logic [12:0]        wnd_words   [256];
-  logic [1:0]         rewind_gen  [256];
-  logic [1:0]         rewind_seen [256];
+  logic [255:0][12:0] una_word;
+  logic [255:0][12:0] wnd_words;
+  logic [255:0][1:0]  rewind_gen;
+  logic [255:0][1:0]  rewind_seen;
   logic [255:0]       lap_hit;
   logic [15:0][15:0]  lap_left;
   logic [15:0]        lap_group_any;
@@ -234,9 +234,9 @@ module tfe_conn_table (
   // with the write and lap drop landing then. P1 selects the group.
   logic [15:0] column_open;
   logic [15:0] column_dropped;
-  logic [12:0] column_una_word   [16];
-  logic [12:0] column_wnd_words  [16];
-  logic [1:0]  column_rewind_gen [16];
+  logic [15:0][12:0] column_una_word;
+  logic [15:0][12:0] column_wnd_words;
+  logic [15:0][1:0]  column_rewind_gen;
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < 16; group++) begin
@@ -289,7 +289,7 @@ module tfe_conn_table (
   logic [15:0] group_pick;
   logic [15:0] group_open;
   logic [15:0] group_dropped;
-  logic [7:0]  group_page [16];
+  logic [15:0][7:0] group_page;
   logic [15:0] group_live_dropped;
   logic        bypass_valid;
   logic        bypass_open;
@@ -352,7 +352,7 @@ module tfe_conn_table (
   logic [15:0][15:0] status_member;
   logic [7:0]  status_address;
   logic [15:0] status_pick;
-  logic [29:0] status_group [16];
+  logic [15:0][29:0] status_group;
   logic        status_override;
   logic [12:0] status_override_word;
   logic [12:0] status_override_wnd;

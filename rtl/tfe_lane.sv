@@ -441,12 +441,12 @@ module tfe_lane #(
   // ==========================================================================
   // Read pipeline
   // ==========================================================================
-  logic        read_valid [1:READ_DEPTH];
-  logic [7:0]  read_conn  [1:READ_DEPTH];
-  logic [31:0] read_seq   [1:READ_DEPTH];
-  logic [10:0] read_len   [1:READ_DEPTH];
-  logic        read_last  [1:READ_DEPTH];
-  logic        read_abort [1:READ_DEPTH];
+  logic [READ_DEPTH:1]       read_valid;
+  logic [READ_DEPTH:1][7:0]  read_conn;
+  logic [READ_DEPTH:1][31:0] read_seq;
+  logic [READ_DEPTH:1][10:0] read_len;
+  logic [READ_DEPTH:1]       read_last;
+  logic [READ_DEPTH:1]       read_abort;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -496,7 +496,7 @@ module tfe_lane #(
   // ==========================================================================
   // Output FIFO
   // ==========================================================================
-  logic         buffer_valid [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_valid;
   logic [127:0] buffer_data  [BUFFER_DEPTH];
   logic [7:0]   buffer_conn  [BUFFER_DEPTH];
   logic [31:0]  buffer_seq   [BUFFER_DEPTH];

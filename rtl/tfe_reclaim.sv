@@ -33,7 +33,7 @@ module tfe_reclaim #(
 
   localparam int NUM_PAGES = 8 * NUM_BANKS;
 
-  logic [8:0] count      [NUM_PAGES];
+  logic [NUM_PAGES-1:0][8:0] count;
   logic [8:0] count_next [NUM_PAGES];
   logic [7:0] tail_plus1;
   logic [7:0] tail_plus2;

@@ -110,7 +110,7 @@ module tfe_regs #(
 
   logic [NUM_COUNTERS-2:0] count_event;
   logic [2:0]              segment_increment;
-  logic [31:0]             counter [NUM_COUNTERS];
+  logic [NUM_COUNTERS-1:0][31:0] counter;
 
   // ==========================================================================
   // Crossing synchronizers

@@ -226,9 +226,9 @@ module tfe_sched #(
   logic [255:0]      candidate;
   logic [15:0]       group_recent;
   logic [15:0]       group_request;
-  logic [3:0]        member_start [16];
+  logic [15:0][3:0]  member_start;
   logic [4:0]        member_first [16];
-  logic [3:0]        member_pick  [16];
+  logic [15:0][3:0]  member_pick;
   logic              probe_phase;
   logic              inhibit;
   logic              pick_valid;
