@@ -150,10 +150,19 @@ machine, over the 40 s that the sign-off asks of them, and they have not
 been timed on an idle one. The other two survivors, 20 and 102, change no port
 that the interface specifies, by the following reasoning.
 
+Declaring the register arrays packed (commit 296336e) changed the draw. The
+check again caught 29 of 30 and 19 of 20 in control, and its two survivors,
+18 and 103, are the faults of 20 and 102. With each fault applied by hand to
+a copy of the RTL, all nine runs pass. In no run is one connection in P2
+and P5 together. Under the probe fault, 127 of the config run's 228 opens are
+served one cycle earlier, and one reopen of connection 50 in mid-traffic two
+cycles earlier. That reopen starts at ring word 3496 instead of 3503, at a
+message start after its close with no lane holding the connection.
+
 | Mutant | Change | Why no port shows it |
 |---|---|---|
-| 20 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
-| 102 | the acknowledge processor's probe gate held at 1, so it takes the lane answer to a query made in the last cycle of the wait | The close that starts an open is taken in cycle C and writes the table in K4, in cycle C+6. A pick in P0 to P4 in that cycle reads or tracks the write and loads no lane slot, and every later pick reads the connection closed. A pick that loads a slot does so by cycle C+6, so the slot shows on the lane query from cycle C+7 on, and from then the lanes only drain the connection. The query of cycle C+7, the one the mutant adds, is therefore clear only when no lane holds the connection then or later. The mutant's only port effect is an open taken one cycle earlier, and so possibly at an earlier message start. The interface gives no cycle for that, only the two conditions of the open, and both still hold. |
+| 20, then 18 | the P2 term left out of the scheduler's mask release | One connection is in P2 and P5 together only when its open is taken three cycles after a pick of it. Every open starts with a close, taken with the command, whose table write lands at the end of the sixth cycle after it, so the last pick of the connection comes at most seven cycles after the close. The open is taken at the earliest eleven cycles after the close (a wait of seven cycles, the lane probe, its registered answer and the command handshake), and a pick in the seventh cycle after the close holds P1 against the probe and delays the open by one more. The open therefore follows the last pick by at least five cycles. Were the two to meet, the connection would still read closed until the open's table write, a cycle after its S write, so no pick could read S early. |
+| 102, then 103 | the acknowledge processor's probe gate held at 1, so it takes the lane answer to a query made in the last cycle of the wait | The close that starts an open is taken in cycle C and writes the table in K4, in cycle C+6. A pick in P0 to P4 in that cycle reads or tracks the write and loads no lane slot, and every later pick reads the connection closed. A pick that loads a slot does so by cycle C+6, so the slot shows on the lane query from cycle C+7 on, and from then the lanes only drain the connection. The query of cycle C+7, the one the mutant adds, is therefore clear only when no lane holds the connection then or later. The mutant's only port effect is an open served one or two cycles earlier (two when a pick held the query port in the first cycle of the probe), and so possibly at an earlier message start. The interface gives no cycle for that, only the two conditions of the open, and both still hold. |
 
 Nosean-TFE is one flat level, so flat timing across a hierarchy does not
 apply to it.
@@ -162,7 +171,7 @@ apply to it.
 
 What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL, and the RTL sign-off
-(design, bench, coverage and mutants) passes on commit 9727303. The lock
+(design, bench, coverage and mutants) passes on commits 9727303 and 296336e. The lock
 comparison found no locked limits beside that checkout and did not run
 there.
 
