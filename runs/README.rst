@@ -394,6 +394,15 @@ run has a record of its own in this folder.
      - 0
      - 0 (router, after iteration 7; 76,776 after iteration 0); sign-off DRC sample and LVS pass
      - 47,566 um2 routed (57%)
+   * - R042
+     - 8babf16
+     - ECO on R040's route with the grid of f41e6b7 built again, barred cells set, repeaters along long nets, a new global route and a second round of repairs on its parasitics, every net routed again; the first attempt (1939f9c, no second round) was stopped at global route at -136.0 ps
+     - -68.2 (sign-off, SS; met at TT)
+     - -3,301 (sign-off, SS)
+     - -8.6 (FF), met at SS and TT
+     - 0
+     - 0 (router, after iteration 8; 77,269 after iteration 0); sign-off DRC sample and LVS pass
+     - not measured
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -13,10 +13,11 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Routed layout of run R041: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r041_routed.png)
+![Routed layout of run R042: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r042_routed.png)
 
-The picture is the detailed route of run R041 (R040's placement with the
-ECO of commit f944841), made by `scripts/layout_picture.py` from its DEF.
+The picture is the detailed route of run R042 (R040's placement with the
+grid built again and the ECO of commit 8babf16), made by
+`scripts/layout_picture.py` from its DEF.
 
 **The block is not signed off.** RTL freeze: the RTL under `rtl/` was
 frozen at commit 62193b1 (2026-12-23), and the outline with it (409.32 x
@@ -26,22 +27,20 @@ commit 296336e, declares the flop arrays packed, for a reason from the RTL
 check on R041: synthesis had made memories of the unpacked arrays and
 reshaped them, so 1,434 of their registers had no partner in the check.
 It changes no behaviour (every bench run passes, with the same logs), but
-every layout so far, R042 included, is of the RTL of 62193b1. Run R040
-rebuilt the layout from the floorplan with the clock trees balanced again
-on global-route parasitics and routed it clean; its extracted timing
-without ECO edits missed by -173.3 ps setup and -126.9 ps hold at SS. Run
-R041 is the ECO stage on that route, now in two sessions (repair on the
-extraction, then routing alone) with every net routed again: hold came to
--28.2 ps at SS and -44.3 ps at FF, and the grid, equivalence, structure and
-gate-simulation checks pass, but setup fell to -367.0 ps at SS because the
-ECO script set none of the barred cells and `repair_design` placed delay
-cells as repeaters (fixed in the script, not yet routed). The sign-off run
-of R041 ended SIGNOFF FAIL (record R041): 19 checks pass, among them DRC,
-LVS, power, routing, macros, parasitics, sdc, constrained, exceptions,
-crossings, coverage and mutants; gate simulation, equivalence, structure
-and grid failed only on their stale pending rows, since removed; slack,
-clocks, electrical and IR drop miss, and the RTL check, killed by memory
-in the full run, finds 5,605 registers differing when run alone. Each miss stands in `signoff/pending` with its figure.
+every layout so far, R042 included, is of the RTL of 62193b1.
+
+Run R042 is the ECO stage on R040's route with the grid of commit
+f41e6b7 built again over it (two neighbouring M6 pairs in four over the
+bank row), the barred cells set in the repairs, repeaters along long nets,
+a new global route and a second round of repairs on its parasitics, and
+every net routed again (clean after router iteration 8). Its sign-off run
+(record R042) gives setup -68.2 ps at SS (162 endpoints) and
+hold -8.6 ps at FF (6 endpoints), met at TT; static drop 3.18% on VDD
+and 3.01% on VSS against 3%, both at a state macro in the south strip;
+251 pins over the slew limit at SS and none over the capacitance limit.
+DRC, LVS, grid, equivalence, structure, gate simulation, power, macros,
+parasitics, crossings, coverage and mutants pass. Each miss stands in
+`signoff/pending` with its figure.
 
 ## Targets
 
@@ -56,18 +55,18 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload, 5c2bdec | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
-| Core clock | 1.0 GHz at SS | sign-off run on R041's layout: setup -367.0 ps at SS (778 endpoints; delay cells placed as repeaters by the ECO), -24.3 ps at TT; hold -28.2 ps at SS, -27.2 ps at TT, -44.3 ps at FF; R040 without ECO: -173.3 and -126.9 ps at SS; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R041 (layout of f944841); runs R038 (b2866c7), R040 | open |
-| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R041's layout; shift-mode hold misses with the core's (-44.3 ps at FF); the scan shift simulation of the layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R041 | open (hold) |
+| Core clock | 1.0 GHz at SS | sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
+| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation passed on R041's layout netlist (17 chains, 25,747 flops, 0 mismatches) and was not run on R042's | sign-off run of R042, make checks of R041 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 99.4 to 132.1 ps at SS and 70.2 to 106.1 ps at FF on global-route parasitics after the clock balance (three leaves up to 2.1 ps past 130); 85.1 to 102.8 ps at SS at the clock stage; on R039's routed layout bank 14's macro clock ran 334 ps ahead | run R040 (global-route stage log), R039 | nearly met at global route, not measured on the routed layout |
-| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R041: 59.4 ps at SS, 66.1 ps at TT, 69.7 ps at FF (R040: 59.0, 65.8, 69.4); 46.2 ps on global-route parasitics | sign-off run of R041 | open |
+| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R042: 59.5 ps at SS (9 of 1,122 over, early), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off run of R042 | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
-| Static IR drop | at most 3% per rail | VDD 18.7% (118 mV) in the bank row, VSS 4.2% (26.4 mV) at a state macro (R040: VDD 18.5%, VSS not judged); with the grid change committed after R041, 2.79% and 2.44% in the flow's own analysis of R040's placement, which read 18.35% and 3.60% for R041's grid | sign-off run of R041; scratch analyses in record R041 | open |
-| SLVT share | at most 28% of cells | 16.0% of 168,045 cells, routed | make checks on R041 | met |
+| Static IR drop | at most 3% per rail | VDD 3.18% (20 mV) and VSS 3.01% (19 mV), both at a state macro in the south strip; the bank row at most 2.4% (R041: VDD 18.7% there) | sign-off run of R042 | open |
+| SLVT share | at most 28% of cells | 16.0% of 168,045 cells, routed (not counted on R042) | make checks on R041 | met on R041 |
 | Cell count | about 48,000 | 168,045 cells in the routed layout, 3.50 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R041, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
-| Global route | no overflow | 0 overflow, 30.78% of the resources after the clock balance (R040); 30.64% (R038) | runs R038 (b2866c7), R040 | met |
+| Global route | no overflow | 0 overflow, 31.09% of the resources with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R042 (8babf16), R040 | met |
 | Crossbar path to the farthest bank | route length and slack recorded | bank 15 to lane 0's collection, 342.9 um apart: 48,765.5 um of route over the path's 1,069 nets, all routed, setup slack 284 ps at SS (parasitics estimated from placement, propagated clocks) | make checks on R041 | recorded |
-| DRC, LVS, hand-off views | clean, delivered | R041: detailed route clean by the router after iteration 7, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's | sign-off run of R041, make views of R040 | met for this layout; the layout itself is not signed off |
+| DRC, LVS, hand-off views | clean, delivered | R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's | sign-off run of R042, make views of R040 | met for this layout; the layout itself is not signed off |
 
 The open items with their figures are listed in `signoff/pending`.
 
@@ -90,7 +89,7 @@ known miss and does not fail the command.
 | `make model` | protocol models with rumur |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch, global and detailed routing, and fill and GDS of the routed database without the ECO |
-| `make eco` | the scripted ECO stage on the routed database in two sessions (repair on extracted parasitics, then detailed routing), with its fill and GDS; `ECO_REPAIR` lists the repairs (default `ports design slew clock setup skew hold`, or `none`), `ECO_ROUTE` is `all` (default, every net routed again from its guides) or `touched`, `ECO_REPAIR_ARGS` bounds the setup repair |
+| `make eco` | the scripted ECO stage on the routed database in two sessions (repair on extracted parasitics, then detailed routing), with its fill and GDS; `ECO_REPAIR` lists the repairs (default `ports design slew clock setup skew hold`, or `none`), `ECO_ROUTE` is `all` (default, every net routed again from its guides) or `touched`, `ECO_REPAIR_ARGS` bounds the setup repair, and `ECO_GRID_REBUILD=1` builds the grid again from the floorplan's grid scripts, routes every net globally again and repairs once more on that route's parasitics |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order for the chip top |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, `signoff run`, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, reserved M7 tracks, crossbar path, SLVT share and cell count |
