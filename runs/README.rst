@@ -402,7 +402,7 @@ run has a record of its own in this folder.
      - -8.6 (FF), met at SS and TT
      - 0
      - 0 (router, after iteration 8; 77,269 after iteration 0); sign-off DRC sample and LVS pass
-     - not measured
+     - 47,829 um2 routed (57%)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

@@ -168,7 +168,13 @@ Sign-off run
 and drop map's short runs beside it. From that
 folder the lock comparison finds no locked limits and does not run::
 
-   VERDICT_LINE
+   SIGNOFF OPEN nosean_tfe (not signed off): 22 passed; open: rtl, ir,
+   slack, clocks, electrical; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+Every miss stands on the pending list, whose rows in that work tree were
+still R041's; ``runs/signoff.csv`` holds the run's figures (cell area
+23,898 um2, wire 1.69 m, power 171.0 mW).
 
 The table compares the sign-off runs of R041 and R042.
 

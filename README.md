@@ -34,7 +34,8 @@ f41e6b7 built again over it (two neighbouring M6 pairs in four over the
 bank row), the barred cells set in the repairs, repeaters along long nets,
 a new global route and a second round of repairs on its parasitics, and
 every net routed again (clean after router iteration 8). Its sign-off run
-(record R042) gives setup -68.2 ps at SS (162 endpoints) and
+(record R042) ended SIGNOFF OPEN, every miss on the pending list, with 22
+checks passing. It gives setup -68.2 ps at SS (162 endpoints) and
 hold -8.6 ps at FF (6 endpoints), met at TT; static drop 3.18% on VDD
 and 3.01% on VSS against 3%, both at a state macro in the south strip;
 251 pins over the slew limit at SS and none over the capacitance limit.
@@ -184,35 +185,27 @@ at nearly every link (about 4,500 crossings with 18,414 repeaters). With the
 chains ordered by row (run R023), 1,766 nets cross the row, placement meets
 setup with ideal clocks, and the global route has no overflow.
 
-Open, in order (figures from run R041's sign-off run and make checks):
+Open, in order (figures from run R042's sign-off run, and from make checks
+on R041, which were not run on R042):
 
-- Timing: setup -367.0 ps at SS (-24.3 ps at TT), hold -28.2 ps at SS and
-  -44.3 ps at FF on R041's layout. The ECO's repair session (on R040's
-  extraction) had estimated +0.1 ps setup, but set none of the platform's
-  barred cells, so `repair_design` took HB1xp67 delay cells as repeaters,
-  and every one of the five worst paths runs through one (753 ps of slew
-  after routing). The ECO now sets them; its repair session, run again on
-  R040's route, estimates +0.1 ps setup and +10.0 ps hold, and its routing
-  is the next step (run R041, section Routing).
-- Slew and capacitance: 369 pins over the slew limit at SS and 66 over the
-  capacitance limit, the repeaters above and the ingress write-data nets,
-  whose wires need repeaters along the route.
-- Port skew 59 to 70 ps against 50, set by late lane request-mask
-  registers, which the ECO does not yet move.
-- Power grid: VDD drops 18.7% in the bank row and VSS 4.2% at the state
-  macros, against 3%. Over the bank row VDD had no M6 to M8 via stack,
-  since the M6 pairs kept there all lay under VSS straps. The grid script
-  now keeps two neighbouring pairs in four with four times the stacks; the
-  flow's drop analysis on R040's placement reads 2.79% on VDD and 2.44% on
-  VSS with it (record R041). It enters a layout with the next rebuild.
-- The RTL check is killed by memory beside the run's other checks. Run
-  alone on R041 it finds 5,605 registers and 10 state-macro inputs
-  differing from the RTL, as on R040, while the layout netlist equals the
-  synthesized one (equivalence passes). 1,434 RTL registers have no partner
-  in the netlist, and their fan-out is left free; whether any difference is
-  real has not been found.
+- Timing: setup -68.2 ps at SS (162 endpoints, the worst a bank read
+  register into a lane's collection register), hold -8.6 ps at FF (6
+  endpoints). The second round of repairs on global-route parasitics met
+  setup there, but its hold repair, legalization and incremental route took
+  it back to -103.7 ps before detailed routing. Next is an ECO on this
+  route's extraction, or a rebuild from synthesis with the packed RTL.
+- Slew: 251 pins over the limit at SS, the worst a lane collection
+  register's D pin (554 ps); no capacitance miss.
+- Port skew at SS only: 59.5 ps against 50, on early lane request-mask
+  registers.
+- Power grid: 3.18% on VDD and 3.01% on VSS against 3%, both at a state
+  macro in the south strip, whose macro grid joins the core grid at M4 and
+  M5 only. The bank row, 18.7% in R041, is at most 2.4% with the new grid.
+- The RTL check is killed by memory in the full run. Its unpartnered
+  registers come from synthesis reshaping the unpacked flop arrays, which
+  commit 296336e declares packed; no layout of that RTL exists yet.
 - The ECO router's incremental mode stopped with DRT-1231, so every ECO
-  routes the whole block again (1 h 46 min).
+  routes the whole block again (1 h 49 min in R042).
 - The cell count is about 3.50 times the specification's estimate, mostly
   in the connection table and the clock stage's hold buffers.
 
