@@ -233,7 +233,20 @@ joins them to the core grid at M4 and M5 only.
 The RTL check's ``read_slang`` was killed again (exit -9). Module-level
 Yosys runs after R041 put that read's memory in the unpacked flop arrays
 of the connection table (over 7.8 GB for that module alone, 0.59 GB with
-the arrays packed). ``make checks`` was not run on this layout.
+the arrays packed).
+
+The project's checks (``make checks`` on the same database): scan shift
+(17 chains, 25,747 flops, 0 mismatches), four-state reset (0 unknown in
+1,843 control samples), reserved M7 tracks (0 nets and 0 special shapes,
+0 of 172,747 signal nets unrouted) and SLVT share (15.6% of 171,809 cells)
+pass; the cell count, 171,809 cells, 3.58 times the estimate, misses. The
+crossbar path check stops::
+
+   xbar_path: FAIL, g_bank\[15\].u_bank/u_array drives no read register
+
+The ECO's hold repair put a BUFx2 between each of bank 15's 128 outputs
+and its read register, and the check takes as read registers only flops on
+an SRAM output net. It is listed as a miss (pending row ``xbar_path``).
 
 Open
 ====
@@ -248,3 +261,4 @@ Open
   macros (3.2%).
 - The RTL change of commit 296336e (packed flop arrays) needs a new
   synthesis and layout before the RTL check can run on it.
+- The crossbar path check must follow buffers to the read registers.

@@ -57,16 +57,16 @@ come from `make test` on the stated commit.
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency, 5c2bdec | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass; review rows G1 to G3 and F2 settled | make test and the RTL sign-off on 9727303 | met on RTL |
 | Core clock | 1.0 GHz at SS | sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
-| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation passed on R041's layout netlist (17 chains, 25,747 flops, 0 mismatches) and was not run on R042's | sign-off run of R042, make checks of R041 | open (hold) |
+| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 99.4 to 132.1 ps at SS and 70.2 to 106.1 ps at FF on global-route parasitics after the clock balance (three leaves up to 2.1 ps past 130); 85.1 to 102.8 ps at SS at the clock stage; on R039's routed layout bank 14's macro clock ran 334 ps ahead | run R040 (global-route stage log), R039 | nearly met at global route, not measured on the routed layout |
 | Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R042: 59.5 ps at SS (9 of 1,122 over, early), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off run of R042 | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
 | Static IR drop | at most 3% per rail | VDD 3.18% (20 mV) and VSS 3.01% (19 mV), both at a state macro in the south strip; the bank row at most 2.4% (R041: VDD 18.7% there) | sign-off run of R042 | open |
-| SLVT share | at most 28% of cells | 16.0% of 168,045 cells, routed (not counted on R042) | make checks on R041 | met on R041 |
-| Cell count | about 48,000 | 168,045 cells in the routed layout, 3.50 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R041, run R012 | open |
+| SLVT share | at most 28% of cells | 15.6% of 171,809 cells, routed | make checks on R042 | met |
+| Cell count | about 48,000 | 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R042, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean | run R029 (7a03ed0) | met at placement |
 | Global route | no overflow | 0 overflow, 31.09% of the resources with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R042 (8babf16), R040 | met |
-| Crossbar path to the farthest bank | route length and slack recorded | bank 15 to lane 0's collection, 342.9 um apart: 48,765.5 um of route over the path's 1,069 nets, all routed, setup slack 284 ps at SS (parasitics estimated from placement, propagated clocks) | make checks on R041 | recorded |
+| Crossbar path to the farthest bank | route length and slack recorded | bank 15 to lane 0's collection, 342.9 um apart: 48,765.5 um of route over the path's 1,069 nets, all routed, setup slack 284 ps at SS (parasitics estimated from placement, propagated clocks); on R042 the check stops, since the ECO's hold repair put a buffer between each of bank 15's outputs and its read register and the check follows none | make checks on R041 | recorded on R041; fails on R042 (pending row xbar_path) |
 | DRC, LVS, hand-off views | clean, delivered | R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's | sign-off run of R042, make views of R040 | met for this layout; the layout itself is not signed off |
 
 The open items with their figures are listed in `signoff/pending`.
@@ -185,8 +185,7 @@ at nearly every link (about 4,500 crossings with 18,414 repeaters). With the
 chains ordered by row (run R023), 1,766 nets cross the row, placement meets
 setup with ideal clocks, and the global route has no overflow.
 
-Open, in order (figures from run R042's sign-off run, and from make checks
-on R041, which were not run on R042):
+Open, in order (figures from run R042's sign-off run and make checks):
 
 - Timing: setup -68.2 ps at SS (162 endpoints, the worst a bank read
   register into a lane's collection register), hold -8.6 ps at FF (6
@@ -206,7 +205,10 @@ on R041, which were not run on R042):
   commit 296336e declares packed; no layout of that RTL exists yet.
 - The ECO router's incremental mode stopped with DRT-1231, so every ECO
   routes the whole block again (1 h 49 min in R042).
-- The cell count is about 3.50 times the specification's estimate, mostly
-  in the connection table and the clock stage's hold buffers.
+- The cell count is 3.58 times the specification's estimate, mostly in
+  the connection table and the hold buffers.
+- The crossbar path check stops on R042's layout, since it follows no
+  buffer and the ECO's hold repair put one after each of bank 15's
+  outputs.
 
 The runs are recorded in `runs/`.
