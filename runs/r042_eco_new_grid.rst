@@ -15,18 +15,17 @@ branch at 3 to 4 threads beside its repair session, and alone during
 detailed routing. The run brings three changes made after R041 into
 one layout:
 
-==========================  ==============================================
-Change                      Commit
-==========================  ==============================================
-barred cells set in the     8bdd7a7
-repair session
-grid over the bank row:     f41e6b7 (floorplan script), 1939f9c (the ECO
-two neighbouring M6 pairs   builds the grid again from the floorplan's
-in four, a stack on every   grid scripts and routes every net globally
-seventh free M7 track       again over it)
-repeaters along long nets   0fdef2d, 8babf16
-in the slew repair
-==========================  ==============================================
+=======================  ==================================================
+Change                   Commit
+=======================  ==================================================
+barred cells             8bdd7a7 (set in the repair session)
+grid over the bank row   f41e6b7 (two neighbouring M6 pairs in four, a
+                         stack on every seventh free M7 track), 1939f9c
+                         (the ECO builds the grid again from the
+                         floorplan's grid scripts and routes every net
+                         globally again over it)
+long-net repeaters       0fdef2d, 8babf16 (in the slew repair)
+=======================  ==================================================
 
 With ``ECO_GRID_REBUILD = 1`` the repair session runs in four steps:
 
@@ -178,21 +177,21 @@ still R041's; ``runs/signoff.csv`` holds the run's figures (cell area
 
 The table compares the sign-off runs of R041 and R042.
 
-=====================  ===================================  ===================================
+=====================  ===================================  =====================================
 Check                  R041                                 R042
-=====================  ===================================  ===================================
+=====================  ===================================  =====================================
 setup, SS              -367.0 ps, 778 endpoints             -68.2 ps, 162 endpoints (3.3 ns)
 setup, TT              -24.3 ps, 4 endpoints                met
-hold, SS / TT / FF     -28.2 / -27.2 / -44.3 ps            +2.1 / +0.7 / -8.6 ps (6 endpoints)
+hold, SS / TT / FF     -28.2 / -27.2 / -44.3 ps             +2.1 / +0.7 / -8.6 ps (6 at FF)
 slew over, SS/TT/FF    369 / 243 / 205 pins                 251 / 110 / 124 pins, worst 554 ps
 capacitance over       66 pins, worst 56.2 fF               0
 port skew, SS/TT/FF    59.4 / 66.1 / 69.7 ps                59.5 ps (9 over, early) / pass / pass
 IR drop VDD / VSS      18.7% / 4.2%                         3.18% / 3.01%
-grid, equivalence,     pass                                 pass
-structure, gate sim.
+grid, equivalence      pass                                 pass
+structure, gate sim.   pass                                 pass
 DRC sample, LVS        pass                                 pass
 RTL check              killed by memory                     killed by memory
-=====================  ===================================  ===================================
+=====================  ===================================  =====================================
 
 The worst setup path runs from a bank's read register to a lane's
 collection register across the crossbar::
