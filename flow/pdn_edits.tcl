@@ -163,6 +163,122 @@ foreach blockage [$block getBlockages] {
 puts "pdn: $cleared M2 to M5 stack vias removed under placement blockages"
 
 # ------------------------------------------------------------------------------
+# A second M5 strap pair over each state macro
+# ------------------------------------------------------------------------------
+
+# A state macro is 8.36 um wide, so the core's M5 straps at 5.4 um cross it
+# once or twice. In run R042's sign-off the one with a single pair,
+# g_state[1].u_send, read 3.18% of drop on VDD at its own node against
+# 2.1% at the cells beside it; g_state[0].u_send, with two pairs, read
+# 2.5%. Each core strap pair over a state macro gets a copy half a pitch
+# (2.7 um) to either side that still lies on the macro, at least 1 um
+# clear of its pin edge and clear of every other M5 power
+# shape, with copies of the strap's M4 to M5 and M5 to M6 vias that lie on
+# the macro. The macro's M4 supply pins span its whole width, so each M4
+# to M5 via copy lands on the pin of its own net.
+set m5         [$tech findLayer M5]
+set half_pitch [ord::microns_to_dbu 2.7]
+set pin_clear  [ord::microns_to_dbu 1.0]
+set edge_clear [ord::microns_to_dbu 0.3]
+set keep_apart [ord::microns_to_dbu 0.2]
+set state_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend state_macros $inst
+    }
+}
+set m5_power {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m5} {
+                lappend m5_power [list $net_name $box]
+            }
+        }
+    }
+}
+set copies 0
+set via_copies 0
+foreach inst $state_macros {
+    set area [$inst getBBox]
+    set mx0 [$area xMin]
+    set mx1 [$area xMax]
+    set my0 [$area yMin]
+    set my1 [$area yMax]
+    # The pins are on the master's west edge, so on the east edge of a
+    # macro placed MY or R180 (flow/pin_gaps.tcl).
+    if {[$inst getOrient] in {MY R180}} {
+        set west_clear $edge_clear
+        set east_clear $pin_clear
+    } else {
+        set west_clear $pin_clear
+        set east_clear $edge_clear
+    }
+    set planned {}
+    foreach item $m5_power {
+        lassign $item net_name box
+        if {[$box yMax] < $my1 || [$box yMin] > $my0} continue
+        # Only a strap on the macro has M4 to M5 vias to copy.
+        if {[$box xMin] < $mx0 || [$box xMax] > $mx1} continue
+        foreach dx [list -$half_pitch $half_pitch] {
+            set x0 [expr {[$box xMin] + $dx}]
+            set x1 [expr {[$box xMax] + $dx}]
+            if {$x0 < $mx0 + $west_clear || $x1 > $mx1 - $east_clear} continue
+            # Clear of the grid's own M5 shapes by keep_apart; the copies of
+            # one pair stand at the pair's own spacing, and a copy that
+            # another strap's shift already planned is not made twice.
+            set clear 1
+            foreach other $m5_power {
+                set obox [lindex $other 1]
+                if {[$obox yMax] < $my0 || [$obox yMin] > $my1} continue
+                if {[$obox xMax] + $keep_apart > $x0 && [$obox xMin] - $keep_apart < $x1} {
+                    set clear 0
+                    break
+                }
+            }
+            foreach other $planned {
+                lassign [lindex $other 1] ox0 oy0 ox1 oy1
+                if {$ox1 > $x0 && $ox0 < $x1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} continue
+            lappend planned [list $net_name [list $x0 $my0 $x1 $my1] $box $dx]
+        }
+    }
+    foreach plan $planned {
+        lassign $plan net_name shape box dx
+        set wire [$box getSWire]
+        odb::dbSBox_create $wire $m5 {*}$shape STRIPE
+        incr copies
+        set via_boxes {}
+        foreach net_wire [[$block findNet $net_name] getSWires] {
+            foreach via_box [$net_wire getWires] {
+                if {[$via_box isVia]} { lappend via_boxes $via_box }
+            }
+        }
+        foreach via_box $via_boxes {
+            if {[via_layers $via_box] ni {{M4 M5} {M5 M6}}} continue
+            set vx [expr {([$via_box xMin] + [$via_box xMax]) / 2}]
+            set vy [expr {([$via_box yMin] + [$via_box yMax]) / 2}]
+            if {$vx < [$box xMin] || $vx > [$box xMax]} continue
+            if {$vy < $my0 || $vy > $my1} continue
+            if {[set via [$via_box getTechVia]] ne "NULL"} {
+                odb::dbSBox_create $wire $via [expr {$vx + $dx}] $vy STRIPE
+            } else {
+                odb::dbSBox_create $wire [$via_box getBlockVia] [expr {$vx + $dx}] $vy STRIPE
+            }
+            incr via_copies
+        }
+    }
+}
+puts "pdn: $copies M5 strap copies over [llength $state_macros] state macros, with $via_copies vias"
+if {[llength $state_macros] > 0 && $copies == 0} {
+    error "pdn: no M5 strap copy fits over any state macro"
+}
+
+# ------------------------------------------------------------------------------
 # Pin access clear of the M5 straps
 # ------------------------------------------------------------------------------
 
