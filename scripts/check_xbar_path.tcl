@@ -109,16 +109,45 @@ if {[llength $banks] == 0 || [dict size $collect] != 4} {
     give_up "found [llength $banks] banks and collection registers of [dict size $collect] lanes"
 }
 
-# The read register of a bank is every flop whose D is an SRAM output.
+# The read register of a bank is every flop whose D is an SRAM output,
+# directly or through buffers: a layout's hold repair may put a buffer
+# between an SRAM output and its read register (run R042 put a BUFx2 after
+# each of bank 15's outputs). The nets from the SRAM to the read registers,
+# buffer nets included, are kept in read_nets.
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_[LRS]} [[$inst getMaster] getName]]
+}
+
 proc read_registers {bank} {
+    global read_nets
+    set read_nets [dict create]
     set registers {}
+    set frontier {}
     foreach iterm [$bank getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "D"} {
-                lappend registers [$load getInst]
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $read_nets $net]} continue
+            dict set read_nets $net 1
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set cell [$load getInst]
+                if {[[$load getMTerm] getName] eq "D" && [is_sequential $cell]} {
+                    lappend registers $cell
+                } elseif {[is_buffer $cell]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
             }
         }
+        set frontier $next
     }
     return [lsort -unique $registers]
 }
@@ -148,13 +177,8 @@ set bank_name [$farthest getName]
 # Path nets
 # ------------------------------------------------------------------------------
 
-# SRAM outputs to the read register
-set path_nets [dict create]
-foreach iterm [$farthest getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        dict set path_nets [$iterm getNet] 1
-    }
-}
+# SRAM outputs to the read register, buffers between them included
+set path_nets $read_nets
 
 # Forward cone of the read register up to the next flops
 set cone [dict create]

@@ -2,8 +2,10 @@
 # make_bad_xbar.tcl : database with the east bank's read register moved west
 # ==============================================================================
 
-# Every read register of the easternmost bank is moved to the west edge of
-# the core at its own height, so the SRAM output nets cross the whole row.
+# Every cell that an SRAM output of the easternmost bank drives (its read
+# registers, or the buffers that a hold repair put ahead of them, as in run
+# R042) is moved to the west edge of the core at its own height, so the SRAM
+# output nets cross the whole row.
 
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
@@ -21,12 +23,15 @@ set moved 0
 foreach iterm [$east getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getMTerm] getName] ne "D"} continue
-        set register [$load getInst]
-        $register setLocation $west [[$register getBBox] yMin]
+        if {[$load isOutputSignal]} continue
+        set cell [$load getInst]
+        $cell setLocation $west [[$cell getBBox] yMin]
         incr moved
     }
 }
-puts "make_bad_xbar: $moved read registers of [$east getName] moved to the west edge"
+puts "make_bad_xbar: $moved cells on the SRAM outputs of [$east getName] moved to the west edge"
+if {$moved == 0} {
+    error "make_bad_xbar: no cell on the SRAM outputs of [$east getName]"
+}
 
 write_db $::env(BAD_DB)
