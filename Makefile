@@ -87,7 +87,7 @@ cts: $(LEVEL_DIR)/cts.odb
 # Global route
 $(LEVEL_DIR)/grt.inputs: $(LEVEL_DIR)/cts.odb flow/config.mk \
                          flow/grt_pre.tcl flow/grt_post.tcl flow/clock_rebalance.tcl \
-                         flow/clock_regions.tcl flow/port_balance.tcl \
+                         flow/clock_regions.tcl flow/port_balance.tcl flow/legalize.tcl flow/eco_slew.tcl \
                          constraints/func.sdc constraints/flow.sdc
 
 $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
@@ -191,7 +191,7 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # memory in its router with the parasitics loaded).
 $(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
-                                flow/eco_skew.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl \
+                                flow/eco_skew.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl flow/legalize.tcl \
                                 $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
 
 # The extraction is kept beside the routed database's copy with that

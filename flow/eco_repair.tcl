@@ -131,27 +131,9 @@ if {$grid_fix} {
     source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
 }
 
-# Legalization of the new and resized cells only
-proc ::eco_legalize {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        set was [dict get $before $name]
-        if {[lindex $was 0] ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    puts "eco: [llength $locked] cells locked for the detailed placement"
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-::eco_legalize $before
+# Legalization of the new and resized cells only (flow/legalize.tcl)
+source $::env(PROJECT_DIR)/flow/legalize.tcl
+::flow_legalize $before
 
 # Nets of new, resized and moved cells lose their wires
 set touched {}
@@ -230,16 +212,13 @@ if {$grid_rebuild} {
     # and hold -32.5 ps here (R042's first attempt). Slew, setup and hold
     # are repaired again on the global-route parasitics before detailed
     # routing.
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+    set before [::flow_cells]
     global_route -start_incremental
     repair_design_helper
     source $::env(PROJECT_DIR)/flow/eco_slew.tcl
     repair_timing_helper -setup {*}$repair_args
     repair_timing_helper -hold
-    ::eco_legalize $before
+    ::flow_legalize $before
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion_repair.rpt
     estimate_parasitics -global_routing
     ::eco_report "after the repairs on global-route parasitics"
