@@ -245,7 +245,16 @@ crossbar path check stops::
 
 The ECO's hold repair put a BUFx2 between each of bank 15's 128 outputs
 and its read register, and the check takes as read registers only flops on
-an SRAM output net. It is listed as a miss (pending row ``xbar_path``).
+an SRAM output net. It was listed as a miss (pending row ``xbar_path``)
+until commit 9b6b622 taught the check to follow buffers from an SRAM
+output to its read registers, and its bad input to move every cell on
+the SRAM outputs. On this layout it then passes (``make check-xbar-path``
+on commit 9b6b622)::
+
+   xbar_path: PASS, g_bank\[15\].u_bank/u_array to lane 0 collection, 342.9 um apart, route 49609.9 um over 1209 nets, 0 unrouted, setup slack 330 ps at SS, parasitics estimated from placement, propagated clocks (nosean_tfe.odb)
+
+and its bad input (bank 15's SRAM output loads moved to the west edge)
+fails with -235 ps from SRAM to read register.
 
 Open
 ====
@@ -260,4 +269,5 @@ Open
   macros (3.2%).
 - The RTL change of commit 296336e (packed flop arrays) needs a new
   synthesis and layout before the RTL check can run on it.
-- The crossbar path check must follow buffers to the read registers.
+- The crossbar path check must follow buffers to the read registers
+  (done in commit 9b6b622, above).
