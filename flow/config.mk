@@ -63,6 +63,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # utilization leaves the macros out.
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT      = 2
+# The outline frozen with the RTL (specification, Outline): width and
+# height of die and core in um. Without it the outline followed each
+# synthesis, and the packed flop arrays' netlist (commit 296336e) gave
+# 408.78 x 204.39 um.
+export OUTLINE_FROZEN      = 409.32 204.66
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
