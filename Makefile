@@ -87,7 +87,7 @@ cts: $(LEVEL_DIR)/cts.odb
 # Global route
 $(LEVEL_DIR)/grt.inputs: $(LEVEL_DIR)/cts.odb flow/config.mk \
                          flow/grt_pre.tcl flow/grt_post.tcl flow/clock_rebalance.tcl \
-                         flow/clock_regions.tcl flow/port_balance.tcl flow/legalize.tcl flow/eco_slew.tcl \
+                         flow/clock_regions.tcl flow/port_balance.tcl \
                          constraints/func.sdc constraints/flow.sdc
 
 $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
@@ -95,7 +95,22 @@ $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
 	cp $(RESULTS)/5_1_grt.odb $@
 	cp $(RESULTS)/5_1_grt.sdc $(LEVEL_DIR)/grt.sdc
 
-grt: $(LEVEL_DIR)/grt.odb
+# Repairs on global-route parasitics, in a session of their own on the
+# global-route stage's database (flow/grt_repair.tcl), which writes the
+# database that the detailed router reads. GRT_REPAIR = 0 skips the
+# repairs; GRT_SETUP_MARGIN, GRT_SETUP_ROUNDS and GRT_HOLD_ITERATIONS set
+# them (flow/grt_repair.tcl).
+$(LEVEL_DIR)/grt_repair.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk flow/grt_repair.tcl \
+                                flow/legalize.tcl flow/eco_slew.tcl constraints/flow.sdc
+
+$(LEVEL_DIR)/grt_repair.odb: $(LEVEL_DIR)/grt_repair.inputs
+	cp $(LEVEL_DIR)/grt.odb $(RESULTS)/5_1_grt_balanced.odb
+	cp $(LEVEL_DIR)/grt.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/grt_repair.tcl) RUN_LOG_NAME_STEM=5_1_grt_repair
+	cp $(RESULTS)/5_1_grt.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(LEVEL_DIR)/grt_repair.sdc
+
+grt: $(LEVEL_DIR)/grt_repair.odb
 
 # Global route of the clock-stage database with overflow allowed, which
 # writes only the congestion report and its map (no database)
@@ -112,7 +127,7 @@ grt-probe: $(LEVEL_DIR)/cts.odb
 	    $$(cat $(PROBE_DIR)/die_um.txt)
 
 # Detailed route and fill cells
-$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk flow/pdn_clear.tcl
+$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt_repair.odb flow/config.mk flow/pdn_clear.tcl
 
 # Detailed routing has the machine to itself and runs at a pinned 12 threads,
 # so that a rerun repeats it exactly.
