@@ -12,8 +12,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_balanced.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 
 set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
 if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
@@ -22,6 +20,24 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt {*}$grt_args
 estimate_parasitics -global_routing
+
+# The port budgets count from the mean register latency, which the flow's
+# constraints measure when they are read, so they are read only once the
+# clock nets have their global-route parasitics. Read before the route, as
+# in R043's first repair session, they measured the mean without wires
+# (684.7 ps against 583.6 on the routes) and put every input port about
+# 100 ps late (eg3_ready to a lane's request mask read -121.5 ps).
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+
+# Clock group means and the register mean on these routes, for the record
+source $::env(PROJECT_DIR)/flow/clock_rebalance.tcl
+puts [format "grt: group means %.1f to %.1f ps at slow on this route" \
+    {*}[::clock_rebalance::span [dict values [::clock_rebalance::group_means]]]]
+set means [::clock_rebalance::register_means]
+puts [format "grt: register mean %.1f ps at slow, %.1f ps at fast on this route" \
+    [dict get $means slow] [dict get $means fast]]
 
 # Until run R042 nothing was repaired between the clock stage and the
 # detailed router, and setup and hold were left to the ECO on the routed
