@@ -27,7 +27,12 @@ commit 296336e, declares the flop arrays packed, for a reason from the RTL
 check on R041: synthesis had made memories of the unpacked arrays and
 reshaped them, so 1,434 of their registers had no partner in the check.
 It changes no behaviour (every bench run passes, with the same logs), but
-every layout so far, R042 included, is of the RTL of 62193b1.
+every routed layout so far, R042 included, is of the RTL of 62193b1. Run
+R043 (record `runs/r043_rebuild_packed_rtl.rst`) rebuilds the block from
+synthesis of the packed RTL; it has reached global routing and is not yet
+routed. On its clock-stage database the RTL check of `signoff run --only
+rtl` proves every register, output and macro input equal to the RTL (158 s),
+where on R041's layout it left 5,605 registers unproved.
 
 Run R042 is the ECO stage on R040's route with the grid of commit
 f41e6b7 built again over it (two neighbouring M6 pairs in four over the
@@ -60,7 +65,7 @@ come from `make test` on the stated commit.
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | 99.4 to 132.1 ps at SS and 70.2 to 106.1 ps at FF on global-route parasitics after the clock balance (three leaves up to 2.1 ps past 130); 85.1 to 102.8 ps at SS at the clock stage; on R039's routed layout bank 14's macro clock ran 334 ps ahead | run R040 (global-route stage log), R039 | nearly met at global route, not measured on the routed layout |
 | Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R042: 59.5 ps at SS (9 of 1,122 over, early), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off run of R042 | open |
-| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 54% at placement (R040) | runs R021, R040 | met, frozen with the RTL |
+| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 51.84% at the start and 54% at placement for the packed RTL (R043), 54% at placement (R040); the flow holds the frozen outline since commit fa3fadc, before which it followed each synthesis | runs R021, R040, R043 | met, frozen with the RTL |
 | Static IR drop | at most 3% per rail | VDD 3.18% (20 mV) and VSS 3.01% (19 mV), both at a state macro in the south strip; the bank row at most 2.4% (R041: VDD 18.7% there) | sign-off run of R042 | open |
 | SLVT share | at most 28% of cells | 15.6% of 171,809 cells, routed | make checks on R042 | met |
 | Cell count | about 48,000 | 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R042, run R012 | open |
@@ -89,7 +94,7 @@ known miss and does not fail the command.
 | `make test` | elaboration at 12, 16 and 20 banks, then every bench run on the RTL |
 | `make model` | protocol models with rumur |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
-| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch, global and detailed routing, and fill and GDS of the routed database without the ECO |
+| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch; global routing with the clock balance, then a session of repairs on global-route parasitics (slew, load and setup in rounds, bounded hold, setup again; `GRT_REPAIR=0` skips it); detailed routing; and fill and GDS of the routed database without the ECO |
 | `make eco` | the scripted ECO stage on the routed database in two sessions (repair on extracted parasitics, then detailed routing), with its fill and GDS; `ECO_REPAIR` lists the repairs (default `ports design slew clock setup skew hold`, or `none`), `ECO_ROUTE` is `all` (default, every net routed again from its guides) or `touched`, `ECO_REPAIR_ARGS` bounds the setup repair, and `ECO_GRID_REBUILD=1` builds the grid again from the floorplan's grid scripts, routes every net globally again and repairs once more on that route's parasitics |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and the pin order for the chip top |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, `signoff run`, then `make checks` |
@@ -198,11 +203,20 @@ Open, in order (figures from run R042's sign-off run and make checks):
 - Port skew at SS only: 59.5 ps against 50, on early lane request-mask
   registers.
 - Power grid: 3.18% on VDD and 3.01% on VSS against 3%, both at a state
-  macro in the south strip, whose macro grid joins the core grid at M4 and
-  M5 only. The bank row, 18.7% in R041, is at most 2.4% with the new grid.
-- The RTL check is killed by memory in the full run. Its unpartnered
-  registers come from synthesis reshaping the unpacked flop arrays, which
-  commit 296336e declares packed; no layout of that RTL exists yet.
+  macro in the south strip, which one M5 strap pair per net crossed
+  (44 vias). Commit bcc0824 adds a copy of each pair half a pitch beside
+  it over every state macro (10 pairs, 500 vias), in R043's floorplan;
+  its drop is not yet measured. The bank row, 18.7% in R041, is at most
+  2.4% with the new grid.
+- The RTL check was killed by memory in R042's full run and leaves
+  registers unproved on the unpacked RTL's layouts. On R043's clock-stage
+  database (packed RTL) it proves every item; the pending row stays until
+  a sign-off run of a routed layout of that RTL.
+- The clock balance at global route does not converge: each complete
+  global route moves the clock nets again (R043: group means 516.7 to
+  664.2 ps and port leaves 86.0 ps from the mean after two rounds), and
+  100.6 ps of R043's worst setup path after the first repair round is
+  skew between two groups.
 - The ECO router's incremental mode stopped with DRT-1231, so every ECO
   routes the whole block again (1 h 49 min in R042).
 - The cell count is 3.58 times the specification's estimate, mostly in
