@@ -24,10 +24,9 @@ estimate_parasitics -global_routing
 # The port budgets count from the mean register latency, which the flow's
 # constraints measure when they are read, so they are read only once the
 # clock nets have their global-route parasitics. Read before the route, as
-# in R043's first repair session, they measured the mean before any
-# parasitics were estimated (684.7 ps against 582.1 on the routes) and put
-# every input port about 100 ps late (eg3_ready to a lane's request mask
-# read -121.5 ps).
+# in R043's first repair session, they measured the mean without wires
+# (684.7 ps against 583.6 on the routes) and put every input port about
+# 100 ps late (eg3_ready to a lane's request mask read -121.5 ps).
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
