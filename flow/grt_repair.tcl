@@ -24,9 +24,10 @@ estimate_parasitics -global_routing
 # The port budgets count from the mean register latency, which the flow's
 # constraints measure when they are read, so they are read only once the
 # clock nets have their global-route parasitics. Read before the route, as
-# in R043's first repair session, they measured the mean without wires
-# (684.7 ps against 583.6 on the routes) and put every input port about
-# 100 ps late (eg3_ready to a lane's request mask read -121.5 ps).
+# in R043's first repair session, they measured the mean before any
+# parasitics were estimated (684.7 ps against 582.1 on the routes) and put
+# every input port about 100 ps late (eg3_ready to a lane's request mask
+# read -121.5 ps).
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
@@ -85,8 +86,16 @@ proc ::grt_worst_setup {} {
 proc ::grt_route_edits {before label} {
     puts [format "grt: %s: worst setup %.1f ps before legalization" $label [::grt_worst_setup]]
     ::flow_legalize $before
-    global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_[string map {" " _} $label].rpt
+    # The incremental route does not iterate on congestion: in R043's
+    # second repair session the route after the third setup round (31
+    # cells moved) ended with overflow (GRT-0116) and stopped the session.
+    # The block is then routed again completely, which moves the clock
+    # nets too; the next measurement follows that route.
+    set report $::env(REPORTS_DIR)/congestion_grt_[string map {" " _} $label].rpt
+    if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+        puts "grt: $label: the incremental route ended with overflow ($message); the block is routed again"
+        global_route -congestion_report_file $report {*}$::grt_args
+    }
     estimate_parasitics -global_routing
     ::grt_report "after the $label, legalized and routed"
     report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
