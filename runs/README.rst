@@ -403,6 +403,15 @@ run has a record of its own in this folder.
      - 0
      - 0 (router, after iteration 8; 77,269 after iteration 0); sign-off DRC sample and LVS pass
      - 47,829 um2 routed (57%)
+   * - R043
+     - fa3fadc to a99872c
+     - rebuild from synthesis of the packed RTL (296336e) with the frozen outline held, the state macros' extra M5 straps and repairs at global route in a session of their own; clock stage; global route; repairs in the stage's own session stopped with EST-0104, the first repair session of their own read the port budgets before its route, the second stopped with GRT-0116 after its third setup round; not routed
+     - -13.9 (global route, flow constraints, after setup round 2; -205.5 before the repairs)
+     - -13.9
+     - -118.4 (before the hold step)
+     - 0 until the incremental route after setup round 3
+     - -
+     - 45,391 um2 placed (54%)
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

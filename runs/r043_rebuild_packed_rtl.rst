@@ -197,3 +197,67 @@ budgets took the register mean before any parasitics were estimated
 for every input.
 The session was stopped during its hold step; commit 5d2c933 reads the
 constraints only after the global route.
+
+The sentence of commit 5d2c933's comment in ``flow/grt_repair.tcl`` that
+gave the 684.7 ps as a mean "without wires" is wrong: it was measured
+before any parasitics were estimated, and why it came out later than on
+the routes is not known. Commit a99872c corrects the comment.
+
+Second repair session: setup met before the hold step, then GRT-0116
+=====================================================================
+
+With the constraints read after the route (commit 5d2c933), the session's
+own global route (no overflow) read::
+
+   grt: group means 539.6 to 653.1 ps at slow on this route
+   grt: register mean 582.1 ps at slow, 358.0 ps at fast on this route
+   grt: after the clock balance, before the repairs
+   worst slack max -205.5
+   worst slack min -118.4
+   tns max -53820.7
+   grt: 420 slew and load violations
+
+against -190.4 ps and -104,414 ps of TNS in the first session: the late
+port budgets had doubled the TNS. ``repair_design`` took 200 s. The setup
+rounds::
+
+   grt: setup repair round 1: worst setup -4.8 ps before legalization
+   grt: setup repair round 1: worst setup -110.2 ps after the route (-205.5 before the round)
+   grt: setup repair round 2: worst setup -13.9 ps before legalization
+   grt: setup repair round 2: worst setup -13.9 ps after the route (-110.2 before the round)
+   grt: setup repair round 3: worst setup 7.3 ps before legalization
+
+Round 1 (with ``repair_design`` and the slew step before its setup repair)
+lost 105 ps between its repair and its route; round 2 lost nothing. The
+worst path after round 1 is again a bank read-valid register (bank 13,
+clock at 666.0 ps) through the crossbar into lane 3's collection register
+(clock at 536.9 ps): 129.1 ps of clock skew and a 24.9 fF wire after a
+BUFx16f repeater (192.3 ps). After round 2 every setup endpoint but one
+path of -13.9 ps was met, with 3 slew and load violations and TNS -13.9
+ps; hold stood at -118.4 ps, not yet repaired.
+
+The incremental route after round 3 (31 cells moved, at most 1.7 um)
+stopped the session::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The incremental route does not iterate on congestion. Commit a99872c
+routes the block again completely when an incremental route ends with
+overflow, and the next measurement follows that route. Its session was
+started at 02:25 UTC and had not ended when this record was written;
+its result belongs to the next record.
+
+State and next steps
+====================
+
+- No database of this run has reached detailed routing: the rule of
+  starting it only with timing nearly met holds it back until a repair
+  session ends with setup and hold near zero and no overflow.
+- The clock balance at global route does not converge (two rounds, each
+  measured on a complete route that moves the clock nets again), and
+  100 to 130 ps of the worst crossbar paths is skew between the bank read
+  groups and the lane collection groups. The setup repair covers it with
+  faster logic and repeaters, which holds on global-route parasitics
+  (round 2) but depends on the clock nets keeping their routes.
+- The RTL check of this netlist passes; the state macros' new straps are
+  in the floorplan; both wait for a routed layout to be signed off.
