@@ -196,8 +196,12 @@ Open, in order (figures from run R042's sign-off run and make checks):
   register into a lane's collection register), hold -8.6 ps at FF (6
   endpoints). The second round of repairs on global-route parasitics met
   setup there, but its hold repair, legalization and incremental route took
-  it back to -103.7 ps before detailed routing. Next is an ECO on this
-  route's extraction, or a rebuild from synthesis with the packed RTL.
+  it back to -103.7 ps before detailed routing. The rebuild of the
+  packed RTL (R043) now repairs at global route in a session of its own
+  (`flow/grt_repair.tcl`): two setup rounds took -205.5 ps to -13.9 ps
+  there, before its hold step, and a third round's incremental route
+  ended with overflow and stopped the session; a complete route now
+  follows such a stop. R043 is not yet routed.
 - Slew: 251 pins over the limit at SS, the worst a lane collection
   register's D pin (554 ps); no capacitance miss.
 - Port skew at SS only: 59.5 ps against 50, on early lane request-mask
