@@ -405,7 +405,7 @@ run has a record of its own in this folder.
      - 47,829 um2 routed (57%)
    * - R043
      - fa3fadc to a99872c
-     - rebuild from synthesis of the packed RTL (296336e) with the frozen outline held, the state macros' extra M5 straps and repairs at global route in a session of their own; clock stage; global route; repairs in the stage's own session stopped with EST-0104, the first repair session of their own read the port budgets before its route, the second stopped with GRT-0116 after its third setup round; not routed
+     - rebuild from synthesis of the packed RTL (296336e) with the frozen outline held, the state macros' extra M5 straps and repairs at global route in a session of their own; clock stage; global route; repairs in the stage's own session stopped with EST-0104, the first repair session of their own read the port budgets before its route, the second stopped with GRT-0116 after its third setup round, and the third, routing the block again completely after that overflow, read -87.8 ps where the round had started at -13.9; not routed
      - -13.9 (global route, flow constraints, after setup round 2; -205.5 before the repairs)
      - -13.9
      - -118.4 (before the hold step)

@@ -243,9 +243,25 @@ stopped the session::
 
 The incremental route does not iterate on congestion. Commit a99872c
 routes the block again completely when an incremental route ends with
-overflow, and the next measurement follows that route. Its session was
-started at 02:25 UTC and had not ended when this record was written;
-its result belongs to the next record.
+overflow, and the next measurement follows that route. Its session
+(started at 02:25 UTC) repeated the figures above to the third round and
+then read::
+
+   grt: setup repair round 3: worst setup 7.3 ps before legalization
+   grt: setup repair round 3: the incremental route ended with overflow (GRT-0116); the block is routed again
+   grt: after the setup repair round 3, legalized and routed
+   worst slack max -87.8
+   worst slack min -103.4
+   tns max -1001.6
+   grt: 175 slew and load violations
+
+so the complete route, moving every clock and signal net again, took back
+74 ps of setup and brought 172 slew and load violations, with no edit
+between. Its hold step then found 3,159 endpoints with hold misses. The
+session had not ended when this record was written; its result belongs
+to the next record. A fallback that routes only the overflowing nets
+again, or clock nets held on their routes, is needed before these
+repairs can end on a complete route.
 
 State and next steps
 ====================
@@ -253,6 +269,9 @@ State and next steps
 - No database of this run has reached detailed routing: the rule of
   starting it only with timing nearly met holds it back until a repair
   session ends with setup and hold near zero and no overflow.
+- A complete global route moves the clock nets enough to shift setup by
+  70 to 100 ps (R043: -13.9 to -87.8 ps with no edit between), so the
+  repairs at global route hold only across incremental routes.
 - The clock balance at global route does not converge (two rounds, each
   measured on a complete route that moves the clock nets again), and
   100 to 130 ps of the worst crossbar paths is skew between the bank read

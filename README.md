@@ -200,8 +200,10 @@ Open, in order (figures from run R042's sign-off run and make checks):
   packed RTL (R043) now repairs at global route in a session of its own
   (`flow/grt_repair.tcl`): two setup rounds took -205.5 ps to -13.9 ps
   there, before its hold step, and a third round's incremental route
-  ended with overflow and stopped the session; a complete route now
-  follows such a stop. R043 is not yet routed.
+  ended with overflow and stopped the session. A complete route after
+  such a stop moved the nets enough to read -87.8 ps with no edit
+  between, so these repairs hold only across incremental routes. R043 is
+  not yet routed.
 - Slew: 251 pins over the limit at SS, the worst a lane collection
   register's D pin (554 ps); no capacitance miss.
 - Port skew at SS only: 59.5 ps against 50, on early lane request-mask
