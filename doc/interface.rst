@@ -355,12 +355,15 @@ it stands two cycles after the event is accepted.
    * - type 1 (timeout)
      - rewind, duplicate count cleared, window unchanged
    * - type 0, delta of 0 words
-     - A duplicate when the event's window in words equals the connection's
-       window. The duplicate count then steps, and at the third duplicate
-       the connection rewinds and the count is cleared. With any other
-       window the event is a window update, which sets the window and leaves
-       the duplicate count unchanged (TCP Congestion Control, RFC 5681,
-       section 2).
+     - A duplicate when the event's advertised window, its window field
+       shifted left by its shift in bytes before any clamp, equals that of
+       the last event that set the connection's window (``OPEN_WND`` x 16
+       bytes when none has since the open). Windows are compared by value,
+       whatever the fields and shifts that make them. The duplicate count
+       then steps, and at the third duplicate the connection rewinds and the
+       count is cleared. With any other advertised window the event is a
+       window update, which sets the window and leaves the duplicate count
+       unchanged (TCP Congestion Control, RFC 5681, section 2).
    * - type 0, delta beyond ahead, or the number behind una (delta of
        2^31 bytes or more)
      - nothing changes, ``ACK_BEYOND_HEAD`` counts it

@@ -416,7 +416,8 @@ P5     load the lane slot, write S, set ``blocked`` and the
        the resend bit of S and clear ``blocked``
 K0     register the event, or a configuration or drop event from its
        slot register
-K1     A arrives, with a bypass from K4 and K5
+K1     A and the flop word of ``adv_field`` and ``adv_shift`` arrive, with a
+       bypass from K4 and K5; the event's advertised window is normalized
 K2     compare the acknowledgment number with una and the event's window
        with the connection's, each as found and as the event ahead may
        leave it, window, page and ring word of the new una,
@@ -730,12 +731,20 @@ Send state S       Bits    Ack state A        Bits
 ``next_word``      13      ``una_word``       13
 ``max_word``       13      ``wnd_words``      13
 ``rewind_seen``    2       ``dup_count``      2
-``resend``         1       ``rewind_gen``     2
-spare              3       spare              2
+``resend``         1       ``adv_field`` low  4
+spare              3
 =================  ======  =================  ======
 
-The connection table mirrors ``una_word``, ``wnd_words`` and ``rewind_gen``
-of A and ``rewind_seen`` of S, and it holds the ``dropped`` flag. The upper 8
+``adv_field`` and ``adv_shift`` hold the advertised window of the last event
+that set the connection's window, normalized so that equal windows have equal
+fields: the field is shifted up and the shift down until the field's top bit
+is set or the shift is 0. The low 4 bits of ``adv_field`` lie in A, and its
+upper 12 bits and the 4 bits of ``adv_shift`` lie in 256 flop words of 16
+bits in the acknowledge unit, which every event in K4 writes with its
+connection's state.
+
+The connection table mirrors ``una_word`` and ``wnd_words`` of A and
+``rewind_seen`` of S, and it holds ``rewind_gen`` and the ``dropped`` flag. The upper 8
 bits of ``una_word`` in the table are the connection's page tag. Reclamation
 keeps the page count of every page in flops, ``NUM_PAGES`` counts of 9 bits.
 

@@ -105,6 +105,7 @@ package tfe_ref_pkg;
     // acknowledge side
     int          una;
     int          wnd;
+    longint      adv;
     int          limit;
     int          dup_count;
     bit          rewind_pending;
@@ -152,6 +153,7 @@ package tfe_ref_pkg;
       this.start_low      = start_low;
       this.una            = 0;
       this.wnd            = wnd;
+      this.adv            = 16 * longint'(wnd);
       this.limit          = wnd;
       this.dup_count      = 0;
       this.rewind_pending  = 0;
@@ -494,6 +496,7 @@ package tfe_ref_pkg;
       int          id;
       int          shift;
       longint      bytes;
+      longint      advertised;
       int          window;
       logic [31:0] number;
       logic [31:0] delta;
@@ -506,6 +509,7 @@ package tfe_ref_pkg;
       shift  = int'(event_word[51:48]);
       bytes  = longint'(event_word[47:32]) << shift;
       number = event_word[31:0];
+      advertised = bytes;
       if (bytes > 16 * ring_words)
         bytes = 16 * ring_words;
       window = int'(bytes >> 4);
@@ -527,11 +531,13 @@ package tfe_ref_pkg;
         return;
       end
 
-      // duplicate, or a window update when the window differs
+      // duplicate, or a window update when the advertised window, before
+      // the clamp, differs from that of the last acknowledgment
       delta       = number - conn.seq_of(conn.una);
       delta_words = (delta >= 32'h8000_0000) ? 32'h0800_0000 : int'(delta >> 4);
       if (delta_words == 0) begin
-        if (window != conn.wnd) begin
+        if (advertised != conn.adv) begin
+          conn.adv = advertised;
           conn.wnd = window;
           if (conn.una + window > conn.limit)
             conn.limit = conn.una + window;
@@ -558,6 +564,7 @@ package tfe_ref_pkg;
       conn.una       += delta_words;
       conn.dup_count  = 0;
       conn.wnd        = window;
+      conn.adv        = advertised;
       if (conn.una + window > conn.limit)
         conn.limit = conn.una + window;
       if (conn.una > conn.max_end && !conn.beyond_sent) begin

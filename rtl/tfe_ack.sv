@@ -96,13 +96,34 @@ module tfe_ack #(
   localparam logic [2:0] KIND_CLOSE   = 3'd4;
   localparam logic [2:0] KIND_DROP    = 3'd5;
 
-  // Ack state word
+  // Ack state word. The advertised window of the last acknowledgment that
+  // set the window is kept as the receiver sent it, in the normalized form
+  // of adv_norm. Its upper 16 bits lie in flops, the rest in the macro.
   typedef struct packed {
+    logic [3:0]  adv_shift;
+    logic [15:0] adv_field;
     logic [31:0] una_seq;
     logic [12:0] una_word;
     logic [12:0] wnd_words;
     logic [1:0]  dup_count;
   } ack_state_t;
+
+  localparam int STATE_BITS = $bits(ack_state_t);
+
+  // An advertised window, the field shifted left by the shift, in a form
+  // that is the same for every field and shift of the same number of bytes:
+  // the field is shifted up and the shift down until the field's top bit is
+  // set or the shift is 0.
+  function automatic logic [19:0] adv_norm(input logic [15:0] field, input logic [3:0] shift);
+    logic [4:0] lead;
+    logic [3:0] amount;
+    lead = 5'd16;
+    for (int i = 0; i < 16; i++)
+      if (field[i])
+        lead = 5'(15 - i);
+    amount   = (lead < {1'b0, shift}) ? lead[3:0] : shift;
+    adv_norm = {shift - amount, field << amount};
+  endfunction
 
   // ==========================================================================
   // Pending open
@@ -308,6 +329,7 @@ module tfe_ack #(
   logic [12:0] k2_field;
   ack_state_t  k2_read;
   logic [12:0] k2_window;
+  logic [19:0] k2_adv;
   logic [27:0] k2_upper;
   logic [27:0] k2_upper_less;
   logic [14:0] k2_upper_high_less;
@@ -322,6 +344,7 @@ module tfe_ack #(
   logic [7:0]  k3_conn;
   ack_state_t  k3_base;
   logic [12:0] k3_window;
+  logic [19:0] k3_adv;
   logic [27:0] k3_target_seq;
   logic [12:0] k3_target;
   logic [12:0] k3_delta_base;
@@ -366,6 +389,8 @@ module tfe_ack #(
   ack_state_t  k1_state;
   logic [27:0] k1_upper_less;
   logic [30:0] window_bytes;
+  logic [19:0] k1_adv;
+  logic [15:0] adv_store [256];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -383,7 +408,7 @@ module tfe_ack #(
     k1_word   <= k0_word;
   end
 
-  assign k1_array = k1_conn[0] ? a_rd_data_odd[59:0] : a_rd_data_even[59:0];
+  assign k1_array = {adv_store[k1_conn], k1_conn[0] ? a_rd_data_odd : a_rd_data_even};
 
   always_comb begin
     if (k4_valid & (k4_conn == k1_conn))
@@ -397,6 +422,9 @@ module tfe_ack #(
   // Event terms that need no state: window in words, word number and the
   // word number less one (for a number whose low bits lie below una's)
   assign window_bytes  = 31'(k1_field) << k1_shift;
+
+  // An open's window is OPEN_WND words, 16 bytes each.
+  assign k1_adv = (k1_kind == KIND_OPEN) ? adv_norm({k1_field[12:0], 3'd0}, 4'd1) : adv_norm(k1_field, k1_shift);
   assign k1_upper_less = k1_number[31:4] - 28'd1;
 
   always_ff @(posedge clk) begin
@@ -414,6 +442,7 @@ module tfe_ack #(
     k2_field                <= k1_field[12:0];
     k2_read                 <= k1_state;
     k2_window               <= (window_bytes[30:4] > 27'(RING_WORDS)) ? 13'(RING_WORDS) : window_bytes[16:4];
+    k2_adv                  <= k1_adv;
     k2_upper                <= k1_number[31:4];
     k2_upper_less           <= k1_upper_less;
     k2_upper_high_less      <= k1_number[31:17] - 15'd1;
@@ -451,7 +480,8 @@ module tfe_ack #(
   // The ring word of the acknowledged point is the same either way, because
   // una_seq and una_word move together. The event's window is compared in
   // the same way, with the window found and with the window of the event
-  // ahead, which that event writes unless it is beyond the head.
+  // ahead, which that event writes unless it is beyond the head. Windows
+  // are compared as advertised, before the clamp to the ring.
   ack_state_t  base;
   logic        ahead_taken;
   logic [12:0] ahead_delta;
@@ -468,9 +498,9 @@ module tfe_ack #(
   assign ahead_delta = ahead_taken ? k3_delta_ahead : k3_delta_base;
 
   // An open ahead carries its own state and wins over the event two ahead.
-  assign base = ({60{k2_base_ahead}} & k3_base)
-              | ({60{k2_base_second}} & k4_state)
-              | ({60{k2_base_read}} & k2_read);
+  assign base = ({STATE_BITS{k2_base_ahead}} & k3_base)
+              | ({STATE_BITS{k2_base_second}} & k4_state)
+              | ({STATE_BITS{k2_base_read}} & k2_read);
 
   // Both word numbers are compared at once, and the low bits of una pick
   // one of them afterwards.
@@ -508,6 +538,7 @@ module tfe_ack #(
     k3_same_first      <= k2_same_first;
     k3_conn            <= k2_conn;
     k3_window          <= k2_window;
+    k3_adv             <= k2_adv;
     k3_target_seq      <= target_seq;
     k3_target          <= target_word;
     k3_delta_base      <= delta_base;
@@ -516,13 +547,14 @@ module tfe_ack #(
     k3_beyond_ahead    <= beyond_base | (delta_base < ahead_delta);
     k3_at_una_base     <= ~beyond_base & (delta_base == 13'd0);
     k3_at_una_ahead    <= ~beyond_base & (delta_base == ahead_delta);
-    k3_same_wnd_base   <= (k2_window == base.wnd_words);
-    k3_same_wnd_ahead  <= (k2_window == k3_window);
+    k3_same_wnd_base   <= (k2_adv == {base.adv_shift, base.adv_field});
+    k3_same_wnd_ahead  <= (k2_adv == k3_adv);
     if (k2_kind == KIND_OPEN) begin
       k3_base.una_seq   <= k2_number;
       k3_base.una_word  <= k2_word;
       k3_base.wnd_words <= k2_field;
       k3_base.dup_count <= 2'd0;
+      {k3_base.adv_shift, k3_base.adv_field} <= k2_adv;
     end else begin
       k3_base <= base;
     end
@@ -555,8 +587,8 @@ module tfe_ack #(
   assign dup_step       = state.dup_count + 2'd1;
   assign window_written = (k3_kind == KIND_ACK) & ~beyond;
 
-  // An event at una with another window is a window update, which leaves
-  // the duplicate count as it is.
+  // An event at una with another advertised window is a window update,
+  // which leaves the duplicate count as it is.
   always_comb begin
     next    = state;
     advance = 1'b0;
@@ -565,6 +597,7 @@ module tfe_ack #(
       KIND_ACK: begin
         if (~beyond) begin
           next.wnd_words = k3_window;
+          {next.adv_shift, next.adv_field} = k3_adv;
           if (~at_una) begin
             advance        = 1'b1;
             next.una_seq   = {k3_target_seq, state.una_seq[3:0]};
@@ -780,7 +813,18 @@ module tfe_ack #(
 
   assign a_wr_en   = {2{k4_valid & apply}} & {k4_conn[0], ~k4_conn[0]};
   assign a_wr_addr = k4_conn[7:1];
-  assign a_wr_data = {4'd0, k4_state};
+  assign a_wr_data = k4_state[63:0];
+
+  // The upper bits of the state word. Every event writes its K4 state, which
+  // is the connection's latest state whether or not the event applies: an
+  // event that does not apply leaves these bits as they were, or meets a
+  // connection that is not live, whose state only an open sets again.
+  always_ff @(posedge clk) begin
+    for (int conn = 0; conn < 256; conn++) begin
+      if (k4_valid & k4_select[conn])
+        adv_store[conn] <= k4_state[STATE_BITS-1:64];
+    end
+  end
 
   // Counters
   always_ff @(posedge clk) begin

@@ -2081,6 +2081,7 @@ module tfe_tb;
     restart_cut_partly_needed(15, 5, 12);
     restart_cuts_in_one_lane(17, 18);
     window_updates(16);
+    window_updates_above_ring(19);
   endtask
 
   // Segments of one connection as the scoreboard saw them, as word ranges
@@ -2409,6 +2410,70 @@ module tfe_tb;
     print_conn(conn);
     check_status(id);
     check_counters();
+  endtask
+
+  // Advertised windows at and above the ring are compared as the receiver
+  // sent them, not as clamped to the ring. With 100 words sent from una, a
+  // window of 300 words and CTRL 16, each trial sends four events of una
+  // whose windows (field << shift) are 81,536, 84,736, 87,936 and 91,136
+  // bytes, all above the ring of 64 KB at 16 banks (window updates, no
+  // rewind), and then three events of 91,136 bytes written with shifts of
+  // 2, 3 and 1 (three duplicates, one rewind). The events of a trial leave
+  // back to back or a few cycles apart.
+  task automatic window_updates_above_ring(input int id);
+    tfe_conn     conn;
+    int          restarts_before;
+    int          fields[2][$];
+    int          shifts[2][$];
+    int          expected[2];
+    longint      accepted[$];
+    int          spacing;
+
+    clean_start();
+    set_mss(16);
+    conn_open_here(id, 32'h0D00_0000, 300, conn);
+    send_beats(96, 4);
+
+    fields   = '{'{40768, 42368, 10992, 22784}, '{22784, 11392, 45568}};
+    shifts   = '{'{1, 1, 3, 2}, '{2, 3, 1}};
+    expected = '{0, 1};
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int i = 0; i < 400 && conn.delivered < conn.una + 100; i++)
+        @(posedge clk);
+      wait_cycles(20);
+      if (conn.delivered != conn.una + 100)
+        fail($sformatf("above-ring window trial %0d: %0d words sent from una, expected 100", gap,
+                       conn.delivered - conn.una));
+      foreach (fields[phase]) begin
+        restarts_before = conn.restarts;
+        accepted.delete();
+        foreach (fields[phase][k]) begin
+          ack_queue.push_back(ack_event(EVENT_ACK, id, shifts[phase][k], fields[phase][k], conn.seq_of(conn.una)));
+          if (gap > 0) begin
+            wait_acks();
+            accepted.push_back(last_ack_cycle);
+            wait_cycles(2 * gap - 1);
+          end
+        end
+        wait_acks();
+        wait_cycles(250);
+        if (conn.restarts - restarts_before != expected[phase])
+          fail($sformatf("above-ring window trial %0d, fields %p, shifts %p: %0d rewinds, expected %0d", gap,
+                         fields[phase], shifts[phase], conn.restarts - restarts_before, expected[phase]));
+      end
+      spacing = (gap == 0) ? 1 : int'(accepted[1] - accepted[0]);
+      $display("above-ring window trial %0d: events %0d cycles apart, %0d restarts", gap, spacing, conn.restarts);
+
+      // acknowledge every word sent and restore the window, then 100 more
+      ack_queue.push_back(ack_event(EVENT_ACK, id, 0, 16 * 300, conn.seq_of(conn.una + 100)));
+      send_beats(100, 4);
+    end
+    wait_drained('{id}, 1000, "above-ring window updates");
+    print_conn(conn);
+    check_status(id);
+    check_counters();
+    set_mss(91);
+    model.settle_mss();
   endtask
 
   // G2: a second timeout accepted at offsets from 0 to 30 cycles after a
