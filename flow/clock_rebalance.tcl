@@ -132,6 +132,9 @@ proc ::clock_rebalance::route_round {} {
     }
     global_connect
     detailed_placement
+    if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+        lappend route_args -resistance_aware
+    }
     global_route {*}$route_args
     estimate_parasitics -global_routing
 }

@@ -150,6 +150,13 @@ export CTS_REPAIR_ARGS ?= -max_passes 5
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+
+# Long critical nets go to the upper layers (R044's repair session: setup
+# -103.7 ps before any repair with it, -246.0 ps without, on the same
+# placement). The stage's own route, the clock balance's routes and the
+# repair session all take it, so that the clock is balanced on the kind of
+# route that it keeps.
+export ENABLE_RESISTANCE_AWARE = 1
 # Setup and hold are judged on extracted parasitics after detailed routing,
 # so the stock repair of this stage is left out (flow/grt_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -17,11 +17,11 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
     set grt_args $::env(GLOBAL_ROUTE_ARGS)
 }
 
-# Resistance-aware layer assignment. Without it R044's complete route used
-# M5 and M7 for 13.7% and 1.9% of their resources and read setup -246.0 ps,
-# against -103.7 ps with it. GRT_RESISTANCE_AWARE = 0 leaves it out.
+# Resistance-aware layer assignment (ENABLE_RESISTANCE_AWARE, flow/config.mk).
+# Without it R044's complete route used M5 and M7 for 13.7% and 1.9% of
+# their resources, and read setup -246.0 ps against -103.7 ps with it.
 set res_aware {}
-if {![info exists ::env(GRT_RESISTANCE_AWARE)] || $::env(GRT_RESISTANCE_AWARE)} {
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
     set res_aware -resistance_aware
 }
 
