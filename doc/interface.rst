@@ -261,7 +261,8 @@ takes at the first or second edge after the fall is dropped before it reaches
 the core, so it has no effect and gets no answer. A beat passing the node at
 those edges is still forwarded. The first beat taken after the reset is
 the one present at the fifth edge after the rise, and requests up to the
-tenth edge are answered ERROR.
+ninth edge may be answered ERROR. From the tenth edge on every request is
+served.
 
 Reset of one domain
 -------------------
@@ -560,9 +561,9 @@ The outcome of a request met by a reset is given in the following table.
    * - beat arrives before the fifth ``rr_clk`` edge after ``rr_rst_n``
        rises
      - ignored and lost, no effect
-   * - request taken from the fifth to the tenth ``rr_clk`` edge after
+   * - request taken from the fifth to the ninth ``rr_clk`` edge after
        ``rr_rst_n`` rises
-     - answered ERROR, no effect
+     - answered ERROR or served. An ERROR leaves no effect.
 
 An answer with status OK means the request took effect exactly once. An
 answer with ERROR means it left no lasting effect.
