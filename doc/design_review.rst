@@ -30,7 +30,7 @@ in the last column exist, and a bench case or layout check marked planned
 has no run yet. A case that names a patch in tests/cases was also run on the
 RTL with that patch applied, and it failed there. The findings of the
 protocol models follow the review rows, rows E1 to E3 come from the bench
-runs on the RTL, G1 to G3 from the third review, and H1 to H7 from cases
+runs on the RTL, G1 to G3 from the third review, and H1 to H8 from cases
 worked through the RTL after its first layouts.
 
 .. list-table::
@@ -406,8 +406,19 @@ worked through the RTL after its first layouts.
      - Three window updates at una, each with a new window, rewind the
        connection as duplicate acknowledgments.
      - medium
-     - An event at una is a duplicate only when its window equals the
-       connection's. Otherwise it sets the window and leaves the count
-       (Interface 4.2).
+     - An event at una is a duplicate only when its advertised window
+       equals that of the connection's last acknowledgment. Otherwise it
+       sets the window and leaves the count (Interface 4.2).
      - rewind, window updates back to back and 2 to 6 cycles apart (patch
        ``window_update_duplicate``)
+   * - H8
+     - Window updates at una whose advertised windows are at or above the
+       ring rewind the connection as duplicate acknowledgments, because
+       both windows are compared after the clamp to the ring.
+     - medium
+     - Each connection keeps its last advertised window as sent,
+       normalized, and a duplicate needs that window to be equal
+       (Interface 4.2).
+     - rewind, four windows above the ring and then three equal windows
+       written with different shifts, back to back and 3 to 7 cycles apart
+       (patch ``window_above_ring_clamped``)
