@@ -100,7 +100,7 @@ $(LEVEL_DIR)/grt.odb: $(LEVEL_DIR)/grt.inputs
 # database that the detailed router reads. GRT_REPAIR = 0 skips the
 # repairs; GRT_SETUP_MARGIN, GRT_SETUP_ROUNDS and GRT_HOLD_ITERATIONS set
 # them (flow/grt_repair.tcl).
-$(LEVEL_DIR)/grt_repair.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk flow/grt_repair.tcl \
+$(LEVEL_DIR)/grt_repair.inputs: $(LEVEL_DIR)/grt.odb flow/config.mk flow/grt_repair.tcl flow/scan_hold.tcl \
                                 flow/legalize.tcl flow/eco_slew.tcl constraints/flow.sdc
 
 $(LEVEL_DIR)/grt_repair.odb: $(LEVEL_DIR)/grt_repair.inputs
@@ -206,7 +206,7 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # memory in its router with the parasitics loaded).
 $(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
-                                flow/eco_skew.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl flow/legalize.tcl \
+                                flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl flow/legalize.tcl \
                                 $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
 
 # The extraction is kept beside the routed database's copy with that

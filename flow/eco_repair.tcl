@@ -96,6 +96,8 @@ if {"skew" in $repair} {
 }
 if {"hold" in $repair} {
     repair_timing_helper -hold
+    source $::env(PROJECT_DIR)/flow/scan_hold.tcl
+    ::scan_hold::repair $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R scan_hold_eco
     ::eco_report "after the hold repair"
 }
 puts "eco: repaired [expr {"none" in $repair ? "nothing" : $repair}]"

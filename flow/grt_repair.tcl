@@ -59,12 +59,14 @@ puts [format "grt: register mean %.1f ps at slow, %.1f ps at fast on this route"
 # Repairs on global-route parasitics, so that detailed routing starts with
 # timing nearly met: slew and load (repair_design, flow/eco_slew.tcl),
 # setup, hold bounded to GRT_HOLD_ITERATIONS (600) of the repair's
-# iterations, and setup again. The edits are then legalized
+# iterations, hold on the scan inputs that it leaves (flow/scan_hold.tcl),
+# and setup again. The edits are then legalized
 # (flow/legalize.tcl, only new and resized cells move) and the block is
 # routed again. GRT_SETUP_MARGIN (ps, 10) is the setup margin, and the hold
 # margin is the flow's HOLD_SLACK_MARGIN. GRT_REPAIR = 0 leaves the repairs
 # out.
 source $::env(PROJECT_DIR)/flow/legalize.tcl
+source $::env(PROJECT_DIR)/flow/scan_hold.tcl
 
 proc ::grt_report {label} {
     puts "grt: $label"
@@ -124,6 +126,7 @@ if {$grt_repair} {
     puts [format "grt: setup repair: worst setup %.1f ps before legalization" [::grt_worst_setup]]
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
         -max_iterations $hold_iterations -verbose
+    ::scan_hold::repair $hold_margin BUFx2_ASAP7_75t_R scan_hold
     repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
         -repair_tns 100 -skip_last_gasp -verbose
     ::grt_report "after the repairs, before legalization"
@@ -140,6 +143,32 @@ if {$grt_repair} {
     set means [::clock_rebalance::register_means]
     puts [format "grt: register mean %.1f ps at slow, %.1f ps at fast after the complete route" \
         [dict get $means slow] [dict get $means fast]]
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
+}
+
+# Slew, load and scan-input hold once more, on the complete route's
+# parasitics read back, and a complete route of the result. R044's complete
+# route left 169 slew and load violations that the repairs before it had
+# cleared to 4. GRT_SECOND_PASS = 0 leaves this out.
+set second_pass [expr {![info exists ::env(GRT_SECOND_PASS)] || $::env(GRT_SECOND_PASS)}]
+if {$grt_repair && $second_pass} {
+    set spef $::env(RESULTS_DIR)/5_1_grt_second.spef
+    estimate_parasitics -global_routing -spef_file $spef
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        set file $spef
+        if {![file exists $file]} { set file [file rootname $spef]_$corner.spef }
+        read_spef -corner $corner $file
+    }
+    set before [::flow_cells]
+    repair_design_helper
+    ::scan_hold::repair $hold_margin BUFx2_ASAP7_75t_R scan_hold_second
+    ::grt_report "after the second pass, before legalization"
+    ::flow_legalize $before
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_second.rpt {*}$grt_args {*}$res_aware
+    estimate_parasitics -global_routing
+    ::grt_report "after the second complete route"
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
     report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
 }
