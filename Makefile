@@ -204,7 +204,7 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # the touched nets) and the routing (flow/eco.tcl). The router then has the
 # machine's memory to itself (run R040's single-session ECO was killed by
 # memory in its router with the parasitics loaded).
-$(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl \
+$(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl flow/eco_extract.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
                                 flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl flow/legalize.tcl \
                                 $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
@@ -216,6 +216,8 @@ $(LEVEL_DIR)/eco_repair.odb: $(LEVEL_DIR)/eco_repair.inputs
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	cd $(ECO_RESULTS) && if ! sha256sum -c --status 6_0_eco.spef.route 2>/dev/null; then \
 	    rm -f 6_0_eco.spef; sha256sum 5_route.odb > 6_0_eco.spef.route; fi
+	test -s $(ECO_RESULTS)/6_0_eco.spef || $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 \
+	    run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 \
 	    run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco_repair
 	cp $(ECO_RESULTS)/6_0_repair.odb $@

@@ -21,12 +21,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ------------------------------------------------------------------------------
 
 # One extraction serves both corners. The make recipe deletes it when the
-# routed database changes.
+# routed database changes and makes it again in a session of its own
+# (flow/eco_extract.tcl), since the extractor drops the router's patches
+# from every wire of the block that this session writes.
 set spef $::env(RESULTS_DIR)/6_0_eco.spef
 if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    error "eco: no extraction $spef of the routed database"
 }
 foreach corner $::env(CORNERS) {
     puts "eco: parasitics of corner $corner from $spef"
