@@ -147,32 +147,6 @@ if {$grt_repair} {
     report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
 }
 
-# Slew, load and scan-input hold once more, on the complete route's
-# parasitics read back, and a complete route of the result. R044's complete
-# route left 169 slew and load violations that the repairs before it had
-# cleared to 4. GRT_SECOND_PASS = 0 leaves this out.
-set second_pass [expr {![info exists ::env(GRT_SECOND_PASS)] || $::env(GRT_SECOND_PASS)}]
-if {$grt_repair && $second_pass} {
-    set spef $::env(RESULTS_DIR)/5_1_grt_second.spef
-    estimate_parasitics -global_routing -spef_file $spef
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        set file $spef
-        if {![file exists $file]} { set file [file rootname $spef]_$corner.spef }
-        read_spef -corner $corner $file
-    }
-    set before [::flow_cells]
-    repair_design_helper
-    ::scan_hold::repair $hold_margin BUFx2_ASAP7_75t_R scan_hold_second
-    ::grt_report "after the second pass, before legalization"
-    ::flow_legalize $before
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_second.rpt {*}$grt_args {*}$res_aware
-    estimate_parasitics -global_routing
-    ::grt_report "after the second complete route"
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
-    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1
-}
-
 # ------------------------------------------------------------------------------
 # Antennas and slack
 # ------------------------------------------------------------------------------
