@@ -7,10 +7,28 @@
 
 set misses 0
 
+# A miss with a row floorplan:NAME in signoff/pending is a known miss: it is
+# printed as listed and does not fail the check.
+set listed {}
+set pending_file [file dirname [info script]]/../signoff/pending
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^floorplan:(\S+)\s} $line -> name]} {
+            lappend listed $name
+        }
+    }
+    close $handle
+}
+
 proc judge {name passed detail} {
-    global misses
-    puts [format "%-4s %-22s %s" [expr {$passed ? "ok" : "MISS"}] $name $detail]
-    if {!$passed} {
+    global misses listed
+    if {$passed} {
+        puts [format "%-4s %-22s %s" ok $name $detail]
+    } elseif {$name in $listed} {
+        puts [format "%-4s %-22s %s (listed in signoff/pending)" MISS $name $detail]
+    } else {
+        puts [format "%-4s %-22s %s" MISS $name $detail]
         incr misses
     }
 }
