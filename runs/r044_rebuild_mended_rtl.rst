@@ -399,11 +399,57 @@ V1 enclosure by M2 and V1 corner spacing, which the sign-off's judgement
 says stock blocks do not break. R040's routed layout passed the drc check
 of an earlier sign-off version, with 3 items against the 9 now. The 26
 shapes missing from the GDS lie on M2 beside the state macros' east edges.
-Neither was investigated in this session.
+Their cause is given below.
 
-The sign-off checks ir, clocks, routing, sdc, constrained, exceptions,
-goals and record had not ended when this record was written, and their
-results are not given here.
+The checks ir, clocks, routing, sdc, constrained, exceptions, goals and
+record had not ended when that run was stopped. ``signoff run --only
+ir,clocks,routing,sdc,constrained,exceptions,goals,record`` on the same
+database (commit ab49f64) then read::
+
+   PASS  exceptions, constrained, sdc
+   OPEN  clocks       15 of 16 items passed
+           port_skew/func/SS/clk: 69.4 ps (at most 50), g_lane[1].u_lane/req_mask[6]
+           at 449.1 ps against a mean of 518.6 ps; 59 of 1,116 port registers over
+   OPEN  ir           0 of 2 items passed
+           drop/VDD: 2.329 % (at most 2), 14.7 mV at clkbuf_1_0_1_clock_root_middle_out
+           drop/VSS: 2.031 % (at most 2), 12.8 mV at the same buffer
+
+Its checks routing, goals and record had not ended when this record was
+written. The new grid takes the worst drop from the state macros (R042:
+3.18% and 3.01%) to the middle clock root buffer. The port skew is early lane
+request-mask registers again, on a clock balanced on plain routes.
+
+DRC and LVS cause
+=================
+
+The DRC and LVS misses were traced afterwards on copies of the route and
+ECO databases. The ECO's repair session extracted the routed database and
+then wrote that same block, and ``extract_parasitics`` rewrites every
+net's wire and drops the detailed router's patch rectangles::
+
+   route.odb:                    172748 routed nets, 331783 RECT patches
+   after extract_parasitics:     172748 routed nets, 0 RECT patches
+
+With ``ECO_ROUTE=touched`` and no edit no net was routed again, so neither
+the ECO database nor its GDS had a patch. Every judged DRC marker lies
+within 25 nm of a patch that the route database has and the ECO database
+lacks (89 of the V1.M2.EN.2 markers were not traced), and the shapes at
+each sampled marker are the router's via pads and paths, not the grid,
+the macros or fill. The busiest cluster (150 to 160 um, 177 to 186 um) is
+where the patches are densest. The 26 M2 shapes come from the same
+rewrite: a segment and the router's 3 nm end stub became one DEF path,
+whose zero end extension KLayout's DEF reader applied to the whole path
+(31 warnings ``Joining path ... short-edged`` in the merge log). R042's
+ECO routed every net again after its extraction, which probably explains
+why it passed. No R042 database was left to check.
+
+Commit 0dae5b7 extracts in a session of its own that writes no database.
+The ECO stage with no edit, run by hand in that way on a copy of R044's
+route with the same SPEF, kept 331,787 RECT lines in its DEF (against 9)
+and the same flow timing (-73.7 ps setup, -77.2 ps hold), and ``signoff run
+--only drc,lvs`` on that copy passed every drc and lvs item, failing only
+the pending rows of these misses as matching nothing. ``make eco`` itself
+was not run with that commit.
 
 Views and project checks
 ========================
