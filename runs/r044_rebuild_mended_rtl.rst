@@ -413,9 +413,18 @@ database (commit ab49f64) then read::
    OPEN  ir           0 of 2 items passed
            drop/VDD: 2.329 % (at most 2), 14.7 mV at clkbuf_1_0_1_clock_root_middle_out
            drop/VSS: 2.031 % (at most 2), 12.8 mV at the same buffer
+   FAIL  routing      5 of 25 items passed
+   ERROR goals        0 of 4 items passed
+   FAIL  record       5 of 6 items passed
 
-Its checks routing, goals and record had not ended when this record was
-written. The new grid takes the worst drop from the state macros (R042:
+Its routing check failed 20 of 25 items, the router's own rule checks on
+the ECO database: corner spacing on M2 to M7 (16,526 on M3), minimum area
+on M2 to M6, metal spacing on M2 to M4 and end-of-line rules on M2 to M4.
+Minimum-area and end-of-line misses are what wires without their patches
+give, so these are most likely the same cause as the DRC misses below, but
+the routing check was not run on the fixed copy. goals stopped with an
+error because ``--only`` left out the bench that measures its figures, and
+record failed on ``excepted_endpoints`` (388 against 392 recorded). The new grid takes the worst drop from the state macros (R042:
 3.18% and 3.01%) to the middle clock root buffer. The port skew is early lane
 request-mask registers again, on a clock balanced on plain routes.
 
