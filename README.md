@@ -23,15 +23,19 @@ frozen at commit 62193b1 (2026-12-23), and the outline with it (409.32 x
 204.66 um, `doc/spec.rst`, Outline). After freeze an RTL change needs a
 reason from a report, a review or a failing test. Commit 296336e declared
 the flop arrays packed, for a reason from the RTL check on R041, and
-changed no behaviour. Seven faults found by working cases through the RTL
+changed no behaviour. Eight faults found by working cases through the RTL
 after its first layouts are mended since, each with a bench case that fails
 without the mend and a patch under `tests/cases` that puts the fault back
-(design review rows H1 to H7): a restart cut for a freed page lost its
+(design review rows H1 to H8): a restart cut for a freed page lost its
 rewind, a core reset could change the register answer while the ring node
 sampled it, answers passing the node lost a hop, writes to read-only
 registers were answered BAD_ADDRESS, segment sizes above 91 words acted as
-91, a waiting reopen read closed in `CONN_STATUS`, and window updates at una
-counted as duplicate acknowledgments. Every routed layout so far, R042
+91, a waiting reopen read closed in `CONN_STATUS`, window updates at una
+counted as duplicate acknowledgments, and window updates at or above the
+ring still did, since the windows were compared after the clamp to the
+ring (commit 59243ba, which keeps each connection's advertised window in 256
+flop words and takes the start utilization of the frozen outline from
+51.92% to 55.43%). Every routed layout so far, R042
 included, is of the RTL of 62193b1, and R043 of the packed RTL reached
 global routing only. Run R044 (record `runs/r044_rebuild_mended_rtl.rst`)
 lays the mended RTL out once from synthesis, with the new grid and the
@@ -46,8 +50,15 @@ endpoints, with 103 ps of clock skew in the worst path), hold at every
 corner (-77.2 ps at SS, -57.7 ps at FF, scan inputs of lane collection
 registers), slew (347 pins at SS), DRC (six metal and via rules, 44,731
 V1 enclosure markers among them, in the sampled windows) and LVS (26 M2
-shapes of the database missing from the GDS). No ECO repair has been run
-on it. The DRC and LVS misses were not investigated.
+shapes of the database missing from the GDS). Run alone afterwards, its
+clocks check misses port skew at SS (69.4 ps), ir reads 2.33% on VDD and
+2.03% on VSS at the middle clock root buffer, and the routing check fails
+20 of its 25 rule items. No ECO repair has been run on it. The DRC, LVS
+and routing misses come from the ECO session, which wrote a database whose
+wires extraction had stripped of the router's patches (record R044); with
+the extraction in a session of its own (commit 0dae5b7), a copy of R044's
+ECO stage passed every drc and lvs item, and the routing check was not run
+on it.
 
 Run R042 is the ECO stage on R040's route with the grid of commit
 f41e6b7 built again over it (two neighbouring M6 pairs in four over the
@@ -75,19 +86,19 @@ come from `make test` on the stated commit.
 | Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency in the RTL sign-off on 2c51e28 | met on RTL |
-| Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H7, each seen to fail with its patch; rows G1 to G3 and F2 settled; coverage 100% of lines (1,322) and 99.3% of branches (585 of 589), mutants 29 of 30 and 18 of 20 in control on c0e19f4 | `signoff run --only lock,design,bench,coverage,mutants` on 2c51e28, `--only mutants` on c0e19f4 | met on RTL |
+| Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H8, each seen to fail with its patch; rows G1 to G3 and F2 settled; coverage 100% of lines (1,339) and 99.8% of branches (594 of 595), mutants 29 of 30 and 18 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on b37d19a | met on RTL |
 | Core clock | 1.0 GHz at SS | sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R044 and R040 (global-route stage logs), R039 | met at global route (R044), not measured on a routed layout |
-| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R042: 59.5 ps at SS (9 of 1,122 over, early), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps; R044: within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance | sign-off run of R042; run R044 (stage logs) | open |
-| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), 51.84% at the start and 54% at placement for the packed RTL (R043), 54% at placement (R040); the flow holds the frozen outline since commit fa3fadc, before which it followed each synthesis | runs R021, R040, R043 | met, frozen with the RTL |
-| Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | VDD 3.18% (20 mV) and VSS 3.01% (19 mV), both at a state macro in the south strip; the bank row at most 2.4% (R041: VDD 18.7% there) | sign-off run of R042 (judged then against 3%) | open |
+| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; run R044 (stage logs) | open |
+| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 55.43% at the start and 58% at placement for the RTL of 59243ba (R045), 51.92% and 54% for the mended RTL (R044), 51.84% and 54% for the packed RTL (R043); the flow holds the frozen outline since commit fa3fadc | runs R045, R044, R043 | open: the advertised-window store of 59243ba added 2,943 um2 at synthesis (listed as `floorplan:utilization`) |
+| Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | R044 (new grid): VDD 2.33% (14.7 mV) and VSS 2.03% (12.8 mV), both at the middle clock root buffer; R042: VDD 3.18% and VSS 3.01%, both at a state macro in the south strip | sign-off runs of R044 (ab49f64, ir run alone) and R042 | open |
 | SLVT share | at most 28% of cells | 17.7% of 171,804 cells in R044's routed layout (R042: 15.6% of 171,809) | make checks on R044 (ab49f64) and R042 | met |
 | Cell count | about 48,000 | 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R042, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean (R029); 25,728 of 25,728 scan flops on 17 chains at global placement, traced in CI | run R029 (7a03ed0), make ci-place on the chain-trace commit d5c3ca1 | met at placement |
 | Global route | no overflow | 0 overflow, 30.74% of the resources on the resistance-aware route after the repairs (R044); 31.09% with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R044 (852af1e), R042 (8babf16), R040 | met |
 | Crossbar path to the farthest bank | route length and slack recorded | R044 on the extracted SPEF of its views: bank 0 to lane 3's collection, 349.5 um apart, 50,061.5 um of route over 976 nets, none unrouted, setup slack 228 ps at SS; R042: bank 15 to lane 0's collection, 342.9 um apart: 49,609.9 um of route over the path's 1,209 nets (the SRAM outputs' hold buffers included), all routed, setup slack 330 ps at SS (parasitics estimated from placement, propagated clocks); R041: 48,765.5 um, 284 ps | make checks of R044 (ab49f64); check of commit 9b6b622 on R042's layout | open: R044 is not signed off |
-| DRC, LVS, hand-off views | clean, delivered | R044: detailed route clean by the router after iteration 8, but the sign-off DRC fails six rules in its sampled windows (V1.M2.EN.2 44,731, M3.S.6 5,157, M2.S.6 1,017, V1.S.3 48, M4.S.2 6, M2.S.2 1) and LVS finds 26 M2 shapes missing from the GDS; views built by make views on R044's ECO stage; R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's; the views of each mode and corner (SDC and Liberty) have been built only on a clock-stage database | sign-off run of R042, make views of R040 | met for this layout; the layout itself is not signed off |
+| DRC, LVS, hand-off views | clean, delivered | R044: detailed route clean by the router after iteration 8, but the sign-off DRC fails six rules in its sampled windows (V1.M2.EN.2 44,731, M3.S.6 5,157, M2.S.6 1,017, V1.S.3 48, M4.S.2 6, M2.S.2 1), LVS finds 26 M2 shapes missing from the GDS and the routing check fails 20 of 25 rule items, because the ECO session wrote a database whose wires extraction had stripped of the router's patches; with the extraction in a session of its own (0dae5b7), a copy of R044's ECO stage passed every drc and lvs item; views built by make views on R044's ECO stage; R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's; the views of each mode and corner (SDC and Liberty) have been built only on a clock-stage database | sign-off run of R042, make views of R040 | met for this layout; the layout itself is not signed off |
 
 The open items with their figures are listed in `signoff/pending`.
 
@@ -109,8 +120,8 @@ known miss and does not fail the command.
 | `make test` | elaboration at 12, 16 and 20 banks, then every bench run on the RTL |
 | `make model` | protocol models with rumur |
 | `make synth`, `make floorplan`, `make place` | the flow to placement, `NUM_BANKS` 12 to 20 |
-| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch; global routing with the clock balance, then a session that routes the block again with resistance-aware layer assignment, repairs slew, load, setup, bounded hold and setup again on that route's parasitics, and routes the repaired block again (`GRT_REPAIR=0` skips the repairs); detailed routing; and fill and GDS of the routed database without the ECO |
-| `make eco` | the scripted ECO stage on the routed database in two sessions (repair on extracted parasitics, then detailed routing), with its fill and GDS; `ECO_REPAIR` lists the repairs (default `ports design slew clock setup skew hold`, or `none`), `ECO_ROUTE` is `all` (default, every net routed again from its guides) or `touched`, `ECO_REPAIR_ARGS` bounds the setup repair, and `ECO_GRID_REBUILD=1` builds the grid again from the floorplan's grid scripts, routes every net globally again and repairs once more on that route's parasitics |
+| `make cts`, `make grt`, `make route`, `make finish` | clock trees with the macro clock branch; global routing with the clock balance, then a session that routes the block again with resistance-aware layer assignment, repairs slew, load, setup, bounded hold, hold on the scan inputs that it leaves (a buffer chain on each such SI pin alone) and setup again on that route's parasitics, and routes the repaired block again (`GRT_REPAIR=0` skips the repairs); every global route is resistance-aware (`ENABLE_RESISTANCE_AWARE`); detailed routing; and fill and GDS of the routed database without the ECO |
+| `make eco` | the scripted ECO stage on the routed database in three sessions (extraction, which writes no database, repair on the extracted parasitics, then detailed routing), with its fill and GDS; `ECO_REPAIR` lists the repairs (default `ports design slew clock setup skew hold`, or `none`), `ECO_ROUTE` is `all` (default, every net routed again from its guides) or `touched`, `ECO_REPAIR_ARGS` bounds the setup repair, and `ECO_GRID_REBUILD=1` builds the grid again from the floorplan's grid scripts, routes every net globally again and repairs once more on that route's parasitics |
 | `make views` | LEF, netlist and a SPEF for each corner; for each mode (`func`, `shift`) at each corner an SDC with the port budgets as delays from the clock ports, and a Liberty model; the pin order. Each SDC is then read by plain OpenSTA |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, `signoff run`, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, reserved M7 tracks, crossbar path (on the extracted SPEF from `make views`), SLVT share, cell count and the hand-off SDC read in plain OpenSTA |
