@@ -96,3 +96,61 @@ setup TNS                            -26,764.4 ps         -5,855.1 ps
 
 The picture (``runs/r045_grt.png``) shows the placed cells of the
 stage's database, drawn from its DEF by ``scripts/layout_picture.py``.
+
+Repair session
+==============
+
+The repair session (commit c62d9e4) routed the block again from its pin
+access, read the route's parasitics back from SPEF and repaired on them,
+with the scan-input hold step after the bounded hold repair::
+
+   grt: group means 404.7 to 444.7 ps at slow on this route
+   grt: after the clock balance, before the repairs
+   worst slack max -33.0
+   worst slack min -22.4
+   tns max -1015.6
+   grt: 414 slew and load violations
+   grt: on the global-route parasitics read back
+   worst slack max -25.6
+   worst slack min -23.3
+   grt: setup repair: worst setup 10.1 ps before legalization
+   [INFO RSZ-0032] Inserted 900 hold buffers.
+   scan hold: 16 SI pins under a hold margin of 10 ps
+   scan hold: 16 buffers added, 0 SI pins still under the margin
+   grt: after the repairs, before legalization
+   worst slack max 10.1
+   worst slack min 8.9
+   tns max 0.0
+   grt: 0 slew and load violations
+   max displacement           20.1 u
+   grt: after the complete route
+   worst slack max -27.0
+   worst slack min -11.3
+   tns max -218.6
+   grt: 308 slew and load violations
+   grt: group means 419.3 to 452.0 ps at slow after the complete route
+
+The repairs met setup and hold at their margins on the read-back
+parasitics, with 900 hold buffers against R044's 3,585, but the complete
+route after legalization took 37 ps of setup and 20 ps of hold back. Its
+worst setup path lies inside the scheduler (``u_sched/p1_valid`` to
+``u_sched/probe_clear``) with 58.9 ps of clock skew against it (launch
+463.7 ps, capture 404.8 ps). The route has no overflow (36.32% of the
+resources). The table compares the session's end with R044's.
+
+===================================  ===================  ===================
+After the complete route             R044                 R045
+===================================  ===================  ===================
+setup (SS)                           -17.0 ps             -27.0 ps
+hold                                 -76.1 ps             -11.3 ps
+setup TNS                            -874.1 ps            -218.6 ps
+slew and load violations             169                  308
+hold buffers of the repair           3,585                900 and 16
+routing resources used               30.74%               36.32%
+===================================  ===================  ===================
+
+Detailed routing (``make route``, 12 threads) started at about 11:23 UTC
+from this database and had not ended when this record was written; no
+figure of it is given here. The ECO stage with no edit is chained after it
+to extract the routed block. Nothing of R045 has been through a sign-off
+run.
