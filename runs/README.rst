@@ -421,6 +421,15 @@ run has a record of its own in this folder.
      - 0 (repair session's final route; 30.74% of the resources)
      - 0 by the router after iteration 8
      - 45,479 um2 placed (54%)
+   * - R045
+     - ef3963c to c62d9e4
+     - rebuild from synthesis of the RTL with the advertised-window compare (design review row H8, 59243ba); resistance-aware global routes in every stage, the clock balance included; scan-input hold buffers in the repair session; detailed route started, not ended in this record
+     - -27.0 (global route after the repair session, flow constraints; +10.1 before legalization; -95.6 before the repairs)
+     - -218.6
+     - -11.3 (global route after the repair session; -18.8 before the repairs)
+     - 0 (repair session's final route; 36.32% of the resources)
+     - -
+     - 48,921 um2 placed (58%); start utilization 55.43%
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
