@@ -416,8 +416,9 @@ P5     load the lane slot, write S, set ``blocked`` and the
        the resend bit of S and clear ``blocked``
 K0     register the event, or a configuration or drop event from its
        slot register
-K1     A and the flop word of ``adv_field`` and ``adv_shift`` arrive, with a
-       bypass from K4 and K5; the event's advertised window is normalized
+K1     A and its flop bits arrive, with a bypass from K4 and K5; the
+       event's advertised window is normalized and its window in words
+       formed
 K2     compare the acknowledgment number with una and the event's window
        with the connection's, each as found and as the event ahead may
        leave it, window, page and ring word of the new una,
@@ -724,28 +725,35 @@ The block holds the memories in the following table.
 
 The fields of the two state words are given in the following table.
 
-=================  ======  =================  ======
-Send state S       Bits    Ack state A        Bits
-=================  ======  =================  ======
-``next_seq``       32      ``una_seq``        32
-``next_word``      13      ``una_word``       13
-``max_word``       13      ``wnd_words``      13
-``rewind_seen``    2       ``dup_count``      2
-``resend``         1       ``adv_field`` low  4
+=================  ======  ==========================  ======
+Send state S       Bits    Ack state A                 Bits
+=================  ======  ==========================  ======
+``next_seq``       32      ``una_seq``                 32
+``next_word``      13      ``una_word``                12
+``max_word``       13      ``dup_count`` and shift     6
+``rewind_seen``    2       ``adv_field`` low           14
+``resend``         1
 spare              3
-=================  ======  =================  ======
+=================  ======  ==========================  ======
 
 ``adv_field`` and ``adv_shift`` hold the advertised window of the last event
 that set the connection's window, normalized so that equal windows have equal
 fields: the field is shifted up and the shift down until the field's top bit
-is set or the shift is 0. The low 4 bits of ``adv_field`` lie in A, and its
-upper 12 bits and the 4 bits of ``adv_shift`` lie in 256 flop words of 16
-bits in the acknowledge unit, which every event in K4 writes with its
-connection's state.
+is set or the shift is 0. A holds ``una_word`` in the bits that
+``RING_WORDS`` needs (12 at 16 banks, 13 at 20). Because a normalized field
+with a shift above 0 has its top bit set, that bit and the shift form one
+code of 17 values (0 when the bit is clear, else the shift plus 1). The
+duplicate count is at most 2, so the count and the code share 6 bits: the
+count over the code's low 4 bits, or, for code 16, the pattern 11 over the
+count. Of the field's other 15 bits, the top one (the top two at 20 banks)
+lies in 256 flops in the acknowledge unit, which every event in K4 writes
+with its connection's state.
 
-The connection table mirrors ``una_word`` and ``wnd_words`` of A and
-``rewind_seen`` of S, and it holds ``rewind_gen`` and the ``dropped`` flag. The upper 8
-bits of ``una_word`` in the table are the connection's page tag. Reclamation
+The connection's window in words (``wnd_words``) is kept in the connection
+table alone, which only an open or an acknowledgment that sets the window
+writes. The table also mirrors ``una_word`` of A and ``rewind_seen`` of S,
+and it holds ``rewind_gen`` and the ``dropped`` flag. The upper 8 bits of
+``una_word`` in the table are the connection's page tag. Reclamation
 keeps the page count of every page in flops, ``NUM_PAGES`` counts of 9 bits.
 
 The kit's behavioural model of ``fakeregfile_128x64`` has other ports than

@@ -391,6 +391,7 @@ module nosean_tfe #(
   logic [15:0]  table_wr_group_dropped;
   logic [15:0]  table_wr_group_rewind;
   logic [15:0]  table_wr_group_clear;
+  logic [15:0]  table_wr_group_window;
   logic [15:0][12:0] table_wr_group_una_word;
   logic [15:0][12:0] table_wr_group_wnd_words;
   logic         table_open;
@@ -449,6 +450,7 @@ module nosean_tfe #(
     .wr_group_dropped     (table_wr_group_dropped),
     .wr_group_rewind      (table_wr_group_rewind),
     .wr_group_clear       (table_wr_group_clear),
+    .wr_group_window      (table_wr_group_window),
     .wr_group_una_word    (table_wr_group_una_word),
     .wr_group_wnd_words   (table_wr_group_wnd_words),
     .seen_valid           (seen_valid),
@@ -677,6 +679,7 @@ module nosean_tfe #(
     .group_dropped         (table_wr_group_dropped),
     .group_rewind          (table_wr_group_rewind),
     .group_clear           (table_wr_group_clear),
+    .group_window          (table_wr_group_window),
     .group_una_word        (table_wr_group_una_word),
     .group_wnd_words       (table_wr_group_wnd_words),
     .count_inc             (count_inc),

@@ -65,6 +65,7 @@ module tfe_ack #(
   output logic [15:0]       group_dropped,
   output logic [15:0]       group_rewind,
   output logic [15:0]       group_clear,
+  output logic [15:0]       group_window,
   output logic [15:0][12:0] group_una_word,
   output logic [15:0][12:0] group_wnd_words,
 
@@ -98,17 +99,48 @@ module tfe_ack #(
 
   // Ack state word. The advertised window of the last acknowledgment that
   // set the window is kept as the receiver sent it, in the normalized form
-  // of adv_norm. Its upper 16 bits lie in flops, the rest in the macro.
+  // of adv_norm. The window in words is not kept here, because the table
+  // holds it and only events that set it write it there.
   typedef struct packed {
     logic [3:0]  adv_shift;
     logic [15:0] adv_field;
     logic [31:0] una_seq;
     logic [12:0] una_word;
-    logic [12:0] wnd_words;
     logic [1:0]  dup_count;
   } ack_state_t;
 
+  // Stored form of the state word. una_word is below RING_WORDS, so only
+  // its low UNA_BITS are stored (12 at 16 banks). A normalized field with
+  // a shift above 0 has its top bit set, so the field's top bit and the
+  // shift are kept as one code of 17 values (0 for a clear top bit, else
+  // the shift plus 1). The duplicate count never reaches 3, so the code and
+  // the count share 6 bits: the count above the low 4 bits of the code,
+  // and code 16 as 11 in the count's place with the count below it. The
+  // bits above the macro's 64 lie in flops.
   localparam int STATE_BITS = $bits(ack_state_t);
+  localparam int UNA_BITS   = $clog2(RING_WORDS);
+  localparam int STORE_BITS = 15 + 32 + UNA_BITS + 6;
+  localparam int FLOP_BITS  = STORE_BITS - 64;
+
+  function automatic logic [STORE_BITS-1:0] state_pack(input ack_state_t state);
+    logic [4:0] code;
+    logic [5:0] joint;
+    code  = state.adv_field[15] ? 5'(state.adv_shift) + 5'd1 : 5'd0;
+    joint = code[4] ? {4'b1100, state.dup_count} : {state.dup_count, code[3:0]};
+    state_pack = {state.adv_field[14:0], state.una_seq, state.una_word[UNA_BITS-1:0], joint};
+  endfunction
+
+  function automatic ack_state_t state_unpack(input logic [STORE_BITS-1:0] stored);
+    logic [5:0] joint;
+    logic [4:0] code;
+    joint = stored[5:0];
+    code  = (joint[5:4] == 2'b11) ? 5'd16 : {1'b0, joint[3:0]};
+    state_unpack.dup_count = (joint[5:4] == 2'b11) ? joint[1:0] : joint[5:4];
+    state_unpack.una_word  = 13'(stored[UNA_BITS+5:6]);
+    state_unpack.una_seq   = stored[UNA_BITS+37:UNA_BITS+6];
+    state_unpack.adv_field = {code != 5'd0, stored[UNA_BITS+52:UNA_BITS+38]};
+    state_unpack.adv_shift = (code == 5'd0) ? 4'd0 : 4'(code - 5'd1);
+  endfunction
 
   // An advertised window, the field shifted left by the shift, in a form
   // that is the same for every field and shift of the same number of bytes:
@@ -326,7 +358,6 @@ module tfe_ack #(
   logic [7:0]  k2_conn;
   logic [31:0] k2_number;
   logic [12:0] k2_word;
-  logic [12:0] k2_field;
   ack_state_t  k2_read;
   logic [12:0] k2_window;
   logic [19:0] k2_adv;
@@ -389,8 +420,9 @@ module tfe_ack #(
   ack_state_t  k1_state;
   logic [27:0] k1_upper_less;
   logic [30:0] window_bytes;
+  logic [12:0] window_words;
   logic [19:0] k1_adv;
-  logic [15:0] adv_store [256];
+  logic [FLOP_BITS-1:0] state_store [256];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -408,7 +440,7 @@ module tfe_ack #(
     k1_word   <= k0_word;
   end
 
-  assign k1_array = {adv_store[k1_conn], k1_conn[0] ? a_rd_data_odd : a_rd_data_even};
+  assign k1_array = state_unpack({state_store[k1_conn], k1_conn[0] ? a_rd_data_odd : a_rd_data_even});
 
   always_comb begin
     if (k4_valid & (k4_conn == k1_conn))
@@ -422,6 +454,10 @@ module tfe_ack #(
   // Event terms that need no state: window in words, word number and the
   // word number less one (for a number whose low bits lie below una's)
   assign window_bytes  = 31'(k1_field) << k1_shift;
+
+  // An open's window is OPEN_WND as written, not clamped to the ring.
+  assign window_words = (k1_kind == KIND_OPEN) ? k1_field[12:0]
+                      : (window_bytes[30:4] > 27'(RING_WORDS)) ? 13'(RING_WORDS) : window_bytes[16:4];
 
   // An open's window is OPEN_WND words, 16 bytes each.
   assign k1_adv = (k1_kind == KIND_OPEN) ? adv_norm({k1_field[12:0], 3'd0}, 4'd1) : adv_norm(k1_field, k1_shift);
@@ -439,9 +475,8 @@ module tfe_ack #(
     k2_conn                 <= k1_conn;
     k2_number               <= k1_number;
     k2_word                 <= k1_word;
-    k2_field                <= k1_field[12:0];
     k2_read                 <= k1_state;
-    k2_window               <= (window_bytes[30:4] > 27'(RING_WORDS)) ? 13'(RING_WORDS) : window_bytes[16:4];
+    k2_window               <= window_words;
     k2_adv                  <= k1_adv;
     k2_upper                <= k1_number[31:4];
     k2_upper_less           <= k1_upper_less;
@@ -552,7 +587,6 @@ module tfe_ack #(
     if (k2_kind == KIND_OPEN) begin
       k3_base.una_seq   <= k2_number;
       k3_base.una_word  <= k2_word;
-      k3_base.wnd_words <= k2_field;
       k3_base.dup_count <= 2'd0;
       {k3_base.adv_shift, k3_base.adv_field} <= k2_adv;
     end else begin
@@ -596,7 +630,6 @@ module tfe_ack #(
     case (k3_kind)
       KIND_ACK: begin
         if (~beyond) begin
-          next.wnd_words = k3_window;
           {next.adv_shift, next.adv_field} = k3_adv;
           if (~at_una) begin
             advance        = 1'b1;
@@ -691,8 +724,6 @@ module tfe_ack #(
   logic        window_base;
   logic [12:0] una_ahead;
   logic [12:0] una_base;
-  logic [12:0] wnd_ahead;
-  logic [12:0] wnd_base;
 
   assign write_force   = k3_valid & ((k3_kind == KIND_OPEN) | (k3_kind == KIND_CLOSE));
   assign write_if_live = k3_valid & (((k3_kind == KIND_ACK) & ~beyond) | (k3_kind == KIND_TIMEOUT) | (k3_kind == KIND_DROP));
@@ -706,8 +737,6 @@ module tfe_ack #(
   assign window_base   = (k3_kind == KIND_ACK) & ~k3_beyond_base;
   assign una_ahead     = advance_ahead ? k3_target : state.una_word;
   assign una_base      = advance_base ? k3_target : state.una_word;
-  assign wnd_ahead     = window_ahead ? k3_window : state.wnd_words;
-  assign wnd_base      = window_base ? k3_window : state.wnd_words;
 
   for (genvar group = 0; group < 16; group++) begin : g_write
     (* keep *)
@@ -723,19 +752,26 @@ module tfe_ack #(
       group_dropped[group]   <= (k3_kind == KIND_CLOSE) | (k3_kind == KIND_DROP);
       group_rewind[group]    <= rewind;
       group_clear[group]     <= k3_kind == KIND_OPEN;
+      group_window[group]    <= (k3_kind == KIND_OPEN) | ((k3_same_first & k4_advance_group[group]) ? window_ahead : window_base);
       group_una_word[group]  <= (k3_same_first & k4_advance_group[group]) ? una_ahead : una_base;
-      group_wnd_words[group] <= (k3_same_first & k4_advance_group[group]) ? wnd_ahead : wnd_base;
+      group_wnd_words[group] <= k3_window;
     end
   end
 
 `ifndef SYNTHESIS
-  // Every group carries the K4 state words.
+  // Every group carries the K4 state's una and the window outcome.
   always_ff @(posedge clk) begin
     if (~rst & k4_valid) begin
       for (int group = 0; group < 16; group++) begin
-        if ((group_una_word[group] != k4_state.una_word) | (group_wnd_words[group] != k4_state.wnd_words))
-          $error("tfe_ack: group %0d write words differ from the K4 state", group);
+        if ((group_una_word[group] != k4_state.una_word) | (group_window[group] != ((k4_kind == KIND_OPEN) | k4_window_written)))
+          $error("tfe_ack: group %0d write differs from the K4 state", group);
       end
+      if (k4_state.una_word >= 13'(RING_WORDS))
+        $error("tfe_ack: una_word %0d outside the ring", k4_state.una_word);
+      if (k4_state.dup_count == 2'd3)
+        $error("tfe_ack: duplicate count of 3 kept");
+      if (~k4_state.adv_field[15] & (k4_state.adv_shift != 4'd0))
+        $error("tfe_ack: advertised window kept unnormalized");
     end
   end
 `endif
@@ -811,9 +847,12 @@ module tfe_ack #(
   assign table_wr_page   = k4_state.una_word[12:5];
   assign table_wr_select = k4_select;
 
+  logic [STORE_BITS-1:0] k4_stored;
+
+  assign k4_stored = state_pack(k4_state);
   assign a_wr_en   = {2{k4_valid & apply}} & {k4_conn[0], ~k4_conn[0]};
   assign a_wr_addr = k4_conn[7:1];
-  assign a_wr_data = k4_state[63:0];
+  assign a_wr_data = k4_stored[63:0];
 
   // The upper bits of the state word. Every event writes its K4 state, which
   // is the connection's latest state whether or not the event applies: an
@@ -822,7 +861,7 @@ module tfe_ack #(
   always_ff @(posedge clk) begin
     for (int conn = 0; conn < 256; conn++) begin
       if (k4_valid & k4_select[conn])
-        adv_store[conn] <= k4_state[STATE_BITS-1:64];
+        state_store[conn] <= k4_stored[STORE_BITS-1:64];
     end
   end
 

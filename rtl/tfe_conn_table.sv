@@ -17,6 +17,7 @@ module tfe_conn_table (
   input  logic [15:0]  wr_group_dropped,
   input  logic [15:0]  wr_group_rewind,
   input  logic [15:0]  wr_group_clear,
+  input  logic [15:0]  wr_group_window,
   input  logic [15:0][12:0] wr_group_una_word,
   input  logic [15:0][12:0] wr_group_wnd_words,
 
@@ -124,8 +125,9 @@ module tfe_conn_table (
         open[conn]       <= wr_group_open[GROUP];
         dropped[conn]    <= wr_group_dropped[GROUP];
         una_word[conn]   <= wr_group_una_word[GROUP];
-        wnd_words[conn]  <= wr_group_wnd_words[GROUP];
         rewind_gen[conn] <= gen_write;
+        if (wr_group_window[GROUP])
+          wnd_words[conn] <= wr_group_wnd_words[GROUP];
       end else if (lap_hit[conn]) begin
         dropped[conn]    <= 1'b1;
       end
@@ -138,7 +140,7 @@ module tfe_conn_table (
     assign dropped_next[conn]    = write ? wr_group_dropped[GROUP] : dropped[conn] | lap_hit[conn];
     assign dropped_after[conn]   = ~rst_group[GROUP] & dropped_next[conn];
     assign una_word_next[conn]   = write ? wr_group_una_word[GROUP] : una_word[conn];
-    assign wnd_words_next[conn]  = write ? wr_group_wnd_words[GROUP] : wnd_words[conn];
+    assign wnd_words_next[conn]  = (write & wr_group_window[GROUP]) ? wr_group_wnd_words[GROUP] : wnd_words[conn];
     assign rewind_gen_next[conn] = write ? gen_write : rewind_gen[conn];
 
     // Scheduler fields
