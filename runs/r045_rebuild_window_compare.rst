@@ -150,7 +150,9 @@ routing resources used               30.74%               36.32%
 ===================================  ===================  ===================
 
 Detailed routing (``make route``, 12 threads) started at about 11:23 UTC
-from this database and had not ended when this record was written; no
-figure of it is given here. The ECO stage with no edit is chained after it
-to extract the routed block. Nothing of R045 has been through a sign-off
-run.
+from this database. Its iteration 0 ended at about 12:15 with 83,109
+violations (R044: 56,291), and the run was stopped in iteration 1 when the
+session ended. Its build folder did not survive to the next session, so
+R045 ends at the global-route stage, and nothing of it has been through a
+sign-off run. Run R046 lays out the RTL of commit 3c6cd7d, which keeps the
+same behaviour in a smaller acknowledge state store, with the flow of R045.
