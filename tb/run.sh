@@ -14,7 +14,7 @@ sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
   /opt/orfs/flow/platforms/asap7/verilog/fakeram_256x128.v > "$work/fakeram_256x128.v"
 
 # Build
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 -CFLAGS -O0 \
   --top-module tfe_tb --Mdir "$work/obj" \
   "$work/fakeram_256x128.v" model/fakeregfile_128x64.v model/ICGx1_ASAP7_75t_L.v rtl/*.sv \
   model/tfe_ref_pkg.sv tb/tfe_tb.sv > "$work/build.log" 2>&1
