@@ -21,6 +21,18 @@ read. It was made from the requirements and the changed specification, and
 its reviewer also ran the bench and copies of it with added runs. It gave
 G1 to G3. G1 and G2 are fixed, and G3 is settled by a least segment size.
 
+A fourth review covered the change that fits each connection's
+acknowledge state into its macro word with one flop bit (commit 3c6cd7d,
+Nosean-TFE Specification, Memories). Its reviewer had no part in the change
+and got the requirements, the specification and the change. It tested the
+packing of the state word against every normalized window, duplicate count
+and ring word at 12, 16 and 20 banks, proved it with a SAT check, and ran
+the acknowledge processor and connection table before and after the change
+side by side on random events, opens, closes, drops and resets (42 runs of
+0.2 to 1 million cycles, every output and table entry compared in every
+cycle). It showed no fault. Its harnesses were scratch files and are not
+kept in the repository.
+
 Findings
 ========
 

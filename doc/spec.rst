@@ -320,7 +320,8 @@ following table.
      - 256 connections
    * - Window in words (``wnd_words``)
      - 13
-     - the window is clamped to the ring, at most 5,120 words
+     - an acknowledgment's window is clamped to the ring, at most 5,120
+       words, and ``OPEN_WND`` is taken as written, at most 8,191
    * - Segment length in words (``mss_words``)
      - 7
      - 91 words at reset, at most 127
@@ -746,8 +747,8 @@ code of 17 values (0 when the bit is clear, else the shift plus 1). The
 duplicate count is at most 2, so the count and the code share 6 bits: the
 count over the code's low 4 bits, or, for code 16, the pattern 11 over the
 count. Of the field's other 15 bits, the top one (the top two at 20 banks)
-lies in 256 flops in the acknowledge unit, which every event in K4 writes
-with its connection's state.
+lies in flops in the acknowledge unit, one (two) for each connection, which
+every event in K4 writes with its connection's state.
 
 The connection's window in words (``wnd_words``) is kept in the connection
 table alone, which only an open or an acknowledgment that sets the window
