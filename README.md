@@ -104,7 +104,7 @@ come from `make test` on the stated commit.
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R045, R044 and R040 (global-route stage logs), R039 | met at global route (R045, R044), not measured on a routed layout |
 | Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; run R044 (stage logs) | open |
-| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 55.43% at the start and 58% at placement for the RTL of 59243ba (R045), 51.92% and 54% for the mended RTL (R044), 51.84% and 54% for the packed RTL (R043); the flow holds the frozen outline since commit fa3fadc | runs R045, R044, R043 | open: the advertised-window store of 59243ba added 2,943 um2 at synthesis (listed as `floorplan:utilization`) |
+| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 52.40% at the start and 55% at placement for the RTL of 3c6cd7d (R046, the floorplan check's bar is 52% within 0.5); 55.43% for the RTL of 59243ba, whose advertised-window store took 16 flop bits a connection (R045), 51.92% for the mended RTL (R044); the flow holds the frozen outline since commit fa3fadc | `make check-floorplan` on R046's placed database (3c6cd7d); runs R045, R044 | met at placement (R046) |
 | Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | R044 (new grid): VDD 2.33% (14.7 mV) and VSS 2.03% (12.8 mV), both at the middle clock root buffer; R042: VDD 3.18% and VSS 3.01%, both at a state macro in the south strip | sign-off runs of R044 (ab49f64, ir run alone) and R042 | open |
 | SLVT share | at most 28% of cells | 17.7% of 171,804 cells in R044's routed layout (R042: 15.6% of 171,809) | make checks on R044 (ab49f64) and R042 | met |
 | Cell count | about 48,000 | 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R042, run R012 | open |
