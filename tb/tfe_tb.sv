@@ -2418,14 +2418,16 @@ module tfe_tb;
   // whose windows (field << shift) are 81,536, 84,736, 87,936 and 91,136
   // bytes, all above the ring of 64 KB at 16 banks (window updates, no
   // rewind), and then three events of 91,136 bytes written with shifts of
-  // 2, 3 and 1 (three duplicates, one rewind). The events of a trial leave
-  // back to back or a few cycles apart.
+  // 2, 3 and 1 (three duplicates, one rewind). Then come three windows of
+  // shift 15, whose normalized shift is 15 (window updates), and three more
+  // of the last of them (one rewind). The events of a trial leave back to
+  // back or a few cycles apart.
   task automatic window_updates_above_ring(input int id);
     tfe_conn     conn;
     int          restarts_before;
-    int          fields[2][$];
-    int          shifts[2][$];
-    int          expected[2];
+    int          fields[4][$];
+    int          shifts[4][$];
+    int          expected[4];
     longint      accepted[$];
     int          spacing;
 
@@ -2434,9 +2436,9 @@ module tfe_tb;
     conn_open_here(id, 32'h0D00_0000, 300, conn);
     send_beats(96, 4);
 
-    fields   = '{'{40768, 42368, 10992, 22784}, '{22784, 11392, 45568}};
-    shifts   = '{'{1, 1, 3, 2}, '{2, 3, 1}};
-    expected = '{0, 1};
+    fields   = '{'{40768, 42368, 10992, 22784}, '{22784, 11392, 45568}, '{49153, 32769, 32771}, '{32771, 32771, 32771}};
+    shifts   = '{'{1, 1, 3, 2}, '{2, 3, 1}, '{15, 15, 15}, '{15, 15, 15}};
+    expected = '{0, 1, 0, 1};
     for (int gap = 0; gap < 4; gap++) begin
       for (int i = 0; i < 400 && conn.delivered < conn.una + 100; i++)
         @(posedge clk);
