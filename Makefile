@@ -127,7 +127,7 @@ grt-probe: $(LEVEL_DIR)/cts.odb
 	    $$(cat $(PROBE_DIR)/die_um.txt)
 
 # Detailed route and fill cells
-$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt_repair.odb flow/config.mk flow/pdn_clear.tcl
+$(LEVEL_DIR)/route.inputs: $(LEVEL_DIR)/grt_repair.odb flow/config.mk flow/pre_route.tcl flow/channel_straps.tcl flow/pdn_clear.tcl
 
 # Detailed routing has the machine to itself and runs at a pinned 12 threads,
 # so that a rerun repeats it exactly.
@@ -140,14 +140,15 @@ ROUTE_CORES := 12
 # remaining violations are left to the layout checks and the next floorplan.
 ROUTE_END_ITERATION := 10
 
-# Before detailed routing the M5 straps are cut clear of the macros' pin
-# edges and the M5 ports (flow/pdn_clear.tcl, run R039). The floorplan does
-# the same, so on a database from a later floorplan this finds nothing to
-# cut. It is set here rather than in flow/config.mk, whose content is an
-# input of the clock and global-route stages.
+# Before detailed routing the bank-row channels get their second strap pair
+# (flow/channel_straps.tcl, run R046) and the M5 straps are cut clear of the
+# macros' pin edges and the M5 ports (flow/pdn_clear.tcl, run R039). The
+# floorplan does both, so on a database from a later floorplan this finds
+# nothing to do. It is set here rather than in flow/config.mk, whose
+# content is an input of the clock and global-route stages.
 $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.inputs
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-	    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pdn_clear.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/pre_route.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(LEVEL_DIR)/route.sdc
 
@@ -206,7 +207,7 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # memory in its router with the parasitics loaded).
 $(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl flow/eco_extract.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
-                                flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/pdn_clear.tcl flow/legalize.tcl \
+                                flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/channel_straps.tcl flow/pdn_clear.tcl flow/legalize.tcl \
                                 $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
 
 # The extraction is kept beside the routed database's copy with that

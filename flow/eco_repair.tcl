@@ -130,6 +130,7 @@ puts "eco: $ties stale tie cells on the scan outputs taken out"
 # Grid fixes made after the route (R040: the bottom rail's via stacks)
 set grid_fix [expr {![info exists ::env(ECO_GRID_FIX)] || $::env(ECO_GRID_FIX)}]
 if {$grid_fix} {
+    source $::env(PROJECT_DIR)/flow/channel_straps.tcl
     source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
 }
 
