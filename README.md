@@ -99,7 +99,7 @@ come from `make test` on the stated commit.
 | Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency in the RTL sign-off on 2c51e28 | met on RTL |
-| Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H8, each seen to fail with its patch; rows G1 to G3 and F2 settled; on the packed ack state (3c6cd7d) coverage 100% of lines (1,354) and 99.5% of branches (603 of 606, the three left being the stored code 16 of a shift-15 window, which the bench covers since 8903848), mutants 29 of 30 and 18 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on 3c6cd7d; make test on 8903848 | met on RTL |
+| Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H8, each seen to fail with its patch; rows G1 to G3 and F2 settled; on the packed ack state coverage 100% of lines (1,354) and 99.8% of branches (605 of 606) with the bench's shift-15 windows of 8903848 (99.5% on 3c6cd7d before them), mutants 29 of 30 and 18 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on 3c6cd7d, `--only coverage` on 3c3ff55 | met on RTL |
 | Core clock | 1.0 GHz at SS | R045 at global route after the repair session: setup -27.0 ps at SS, hold -11.3 ps, TNS -218.6 ps (not routed yet); sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R045 (c62d9e4, stage log); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R045, R044 and R040 (global-route stage logs), R039 | met at global route (R045, R044), not measured on a routed layout |
