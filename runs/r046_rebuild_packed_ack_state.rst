@@ -1,0 +1,94 @@
+=============================================
+R046 Rebuild with the packed acknowledge state
+=============================================
+
+.. sectnum::
+   :suffix: .
+
+Run
+===
+
+A rebuild from synthesis of the RTL of commit 3c6cd7d, in a work tree and
+build folder of its own, by ``make grt`` and then ``make route``. The RTL
+keeps the behaviour of R045's (advertised windows compared as sent, design
+review row H8) but stores each connection's acknowledge state in its macro
+word and one flop bit, where R045 used 16 flop bits. The flow is that of
+R045 (commits ef3963c, 0324c06, c62d9e4 and 0dae5b7). R045's build folder
+did not survive to this session, so R046 is the layout of the current RTL.
+
+Synthesis and placement
+=======================
+
+The acknowledge state word drops the window in words, which the connection
+table keeps alone, stores only the bits of ``una_word`` that the ring
+needs, and codes the window's shift with the duplicate count in 6 bits
+(Nosean-TFE Specification, Memories). The table compares synthesis with
+R045's and R044's.
+
+===================================  ============  ============  ============
+Synthesis                            R044          R045          R046
+===================================  ============  ============  ============
+cells                                155,368       179,171       158,839
+acknowledge unit                     1,060 um2     3,997 um2     1,259 um2
+connection table                     n/a           10,070 um2    10,259 um2
+block                                43,015.5 um2  45,958.4 um2  43,418.4 um2
+start utilization                    51.92%        55.43%        52.40%
+===================================  ============  ============  ============
+
+The table's window now has a write enable of its own, which adds 188 um2
+to the table, most of it in buffers. The floorplan check passes every item
+on the placed database, utilization among them::
+
+   ok   utilization            52.40% at start (cells 20302.6 um2, macros 23595.3 um2), target 52% within 0.5
+
+Placement ends at 46,572 um2 (56%), against 48,921 um2 (58%) in R045 and
+45,479 um2 (54%) in R044. Global placement took 12.8 minutes and the whole
+placement 23.6 minutes.
+
+Clock stage
+===========
+
+The clock stage ran the same scripts as R045's. Its macro offsets and port
+leaves are inside their windows::
+
+   cts: 0 macro offsets outside 60.0 to 130.0 ps
+   cts: clk    slow mean register latency  508.8 ps,   838 port registers within  20.0 ps (limit 30)
+   cts: clk    fast mean register latency  308.6 ps,   838 port registers within  15.7 ps (limit 30)
+   tns max -144.50
+   wns max -20.99
+   worst slack min 9.34
+
+against -97.5 ps and -3,570 ps of TNS in R045 and -109.1 ps and -22,893 ps
+in R044 at the same stage. The stage took 22.5 minutes.
+
+Global-route stage
+==================
+
+The global-route stage ran the scripts of R045 and took 1 h 5 min (R045:
+1 h 55 min). As in R045, the first balance round found the macro offsets
+collapsed on the resistance-aware route (9.4 to 27.7 ps at slow), took 4
+buffers out of the macro root chain and changed 12 macro leaves and 22 port
+leaves, and the second round ended::
+
+   grt: group means 402.6 to 433.2 ps at slow after the balance
+   grt: macro offsets slow 104.3 to 126.9, fast 73.8 to 90.2 ps (window 60 to 130)
+   grt: port register leaves within 19.8 ps of the mean
+   grt: 0 register clock pins over 60.0 ps at SS
+   grt: register mean 423.8 ps at slow, 253.6 ps at fast after the balance
+   worst slack max -102.1
+   worst slack min -12.3
+   tns max -4660.9
+
+The route has no overflow and uses 31.54% of the resources (M2 45.34%, M3
+40.57%, M6 36.89%, M7 4.11%) for 169,946 nets. The table compares the
+stage with R045's and R044's.
+
+===================================  ===================  ===================  ===================
+Figure at the global-route stage     R044                 R045                 R046
+===================================  ===================  ===================  ===================
+clock group means at slow            385.4 to 553.1 ps    418.6 to 451.4 ps    402.6 to 433.2 ps
+setup (SS)                           -103.7 ps            -95.6 ps             -102.1 ps
+hold                                 -96.9 ps             -18.8 ps             -12.3 ps
+setup TNS                            -26,764.4 ps         -5,855.1 ps          -4,660.9 ps
+routing resources used               30.70%               36.20%               31.54%
+===================================  ===================  ===================  ===================
