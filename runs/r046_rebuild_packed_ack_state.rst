@@ -92,3 +92,70 @@ hold                                 -96.9 ps             -18.8 ps             -
 setup TNS                            -26,764.4 ps         -5,855.1 ps          -4,660.9 ps
 routing resources used               30.70%               36.20%               31.54%
 ===================================  ===================  ===================  ===================
+
+The picture (``runs/r046_grt.png``) shows the placed cells of the repair
+session's database, drawn from its DEF by ``scripts/layout_picture.py``.
+
+Repair session
+==============
+
+The repair session ran the script of R045 (flow/grt_repair.tcl with the
+scan-input hold step) and took 40 minutes::
+
+   grt: after the clock balance, before the repairs
+   worst slack max -29.1
+   worst slack min -12.0
+   tns max -334.5
+   grt: 311 slew and load violations
+   grt: on the global-route parasitics read back
+   worst slack max -24.6
+   worst slack min -12.5
+   grt: setup repair: worst setup 10.5 ps before legalization
+   [INFO RSZ-0032] Inserted 925 hold buffers.
+   scan hold: 2 SI pins under a hold margin of 10 ps
+   grt: after the repairs, before legalization
+   worst slack max 10.5
+   worst slack min 3.4
+   max displacement           18.9 u
+   grt: after the complete route
+   worst slack max -8.7
+   worst slack min 6.4
+   tns max -19.4
+   grt: 295 slew and load violations
+   grt: group means 402.9 to 433.2 ps at slow after the complete route
+
+The complete route after legalization took 19 ps of setup back, against
+37 ps in R045, and hold stays met. The route has no overflow (31.69% of the
+resources). The table compares the session's end with R045's and R044's.
+
+===================================  ============  ============  ============
+After the complete route             R044          R045          R046
+===================================  ============  ============  ============
+setup (SS)                           -17.0 ps      -27.0 ps      -8.7 ps
+hold                                 -76.1 ps      -11.3 ps      +6.4 ps
+setup TNS                            -874.1 ps     -218.6 ps     -19.4 ps
+slew and load violations             169           308           295
+hold buffers of the repair           3,585         900 and 16    925 and 2
+routing resources used               30.74%        36.32%        31.69%
+===================================  ============  ============  ============
+
+Detailed route
+==============
+
+Detailed routing (``make route``, 12 threads, at commit 3c3ff55) started
+at 17:27 UTC from this database. Its pre-route hook now adds the second
+strap pair in the bank-row channels (flow/channel_straps.tcl)::
+
+   channel straps: 33 M5 strap copies in 9 bank-row channels, with 20856 vias and pads
+
+The floorplan of R046 ran before that script existed, so the copies are
+made here. On the clock-stage database an own estimate (analyze_power_grid
+with an input activity of 0.1 and propagated clocks, not the sign-off
+check) put the worst VDD drop at 12.6 mV (2.00%), at a BUFx12 of the
+middle clock root at the west end of the channel between banks 2 and 3,
+4.6 um from the channel's strap. With the copies it read 11.2 mV (1.77%),
+the worst node moving to the output buffers of the north edge. The same
+estimate put the worst VSS node, 13.4 mV (2.13%), at the north edge's
+output buffers near x 156 um, where the top three rails reach a via stack
+only every 21.6 um because the M5 straps are cut clear of the egress ports;
+the copies do not change it, and it is not mended.
