@@ -423,13 +423,22 @@ run has a record of its own in this folder.
      - 45,479 um2 placed (54%)
    * - R045
      - ef3963c to c62d9e4
-     - rebuild from synthesis of the RTL with the advertised-window compare (design review row H8, 59243ba); resistance-aware global routes in every stage, the clock balance included; scan-input hold buffers in the repair session; detailed route started, not ended in this record
+     - rebuild from synthesis of the RTL with the advertised-window compare (design review row H8, 59243ba); resistance-aware global routes in every stage, the clock balance included; scan-input hold buffers in the repair session; detailed route stopped in iteration 1 (83,109 violations after iteration 0) when the session ended, and the build folder was lost
      - -27.0 (global route after the repair session, flow constraints; +10.1 before legalization; -95.6 before the repairs)
      - -218.6
      - -11.3 (global route after the repair session; -18.8 before the repairs)
      - 0 (repair session's final route; 36.32% of the resources)
-     - -
+     - 83,109 after iteration 0, not ended
      - 48,921 um2 placed (58%); start utilization 55.43%
+   * - R046
+     - 3c6cd7d to 3c3ff55
+     - rebuild from synthesis of the RTL with the packed acknowledge state (3c6cd7d) with R045's flow; detailed route with the second strap pair in the bank-row channels (3c3ff55) started, not ended in this record
+     - -8.7 (global route after the repair session, flow constraints; +10.5 before legalization; -102.1 before the repairs)
+     - -19.4
+     - +6.4 (global route after the repair session; -12.3 before the repairs)
+     - 0 (repair session's final route; 31.69% of the resources)
+     - -
+     - 46,572 um2 placed (56%); start utilization 52.40%
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.
