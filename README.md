@@ -33,14 +33,13 @@ registers were answered BAD_ADDRESS, segment sizes above 91 words acted as
 91, a waiting reopen read closed in `CONN_STATUS`, window updates at una
 counted as duplicate acknowledgments, and window updates at or above the
 ring still did, since the windows were compared after the clamp to the
-ring (commit 59243ba, which keeps each connection's advertised window in 256
-flop words and takes the start utilization of the frozen outline from
-51.92% to 55.43%). Every routed layout so far, R042
-included, is of the RTL of 62193b1, and R043 of the packed RTL reached
-global routing only. Run R044 (record `runs/r044_rebuild_mended_rtl.rst`)
-lays the mended RTL out once from synthesis, with the new grid and the
-repairs at global route on the parasitics of a resistance-aware route
-(commit 852af1e).
+ring (commit 59243ba). Commit 3c6cd7d keeps the same behaviour with each
+connection's acknowledge state in its macro word and one flop bit, where
+59243ba used 16 flop bits, and brings the start utilization of the frozen
+outline from 55.43% back to 52.40%. Run R044 (record
+`runs/r044_rebuild_mended_rtl.rst`) laid the mended RTL out once from
+synthesis, with the new grid and the repairs at global route on the
+parasitics of a resistance-aware route (commit 852af1e).
 
 R044 is routed, and its full sign-off run (record R044, on the ECO stage
 with no edit, commit ab49f64) passes the RTL check on the layout,
@@ -60,18 +59,21 @@ the extraction in a session of its own (commit 0dae5b7), a copy of R044's
 ECO stage passed every drc and lvs item, and the routing check was not run
 on it.
 
-Run R045 (record `runs/r045_rebuild_window_compare.rst`) lays out the RTL
-of 59243ba from synthesis, with resistance-aware global routes in every
-stage, the clock balance's own included, and hold buffers on scan inputs
-alone. At the global-route stage the clock group means span 418.6 to
-451.4 ps at slow (R044: 385.4 to 553.1 on the same kind of route), and
-setup and hold read -95.6 and -18.8 ps before the repairs (R044: -103.7
-and -96.9). The repair session met setup (+10.1 ps) and hold (+8.9 ps) on
-the read-back parasitics with 900 hold buffers, and after its complete
-route reads setup -27.0 ps, hold -11.3 ps, TNS -218.6 ps and 308 slew and
-load violations, with no overflow (36.32% of the resources). Its detailed
-route had not ended at this commit, and nothing of R045 has been through a
-sign-off run.
+Run R046 (record `runs/r046_rebuild_packed_ack_state.rst`) lays out the
+current RTL (3c6cd7d) from synthesis, with resistance-aware global routes
+in every stage, the clock balance's own included, and hold buffers on scan
+inputs alone, the flow of R045, whose detailed route was stopped with its
+session and whose build was lost. The floorplan check passes every item,
+52.40% start utilization among them. At the global-route stage the clock
+group means span 402.6 to 433.2 ps at slow, the macro offsets 104.3 to
+126.9 ps and the port leaves 19.8 ps. The repair session met setup
+(+10.5 ps) and hold (+3.4 ps) on the read-back parasitics with 925 hold
+buffers, and after its complete route reads setup -8.7 ps, hold +6.4 ps,
+TNS -19.4 ps and 295 slew and load violations, with no overflow (31.69% of
+the resources). Its detailed route, with a second strap pair in each
+bank-row channel (commit 3c3ff55, for the static drop at the clock
+buffers there), had not ended at this commit, and nothing of R046 has been
+through a sign-off run.
 
 Run R042 is the ECO stage on R040's route with the grid of commit
 f41e6b7 built again over it (two neighbouring M6 pairs in four over the
@@ -100,16 +102,16 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency in the RTL sign-off on 2c51e28 | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H8, each seen to fail with its patch; rows G1 to G3 and F2 settled; on the packed ack state coverage 100% of lines (1,354) and 99.8% of branches (605 of 606) with the bench's shift-15 windows of 8903848 (99.5% on 3c6cd7d before them), mutants 29 of 30 and 18 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on 3c6cd7d, `--only coverage` on 3c3ff55 | met on RTL |
-| Core clock | 1.0 GHz at SS | R045 at global route after the repair session: setup -27.0 ps at SS, hold -11.3 ps, TNS -218.6 ps (not routed yet); sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R045 (c62d9e4, stage log); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
+| Core clock | 1.0 GHz at SS | R046 at global route after the repair session: setup -8.7 ps at SS, hold +6.4 ps, TNS -19.4 ps (not routed yet); R045 at the same point: -27.0 ps, -11.3 ps; sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R046 (3c6cd7d, stage log), run R045 (c62d9e4); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
-| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R045, R044 and R040 (global-route stage logs), R039 | met at global route (R045, R044), not measured on a routed layout |
-| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; run R044 (stage logs) | open |
+| Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R046: 104.3 to 126.9 ps at SS and 73.8 to 90.2 ps at FF after the balance at global route; R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R046, R045, R044 and R040 (global-route stage logs), R039 | met at global route (R046, R045, R044), not measured on a routed layout |
+| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | R046: within 20.0 ps at SS and 15.7 ps at FF at the clock stage, 19.8 ps at global route after the balance; sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; runs R046 and R044 (stage logs) | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 52.40% at the start and 55% at placement for the RTL of 3c6cd7d (R046, the floorplan check's bar is 52% within 0.5); 55.43% for the RTL of 59243ba, whose advertised-window store took 16 flop bits a connection (R045), 51.92% for the mended RTL (R044); the flow holds the frozen outline since commit fa3fadc | `make check-floorplan` on R046's placed database (3c6cd7d); runs R045, R044 | met at placement (R046) |
 | Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | R044 (new grid): VDD 2.33% (14.7 mV) and VSS 2.03% (12.8 mV), both at the middle clock root buffer; R042: VDD 3.18% and VSS 3.01%, both at a state macro in the south strip | sign-off runs of R044 (ab49f64, ir run alone) and R042 | open |
 | SLVT share | at most 28% of cells | 17.7% of 171,804 cells in R044's routed layout (R042: 15.6% of 171,809) | make checks on R044 (ab49f64) and R042 | met |
 | Cell count | about 48,000 | 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R042, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean (R029); 25,728 of 25,728 scan flops on 17 chains at global placement, traced in CI | run R029 (7a03ed0), make ci-place on the chain-trace commit d5c3ca1 | met at placement |
-| Global route | no overflow | 0 overflow, 36.32% of the resources after the repairs (R045, 195,555 nets); 30.74% of the resources on the resistance-aware route after the repairs (R044); 31.09% with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R045 (c62d9e4), R044 (852af1e), R042 (8babf16), R040 | met |
+| Global route | no overflow | 0 overflow, 31.69% of the resources after the repairs (R046, 169,946 nets); 36.32% (R045, 195,555 nets); 30.74% of the resources on the resistance-aware route after the repairs (R044); 31.09% with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R046 (3c6cd7d), R045 (c62d9e4), R044 (852af1e), R042 (8babf16), R040 | met |
 | Crossbar path to the farthest bank | route length and slack recorded | R044 on the extracted SPEF of its views: bank 0 to lane 3's collection, 349.5 um apart, 50,061.5 um of route over 976 nets, none unrouted, setup slack 228 ps at SS; R042: bank 15 to lane 0's collection, 342.9 um apart: 49,609.9 um of route over the path's 1,209 nets (the SRAM outputs' hold buffers included), all routed, setup slack 330 ps at SS (parasitics estimated from placement, propagated clocks); R041: 48,765.5 um, 284 ps | make checks of R044 (ab49f64); check of commit 9b6b622 on R042's layout | open: R044 is not signed off |
 | DRC, LVS, hand-off views | clean, delivered | R044: detailed route clean by the router after iteration 8, but the sign-off DRC fails six rules in its sampled windows (V1.M2.EN.2 44,731, M3.S.6 5,157, M2.S.6 1,017, V1.S.3 48, M4.S.2 6, M2.S.2 1), LVS finds 26 M2 shapes missing from the GDS and the routing check fails 20 of 25 rule items, because the ECO session wrote a database whose wires extraction had stripped of the router's patches; with the extraction in a session of its own (0dae5b7), a copy of R044's ECO stage passed every drc and lvs item; views built by make views on R044's ECO stage; R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's; the views of each mode and corner (SDC and Liberty) have been built only on a clock-stage database | sign-off run of R042, make views of R040 | met for this layout; the layout itself is not signed off |
 
@@ -235,15 +237,15 @@ the last sign-off of a layout, which is of the RTL of 62193b1, from run
 R044, the layout of the mended RTL, and from run R045, where they have
 them):
 
-- R045, the layout of the current RTL, is at detailed routing. Its
-  repair session ended at setup -27.0 ps and hold -11.3 ps after its
-  complete route, the worst setup path inside the scheduler with 58.9 ps
-  of clock skew against it, and with 308 slew and load violations for the
-  ECO. It needs the detailed route, the ECO stage, views and a sign-off
-  run.
-- The start utilization of the frozen outline is 55.43% with the
-  advertised-window store (52% target, listed as `floorplan:utilization`).
-  A smaller store has not been tried.
+- R046, the layout of the current RTL, is at detailed routing. Its
+  repair session ended at setup -8.7 ps and hold +6.4 ps after its
+  complete route, with 295 slew and load violations for the ECO. It needs
+  the detailed route, the ECO stage, views and a sign-off run.
+- An own estimate of the static drop on R046's clock-stage database puts
+  the worst VSS node (13.4 mV, 2.13%) at the north edge's output buffers,
+  whose top rails reach a via stack only every 21.6 um, since the M5 straps
+  are cut clear of the egress ports. It is not mended, and the sign-off
+  drop of a routed R046 is not known.
 - R044's repairs at global route run on the resistance-aware route's
   parasitics read back from SPEF, since every session that let the resizer
   route its edits incrementally stopped with GRT-0228 or GRT-0229 (a routing
