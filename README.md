@@ -106,10 +106,10 @@ come from `make test` on the stated commit.
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R046: 104.3 to 126.9 ps at SS and 73.8 to 90.2 ps at FF after the balance at global route; R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R046, R045, R044 and R040 (global-route stage logs), R039 | met at global route (R046, R045, R044), not measured on a routed layout |
 | Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | R046: within 20.0 ps at SS and 15.7 ps at FF at the clock stage, 19.8 ps at global route after the balance; sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; runs R046 and R044 (stage logs) | open |
-| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 52.40% at the start and 55% at placement for the RTL of 3c6cd7d (R046, the floorplan check's bar is 52% within 0.5); 55.43% for the RTL of 59243ba, whose advertised-window store took 16 flop bits a connection (R045), 51.92% for the mended RTL (R044); the flow holds the frozen outline since commit fa3fadc | `make check-floorplan` on R046's placed database (3c6cd7d); runs R045, R044 | met at placement (R046) |
+| Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 52.40% at the start and 56% at placement for the RTL of 3c6cd7d (R046, the floorplan check's bar is 52% within 0.5); 55.43% for the RTL of 59243ba, whose advertised-window store took 16 flop bits a connection (R045), 51.92% for the mended RTL (R044); the flow holds the frozen outline since commit fa3fadc | `make check-floorplan` on R046's placed database (3c6cd7d); runs R045, R044 | met at placement (R046) |
 | Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | R044 (new grid): VDD 2.33% (14.7 mV) and VSS 2.03% (12.8 mV), both at the middle clock root buffer; R042: VDD 3.18% and VSS 3.01%, both at a state macro in the south strip | sign-off runs of R044 (ab49f64, ir run alone) and R042 | open |
 | SLVT share | at most 28% of cells | 17.7% of 171,804 cells in R044's routed layout (R042: 15.6% of 171,809) | make checks on R044 (ab49f64) and R042 | met |
-| Cell count | about 48,000 | 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | make checks on R042, run R012 | open |
+| Cell count | about 48,000 | 158,839 cells at synthesis for the current RTL (R046, 3.31 times); 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | R046 synthesis (3c6cd7d); make checks on R042, run R012 | open |
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean (R029); 25,728 of 25,728 scan flops on 17 chains at global placement, traced in CI | run R029 (7a03ed0), make ci-place on the chain-trace commit d5c3ca1 | met at placement |
 | Global route | no overflow | 0 overflow, 31.69% of the resources after the repairs (R046, 169,946 nets); 36.32% (R045, 195,555 nets); 30.74% of the resources on the resistance-aware route after the repairs (R044); 31.09% with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R046 (3c6cd7d), R045 (c62d9e4), R044 (852af1e), R042 (8babf16), R040 | met |
 | Crossbar path to the farthest bank | route length and slack recorded | R044 on the extracted SPEF of its views: bank 0 to lane 3's collection, 349.5 um apart, 50,061.5 um of route over 976 nets, none unrouted, setup slack 228 ps at SS; R042: bank 15 to lane 0's collection, 342.9 um apart: 49,609.9 um of route over the path's 1,209 nets (the SRAM outputs' hold buffers included), all routed, setup slack 330 ps at SS (parasitics estimated from placement, propagated clocks); R041: 48,765.5 um, 284 ps | make checks of R044 (ab49f64); check of commit 9b6b622 on R042's layout | open: R044 is not signed off |
@@ -273,7 +273,10 @@ them):
   their own net, three-cut stacks) reads 2.33% on VDD and 2.03% on VSS
   against the block's 2%, both at the middle clock root buffer (R042: 3.18%
   and 3.01% at a state macro). Its vias passed the DRC sample on the copy
-  of R044's ECO stage with the extraction in a session of its own.
+  of R044's ECO stage with the extraction in a session of its own. That
+  buffer stood at the west end of a bank-row channel, 4.6 um or more from
+  the channel's one strap pair; commit 3c3ff55 adds a second pair in each
+  channel, which R046 gets before its detailed route.
 - The RTL check was killed by memory in R042's full run. On R044's
   clock-stage database (the mended RTL) it proves every item (795
   outputs, 25,881 registers, 25,821 clocks and resets, 2,808 macro
