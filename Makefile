@@ -182,7 +182,8 @@ ECO_DIR     := $(LEVEL_DIR)/eco
 # (clock-pin slew), setup, skew (clock delay at registers still short of
 # setup) and hold; none writes the routed database again, filled, with no
 # edit. ECO_REPAIR_ARGS bounds the setup repair (for example -max_passes 5).
-# ECO_GRID_FIX = 0 leaves out the grid fixes of flow/pdn_clear.tcl.
+# ECO_GRID_FIX = 0 leaves out the grid fixes (flow/channel_straps.tcl,
+# flow/pdn_clear.tcl and flow/edge_links.tcl).
 # ECO_ROUTE is all (every signal net routed again from its guides) or
 # touched (only the nets that the edits touched). ECO_GRID_REBUILD = 1 builds
 # the grid again from flow/pdn.tcl and flow/pdn_edits.tcl and routes every
@@ -207,7 +208,7 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # memory in its router with the parasitics loaded).
 $(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl flow/eco_extract.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
-                                flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/channel_straps.tcl flow/pdn_clear.tcl flow/legalize.tcl \
+                                flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/channel_straps.tcl flow/pdn_clear.tcl flow/edge_links.tcl flow/legalize.tcl \
                                 $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
 
 # The extraction is kept beside the routed database's copy with that

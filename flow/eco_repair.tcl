@@ -132,6 +132,7 @@ set grid_fix [expr {![info exists ::env(ECO_GRID_FIX)] || $::env(ECO_GRID_FIX)}]
 if {$grid_fix} {
     source $::env(PROJECT_DIR)/flow/channel_straps.tcl
     source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
+    source $::env(PROJECT_DIR)/flow/edge_links.tcl
 }
 
 # Legalization of the new and resized cells only (flow/legalize.tcl)

@@ -311,7 +311,8 @@ if {[llength $state_macros] > 0 && $copies == 0} {
 source $::env(PROJECT_DIR)/flow/channel_straps.tcl
 
 # ------------------------------------------------------------------------------
-# Pin access clear of the M5 straps
+# Pin access clear of the M5 straps, and the edge rails' links
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_DIR)/flow/pdn_clear.tcl
+source $::env(PROJECT_DIR)/flow/edge_links.tcl
