@@ -158,4 +158,21 @@ the worst node moving to the output buffers of the north edge. The same
 estimate put the worst VSS node, 13.4 mV (2.13%), at the north edge's
 output buffers near x 156 um, where the top three rails reach a via stack
 only every 21.6 um because the M5 straps are cut clear of the egress ports;
-the copies do not change it, and it is not mended.
+the copies do not change it. Commit 4697fdb gives each cut strap an M3
+link from its last stack over the edge rails beyond it (flow/edge_links.tcl,
+100 links with 300 VIA23 on that database); the estimate then reads 6.2 mV
+(0.99%) on VSS and 8.1 mV (1.28%) on VDD. The detailed route of R046
+started before that commit, so its ECO stage adds the links with the
+other grid fixes.
+
+============================================  =========  =========
+Own drop estimate, clock-stage database       VDD        VSS
+============================================  =========  =========
+grid of the floorplan                         12.6 mV    13.4 mV
+with the channel straps                       11.2 mV    13.4 mV
+with the channel straps and the edge links    8.1 mV     6.2 mV
+============================================  =========  =========
+
+These are not sign-off figures: the sign-off check takes the power of the
+bench's workload, and R044's sign-off read 14.7 mV on VDD and 12.8 mV on
+VSS.

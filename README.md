@@ -241,11 +241,12 @@ them):
   repair session ended at setup -8.7 ps and hold +6.4 ps after its
   complete route, with 295 slew and load violations for the ECO. It needs
   the detailed route, the ECO stage, views and a sign-off run.
-- An own estimate of the static drop on R046's clock-stage database puts
+- An own estimate of the static drop on R046's clock-stage database put
   the worst VSS node (13.4 mV, 2.13%) at the north edge's output buffers,
   whose top rails reach a via stack only every 21.6 um, since the M5 straps
-  are cut clear of the egress ports. It is not mended, and the sign-off
-  drop of a routed R046 is not known.
+  are cut clear of the egress ports. Commit 4697fdb links those rails to
+  the cut straps in M3 (6.2 mV in the estimate); R046 gets the links in
+  its ECO stage. The sign-off drop of a routed R046 is not known.
 - R044's repairs at global route run on the resistance-aware route's
   parasitics read back from SPEF, since every session that let the resizer
   route its edits incrementally stopped with GRT-0228 or GRT-0229 (a routing
