@@ -1015,7 +1015,11 @@ the bank row to leave tracks for the lane buses: the straps of two 5.4 um
 steps in every four are kept there, and each kept strap keeps its stacks.
 Over each state macro the core's M5 strap pairs get a copy half a pitch to
 either side where it fits on the macro, with its vias to the macro's M4
-pins and to M6.
+pins and to M6. The rows between two bank pairs are 7.9 um wide and one
+core strap pair crosses them, so each such channel gets a copy of that pair
+half a pitch to the side, at least 1 um from the banks' pin edges, with its
+via stacks from the M2 rails to M6. Without it a clock buffer at a
+channel's end fed its rails over up to 5 um of M1 and M2.
 
 No M5 strap lies within 0.3 um of a macro's signal pin edge over the macro's
 height, nor within 0.1 um of a port on M5 within 1.5 um of the die edge, and
@@ -1023,7 +1027,11 @@ no M6 strap within 1 um of a macro's signal pin edge: the straps are cut
 there, with their vias, and each piece stays joined to the grid through its
 other vias. A strap over a pin edge leaves the pins no M5
 track for their vias and no room for an M4 stub; in run R038 one over bank
-14's pin edge held most of the detailed-route violations.
+14's pin edge held most of the detailed-route violations. Along the ports
+the rails nearest the die edge would then reach a via stack only where a
+strap was left whole, every 21.6 um on the north edge, so each cut strap is
+linked to the rails beyond its end by an M3 wire under it, from its last
+stack, with a VIA23 on each of those rails.
 
 Static drop stays within 3% of 0.63 V, which is 18.9 mV, on each rail at SS.
 The analysis takes 3 mW for each bank and 1.5 mW for each state macro at full
