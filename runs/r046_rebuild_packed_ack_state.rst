@@ -148,6 +148,29 @@ strap pair in the bank-row channels (flow/channel_straps.tcl)::
 
    channel straps: 33 M5 strap copies in 9 bank-row channels, with 20856 vias and pads
 
+The stage took 1 h 42 min at a peak of 48.9 GB (with up to 11 GB of swap)
+and ended clean by the router after iteration 9, with 1,724,192 um of
+wire and 2,214,551 vias. The table gives the router's violations after
+each iteration beside R044's.
+
+==========  ==========  ==========
+Iteration   R044        R046
+==========  ==========  ==========
+0           56,291      82,055
+1           13,444      16,733
+2           11,221      13,477
+3           711         612
+4           92          78
+5           16          8
+6           14          8
+7           14          1
+8           0           1
+9                       0
+==========  ==========  ==========
+
+The picture (``runs/r046_routed.png``) is drawn from the routed
+database's DEF by ``scripts/layout_picture.py``.
+
 The floorplan of R046 ran before that script existed, so the copies are
 made here. On the clock-stage database an own estimate (analyze_power_grid
 with an input activity of 0.1 and propagated clocks, not the sign-off

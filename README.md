@@ -13,10 +13,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Routed layout of run R044: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r044_routed.png)
+![Routed layout of run R046: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r046_routed.png)
 
-The picture is the detailed route of run R044 (the mended RTL, route of
-commit 852af1e), made by `scripts/layout_picture.py` from its DEF.
+The picture is the detailed route of run R046 (the current RTL, route of
+commit 3c3ff55), made by `scripts/layout_picture.py` from its DEF.
 
 **The block is not signed off.** RTL freeze: the RTL under `rtl/` was
 frozen at commit 62193b1 (2026-12-23), and the outline with it (409.32 x
@@ -72,8 +72,9 @@ buffers, and after its complete route reads setup -8.7 ps, hold +6.4 ps,
 TNS -19.4 ps and 295 slew and load violations, with no overflow (31.69% of
 the resources). Its detailed route, with a second strap pair in each
 bank-row channel (commit 3c3ff55, for the static drop at the clock
-buffers there), had not ended at this commit, and nothing of R046 has been
-through a sign-off run.
+buffers there), ended clean by the router after iteration 9 in 1 h 42 min.
+The ECO stage, the views and a sign-off run of R046 have not been run, so
+nothing of R046 has been through a sign-off check.
 
 Run R042 is the ECO stage on R040's route with the grid of commit
 f41e6b7 built again over it (two neighbouring M6 pairs in four over the
@@ -237,10 +238,11 @@ the last sign-off of a layout, which is of the RTL of 62193b1, from run
 R044, the layout of the mended RTL, and from run R045, where they have
 them):
 
-- R046, the layout of the current RTL, is at detailed routing. Its
-  repair session ended at setup -8.7 ps and hold +6.4 ps after its
+- R046, the layout of the current RTL, is routed, clean by the router.
+  Its repair session ended at setup -8.7 ps and hold +6.4 ps after its
   complete route, with 295 slew and load violations for the ECO. It needs
-  the detailed route, the ECO stage, views and a sign-off run.
+  the ECO stage (with the edge links of 4697fdb), views and a sign-off
+  run.
 - An own estimate of the static drop on R046's clock-stage database put
   the worst VSS node (13.4 mV, 2.13%) at the north edge's output buffers,
   whose top rails reach a via stack only every 21.6 um, since the M5 straps
