@@ -432,12 +432,12 @@ run has a record of its own in this folder.
      - 48,921 um2 placed (58%); start utilization 55.43%
    * - R046
      - 3c6cd7d to 3c3ff55
-     - rebuild from synthesis of the RTL with the packed acknowledge state (3c6cd7d) with R045's flow; detailed route with the second strap pair in the bank-row channels (3c3ff55) started, not ended in this record
+     - rebuild from synthesis of the RTL with the packed acknowledge state (3c6cd7d) with R045's flow; detailed route with the second strap pair in the bank-row channels (3c3ff55), 1 h 42 min
      - -8.7 (global route after the repair session, flow constraints; +10.5 before legalization; -102.1 before the repairs)
      - -19.4
      - +6.4 (global route after the repair session; -12.3 before the repairs)
      - 0 (repair session's final route; 31.69% of the resources)
-     - -
+     - 0 by the router after iteration 9
      - 46,572 um2 placed (56%); start utilization 52.40%
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were

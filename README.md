@@ -114,7 +114,7 @@ come from `make test` on the stated commit.
 | Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean (R029); 25,728 of 25,728 scan flops on 17 chains at global placement, traced in CI | run R029 (7a03ed0), make ci-place on the chain-trace commit d5c3ca1 | met at placement |
 | Global route | no overflow | 0 overflow, 31.69% of the resources after the repairs (R046, 169,946 nets); 36.32% (R045, 195,555 nets); 30.74% of the resources on the resistance-aware route after the repairs (R044); 31.09% with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R046 (3c6cd7d), R045 (c62d9e4), R044 (852af1e), R042 (8babf16), R040 | met |
 | Crossbar path to the farthest bank | route length and slack recorded | R044 on the extracted SPEF of its views: bank 0 to lane 3's collection, 349.5 um apart, 50,061.5 um of route over 976 nets, none unrouted, setup slack 228 ps at SS; R042: bank 15 to lane 0's collection, 342.9 um apart: 49,609.9 um of route over the path's 1,209 nets (the SRAM outputs' hold buffers included), all routed, setup slack 330 ps at SS (parasitics estimated from placement, propagated clocks); R041: 48,765.5 um, 284 ps | make checks of R044 (ab49f64); check of commit 9b6b622 on R042's layout | open: R044 is not signed off |
-| DRC, LVS, hand-off views | clean, delivered | R044: detailed route clean by the router after iteration 8, but the sign-off DRC fails six rules in its sampled windows (V1.M2.EN.2 44,731, M3.S.6 5,157, M2.S.6 1,017, V1.S.3 48, M4.S.2 6, M2.S.2 1), LVS finds 26 M2 shapes missing from the GDS and the routing check fails 20 of 25 rule items, because the ECO session wrote a database whose wires extraction had stripped of the router's patches; with the extraction in a session of its own (0dae5b7), a copy of R044's ECO stage passed every drc and lvs item; views built by make views on R044's ECO stage; R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's; the views of each mode and corner (SDC and Liberty) have been built only on a clock-stage database | sign-off run of R042, make views of R040 | met for this layout; the layout itself is not signed off |
+| DRC, LVS, hand-off views | clean, delivered | R046: detailed route clean by the router after iteration 9, no ECO stage, views or sign-off yet; R044: detailed route clean by the router after iteration 8, but the sign-off DRC fails six rules in its sampled windows (V1.M2.EN.2 44,731, M3.S.6 5,157, M2.S.6 1,017, V1.S.3 48, M4.S.2 6, M2.S.2 1), LVS finds 26 M2 shapes missing from the GDS and the routing check fails 20 of 25 rule items, because the ECO session wrote a database whose wires extraction had stripped of the router's patches; with the extraction in a session of its own (0dae5b7), a copy of R044's ECO stage passed every drc and lvs item; views built by make views on R044's ECO stage; R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's; the views of each mode and corner (SDC and Liberty) have been built only on a clock-stage database | run R046 (3c3ff55, route log); sign-off run of R042, make views of R040 | open for R046 |
 
 The open items with their figures are listed in `signoff/pending`.
 
