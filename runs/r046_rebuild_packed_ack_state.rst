@@ -199,3 +199,49 @@ with the channel straps and the edge links    8.1 mV     6.2 mV
 These are not sign-off figures: the sign-off check takes the power of the
 bench's workload, and R044's sign-off read 14.7 mV on VDD and 12.8 mV on
 VSS.
+
+ECO stage with no edit
+======================
+
+``make eco ECO_REPAIR=none ECO_GRID_FIX=0 ECO_ROUTE=touched`` (commit
+f0a4dc9, whose route inputs are those of 3c3ff55) extracted the routed
+block in a session of its own and timed it on the extraction with the
+flow constraints, with no edit and no grid fix::
+
+   eco: before the edits
+   worst slack max -69.4
+   worst slack min -0.1
+   tns max -1705.5
+   eco: repaired nothing
+
+Its final report (corner slow) names two path groups at the worst:
+
+- ``rst_n`` to ``u_reclaim/lap_drop_group[2]`` (path delay group, the
+  1.0 ns bound on the reset input), -69.35 ps: the core reset's
+  asynchronous assertion through ``u_core_reset`` and a buffer chain of
+  the placement repair to the reclamation unit's group registers, 1,031 ps
+  of arrival, 341 ps of slew at one repeater input. At the clock stage the
+  placement estimate read +37.4 ps on the same path.
+- ``u_sched/p1_valid`` to ``u_sched/probe_clear`` (clk), -59.13 ps, the
+  scheduler path that was also R045's worst at global route.
+
+At SS 514 pins are over the 320 ps slew limit (the worst the read-side
+gates of bank 0, 666 ps) and one over its capacitance limit
+(``u_table/_098573_/Y``, 26.0 fF against 23.0 fF). The table compares the
+extracted figures with R044's at the same stage.
+
+===================================  ============  ============
+ECO stage with no edit (extracted)   R044          R046
+===================================  ============  ============
+setup (SS, flow constraints)         -73.7 ps      -69.4 ps
+hold                                 -77.2 ps      -0.1 ps
+setup TNS                            -3,506.7 ps   -1,705.5 ps
+slew violations at SS                360           514
+===================================  ============  ============
+
+The extraction is kept beside the routed database's copy, so the ECO with
+repairs reuses it. Not run in this record: the ECO stage with repairs and
+the grid fixes (the edge links of 4697fdb among them), the views, make
+checks and a sign-off run. The resistance-aware global route again read
+setup far easier than the extraction (-8.7 ps against -69.4 ps), as in
+R044 (-17.0 against -73.7 ps).
