@@ -433,9 +433,9 @@ run has a record of its own in this folder.
    * - R046
      - 3c6cd7d to 3c3ff55
      - rebuild from synthesis of the RTL with the packed acknowledge state (3c6cd7d) with R045's flow; detailed route with the second strap pair in the bank-row channels (3c3ff55), 1 h 42 min
-     - -8.7 (global route after the repair session, flow constraints; +10.5 before legalization; -102.1 before the repairs)
-     - -19.4
-     - +6.4 (global route after the repair session; -12.3 before the repairs)
+     - -69.4 (extracted, flow constraints, ECO stage with no edit; -8.7 at global route after the repair session)
+     - -1,705.5 (-19.4 at global route)
+     - -0.1 (extracted; +6.4 at global route)
      - 0 (repair session's final route; 31.69% of the resources)
      - 0 by the router after iteration 9
      - 46,572 um2 placed (56%); start utilization 52.40%

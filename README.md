@@ -73,8 +73,12 @@ TNS -19.4 ps and 295 slew and load violations, with no overflow (31.69% of
 the resources). Its detailed route, with a second strap pair in each
 bank-row channel (commit 3c3ff55, for the static drop at the clock
 buffers there), ended clean by the router after iteration 9 in 1 h 42 min.
-The ECO stage, the views and a sign-off run of R046 have not been run, so
-nothing of R046 has been through a sign-off check.
+Extracted in the ECO stage with no edit, it reads setup -69.4 ps at SS
+(the reset input's 1.0 ns bound into the reclamation unit, then a
+scheduler path at -59.1 ps), hold -0.1 ps, TNS -1,705.5 ps and 514 slew
+pins at SS. The ECO stage with repairs, the views and a sign-off run of
+R046 have not been run, so nothing of R046 has been through a sign-off
+check.
 
 Run R042 is the ECO stage on R040's route with the grid of commit
 f41e6b7 built again over it (two neighbouring M6 pairs in four over the
@@ -103,7 +107,7 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency in the RTL sign-off on 2c51e28 | met on RTL |
 | Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H8, each seen to fail with its patch; rows G1 to G3 and F2 settled; on the packed ack state coverage 100% of lines (1,354) and 99.8% of branches (605 of 606) with the bench's shift-15 windows of 8903848 (99.5% on 3c6cd7d before them), mutants 29 of 30 and 18 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on 3c6cd7d, `--only coverage` on 3c3ff55 | met on RTL |
-| Core clock | 1.0 GHz at SS | R046 at global route after the repair session: setup -8.7 ps at SS, hold +6.4 ps, TNS -19.4 ps (not routed yet); R045 at the same point: -27.0 ps, -11.3 ps; sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R046 (3c6cd7d, stage log), run R045 (c62d9e4); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
+| Core clock | 1.0 GHz at SS | R046 routed and extracted, ECO stage with no edit, flow constraints: setup -69.4 ps at SS (the reset input's 1.0 ns bound to the reclamation groups; the worst clk path -59.1 ps in the scheduler), hold -0.1 ps, TNS -1,705.5 ps, no ECO repair yet (-8.7 ps and +6.4 ps at global route); R045 at global route: -27.0 ps, -11.3 ps; sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R046 (ECO stage log at f0a4dc9), run R045 (c62d9e4); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R046: 104.3 to 126.9 ps at SS and 73.8 to 90.2 ps at FF after the balance at global route; R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R046, R045, R044 and R040 (global-route stage logs), R039 | met at global route (R046, R045, R044), not measured on a routed layout |
 | Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | R046: within 20.0 ps at SS and 15.7 ps at FF at the clock stage, 19.8 ps at global route after the balance; sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; runs R046 and R044 (stage logs) | open |
@@ -239,10 +243,10 @@ R044, the layout of the mended RTL, and from run R045, where they have
 them):
 
 - R046, the layout of the current RTL, is routed, clean by the router.
-  Its repair session ended at setup -8.7 ps and hold +6.4 ps after its
-  complete route, with 295 slew and load violations for the ECO. It needs
-  the ECO stage (with the edge links of 4697fdb), views and a sign-off
-  run.
+  Extracted with no edit it reads setup -69.4 ps, hold -0.1 ps and 514
+  slew pins at SS, against -8.7 ps and +6.4 ps on the global route after
+  the repair session. It needs the ECO stage with repairs and the grid
+  fixes (the edge links of 4697fdb), views and a sign-off run.
 - An own estimate of the static drop on R046's clock-stage database put
   the worst VSS node (13.4 mV, 2.13%) at the north edge's output buffers,
   whose top rails reach a via stack only every 21.6 um, since the M5 straps
