@@ -239,8 +239,8 @@ setup with ideal clocks, and the global route has no overflow.
 
 Open, in order (figures from run R042's sign-off run and make checks,
 the last sign-off of a layout, which is of the RTL of 62193b1, from run
-R044, the layout of the mended RTL, and from run R045, where they have
-them):
+R044, the layout of the mended RTL, and from run R046, the layout of the
+current RTL, where they have them):
 
 - R046, the layout of the current RTL, is routed, clean by the router.
   Extracted with no edit it reads setup -69.4 ps, hold -0.1 ps and 514
@@ -266,7 +266,8 @@ them):
   -73.7 ps and hold -77.2 ps, and its worst setup path, lane 0's request
   mask to lane 2's `cur_conn`, has 103 ps of clock skew against it. The
   global-route stage with resistance-aware routes, which balances the clock
-  on the kind of route it keeps, is run in R045.
+  on the kind of route it keeps, has run in R045 and R046; R046's
+  extraction still reads setup 61 ps harder than its global route.
 - Timing of the last signed-off layout (R042): setup -68.2 ps at SS (162
   endpoints, the worst a bank read register into a lane's collection
   register), hold -8.6 ps at FF (6 endpoints).
@@ -274,8 +275,9 @@ them):
   register's D pin (554 ps); no capacitance miss.
 - Port skew at SS only: 69.4 ps against 50 in R044's sign-off (59 of
   1,116 port registers, early lane request masks), 59.5 ps in R042's. In
-  R045 the port register leaves stand within 15.4 ps of the mean at global
-  route after the balance.
+  R046 the port register leaves stand within 19.8 ps of the mean at global
+  route after the balance (R045: 15.4 ps); they have not been measured on
+  R046's extraction.
 - Power grid: R044's new grid (each net's M6 straps under an M8 strap of
   their own net, three-cut stacks) reads 2.33% on VDD and 2.03% on VSS
   against the block's 2%, both at the middle clock root buffer (R042: 3.18%
