@@ -245,3 +245,27 @@ the grid fixes (the edge links of 4697fdb among them), the views, make
 checks and a sign-off run. The resistance-aware global route again read
 setup far easier than the extraction (-8.7 ps against -69.4 ps), as in
 R044 (-17.0 against -73.7 ps).
+
+ECO stage with repairs, stopped
+===============================
+
+``make eco`` with the default repairs and the grid fixes (commit f0a4dc9)
+started at 19:38 UTC on the cached extraction. Its repair session read,
+on the extracted parasitics and before legalization and any routing::
+
+   eco: before the edits
+   worst slack max -69.4
+   worst slack min -0.1
+   tns max -1705.5
+   [INFO RSZ-0032] Inserted 357 hold buffers.
+   eco: after the hold repair
+   worst slack max 0.5
+   worst slack min 10.0
+   tns max 0.0
+
+with a few of its own slew repeaters still over the limit (the worst
+341.6 ps against 320 ps). The channel straps found nothing to add, as
+expected on a database that had them before routing. The stage was
+stopped with the session during its grid fixes, before legalization and
+routing, so none of these figures holds for a routed database and nothing
+of this stage is kept.
