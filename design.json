@@ -40,7 +40,8 @@
       "+test=config",
       "+test=rewind",
       "+test=reset_pulses",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=powerup +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

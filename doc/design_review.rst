@@ -42,7 +42,7 @@ in the last column exist, and a bench case or layout check marked planned
 has no run yet. A case that names a patch in tests/cases was also run on the
 RTL with that patch applied, and it failed there. The findings of the
 protocol models follow the review rows, rows E1 to E3 come from the bench
-runs on the RTL, G1 to G3 from the third review, and H1 to H8 from cases
+runs on the RTL, G1 to G3 from the third review, and H1 to H9 from cases
 worked through the RTL after its first layouts.
 
 .. list-table::
@@ -434,3 +434,16 @@ worked through the RTL after its first layouts.
      - rewind, four windows above the ring and then three equal windows
        written with different shifts, back to back and 3 to 7 cycles apart
        (patch ``window_above_ring_clamped``)
+   * - H9
+     - A connection's first open stops the simulation: the close that
+       begins the open reads the acknowledge state word as it powered up,
+       and the simulation check of the K4 state finds a duplicate count of
+       3 (or, at 20 banks, una_word outside the ring). Before the reset
+       has acted, the checks of every unit also read power-up contents.
+     - low (simulation checks only; synthesis builds none of this)
+     - The K4 range checks judge only states that the block keeps, those
+       of events that apply, opens among them. Every unit's checks start
+       once its reset has acted.
+     - powerup, started with every variable and memory at all ones
+       (patches ``ack_powerup_state_checked`` and
+       ``checks_before_reset``)

@@ -759,19 +759,24 @@ module tfe_ack #(
   end
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // Every group carries the K4 state's una and the window outcome.
   always_ff @(posedge clk) begin
-    if (~rst & k4_valid) begin
+    if (checks_on & ~rst & k4_valid) begin
       for (int group = 0; group < 16; group++) begin
         if ((group_una_word[group] != k4_state.una_word) | (group_window[group] != ((k4_kind == KIND_OPEN) | k4_window_written)))
           $error("tfe_ack: group %0d write differs from the K4 state", group);
       end
-      if (k4_state.una_word >= 13'(RING_WORDS))
-        $error("tfe_ack: una_word %0d outside the ring", k4_state.una_word);
-      if (k4_state.dup_count == 2'd3)
-        $error("tfe_ack: duplicate count of 3 kept");
-      if (~k4_state.adv_field[15] & (k4_state.adv_shift != 4'd0))
-        $error("tfe_ack: advertised window kept unnormalized");
     end
   end
 `endif
@@ -842,6 +847,23 @@ module tfe_ack #(
 
   assign count_inc_select = k4_inc_select;
   assign count_dec_select = k4_dec_select;
+
+`ifndef SYNTHESIS
+  // A state that the block keeps is in range. Only an event that applies
+  // writes the state macros, and an open always applies; the state of any
+  // other event may be the macros' power-up contents, or what an event that
+  // is discarded computed from them.
+  always_ff @(posedge clk) begin
+    if (checks_on & ~rst & k4_valid & apply) begin
+      if (k4_state.una_word >= 13'(RING_WORDS))
+        $error("tfe_ack: una_word %0d outside the ring", k4_state.una_word);
+      if (k4_state.dup_count == 2'd3)
+        $error("tfe_ack: duplicate count of 3 kept");
+      if (~k4_state.adv_field[15] & (k4_state.adv_shift != 4'd0))
+        $error("tfe_ack: advertised window kept unnormalized");
+    end
+  end
+`endif
 
   assign table_wr_conn   = k4_conn;
   assign table_wr_page   = k4_state.una_word[12:5];
@@ -934,7 +956,7 @@ module tfe_ack #(
 `ifndef SYNTHESIS
   // No open is in flight when the next open command is taken.
   always_ff @(posedge clk) begin
-    if (~rst & cmd_take & cmd_open & hold)
+    if (checks_on & ~rst & cmd_take & cmd_open & hold)
       $error("tfe_ack: open command taken while an earlier open is in flight");
   end
 `endif

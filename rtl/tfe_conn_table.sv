@@ -169,8 +169,19 @@ module tfe_conn_table (
   end
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst & (wr_valid != (|write_mask)))
+    if (checks_on & ~rst & (wr_valid != (|write_mask)))
       $error("tfe_conn_table: entry write differs from the acknowledge processor's");
   end
 `endif
@@ -217,7 +228,7 @@ module tfe_conn_table (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     for (int group = 0; group < 16; group++) begin
-      if (~rst & (lap_group_any[group] != (|lap_left[group])))
+      if (checks_on & ~rst & (lap_group_any[group] != (|lap_left[group])))
         $error("tfe_conn_table: lap group %0d any-left bit differs from its entries", group);
     end
   end

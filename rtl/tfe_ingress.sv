@@ -187,8 +187,19 @@ module tfe_ingress #(
   end
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst & (head_sched != head))
+    if (checks_on & ~rst & (head_sched != head))
       $error("tfe_ingress: scheduler head copy differs from the head");
   end
 `endif

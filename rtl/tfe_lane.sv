@@ -262,10 +262,21 @@ module tfe_lane #(
   assign req_row = cur_row;
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (~rst & (req_valid != (cur_valid & ~kill & credit_ok)))
+    if (checks_on & ~rst & (req_valid != (cur_valid & ~kill & credit_ok)))
       $error("tfe_lane: registered request differs from its terms");
-    if (~rst & (req_mask != ({NUM_BANKS{req_valid}} & (NUM_BANKS'(1) << cur_bank))))
+    if (checks_on & ~rst & (req_mask != ({NUM_BANKS{req_valid}} & (NUM_BANKS'(1) << cur_bank))))
       $error("tfe_lane: bank mask differs from the current bank");
   end
 `endif

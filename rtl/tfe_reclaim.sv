@@ -171,6 +171,17 @@ module tfe_reclaim #(
   end
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // Update of one count by full page compares
   function automatic logic [8:0] page_update(
     input logic [8:0] value,
@@ -187,18 +198,18 @@ module tfe_reclaim #(
 
   // The registered hits give the updates of the full page compares.
   always_ff @(posedge clk) begin
-    if (~rst & (tail_count_next != page_update(tail_count, tail, lap_drop, lap_page,
+    if (checks_on & ~rst & (tail_count_next != page_update(tail_count, tail, lap_drop, lap_page,
                                                count_inc, count_inc_page, count_dec, count_dec_page)))
       $error("tfe_reclaim: tail count update differs from the page compare");
-    if (~rst & (follow_count_next != page_update(follow_count, tail_plus1, lap_drop, lap_page,
+    if (checks_on & ~rst & (follow_count_next != page_update(follow_count, tail_plus1, lap_drop, lap_page,
                                                  count_inc, count_inc_page, count_dec, count_dec_page)))
       $error("tfe_reclaim: follow count update differs from the page compare");
-    if (~rst & (after_count_next != page_update(count[tail_plus2], tail_plus2, lap_drop, lap_page,
+    if (checks_on & ~rst & (after_count_next != page_update(count[tail_plus2], tail_plus2, lap_drop, lap_page,
                                                 count_inc, count_inc_page, count_dec, count_dec_page)))
       $error("tfe_reclaim: after count update differs from the page compare");
-    if (~rst & lap_drop & (lap_page != tail))
+    if (checks_on & ~rst & lap_drop & (lap_page != tail))
       $error("tfe_reclaim: lap drop on page %0d away from the tail %0d", lap_page, tail);
-    if (~rst & (lap_drop_dec_page != (lap_drop & (lap_page == count_dec_page))))
+    if (checks_on & ~rst & (lap_drop_dec_page != (lap_drop & (lap_page == count_dec_page))))
       $error("tfe_reclaim: lap drop decrement page hit differs from the page compare");
   end
 `endif
@@ -247,11 +258,11 @@ module tfe_reclaim #(
 `ifndef SYNTHESIS
   // The one-hot selects name the same page as the indexes.
   always_ff @(posedge clk) begin
-    if (~rst & count_inc & (count_inc_select != (NUM_PAGES'(1) << count_inc_page)))
+    if (checks_on & ~rst & count_inc & (count_inc_select != (NUM_PAGES'(1) << count_inc_page)))
       $error("tfe_reclaim: increment select does not match page %0d", count_inc_page);
-    if (~rst & count_dec & (count_dec_select != (NUM_PAGES'(1) << count_dec_page)))
+    if (checks_on & ~rst & count_dec & (count_dec_select != (NUM_PAGES'(1) << count_dec_page)))
       $error("tfe_reclaim: decrement select does not match page %0d", count_dec_page);
-    if (~rst & lap_drop & (lap_select != (NUM_PAGES'(1) << lap_page)))
+    if (checks_on & ~rst & lap_drop & (lap_select != (NUM_PAGES'(1) << lap_page)))
       $error("tfe_reclaim: lap select does not match page %0d", lap_page);
   end
 `endif

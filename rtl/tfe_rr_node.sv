@@ -189,6 +189,17 @@ module tfe_rr_node (
   end
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // Answer fields unchanged from the acknowledge toggle to their capture
   realtime ack_rise_time;
   realtime ack_fall_time;
@@ -204,7 +215,7 @@ module tfe_rr_node (
     answer_change_time <= $realtime;
 
   always_ff @(posedge clk) begin
-    if (~rst & waiting & ring_up & ~staged & (ack_synced == req_toggle)
+    if (checks_on & ~rst & waiting & ring_up & ~staged & (ack_synced == req_toggle)
         & (answer_change_time > (req_toggle ? ack_rise_time : ack_fall_time)))
       $error("tfe_rr_node: answer fields changed after the acknowledge toggle and before the node took them");
   end

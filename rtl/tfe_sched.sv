@@ -370,6 +370,17 @@ module tfe_sched #(
   end
 
 `ifndef SYNTHESIS
+  // The checks of this unit start once its reset has acted: until then its
+  // flops and macros hold their power-up contents.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // The one-hot group equals the rotating first-from choice.
   logic [3:0] group_start_model;
   logic [4:0] group_first_model;
@@ -378,9 +389,9 @@ module tfe_sched #(
   assign group_first_model = first_from(group_request, group_start_model);
 
   always_ff @(posedge clk) begin
-    if (~rst & (group_above != ~((16'd1 << group_start_model) - 16'd1)))
+    if (checks_on & ~rst & (group_above != ~((16'd1 << group_start_model) - 16'd1)))
       $error("tfe_sched: group start mask is not a thermometer");
-    if (~rst & (group_onehot != ({16{group_first_model[4]}} & (16'd1 << group_first_model[3:0]))))
+    if (checks_on & ~rst & (group_onehot != ({16{group_first_model[4]}} & (16'd1 << group_first_model[3:0]))))
       $error("tfe_sched: one-hot group differs from the first-from choice");
   end
 `endif
@@ -445,7 +456,7 @@ module tfe_sched #(
 `ifndef SYNTHESIS
   // A pick never reads the send state of a connection with a write in flight.
   always_ff @(posedge clk) begin
-    if (~rst & pick_valid) begin
+    if (checks_on & ~rst & pick_valid) begin
       if ((p1_valid & (p1_conn == pick_next)) | (p2_valid & (p2_conn == pick_next)) |
           (p3_valid & (p3_conn == pick_next)) | (p4_valid & (p4_conn == pick_next)) |
           (p5_valid & (p5_conn == pick_next)))

@@ -30,8 +30,13 @@ fi
 passed=0
 failed=0
 unlisted=0
-for run in workload bank_latency resets order lap config rewind reset_pulses sweep; do
-  timeout 60 "$work/obj/Vtfe_tb" +test=$run +period_ns=1 > "$work/$run.log" 2>&1
+for run in workload bank_latency resets order lap config rewind reset_pulses sweep powerup; do
+  # The power-up run starts with every variable and memory at all ones.
+  case $run in
+    powerup) start=+verilator+rand+reset+1 ;;
+    *)       start= ;;
+  esac
+  timeout 60 "$work/obj/Vtfe_tb" +test=$run $start +period_ns=1 > "$work/$run.log" 2>&1
   last=$(grep -v '^- ' "$work/$run.log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$work/$run.log"; then
     passed=$((passed + 1))

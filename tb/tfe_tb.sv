@@ -621,6 +621,56 @@ module tfe_tb;
   endfunction
 
   // ==========================================================================
+  // Run: powerup
+  // ==========================================================================
+
+  // The state macros have no reset, so a connection that has not been opened
+  // since power-up holds whatever its state word powered up with. This run
+  // is started with every variable and memory at all ones
+  // (+verilator+rand+reset+1): each acknowledge state word then reads a
+  // duplicate count of 3. Events for connections never opened are
+  // discarded, and each open, whose close first reads that word, sets the
+  // whole state; traffic then runs as from a clean start.
+  task automatic test_powerup();
+    int      ids[$];
+    tfe_conn conns[4];
+
+    // events for connections never opened, of both state macro halves
+    ack_queue.push_back(ack_event(EVENT_ACK, 7, 0, 16'hFFFF, 32'h0000_1000));
+    ack_queue.push_back(ack_event(EVENT_TIMEOUT, 130, 0, 16'hFFFF, 32'h0000_1000));
+    ack_queue.push_back(ack_event(EVENT_ACK, 131, 15, 16'h0001, 32'hFFFF_FFFF));
+    wait_acks();
+    wait_cycles(20);
+    check_counters();
+
+    // opens of one-word windows, then traffic and duplicate acknowledgments
+    ids = '{44, 45, 200, 255};
+    set_ready(100);
+    foreach (ids[i])
+      conn_open_here(ids[i], 32'h0000_1000 + 32'(i) * 32'h0100_0000, 1, conns[i]);
+    foreach (ids[i])
+      check_status(ids[i]);
+    run_ingress(100, 0);
+    wait_cycles(300);
+    foreach (ids[i])
+      ack_queue.push_back(ack_event(EVENT_ACK, ids[i], 0, 16'hFFFF, conns[i].seq_of(0)));
+    auto_conns  = ids;
+    auto_ack_on = 1;
+    wait_cycles(1200);
+    stop_ingress();
+    wait_drained(ids, 4000, "power-up drain");
+    auto_ack_on = 0;
+    wait_cycles(20);
+    foreach (ids[i]) begin
+      print_conn(conns[i]);
+      if (conns[i].dropped || conns[i].aborts != 0)
+        fail($sformatf("connection %0d dropped or aborted after its first open", ids[i]));
+      check_status(ids[i]);
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
 
@@ -3070,6 +3120,13 @@ module tfe_tb;
   initial begin
     logic [31:0] id;
 
+    // Both resets are low from power-up. They start high for the first
+    // picosecond, before any clock edge, so that the simulator sees them
+    // fall and applies the asynchronous assertion at once, as the flops do
+    // from power-up.
+    rst_n         = 1;
+    rr_rst_n      = 1;
+    #(0.001);
     rst_n         = 0;
     rr_rst_n      = 0;
     in_valid      = 0;
@@ -3086,7 +3143,7 @@ module tfe_tb;
       eg_ready[l]  = 1;
       ready_pct[l] = 100;
     end
-    #(20.3);
+    #(20.3 - 0.001);
     rr_rst_n = 1;
     #(5.4);
     rst_n = 1;
@@ -3111,6 +3168,7 @@ module tfe_tb;
       "rewind":       test_rewind();
       "reset_pulses": test_reset_pulses();
       "sweep":        test_sweep();
+      "powerup":      test_powerup();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
