@@ -36,17 +36,29 @@ proc ::edge_links::run {} {
     set pad_half_width  [ord::microns_to_dbu 0.04]
     set pad_half_height [ord::microns_to_dbu 0.02]
 
-    # M3 shapes of signal nets, for the clearance test
+    # M3 shapes of signal nets near the north and south edges, for the
+    # clearance test
     set taken {}
+    set itr  [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set item [odb::new_dbWirePathShape]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia] || [$shape getTechLayer] ne $m3} continue
-            lappend taken [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        odb::dbWirePathItr_begin $itr $wire
+        while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {[odb::dbWirePathItr_getNextShape $itr $item]} {
+                set shape [odb::dbWirePathShape_shape_get $item]
+                if {[$shape isVia] || [$shape getTechLayer] ne $m3} continue
+                if {[$shape yMin] > $die_y0 + $band + $gap && [$shape yMax] < $die_y1 - $band - $gap} continue
+                lappend taken [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
         }
     }
+    odb::delete_dbWirePathItr $itr
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $item
 
     set links 0
     set vias  0
