@@ -100,19 +100,6 @@ module nosean_tfe #(
     .rst_copy  ()
   );
 
-`ifndef SYNTHESIS
-  // The checks of this unit start once its reset has acted: until then its
-  // flops and macros hold their power-up contents.
-  bit checks_on;
-
-  initial checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst)
-      checks_on <= 1'b1;
-  end
-`endif
-
   // ==========================================================================
   // Ingress
   // ==========================================================================
@@ -299,11 +286,13 @@ module nosean_tfe #(
 
 `ifndef SYNTHESIS
     // The registered dropped flags give what a direct read of the table would.
+    // The checks of the top start with the connection table's, once the
+    // reset has acted.
     always_ff @(posedge clk) begin
-      if (checks_on & ~rst & (u_table.open[cur_conn[lane]] !== 1'bx)
+      if (u_table.checks_on & ~rst & (u_table.open[cur_conn[lane]] !== 1'bx)
           & (u_lane.cur_dropped !== u_table.dropped[cur_conn[lane]]))
         $error("nosean_tfe: lane %0d dropped flag of connection %0d differs from the table", lane, cur_conn[lane]);
-      if (checks_on & ~rst & (u_table.open[slot_conn_q[lane]] !== 1'bx)
+      if (u_table.checks_on & ~rst & (u_table.open[slot_conn_q[lane]] !== 1'bx)
           & (u_lane.slot_dropped !== u_table.dropped[slot_conn_q[lane]]))
         $error("nosean_tfe: lane %0d slot dropped flag of connection %0d differs from the table", lane,
                slot_conn_q[lane]);
@@ -623,13 +612,13 @@ module nosean_tfe #(
   // The split pick read and the followed live state give what a direct read
   // of the table would.
   always_ff @(posedge clk) begin
-    if (checks_on & ~rst & u_sched.p1_valid & ~u_sched.p1_config) begin
+    if (u_table.checks_on & ~rst & u_sched.p1_valid & ~u_sched.p1_config) begin
       if ({pick_open, pick_dropped, pick_una_word, pick_wnd_words, pick_rewind_gen} !=
           {u_table.open[u_sched.p1_conn], u_table.dropped[u_sched.p1_conn], u_table.una_word[u_sched.p1_conn],
            u_table.wnd_words[u_sched.p1_conn], u_table.rewind_gen[u_sched.p1_conn]})
         $error("nosean_tfe: pick read of connection %0d differs from the table", u_sched.p1_conn);
     end
-    if (checks_on & ~rst & (slot_load != ({4{u_sched.p5_load & u_table.open[slot_conn] & ~u_table.dropped[slot_conn]}}
+    if (u_table.checks_on & ~rst & (slot_load != ({4{u_sched.p5_load & u_table.open[slot_conn] & ~u_table.dropped[slot_conn]}}
                               & u_sched.p5_lane)))
       $error("nosean_tfe: slot load of connection %0d differs from the table", slot_conn);
   end
