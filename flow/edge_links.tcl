@@ -14,8 +14,10 @@
 #
 # Sourced by flow/pdn_edits.tcl and by the ECO's grid fixes, after
 # flow/pdn_clear.tcl. A link is made only where no M3 shape of a signal net
-# lies within the link's spacing, so on a routed database it adds nothing
-# that touches a wire, and a second pass adds nothing.
+# lies within the link's spacing and no placed cell with signal pins lies
+# under its wire or touches one of its vias, so on a routed database it adds
+# nothing that touches a wire or blocks a cell's pin access, and a second
+# pass adds nothing.
 
 namespace eval ::edge_links {
     variable reach   2.5
@@ -33,8 +35,6 @@ proc ::edge_links::run {} {
     set die_y1 [$die yMax]
     set band  [ord::microns_to_dbu $reach]
     set gap   [ord::microns_to_dbu $spacing]
-    set pad_half_width  [ord::microns_to_dbu 0.04]
-    set pad_half_height [ord::microns_to_dbu 0.02]
 
     # M3 shapes of signal nets near the north and south edges, for the
     # clearance test
@@ -59,6 +59,26 @@ proc ::edge_links::run {} {
     odb::delete_dbWirePathItr $itr
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathShape $item
+
+    # Placed cells with signal pins near the edges. The detailed placer
+    # keeps M2 over a cell with M1 pins free of supply shapes (its blocked
+    # layers check), so on a placed database a rail via may stand only
+    # beside empty sites or cells without signal pins.
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} continue
+        set box [$inst getBBox]
+        if {[$box yMin] > $die_y0 + $band + $gap && [$box yMax] < $die_y1 - $band - $gap} continue
+        set signal 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+                break
+            }
+        }
+        if {!$signal} continue
+        lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 
     set links 0
     set vias  0
@@ -125,11 +145,19 @@ proc ::edge_links::run {} {
                 if {$beyond eq {}} continue
                 set far [expr {$side eq "north" ? [lindex $beyond end] : [lindex $beyond 0]}]
 
-                # The link's M3 wire, as wide as the stack's M3 pads
-                set pad_x0 [expr {$cx - $pad_half_width}]
-                set pad_x1 [expr {$cx + $pad_half_width}]
-                set ly0 [expr {min($last_y, $far) - $pad_half_height}]
-                set ly1 [expr {max($last_y, $far) + $pad_half_height}]
+                # The link's M3 wire, as wide as the M3 pads of the stack's
+                # via, from the centre of the last stack's pad to that of the
+                # outermost rail's, so that the pads close its ends
+                set via [$template getBlockVia]
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $m3} {
+                        set pad [list [$box xMin] [$box xMax]]
+                    }
+                }
+                set pad_x0 [expr {$cx + [lindex $pad 0]}]
+                set pad_x1 [expr {$cx + [lindex $pad 1]}]
+                set ly0 [expr {min($last_y, $far)}]
+                set ly1 [expr {max($last_y, $far)}]
                 set clear 1
                 foreach box $taken {
                     lassign $box tx0 ty0 tx1 ty1
@@ -139,8 +167,31 @@ proc ::edge_links::run {} {
                     }
                 }
                 if {!$clear} continue
+                foreach box $cells {
+                    lassign $box cx0 cy0 cx1 cy1
+                    if {$cx1 > $pad_x0 && $cx0 < $pad_x1 && $cy1 > $ly0 && $cy0 < $ly1} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} continue
+                set via_box [$via getBBox]
+                foreach y $beyond {
+                    set vx0 [expr {$cx + [$via_box xMin]}]
+                    set vx1 [expr {$cx + [$via_box xMax]}]
+                    set vy0 [expr {$y + [$via_box yMin]}]
+                    set vy1 [expr {$y + [$via_box yMax]}]
+                    foreach box $cells {
+                        lassign $box cx0 cy0 cx1 cy1
+                        if {$cx1 > $vx0 && $cx0 < $vx1 && $cy1 > $vy0 && $cy0 < $vy1} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {!$clear} break
+                }
+                if {!$clear} continue
                 odb::dbSBox_create $wire $m3 $pad_x0 $ly0 $pad_x1 $ly1 STRIPE
-                set via [$template getBlockVia]
                 foreach y $beyond {
                     odb::dbSBox_create $wire $via $cx $y STRIPE
                     incr vias
