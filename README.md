@@ -36,7 +36,14 @@ ring still did, since the windows were compared after the clamp to the
 ring (commit 59243ba). Commit 3c6cd7d keeps the same behaviour with each
 connection's acknowledge state in its macro word and one flop bit, where
 59243ba used 16 flop bits, and brings the start utilization of the frozen
-outline from 55.43% back to 52.40%. Run R044 (record
+outline from 55.43% back to 52.40%. Commits 1c5b2f9 and ff41df4 change
+simulation checks alone (design review row H9): the acknowledge
+processor's range checks judge only the states that it keeps, and every
+unit's checks start once its reset has acted, so that a first open after
+power-up with the state macros at all ones runs on (bench run powerup,
+started at all ones). Synthesis builds none of this, so the layout of
+R046, built from the RTL of 3c6cd7d, is the layout of the current RTL.
+Run R044 (record
 `runs/r044_rebuild_mended_rtl.rst`) laid the mended RTL out once from
 synthesis, with the new grid and the repairs at global route on the
 parasitics of a resistance-aware route (commit 852af1e).
@@ -106,7 +113,7 @@ come from `make test` on the stated commit.
 | Ingress beats per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency in the RTL sign-off on 2c51e28 | met on RTL |
-| Review and reset cases | all bench runs pass | 9 of 9 runs pass, with the cases of review rows H1 to H8, each seen to fail with its patch; rows G1 to G3 and F2 settled; on the packed ack state coverage 100% of lines (1,354) and 99.8% of branches (605 of 606) with the bench's shift-15 windows of 8903848 (99.5% on 3c6cd7d before them), mutants 29 of 30 and 18 of 20 in control | `signoff run --only lock,design,bench,coverage,mutants` on 3c6cd7d, `--only coverage` on 3c3ff55 | met on RTL |
+| Review and reset cases | all bench runs pass | 10 of 10 runs pass, with the cases of review rows H1 to H9, each seen to fail with its patch, run powerup started at all ones; rows G1 to G3 and F2 settled; coverage 100% of lines (1,384) and 99.8% of branches (621 of 622), mutants 29 of 30 and 18 of 20 in control (survivors 12, 93 and 105, as on 3c6cd7d) | `signoff run --only lock,design,bench,coverage,mutants` on ff41df4 | met on RTL |
 | Core clock | 1.0 GHz at SS | R046 routed and extracted, ECO stage with no edit, flow constraints: setup -69.4 ps at SS (the reset input's 1.0 ns bound to the reclamation groups; the worst clk path -59.1 ps in the scheduler), hold -0.1 ps, TNS -1,705.5 ps, no ECO repair yet (-8.7 ps and +6.4 ps at global route); R045 at global route: -27.0 ps, -11.3 ps; sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R046 (ECO stage log at f0a4dc9), run R045 (c62d9e4); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
 | Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R046: 104.3 to 126.9 ps at SS and 73.8 to 90.2 ps at FF after the balance at global route; R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R046, R045, R044 and R040 (global-route stage logs), R039 | met at global route (R046, R045, R044), not measured on a routed layout |
