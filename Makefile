@@ -170,10 +170,22 @@ $(FINAL_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/finish.inputs
 
 finish: $(FINAL_DIR)/$(DESIGN).odb
 
-# ECO on the routed database, in a flow variant of its own
-ECO_VARIANT := $(VARIANT)_eco
+# ECO on the routed database, in a flow variant of its own. ECO_FROM = eco
+# runs a second round, eco2, on the first round's database, with stage files,
+# variant and output folder of its own.
+ECO_FROM ?= route
+ifeq ($(ECO_FROM),eco)
+ECO_NAME    := eco2
+ECO_SRC_ODB := $(LEVEL_DIR)/eco/$(DESIGN).odb
+ECO_SRC_SDC := $(LEVEL_DIR)/eco/$(DESIGN).sdc
+else
+ECO_NAME    := eco
+ECO_SRC_ODB := $(LEVEL_DIR)/route.odb
+ECO_SRC_SDC := $(LEVEL_DIR)/route.sdc
+endif
+ECO_VARIANT := $(VARIANT)_$(ECO_NAME)
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
-ECO_DIR     := $(LEVEL_DIR)/eco
+ECO_DIR     := $(LEVEL_DIR)/$(ECO_NAME)
 
 # ECO_REPAIR names the repairs of the ECO, which run in this order: ports (a
 # buffer at each port that meets logic directly), design (repair_design),
@@ -196,7 +208,7 @@ ECO_ROUTE       ?= all
 ECO_GRID_REBUILD ?= 0
 export ECO_REPAIR ECO_REPAIR_ARGS ECO_GRID_FIX ECO_ROUTE ECO_GRID_REBUILD
 
-$(LEVEL_DIR)/eco.settings: FORCE
+$(LEVEL_DIR)/$(ECO_NAME).settings: FORCE
 	@mkdir -p $(@D)
 	@printf 'ECO_REPAIR=%s\nECO_REPAIR_ARGS=%s\nECO_GRID_FIX=%s\nECO_ROUTE=%s\nECO_GRID_REBUILD=%s\n' "$(ECO_REPAIR)" "$(ECO_REPAIR_ARGS)" "$(ECO_GRID_FIX)" "$(ECO_ROUTE)" "$(ECO_GRID_REBUILD)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: settings changed"; fi
@@ -206,16 +218,18 @@ $(LEVEL_DIR)/eco.settings: FORCE
 # the touched nets) and the routing (flow/eco.tcl). The router then has the
 # machine's memory to itself (run R040's single-session ECO was killed by
 # memory in its router with the parasitics loaded).
-$(LEVEL_DIR)/eco_repair.inputs: $(LEVEL_DIR)/route.odb flow/config.mk flow/eco_repair.tcl flow/eco_extract.tcl \
+$(LEVEL_DIR)/$(ECO_NAME)_repair.inputs: $(ECO_SRC_ODB) flow/config.mk flow/eco_repair.tcl flow/eco_extract.tcl \
                                 flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_clock_slew.tcl \
                                 flow/eco_skew.tcl flow/scan_hold.tcl flow/pdn.tcl flow/pdn_edits.tcl flow/channel_straps.tcl flow/pdn_clear.tcl flow/edge_links.tcl flow/legalize.tcl \
-                                $(wildcard eco/*) $(LEVEL_DIR)/eco.settings
+                                $(wildcard eco/*) $(LEVEL_DIR)/$(ECO_NAME).settings
 
 # The extraction is kept beside the routed database's copy with that
 # database's checksum, and made again when the checksum differs.
-$(LEVEL_DIR)/eco_repair.odb: $(LEVEL_DIR)/eco_repair.inputs
+$(LEVEL_DIR)/$(ECO_NAME)_repair.odb: $(LEVEL_DIR)/$(ECO_NAME)_repair.inputs
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(ECO_SRC_ODB) $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_SRC_SDC) $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	cd $(ECO_RESULTS) && if ! sha256sum -c --status 6_0_eco.spef.route 2>/dev/null; then \
 	    rm -f 6_0_eco.spef; sha256sum 5_route.odb > 6_0_eco.spef.route; fi
 	test -s $(ECO_RESULTS)/6_0_eco.spef || $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 \
@@ -224,8 +238,8 @@ $(LEVEL_DIR)/eco_repair.odb: $(LEVEL_DIR)/eco_repair.inputs
 	    run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco_repair
 	cp $(ECO_RESULTS)/6_0_repair.odb $@
 
-$(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/eco_repair.odb flow/config.mk flow/eco.tcl \
-                         flow/final_pre.tcl flow/final_post.tcl $(LEVEL_DIR)/eco.settings
+$(LEVEL_DIR)/$(ECO_NAME).inputs: $(LEVEL_DIR)/$(ECO_NAME)_repair.odb flow/config.mk flow/eco.tcl \
+                         flow/final_pre.tcl flow/final_post.tcl $(LEVEL_DIR)/$(ECO_NAME).settings
 
 # The ECO's router runs at the route stage's pinned thread count, and the
 # report and GDS steps at 8. The stock report's own drop analysis is left
@@ -233,9 +247,9 @@ $(LEVEL_DIR)/eco.inputs: $(LEVEL_DIR)/eco_repair.odb flow/config.mk flow/eco.tcl
 # floorplan already, listing the M1 and M2 rails and the state macros'
 # supply pins as unconnected from the M9 pins, and the sign-off run judges
 # the grid, the drop and the supply connections of the layout (run R039).
-$(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/eco.inputs
+$(ECO_DIR)/$(DESIGN).odb: $(LEVEL_DIR)/$(ECO_NAME).inputs
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
-	cp $(LEVEL_DIR)/eco_repair.odb $(ECO_RESULTS)/6_0_repair.odb
+	cp $(LEVEL_DIR)/$(ECO_NAME)_repair.odb $(ECO_RESULTS)/6_0_repair.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
 	    run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -11,11 +11,15 @@ patience = 4
 # ------------------------------------------------------------------------------
 
 # The ECO stage's database (make eco) is the one signed off; with no edit
-# to make it is the routed database again, filled.
+# to make it is the routed database again, filled. -D eco=eco2 judges the
+# second round's (make eco ECO_FROM=eco).
+[vars]
+eco = "eco"
+
 [files]
 synth = "build/nosean_tfe/synth.v"
-odb   = "build/nosean_tfe/eco/nosean_tfe.odb"
-gds   = "build/nosean_tfe/eco/nosean_tfe.gds"
+odb   = "build/nosean_tfe/$eco/nosean_tfe.odb"
+gds   = "build/nosean_tfe/$eco/nosean_tfe.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
