@@ -269,3 +269,80 @@ expected on a database that had them before routing. The stage was
 stopped with the session during its grid fixes, before legalization and
 routing, so none of these figures holds for a routed database and nothing
 of this stage is kept.
+
+ECO stage with repairs
+======================
+
+``make eco`` with the default repairs, the grid fixes and every signal net
+routed again (ECO_ROUTE=all) ran in the next session on the cached
+extraction. Two starts stopped in the grid fixes and were mended before
+the third:
+
+- At commit a7b1d35's predecessor 3c3ff55's flow, the edge links read the
+  signal wires with a method that dbWire lacks in OpenROAD's Tcl binding
+  (``getShapes``); commit fbe0b5b walks them with dbWirePathItr.
+- Legalization then stopped on the detailed placer's blocked layers check
+  (DPL-0010, four lane flops): the links put rail vias beside cells with
+  M1 pins and ran their M3 wire into the cell below the last stack. From
+  commit 975e7cb a link is made only where no placed cell with signal pins
+  touches one of its vias or lies under its wire; on this database 13
+  links with 39 VIA23 remain, against 100 at floorplan.
+
+The third start (flow of 975e7cb) read, on the extracted parasitics::
+
+   eco: before the edits
+   worst slack max -69.4
+   worst slack min -0.1
+   tns max -1705.5
+   eco: 3 ports buffered
+   eco: after repair_design
+   worst slack max -69.4
+   worst slack min -15.3
+   eco: 222 pins over the slew limit
+   eco: slew: 65 buffers resized, 54 buffers added
+   eco: slew: 44 repeaters in 23 chains on 22 long nets
+   eco: 2 clock pins over 60 ps at the slow corner
+   eco: clock-pin slew: 0 drivers resized, 1 buffers added
+   eco: after the setup repair
+   worst slack max 0.5
+   worst slack min -15.3
+   [INFO RSZ-0032] Inserted 357 hold buffers.
+   eco: after the hold repair
+   worst slack max 0.5
+   worst slack min 10.0
+   tns max 0.0
+   edge links: 13 M3 links with 39 VIA23 on the edge rails
+   eco: 632 new cells, 1480 nets touched by the edits
+   eco: wires of 170185 nets taken off
+
+Legalization moved 751 new and resized cells by at most 17.3 um. The
+router (12 threads) took 2 h 3 min at a peak of 47.8 GB and ended clean
+after iteration 10, with 1,715,723 um of wire and 2,200,985 vias.
+
+==========  ==========  =============
+Iteration   R046 route  R046 ECO
+==========  ==========  =============
+0           82,055      80,689
+1           16,733      15,720
+2           13,477      12,476
+3           612         549
+4           78          72
+5           8           9
+6           8           7
+7           1           7
+8           1           2
+9           0           2
+10                      0
+==========  ==========  =============
+
+The stage's final report (flow constraints, its own extraction, slow
+corner for setup) reads setup -38.4 ps (``u_sched/p1_valid`` to
+``u_sched/probe_clear`` again), hold -49.0 ps and TNS -99.2 ps. The worst
+hold path runs from ``u_ack/group_wnd_words[191]`` to the scan input of
+``u_ingress/beat_data[57]``, whose clock passes the ingress beat gate: the
+round's clock-pin slew repair put a BUFx12 before that gate's clock pin
+(102.9 ps of slew there), which its hold repair saw only with an estimated
+wire, and the routed wire to it adds 34 ps. About 65 pins remain over the
+320 ps slew limit, the worst the input of a repeater in crossbar slice 1
+(524.6 ps). These are the flow's figures; the sign-off run below gives
+the sign-off ones.
