@@ -278,7 +278,7 @@ routed again (ECO_ROUTE=all) ran in the next session on the cached
 extraction. Two starts stopped in the grid fixes and were mended before
 the third:
 
-- At commit a7b1d35's predecessor 3c3ff55's flow, the edge links read the
+- With the flow of f0a4dc9 (commit d304443), the edge links read the
   signal wires with a method that dbWire lacks in OpenROAD's Tcl binding
   (``getShapes``); commit fbe0b5b walks them with dbWirePathItr.
 - Legalization then stopped on the detailed placer's blocked layers check
