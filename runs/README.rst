@@ -431,14 +431,14 @@ run has a record of its own in this folder.
      - 83,109 after iteration 0, not ended
      - 48,921 um2 placed (58%); start utilization 55.43%
    * - R046
-     - 3c6cd7d to 3c3ff55
-     - rebuild from synthesis of the RTL with the packed acknowledge state (3c6cd7d) with R045's flow; detailed route with the second strap pair in the bank-row channels (3c3ff55), 1 h 42 min
-     - -69.4 (extracted, flow constraints, ECO stage with no edit; -8.7 at global route after the repair session)
-     - -1,705.5 (-19.4 at global route)
-     - -0.1 (extracted; +6.4 at global route)
+     - 3c6cd7d to 975e7cb
+     - rebuild from synthesis of the RTL with the packed acknowledge state (3c6cd7d) with R045's flow; detailed route with the second strap pair in the bank-row channels (3c3ff55), 1 h 42 min; ECO stage with the default repairs, the grid fixes and every net routed again (975e7cb), 2 h 3 min of routing; full sign-off run on a7b1d35 (SIGNOFF FAIL on stale pending rows; misses setup, hold, port skew and slew; drop, DRC and LVS pass); views and make checks
+     - -38.4 (sign-off, SS; met at TT and FF; -69.4 extracted before the ECO)
+     - -100.5 (sign-off, SS)
+     - -49.0 (SS), -37.8 (TT), -39.8 (FF)
      - 0 (repair session's final route; 31.69% of the resources)
-     - 0 by the router after iteration 9
-     - 46,572 um2 placed (56%); start utilization 52.40%
+     - 0 (router, after iteration 10 of the ECO stage); sign-off DRC sample and LVS pass
+     - 46,572 um2 placed (56%); start utilization 52.40%; 170,741 cells
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

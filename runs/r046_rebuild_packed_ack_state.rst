@@ -346,3 +346,59 @@ wire, and the routed wire to it adds 34 ps. About 65 pins remain over the
 320 ps slew limit, the worst the input of a repeater in crossbar slice 1
 (524.6 ps). These are the flow's figures; the sign-off run below gives
 the sign-off ones.
+
+Sign-off run
+============
+
+``signoff run signoff/nosean_tfe.toml -j 10 --record`` (signoff 1.6d) on
+commit a7b1d35, whose RTL differs from 3c6cd7d's in simulation checks
+alone, judged the ECO stage's database and GDS. The picture
+(``runs/r046_eco.png``) is drawn from that stage's DEF by
+``scripts/layout_picture.py``. Excerpts of the report::
+
+   PASS  lock, design, size, structure, equiv, placement, coverage,
+         bench, grid, gatesim (20 of 20), rtl, power, macros, crossings,
+         mutants, parasitics, corners, constrained, sdc, exceptions
+   FAIL  lvs          7 of 8 items passed
+           fail pending/gds/wires: nothing fails under the pending row
+   FAIL  drc          3 of 10 items passed
+           fail pending/rule/...: nothing fails under the pending rows
+           note: the deck ran on 173 of the die's 861 windows
+   FAIL  ir           2 of 3 items passed
+           fail pending/drop/*: nothing fails under the pending row
+           VDD: worst-case IR drop 7.22e-03 V, 1.15 %
+           VSS: worst-case IR drop 6.56e-03 V, 1.04 %
+   OPEN  slack        35 of 42 items passed
+           fail setup/func/SS: -0.038438 ns, u_sched/p1_valid to
+                u_sched/probe_clear; 12 of 54921 endpoints miss
+           fail hold/func/SS: -0.048996 ns, u_ack/group_wnd_words[191]
+                to u_ingress/beat_data[57] SI; 143 endpoints miss
+           fail hold/func/TT: -0.037782 ns; 174 endpoints miss
+           fail hold/func/FF: -0.039789 ns, in_data[125] to
+                u_ingress/beat_data[125]; 204 endpoints miss
+           (and the same hold items in mode shift)
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 69 pins over; worst
+                g_slice[1].u_slice/eco_wire_3450539/A 0.5246 ns
+           fail slew/func/TT: 35 pins over; slew/func/FF: 27 pins over
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.074518 ns, u_ingress/beat_data[119]
+           fail port_skew/func/TT/clk: 0.062369 ns (not then listed)
+           fail port_skew/func/FF/clk: 0.056407 ns (not then listed)
+
+The DRC, LVS and drop misses are only R044's pending rows, under which
+nothing fails now; commit 64ebb5f removes them. The
+hold and port-skew misses come from one edit: the clock-pin slew repair
+put a BUFx12 (``u_ingress/eco_clock_slew_050549``) between the gates'
+clock buffer and the ingress beat gate, which delays the beat registers'
+branch; the hold repair that followed saw the wire to it only as an
+estimate, and the routed wire adds 34 ps. The setup miss is the
+scheduler path that was the worst before the ECO.
+
+``make views`` built the views of both modes and corners on this
+database; ``make checks`` passes the scan shift (17 chains, 26,121 flops,
+1,879 shift cycles, 0 mismatches), the reset X check, the reserved M7
+tracks, the crossbar path (bank 15 to lane 0's collection, 330.5 um
+apart, 48,500.0 um of route over 1,218 nets, 187 ps of setup slack at SS
+on the views' SPEF), the SLVT share (16.6% of 170,741 cells) and the
+views' SDC, and misses the cell count (3.56 times the estimate).

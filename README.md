@@ -13,10 +13,11 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
 notes for the chip top are in `doc/integration.rst`.
 
-![Routed layout of run R046: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r046_routed.png)
+![Routed layout of run R046 after its ECO stage: cell outlines in brown, the sixteen ring banks in one row in the northern half and the four state macros in the south strip](runs/r046_eco.png)
 
-The picture is the detailed route of run R046 (the current RTL, route of
-commit 3c3ff55), made by `scripts/layout_picture.py` from its DEF.
+The picture is the ECO stage of run R046 (the current RTL; flow of commit
+975e7cb), the database that its sign-off run judges, made by
+`scripts/layout_picture.py` from its DEF.
 
 **The block is not signed off.** RTL freeze: the RTL under `rtl/` was
 frozen at commit 62193b1 (2026-12-23), and the outline with it (409.32 x
@@ -48,6 +49,32 @@ Run R044 (record
 synthesis, with the new grid and the repairs at global route on the
 parasitics of a resistance-aware route (commit 852af1e).
 
+Run R046 (record `runs/r046_rebuild_packed_ack_state.rst`) lays out the
+current RTL (3c6cd7d) from synthesis, with resistance-aware global routes
+in every stage and a second strap pair in each bank-row channel (commit
+3c3ff55). Its ECO stage (flow of 975e7cb: repairs on the extraction, the
+grid fixes, every net routed again, clean by the router after iteration
+10) is the layout of the current RTL. Its full sign-off run (on a7b1d35,
+`signoff run --record`) passes lock, design, bench, coverage, mutants,
+gate simulation, size, equivalence, the RTL check on the layout,
+structure, crossings, placement, macros, grid, power, the static drop
+(1.15% on VDD and 1.04% on VSS, against the block's 2%), DRC in its
+sampled windows, LVS, corners, parasitics, sdc, constrained and
+exceptions. It misses setup at SS (-38.4 ps, 12 endpoints, a scheduler
+path), hold at every corner (-49.0 ps at SS, -37.8 ps at TT, -39.8 ps
+at FF), port skew (74.5 ps at SS, 62.4 ps at TT, 56.4 ps at FF) and
+slew (69 pins at SS). The hold and port-skew misses sit behind the
+ingress beat gate, whose clock pin the ECO's clock-pin slew repair gave a
+BUFx12 after its hold repair had run on an estimated wire. Its verdict
+is SIGNOFF FAIL, because the pending list then still held R044's DRC, LVS
+and drop rows, under which nothing failed, and listed port skew at SS
+only; the list now has R046's figures. `make checks` on it passes the
+scan shift (17 chains, 26,121 flops), the reset X check, the reserved M7
+tracks, the crossbar path (187 ps of setup slack at SS on the views'
+SPEF), the SLVT share (16.6%) and the views' SDC, and misses the cell
+count (170,741, 3.56 times the estimate). The views of both modes and
+corners are built by `make views` on it.
+
 R044 is routed, and its full sign-off run (record R044, on the ECO stage
 with no edit, commit ab49f64) passes the RTL check on the layout,
 equivalence, structure, crossings, gate simulation, grid, placement, macros,
@@ -65,27 +92,6 @@ wires extraction had stripped of the router's patches (record R044); with
 the extraction in a session of its own (commit 0dae5b7), a copy of R044's
 ECO stage passed every drc and lvs item, and the routing check was not run
 on it.
-
-Run R046 (record `runs/r046_rebuild_packed_ack_state.rst`) lays out the
-current RTL (3c6cd7d) from synthesis, with resistance-aware global routes
-in every stage, the clock balance's own included, and hold buffers on scan
-inputs alone, the flow of R045, whose detailed route was stopped with its
-session and whose build was lost. The floorplan check passes every item,
-52.40% start utilization among them. At the global-route stage the clock
-group means span 402.6 to 433.2 ps at slow, the macro offsets 104.3 to
-126.9 ps and the port leaves 19.8 ps. The repair session met setup
-(+10.5 ps) and hold (+3.4 ps) on the read-back parasitics with 925 hold
-buffers, and after its complete route reads setup -8.7 ps, hold +6.4 ps,
-TNS -19.4 ps and 295 slew and load violations, with no overflow (31.69% of
-the resources). Its detailed route, with a second strap pair in each
-bank-row channel (commit 3c3ff55, for the static drop at the clock
-buffers there), ended clean by the router after iteration 9 in 1 h 42 min.
-Extracted in the ECO stage with no edit, it reads setup -69.4 ps at SS
-(the reset input's 1.0 ns bound into the reclamation unit, then a
-scheduler path at -59.1 ps), hold -0.1 ps, TNS -1,705.5 ps and 514 slew
-pins at SS. The ECO stage with repairs, the views and a sign-off run of
-R046 have not been run, so nothing of R046 has been through a sign-off
-check.
 
 Run R042 is the ECO stage on R040's route with the grid of commit
 f41e6b7 built again over it (two neighbouring M6 pairs in four over the
@@ -114,18 +120,18 @@ come from `make test` on the stated commit.
 | Acknowledgments per cycle | at least 0.999 | 1.00 | bench run workload in the RTL sign-off on 2c51e28 | met on RTL |
 | Issue to egress beat, farthest bank | at most 6 cycles | 6, every bank | bench run bank_latency in the RTL sign-off on 2c51e28 | met on RTL |
 | Review and reset cases | all bench runs pass | 10 of 10 runs pass, with the cases of review rows H1 to H9, each seen to fail with its patch, run powerup started at all ones; rows G1 to G3 and F2 settled; coverage 100% of lines (1,384) and 99.8% of branches (621 of 622), mutants 29 of 30 and 18 of 20 in control (survivors 12, 93 and 105, as on 3c6cd7d) | `signoff run --only lock,design,bench,coverage,mutants` on ff41df4 | met on RTL |
-| Core clock | 1.0 GHz at SS | R046 routed and extracted, ECO stage with no edit, flow constraints: setup -69.4 ps at SS (the reset input's 1.0 ns bound to the reclamation groups; the worst clk path -59.1 ps in the scheduler), hold -0.1 ps, TNS -1,705.5 ps, no ECO repair yet (-8.7 ps and +6.4 ps at global route); R045 at global route: -27.0 ps, -11.3 ps; sign-off run on R044's layout: setup -73.7 ps at SS (214 endpoints, 3.24 ns in all), hold -77.2 ps at SS, -66.8 ps at TT and -57.7 ps at FF (-17.0 and -76.1 ps at global route); sign-off run on R042's layout: setup -68.2 ps at SS (162 endpoints), met at TT and FF; hold -8.6 ps at FF (6 endpoints), met at SS (+2.1 ps) and TT (+0.7 ps); R041: -367.0 ps setup, -44.3 ps hold; with ideal clocks at placement -20.0 ps (R038) | run R046 (ECO stage log at f0a4dc9), run R045 (c62d9e4); sign-off run of R044 (ab49f64); sign-off run of R042 (layout of 8babf16); runs R041, R038 (b2866c7) | open |
-| Register ring and scan shift | 100 MHz | shift-mode setup and removal pass at every corner on R042's layout; shift-mode hold misses with the core's (-8.6 ps at FF); the scan shift simulation of R042's layout netlist passes (17 chains, 25,747 flops, 0 mismatches) | sign-off run and make checks of R042 | open (hold) |
+| Core clock | 1.0 GHz at SS | R046 after its ECO stage with repairs: setup -38.4 ps at SS in func (12 of 54,921 endpoints, 0.10 ns in all; u_sched/p1_valid to u_sched/probe_clear), met at TT and FF; hold -49.0 ps at SS, -37.8 ps at TT and -39.8 ps at FF (143 to 204 endpoints, the worst behind the ingress beat gate); before the ECO: -69.4 ps setup, -0.1 ps hold (extracted, no edit); sign-off of R044: -73.7 ps setup, -77.2 ps hold at SS; sign-off of R042: -68.2 ps setup at SS, -8.6 ps hold at FF | sign-off run of R046 (a7b1d35); R046 ECO stage logs; sign-off runs of R044 (ab49f64) and R042 | open |
+| Register ring and scan shift | 100 MHz | R046: shift-mode setup and removal pass at every corner; shift-mode hold misses with the core's (-49.0 ps at SS, the same scan-input paths); the scan shift simulation of R046's ECO-stage netlist passes (17 chains, 26,121 flops, 1,879 shift cycles, 0 mismatches) | sign-off run of R046 (a7b1d35), make checks on it | open (hold) |
 | Macro clock branch | 60 to 130 ps ahead of the registers at SS and FF | R046: 104.3 to 126.9 ps at SS and 73.8 to 90.2 ps at FF after the balance at global route; R045: 111.8 to 122.6 ps at SS and 81.6 to 90.4 ps at FF on resistance-aware global routes after the balance; R044: 117.3 to 129.7 ps at SS and 94.3 to 102.4 ps at FF on global-route parasitics after the clock balance, every leaf inside the window at the clock stage too; R040: 99.4 to 132.1 ps at SS (three leaves up to 2.1 ps past 130); on R039's routed layout bank 14's macro clock ran 334 ps ahead | runs R046, R045, R044 and R040 (global-route stage logs), R039 | met at global route (R046, R045, R044), not measured on a routed layout |
-| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | R046: within 20.0 ps at SS and 15.7 ps at FF at the clock stage, 19.8 ps at global route after the balance; sign-off on R044: 69.4 ps at SS (59 of 1,116 over, early lane request masks), within 15.1 ps at SS and 18.9 ps at FF at the clock stage, 44.5 ps at global route after the balance; sign-off on R042: 59.5 ps at SS (9 of 1,122 over), within 50 ps at TT and FF; R041: 59.4, 66.1 and 69.7 ps | sign-off runs of R044 (ab49f64, clocks run alone) and R042; runs R046 and R044 (stage logs) | open |
+| Port registers | within 30 ps of the mean register arrival (sign-off bar 50 ps, 5% of the period) | R046 after its ECO stage: 74.5 ps at SS, 62.4 ps at TT and 56.4 ps at FF (128, 128 and 118 of 1,114 over; the ingress beat registers, late, behind the ECO's clock-pin slew buffer); before the ECO, within 20.0 ps at the clock stage and 19.8 ps at global route; sign-off of R044: 69.4 ps at SS; sign-off of R042: 59.5 ps at SS | sign-off run of R046 (a7b1d35); R046 stage logs; sign-off runs of R044 and R042 | open |
 | Outline | 2:1 at 52% start utilization | core 409.32 x 204.66 um (83,771.4 um2), frozen with the RTL; 52.40% at the start and 56% at placement for the RTL of 3c6cd7d (R046, the floorplan check's bar is 52% within 0.5); 55.43% for the RTL of 59243ba, whose advertised-window store took 16 flop bits a connection (R045), 51.92% for the mended RTL (R044); the flow holds the frozen outline since commit fa3fadc | `make check-floorplan` on R046's placed database (3c6cd7d); runs R045, R044 | met at placement (R046) |
-| Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | R044 (new grid): VDD 2.33% (14.7 mV) and VSS 2.03% (12.8 mV), both at the middle clock root buffer; R042: VDD 3.18% and VSS 3.01%, both at a state macro in the south strip | sign-off runs of R044 (ab49f64, ir run alone) and R042 | open |
-| SLVT share | at most 28% of cells | 17.7% of 171,804 cells in R044's routed layout (R042: 15.6% of 171,809) | make checks on R044 (ab49f64) and R042 | met |
-| Cell count | about 48,000 | 158,839 cells at synthesis for the current RTL (R046, 3.31 times); 171,809 cells in R042's routed layout, 3.58 times (159,283 at synthesis, 16 banks; the connection table 84,923) | R046 synthesis (3c6cd7d); make checks on R042, run R012 | open |
-| Full scan | 17 chains, every flop | 25,747 flops on 17 chains, shift simulation clean (R029); 25,728 of 25,728 scan flops on 17 chains at global placement, traced in CI | run R029 (7a03ed0), make ci-place on the chain-trace commit d5c3ca1 | met at placement |
+| Static IR drop | at most 2% per rail (12.6 mV), the block's share of the 3% rail budget, the chip top taking 1% | R046: VDD 1.15% (7.22 mV) and VSS 1.04% (6.56 mV), with the channel straps of 3c3ff55 and 13 edge links of 975e7cb; R044: VDD 2.33% and VSS 2.03%; R042: VDD 3.18% and VSS 3.01% | sign-off run of R046 (a7b1d35); sign-off runs of R044 and R042 | met (R046) |
+| SLVT share | at most 28% of cells | 16.6% of 170,741 cells in R046's ECO stage (R044: 17.7% of 171,804) | make checks on R046's ECO stage (a7b1d35); R044 | met |
+| Cell count | about 48,000 | 170,741 cells in R046's ECO stage, 3.56 times (158,839 at synthesis for the current RTL; R042: 171,809; the connection table 84,923 at synthesis in R012) | make checks on R046's ECO stage (a7b1d35); R046 synthesis (3c6cd7d); R042, R012 | open |
+| Full scan | 17 chains, every flop | 26,121 flops on 17 chains in R046's ECO stage, shift simulation clean (0 mismatches); 26,121 of 26,121 scan flops on 17 chains at global placement, traced in CI | make checks on R046's ECO stage (a7b1d35); make ci-place on 975e7cb | met |
 | Global route | no overflow | 0 overflow, 31.69% of the resources after the repairs (R046, 169,946 nets); 36.32% (R045, 195,555 nets); 30.74% of the resources on the resistance-aware route after the repairs (R044); 31.09% with the new grid over R040's placement (R042); 30.78% with the old grid (R040) | runs R046 (3c6cd7d), R045 (c62d9e4), R044 (852af1e), R042 (8babf16), R040 | met |
-| Crossbar path to the farthest bank | route length and slack recorded | R044 on the extracted SPEF of its views: bank 0 to lane 3's collection, 349.5 um apart, 50,061.5 um of route over 976 nets, none unrouted, setup slack 228 ps at SS; R042: bank 15 to lane 0's collection, 342.9 um apart: 49,609.9 um of route over the path's 1,209 nets (the SRAM outputs' hold buffers included), all routed, setup slack 330 ps at SS (parasitics estimated from placement, propagated clocks); R041: 48,765.5 um, 284 ps | make checks of R044 (ab49f64); check of commit 9b6b622 on R042's layout | open: R044 is not signed off |
-| DRC, LVS, hand-off views | clean, delivered | R046: detailed route clean by the router after iteration 9, no ECO stage, views or sign-off yet; R044: detailed route clean by the router after iteration 8, but the sign-off DRC fails six rules in its sampled windows (V1.M2.EN.2 44,731, M3.S.6 5,157, M2.S.6 1,017, V1.S.3 48, M4.S.2 6, M2.S.2 1), LVS finds 26 M2 shapes missing from the GDS and the routing check fails 20 of 25 rule items, because the ECO session wrote a database whose wires extraction had stripped of the router's patches; with the extraction in a session of its own (0dae5b7), a copy of R044's ECO stage passed every drc and lvs item; views built by make views on R044's ECO stage; R042: detailed route clean by the router after iteration 8, no antenna violation; sign-off DRC (sampled windows) and LVS pass; parasitics annotate every net; views built by make views on R040's layout, not on R041's or R042's; the views of each mode and corner (SDC and Liberty) have been built only on a clock-stage database | run R046 (3c3ff55, route log); sign-off run of R042, make views of R040 | open for R046 |
+| Crossbar path to the farthest bank | route length and slack recorded | R046 on the SPEF of make views of its ECO stage: bank 15 to lane 0's collection, 330.5 um apart, 48,500.0 um of route over 1,218 nets, none unrouted, setup slack 187 ps at SS; R044: bank 0 to lane 3, 50,061.5 um over 976 nets, 228 ps | make checks on R046's ECO stage (a7b1d35); R044 (ab49f64) | recorded; open until read on a signed-off layout |
+| DRC, LVS, hand-off views | clean, delivered | R046 after its ECO stage: sign-off DRC passes in the 173 of 861 windows that the deck ran on, LVS passes (the macros as their LEF pins; asap7 has no LVS deck, so metal and vias are traced to the cells' pins), the router ended clean after iteration 10; views of both modes and corners (LEF, Liberty, SDC, SPEF, netlist, GDS) built by make views on it, their SDC read by plain OpenSTA without error | sign-off run of R046 (a7b1d35), make views and make checks on it | met for R046 (DRC sampled) |
 
 The open items with their figures are listed in `signoff/pending`.
 
