@@ -402,3 +402,38 @@ tracks, the crossbar path (bank 15 to lane 0's collection, 330.5 um
 apart, 48,500.0 um of route over 1,218 nets, 187 ps of setup slack at SS
 on the views' SPEF), the SLVT share (16.6% of 170,741 cells) and the
 views' SDC, and misses the cell count (3.56 times the estimate).
+
+Second ECO round, stopped
+=========================
+
+``make eco ECO_FROM=eco ECO_REPAIR="design slew setup hold"
+ECO_ROUTE=touched`` (commit 442af77's Makefile, ``eco2``) ran on the ECO
+stage's database while the sign-off run was under way. Its repair session
+read, on its own extraction::
+
+   eco: before the edits
+   worst slack max -38.4
+   worst slack min -49.0
+   tns max -99.2
+   eco: 40 pins over the slew limit
+   eco: slew: 10 buffers resized, 8 buffers added
+   eco: after the setup repair
+   worst slack max 0.4
+   worst slack min -49.0
+   [INFO RSZ-0032] Inserted 1144 hold buffers.
+   eco: after the hold repair
+   worst slack max 0.4
+   worst slack min 10.0
+   tns max 0.0
+   eco: 1178 new cells, 2366 nets touched by the edits
+
+Legalization moved the new cells by at most 17.5 um. The router,
+rerouting only the touched nets, stopped in its first iteration with
+DRT-1231 on the scan enable pin of ``g_lane[0].u_lane/read_seq[115]``, a
+cell that the edits did not move. With commit 5face18 the route reads
+that pin back from its log, takes off its net's wire and routes again;
+the second start met the same error, cleared the one net and began its
+next route, which was stopped by hand after 30 minutes because the
+machine had run out of memory and swap beside the sign-off run. This
+round does not move the port skew, since it leaves the clock-pin slew
+buffer in place. Nothing of it is kept.
