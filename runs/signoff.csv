@@ -11,16 +11,16 @@ nosean_tfe,bench_egress_beats_per_cycle_mss_8,4
 nosean_tfe,bench_egress_beats_per_cycle_mss_9,3.726
 nosean_tfe,bench_egress_beats_per_cycle_mss_91,4
 nosean_tfe,bench_ingress_beats_per_cycle,1
-nosean_tfe,cell_area_um2,23898.4
+nosean_tfe,cell_area_um2,23899.8
 nosean_tfe,core_area_um2,83771.4
 nosean_tfe,die_area_um2,83771.4
-nosean_tfe,excepted_endpoints,392
+nosean_tfe,excepted_endpoints,388
 nosean_tfe,exceptions,18
-nosean_tfe,hold_slack_ns,-0.008607
+nosean_tfe,hold_slack_ns,-0.048996
 nosean_tfe,max_delays_ns,1
 nosean_tfe,period_ns,1
-nosean_tfe,power_mw,171.016
-nosean_tfe,setup_slack_ns,-0.068205
-nosean_tfe,synth_cells,155894
-nosean_tfe,timed_endpoints,109672
-nosean_tfe,wire_length_um,1.69023e+06
+nosean_tfe,power_mw,170.778
+nosean_tfe,setup_slack_ns,-0.038438
+nosean_tfe,synth_cells,158819
+nosean_tfe,timed_endpoints,111440
+nosean_tfe,wire_length_um,1.71572e+06
