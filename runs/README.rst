@@ -10,7 +10,10 @@ Runs
 
 Every run that decided something is listed in the following table, failed
 runs included. A dash means that the stage did not produce the figure. Each
-run has a record of its own in this folder.
+run has a record of its own in this folder. The file ``signoff.csv`` beside
+them is generated: the sign-off command writes it with ``--record``, and it
+holds the main figures of the last recorded run (R046's, on a7b1d35), which
+the command's record check compares later runs with.
 
 .. list-table::
    :header-rows: 1
