@@ -59,8 +59,8 @@ grid fixes, every net routed again, clean by the router after iteration
 gate simulation, size, equivalence, the RTL check on the layout,
 structure, crossings, placement, macros, grid, power, the static drop
 (1.15% on VDD and 1.04% on VSS, against the block's 2%), DRC in its
-sampled windows, LVS, corners, parasitics, sdc, constrained and
-exceptions. It misses setup at SS (-38.4 ps, 12 endpoints, a scheduler
+sampled windows, LVS, corners, parasitics, routing, sdc, constrained,
+exceptions and goals (22 checks). It misses setup at SS (-38.4 ps, 12 endpoints, a scheduler
 path), hold at every corner (-49.0 ps at SS, -37.8 ps at TT, -39.8 ps
 at FF), port skew (74.5 ps at SS, 62.4 ps at TT, 56.4 ps at FF) and
 slew (69 pins at SS). The hold and port-skew misses sit behind the
@@ -68,7 +68,9 @@ ingress beat gate, whose clock pin the ECO's clock-pin slew repair gave a
 BUFx12 after its hold repair had run on an estimated wire. Its verdict
 is SIGNOFF FAIL, because the pending list then still held R044's DRC, LVS
 and drop rows, under which nothing failed, and listed port skew at SS
-only; the list now has R046's figures. `make checks` on it passes the
+only; the list now has R046's figures, and `signoff run --only
+drc,lvs,ir,clocks` on the same layout with it is under way (see the R046
+record). `make checks` on it passes the
 scan shift (17 chains, 26,121 flops), the reset X check, the reserved M7
 tracks, the crossbar path (187 ps of setup slack at SS on the views'
 SPEF), the SLVT share (16.6%) and the views' SDC, and misses the cell
