@@ -240,11 +240,9 @@ apply to it.
 
 What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL, and the RTL sign-off
-(design, bench, coverage and mutants) passes on commit 2c51e28, the mended
-RTL, as it did on commits 9727303 and 296336e. The mutants check alone
-passes on commit c0e19f4, which has the same RTL. The lock
-comparison found no locked limits beside that checkout and did not run
-there.
+(lock, design, bench, coverage and mutants) passes on commit ff41df4, the
+current RTL. R046's ECO stage is the layout of that RTL, and its full
+sign-off run (a7b1d35) is the last one.
 
 The overflow over the bank row in runs R019 to R022 came from the scan
 stitch, whose sort keys were reversed, so that chains jumped across the row
@@ -252,68 +250,38 @@ at nearly every link (about 4,500 crossings with 18,414 repeaters). With the
 chains ordered by row (run R023), 1,766 nets cross the row, placement meets
 setup with ideal clocks, and the global route has no overflow.
 
-Open, in order (figures from run R042's sign-off run and make checks,
-the last sign-off of a layout, which is of the RTL of 62193b1, from run
-R044, the layout of the mended RTL, and from run R046, the layout of the
-current RTL, where they have them):
+Open, in order (figures from R046's sign-off run and make checks):
 
-- R046, the layout of the current RTL, is routed, clean by the router.
-  Extracted with no edit it reads setup -69.4 ps, hold -0.1 ps and 514
-  slew pins at SS, against -8.7 ps and +6.4 ps on the global route after
-  the repair session. It needs the ECO stage with repairs and the grid
-  fixes (the edge links of 4697fdb), views and a sign-off run.
-- An own estimate of the static drop on R046's clock-stage database put
-  the worst VSS node (13.4 mV, 2.13%) at the north edge's output buffers,
-  whose top rails reach a via stack only every 21.6 um, since the M5 straps
-  are cut clear of the egress ports. Commit 4697fdb links those rails to
-  the cut straps in M3 (6.2 mV in the estimate); R046 gets the links in
-  its ECO stage. The sign-off drop of a routed R046 is not known.
-- R044's repairs at global route run on the resistance-aware route's
-  parasitics read back from SPEF, since every session that let the resizer
-  route its edits incrementally stopped with GRT-0228 or GRT-0229 (a routing
-  usage below zero) or took the edited nets far round. The route after the
-  repairs read setup -17.0 ps and hold -76.1 ps (169 slew and load
-  violations), against -246.0 and -105.4 ps on the plain route before any
-  repair. The clock was balanced on plain routes, so the group means moved
-  (384.9 to 553.4 ps at slow after the complete route, against 486.5 to
-  616.2), and the macro offsets and port leaves were not measured on the
-  new routes. Routed and extracted (ECO stage, no edit), R044 reads setup
-  -73.7 ps and hold -77.2 ps, and its worst setup path, lane 0's request
-  mask to lane 2's `cur_conn`, has 103 ps of clock skew against it. The
-  global-route stage with resistance-aware routes, which balances the clock
-  on the kind of route it keeps, has run in R045 and R046; R046's
-  extraction still reads setup 61 ps harder than its global route.
-- Timing of the last signed-off layout (R042): setup -68.2 ps at SS (162
-  endpoints, the worst a bank read register into a lane's collection
-  register), hold -8.6 ps at FF (6 endpoints).
-- Slew (R042): 251 pins over the limit at SS, the worst a lane collection
-  register's D pin (554 ps); no capacitance miss.
-- Port skew at SS only: 69.4 ps against 50 in R044's sign-off (59 of
-  1,116 port registers, early lane request masks), 59.5 ps in R042's. In
-  R046 the port register leaves stand within 19.8 ps of the mean at global
-  route after the balance (R045: 15.4 ps); they have not been measured on
-  R046's extraction.
-- Power grid: R044's new grid (each net's M6 straps under an M8 strap of
-  their own net, three-cut stacks) reads 2.33% on VDD and 2.03% on VSS
-  against the block's 2%, both at the middle clock root buffer (R042: 3.18%
-  and 3.01% at a state macro). Its vias passed the DRC sample on the copy
-  of R044's ECO stage with the extraction in a session of its own. That
-  buffer stood at the west end of a bank-row channel, 4.6 um or more from
-  the channel's one strap pair; commit 3c3ff55 adds a second pair in each
-  channel, which R046 gets before its detailed route.
-- The RTL check was killed by memory in R042's full run. On R044's
-  clock-stage database (the mended RTL) it proves every item (795
-  outputs, 25,881 registers, 25,821 clocks and resets, 2,808 macro
-  inputs), and structure and crossings pass there; the pending row stays
-  until a sign-off run of a routed layout of this RTL.
+- Hold at every corner (-49.0 ps at SS, -37.8 ps at TT, -39.8 ps at FF)
+  and port skew (74.5, 62.4 and 56.4 ps against 50) sit behind the
+  ingress beat gate. The ECO's clock-pin slew repair gave that gate's
+  clock pin (102.9 ps of slew at SS in the ECO's own check, against its
+  60 ps) a BUFx12 of its own, which delays the beat registers' branch;
+  the hold repair after it saw the new wire only as an estimate. Before
+  the ECO the port leaves stood within 19.8 ps at global route. Next: a
+  clock-pin slew repair that keeps the branch's delay (a stronger or
+  nearer driver, or the port balance run again after it), then hold.
+- Setup at SS: -38.4 ps on 12 endpoints, the scheduler's `p1_valid` to
+  `probe_clear` path, also the worst before the ECO; met at TT and FF.
+- Slew: 69 pins over 320 ps at SS (35 at TT, 27 at FF), the worst a
+  repeater input in crossbar slice 1 (524.6 ps) and read-side gates of
+  banks 14, 2 and 0, on nets that the ECO routed again.
+- A second ECO round on the ECO stage's database (`make eco ECO_FROM=eco`)
+  repaired setup and hold on its extraction (+0.4 and +10.0 ps, 1,144 hold
+  buffers), but its incremental route met DRT-1231 on an unmoved cell's
+  pin twice, and the third route was stopped when memory ran out beside
+  the sign-off run; commit 5face18 routes again after DRT-1231 with the
+  named pins' nets cleared, which is not yet seen to finish. The round
+  leaves the clock-pin slew buffer, so it would not mend the port skew.
 - The clock balance at global route does not converge. Each complete
   global route moves the clock nets again, and with incremental routes the
   second round made every figure worse as well (scratch run on R043's
-  clock stage), so the balance now keeps one round unless macro or port
-  leaves miss.
-- The ECO router's incremental mode stopped with DRT-1231, so every ECO
-  routes the whole block again (1 h 49 min in R042).
-- The cell count is 3.58 times the specification's estimate, mostly in
-  the connection table and the hold buffers.
+  clock stage), so the balance keeps one round unless macro or port
+  leaves miss. The macro clock offsets are measured at global route only.
+- The cell count is 3.56 times the specification's estimate (170,741 in
+  R046's ECO stage), mostly in the connection table and the hold buffers.
+- `make signoff` as a whole has not been run from a clean checkout; the
+  stages of R046 ran from synthesis to the ECO in one build folder, and
+  the sign-off command was run on it by hand.
 
 The runs are recorded in `runs/`.
