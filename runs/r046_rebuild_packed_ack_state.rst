@@ -437,3 +437,16 @@ next route, which was stopped by hand after 30 minutes because the
 machine had run out of memory and swap beside the sign-off run. This
 round does not move the port skew, since it leaves the clock-pin slew
 buffer in place. Nothing of it is kept.
+
+Run of drc, lvs, ir and clocks with the new pending list, stopped
+=================================================================
+
+``signoff run signoff/nosean_tfe.toml --only drc,lvs,ir,clocks -j 4`` on
+commit 64ebb5f, with the pending list that drops R044's DRC, LVS and drop
+rows and lists the port skew at every corner, judged the same ECO-stage
+database. Its console showed lvs PASS (7 of 7 items) and clocks OPEN (13
+of 16 items, the three port-skew misses under their pending row). The
+session ended while drc and ir were still running, so the run wrote no
+report, and the build folder with R046's databases did not survive into
+the next session. The verdict of a full run under the new list was not
+measured on R046.

@@ -68,8 +68,11 @@ ingress beat gate, whose clock pin the ECO's clock-pin slew repair gave a
 BUFx12 after its hold repair had run on an estimated wire. Its verdict
 is SIGNOFF FAIL, because the pending list then still held R044's DRC, LVS
 and drop rows, under which nothing failed, and listed port skew at SS
-only; the list now has R046's figures, and `signoff run --only
-drc,lvs,ir,clocks` on the same layout with it is under way (see the R046
+only; the list now has R046's figures. A run of drc, lvs, ir and clocks
+on the same layout with the new list (commit 64ebb5f) passed lvs and left
+clocks OPEN (13 of 16 items, each miss listed), and ended with its session
+before drc and ir had finished; R046's build folder was lost with that
+session, so the verdict under the new list stands unmeasured (see the R046
 record). `make checks` on it passes the
 scan shift (17 chains, 26,121 flops), the reset X check, the reserved M7
 tracks, the crossbar path (187 ps of setup slack at SS on the views'
