@@ -36,6 +36,31 @@ proc ::eco_skew_repair {margin max_buffers} {
         dict set endpoints [get_full_name $cell] 1
     }
     puts "eco: [dict size $endpoints] registers end setup misses"
+    # A port register keeps its clock: the ports' budgets count from the
+    # mean register arrival, and sign-off holds the port registers within
+    # 50 ps of it.
+    # The data and scan inputs are traced (not the clock pin, nor the scan
+    # enable, which every register shares with its port); a port's pin is
+    # the only one whose name has no instance part.
+    foreach name [dict keys $endpoints] {
+        set cell [get_cells $name]
+        set inputs {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ni {CLK clk SE}} {
+                lappend inputs $pin
+            }
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set port 0
+        foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                            [get_fanout -from $outputs -endpoints_only -flat]] {
+            if {[string first / [get_full_name $pin]] < 0} { set port 1 }
+        }
+        if {$port} {
+            puts "eco:   $name is a port register; its clock is left as it is"
+            dict unset endpoints $name
+        }
+    }
     set added 0
     foreach name [dict keys $endpoints] {
         set clock_pin [get_pins $name/CLK]
