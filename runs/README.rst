@@ -442,6 +442,15 @@ the command's record check compares later runs with.
      - 0 (repair session's final route; 31.69% of the resources)
      - 0 (router, after iteration 10 of the ECO stage); sign-off DRC sample and LVS pass
      - 46,572 um2 placed (56%); start utilization 52.40%; 170,741 cells
+   * - R047
+     - 5f3917b
+     - the same RTL laid out again from synthesis with the edge links at the floorplan, after R046's build folder was lost; detailed route started and stopped with the session
+     - -14.1 (global route after the repair session, flow constraints; +10.1 before legalization; -71.9 before the repairs)
+     - -298.1
+     - +8.2 (global route after the repair session; -9.7 before the repairs)
+     - 0 (repair session's final route; 31.77% of the resources)
+     - -
+     - 46,569 um2 placed (56%); start utilization 52.4%
 
 The commit cb9da8f+ means that commit with the control-unit fixes that were
 in the working tree when the run started, which landed in the next commit.

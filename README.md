@@ -80,6 +80,23 @@ SPEF), the SLVT share (16.6%) and the views' SDC, and misses the cell
 count (170,741, 3.56 times the estimate). The views of both modes and
 corners are built by `make views` on it.
 
+R046's build folder did not survive into the next session, so its
+databases are gone. Run R047 (record
+`runs/r047_rebuild_edge_links_at_floorplan.rst`) lays the same RTL out
+again from synthesis with the flow of 5f3917b, which adds the grid's edge
+links at the floorplan. Synthesis gives the same block (43,418.37 um2);
+at global route the clock groups stand within 402.1 to 431.3 ps, the
+macro offsets within 104.2 to 127.2 ps at SS and the port leaves within
+23.2 ps, and after the repair session and its complete route setup reads
+-14.1 ps, hold +8.2 ps and TNS -298.1 ps with no overflow (R046: -8.7,
++6.4 and -19.4 ps). Its detailed route started at the end of that
+session and was stopped with it; R047 has no routed database, ECO or
+sign-off run yet. Commit 847ad54 changes the ECO's clock-pin slew repair
+to clone a strong driver for the pins over instead of adding a level
+before them, and keeps the clock-delay step off the port registers; it
+was exercised on R047's clock-stage database only (record R047, commit
+message), not on a routed layout.
+
 R044 is routed, and its full sign-off run (record R044, on the ECO stage
 with no edit, commit ab49f64) passes the RTL check on the layout,
 equivalence, structure, crossings, gate simulation, grid, placement, macros,
@@ -245,7 +262,9 @@ What is closed and what is open is given by the table above and by
 `signoff/pending`. Every bench run passes on the RTL, and the RTL sign-off
 (lock, design, bench, coverage and mutants) passes on commit ff41df4, the
 current RTL. R046's ECO stage is the layout of that RTL, and its full
-sign-off run (a7b1d35) is the last one.
+sign-off run (a7b1d35) is the last one; R046's databases are gone, and
+R047, the same RTL laid out again, stands at global route with its
+detailed route stopped.
 
 The overflow over the bank row in runs R019 to R022 came from the scan
 stitch, whose sort keys were reversed, so that chains jumped across the row
@@ -261,9 +280,12 @@ Open, in order (figures from R046's sign-off run and make checks):
   clock pin (102.9 ps of slew at SS in the ECO's own check, against its
   60 ps) a BUFx12 of its own, which delays the beat registers' branch;
   the hold repair after it saw the new wire only as an estimate. Before
-  the ECO the port leaves stood within 19.8 ps at global route. Next: a
-  clock-pin slew repair that keeps the branch's delay (a stronger or
-  nearer driver, or the port balance run again after it), then hold.
+  the ECO the port leaves stood within 19.8 ps at global route. Commit
+  847ad54 makes the repair clone such a driver at the pins over, so that
+  their clock passes as many cells as before; on R047's clock-stage
+  database with placement parasitics and a 40 ps limit the moved pins'
+  arrival changed by -54 to +19 ps, so the clone still moves a branch,
+  by less than a level. It has not run on a routed layout.
 - Setup at SS: -38.4 ps on 12 endpoints, the scheduler's `p1_valid` to
   `probe_clear` path, also the worst before the ECO; met at TT and FF.
 - Slew: 69 pins over 320 ps at SS (35 at TT, 27 at FF), the worst a
@@ -285,6 +307,11 @@ Open, in order (figures from R046's sign-off run and make checks):
   R046's ECO stage), mostly in the connection table and the hold buffers.
 - `make signoff` as a whole has not been run from a clean checkout; the
   stages of R046 ran from synthesis to the ECO in one build folder, and
-  the sign-off command was run on it by hand.
+  the sign-off command was run on it by hand. R047 ran `make route` from
+  an empty build folder as far as the detailed route, which was stopped.
+- Stage times on this session's machine were about 1.6 times R046's
+  (global-route stage 1 h 53 min against 1 h 5 min), so synthesis to the
+  end of the ECO no longer fits one session; the stages restart from the
+  last saved database.
 
 The runs are recorded in `runs/`.
