@@ -184,6 +184,17 @@ known miss and does not fail the command.
 | `make ci-place` | the flow to global placement with `signoff run --early`, the floorplan check and the scan chain trace |
 | `signoff run signoff/nosean_tfe.toml --only lock,design,bench,mutants` | sign-off of the RTL and bench |
 
+Three side scripts of earlier runs stay in `runs/` beside their records,
+outside the build and CI, since the flow now does what they did or the
+layouts after them do not need it; each runs as an ORFS `run` script
+(`RUN_SCRIPT`) on the database of its run:
+
+| Script | Database and commit | What it does |
+|---|---|---|
+| `runs/r033_apron_legalize.tcl` | R031's clock stage (136c5c3), for run R033 at 8444356 | adds the state macros' aprons of the tap-stage hook and legalizes the cells out of them |
+| `runs/r035_apron_vias.tcl` | R033's global route (8444356), for run R035 | removes the rail stack vias under the pin gaps and aprons, as the grid hook does since a1fd4f0 |
+| `runs/r037_move_ties.tcl` | R036's clock stage (fa37bdb), for run R037 at 4bd2309 | moves the tie cells and clock leaves near the inner state macros' pin edges beyond their aprons |
+
 The layout picture is drawn by `scripts/layout_picture.py` from a DEF of the
 database. The stages after placement save a database each and run again only
 when the content of one of their inputs changes.
