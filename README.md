@@ -208,7 +208,7 @@ times were measured at 4 threads on a shared machine.
 
 | Step | What it runs | Time |
 |---|---|---|
-| Test command | `make test`: elaboration at 12, 16 and 20 banks, then the 9 bench runs | 2.6 min for `tb/run.sh` on the RTL of 3c6cd7d beside a placement run (build 81 s with the C++ compiled at -O0, runs 74 s); with the compiler's default -Os the build alone took 16.7 min on the same RTL |
+| Test command | `make test`: elaboration at 12, 16 and 20 banks, then the 10 bench runs | 4.1 min for `make test` on commit 0389dce beside a detailed route at 12 threads (10 passed); 2.6 min for `tb/run.sh` on the RTL of 3c6cd7d beside a placement run (build 81 s with the C++ compiled at -O0, runs 74 s); with the compiler's default -Os the build alone took 16.7 min on the same RTL |
 | RTL sign-off | `signoff run --only lock,design,bench,coverage,mutants` (coverage 1.5 min at 2 threads, the rest 23 min at 3 threads) | 25 min |
 | Flow | `make ci-place`: synthesis, floorplan and global placement, then `signoff run --early`, `make check-floorplan` and the scan chain trace on the globally placed database, with three floorplan-check selftests and one of the trace | 33 min |
 
